@@ -1,0 +1,507 @@
+Montijo-ORX specification
+=========================
+
+Montijo-ORX is a four-channel optical ranging correlator receiver in IHP SG13G2.
+Each channel takes two 10-bit photodetector samples per 120 MHz sample clock,
+recovers the chip timing of its partner's ranging code, correlates against a
+16,384-chip code held in its own RAM and dumps ``N_CORR`` correlations at the end
+of every integration. The top parses command packets, stops and restarts
+channels, moves dumps to the 100 MHz core clock, tags them with a 48-bit
+satellite time and streams 64-bit records.
+
+The ports, registers, command packets and records are given in
+:doc:`interface`. The floorplan and clocking are in :doc:`floorplan`, and the
+ADC sequencer contract and chip hookup in :doc:`integration`.
+
+Structure
+---------
+
+The block holds four copies of the channel partition ``orx_channel``
+(``u_chan0`` to ``u_chan3``, channel 0 northmost) and the top logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``orx_ch_sample_in``
+     - clk_adc
+     - port register, valid pair counter
+   * - ``orx_ch_dc_agc``
+     - clk_adc
+     - DC removal, gain, 4-bit quantizer, level detector
+   * - ``orx_ch_nco``
+     - clk_adc
+     - 32-bit chip phase accumulator
+   * - ``orx_ch_interp``
+     - clk_adc
+     - linear interpolator at the NCO crossings
+   * - ``orx_ch_ted``
+     - clk_adc
+     - early-late (Gardner) timing error detector
+   * - ``orx_ch_loop_filter``
+     - clk_adc
+     - proportional-integral filter, NCO increment
+   * - ``orx_ch_code_gen``
+     - clk_adc
+     - code RAM (512x32), replica pointer, code window
+   * - ``orx_ch_corr_bank``
+     - clk_adc
+     - ``N_CORR`` correlators (``orx_ch_correlator``) and shadow registers
+   * - ``orx_ch_dll``
+     - clk_adc
+     - peak search, early/prompt/late selection, re-centring slip
+   * - ``orx_ch_integ``
+     - clk_adc
+     - search bins in the integration RAM (512x64), dwell peak
+   * - ``orx_ch_dump``
+     - clk_adc
+     - dump words and the stop marker on ``dump_*``
+   * - ``orx_ch_cfg``
+     - clk_adc
+     - channel registers and RAM access over ``cfg_*``
+   * - ``orx_ch_reset``
+     - clk_adc
+     - reset synchronizers, 16-cycle restart hold
+   * - ``orx_cmd_parser``, ``orx_regs``
+     - clk_core
+     - command packets, top registers, responses
+   * - ``orx_chan_ctrl`` (x4)
+     - clk_core
+     - stop, restart and start sequence, ``chan_idle``
+   * - ``orx_cfg_cdc`` (x4)
+     - clk_core, clk_adcN
+     - one register access at a time into the channel
+   * - ``orx_dump_fifo`` (x4)
+     - clk_adcN to clk_core
+     - 16 x 33-bit asynchronous FIFO
+   * - ``orx_time_tag`` (x4)
+     - clk_adcN to clk_core
+     - time base latched at each retained integration end
+   * - ``orx_timebase``
+     - clk_core
+     - 48-bit satellite time
+   * - ``orx_meas_fmt``
+     - clk_core
+     - records from dumps, responses and events
+   * - ``orx_meas_buf``
+     - clk_core
+     - 512-record circular buffer (512x64 RAM)
+   * - ``orx_out_stream``
+     - clk_core
+     - records as two beats on ``m_axis_meas``
+
+Channel processing
+------------------
+
+Numbers and notation
+~~~~~~~~~~~~~~~~~~~~
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic right shift, which
+rounds toward minus infinity. ``sat(lo, hi, x)`` clamps ``x`` to the range.
+Products and sums are formed at full width before any shift, clamp or
+truncation.
+
+A *pair* is the two samples that ``smp_data`` carries in one clk_adc cycle,
+``s0 = smp_data[9:0]`` (earlier) and ``s1 = smp_data[19:10]``, both unsigned.
+We number clk_adc cycles by the cycle in which a pair is captured by the port
+register, so "pair c" is the pair in the port register in cycle c. A pair is
+valid when ``smp_valid`` was high with it. Every state of the channel below
+advances only on valid pairs, so a cycle without a valid pair changes nothing
+except where a delay is stated in cycles. A channel that has seen no valid pair
+since its reset is exactly in its reset state, whatever its clock did.
+
+Pair number
+~~~~~~~~~~~
+
+The pair number counts valid pairs since the channel left reset, from 0, in 32
+bits with wrap-around. The sample tag of a dump is the pair number of the pair
+that produced the integration's last accumulated interpolant. The latency from
+the port to the tag is therefore fixed by construction and is the same after a
+restart.
+
+DC removal
+~~~~~~~~~~
+
+The DC estimate ``D`` is a 20-bit unsigned register, reset to ``512 * 1024``.
+For each valid pair, with ``dc = D >> 10``::
+
+    e0 = s0 - dc
+    e1 = s1 - dc
+    D  = sat(0, 2**20 - 1, D + 4 * (e0 + e1))
+
+The next valid pair uses the updated ``D``.
+
+Gain and quantizer
+~~~~~~~~~~~~~~~~~~
+
+The gain ``G`` is 10 bits unsigned, reset to 64. For each sample::
+
+    q = sat(-8, 7, (e * G) >>> 12)
+
+The level detector counts, over windows of 256 valid pairs, the samples with
+``q >= 6`` or ``q <= -6``, giving ``B`` from 0 to 512. Windows start at the
+first valid pair after reset. At the end of each window, with the AGC enabled
+(``CTRL.agc_en``), ``G`` becomes ``max(G - 1, 1)`` if ``B > AGC_LEVEL.high``,
+else ``min(G + 1, 1023)`` if ``B < AGC_LEVEL.low``, else stays. A window
+completed by pair c changes the gain for pairs c+2 and later (in cycles). With
+the AGC disabled, ``G`` equals ``AGC_GAIN`` in every cycle.
+
+NCO
+~~~
+
+The phase accumulator ``P`` is 32 bits unsigned, in units of 2^-32 chip, reset
+to 0. Each valid pair advances it once::
+
+    P_old = P
+    P     = P + I            (mod 2**32)
+
+``I`` is the increment from the loop filter below, always from 0 to 2^31 - 1,
+so ``P`` crosses at most one multiple of 2^31 per pair. A crossing
+(``P[31] != P_old[31]``) produces one interpolant for that pair: an *on-time*
+interpolant when ``P`` wrapped (``P[31] == 0``), a *half* interpolant otherwise.
+On-time interpolants sit at chip centres and half interpolants at chip edges.
+The programmed chip rate is at most 50 Mchip/s, so interpolants arrive at most
+once per cycle.
+
+Interpolator
+~~~~~~~~~~~~
+
+``r = P[30:0]`` is how far the pair's later sample lies past the crossing.
+The interpolation fraction is::
+
+    f = min(31, (r[30:15] * MU_RECIP) >> 20)
+
+``MU_RECIP`` is written by software as ``floor(2**40 / NCO_INC)``. With ``q0``
+and ``q1`` the quantized samples of this pair and ``qp`` the later sample of
+the previous valid pair (0 after reset)::
+
+    y = 16 * q1 + (q0 - q1) * f              when f < 16
+    y = 16 * q0 + (qp - q0) * (f - 16)       when f >= 16
+
+``y`` is the interpolant, a signed value scaled by 16. ``f`` is carried with
+the interpolant into the dump.
+
+Timing error detector
+~~~~~~~~~~~~~~~~~~~~~
+
+The detector keeps the last half interpolant ``yh`` and the last on-time
+interpolant ``yo``, both reset to 0. A half interpolant sets ``yh = y``. An
+on-time interpolant produces one error and then sets ``yo = y``::
+
+    err = (yh * (yo - y)) >>> 4
+
+Loop filter
+~~~~~~~~~~~
+
+With the loop enabled (``CTRL.loop_en``), each error updates the integrator
+``A`` (32 bits signed, reset 0)::
+
+    A = sat(-2**31, 2**31 - 1, A + (err <<< LOOP_GAIN.ki))
+
+The increment is::
+
+    I = sat(0, 2**31 - 1, NCO_INC + A + kick)
+
+where ``kick`` is ``err <<< LOOP_GAIN.kp`` for the one NCO step that the error
+reaches and 0 otherwise. An error from the on-time interpolant of pair c reaches
+the NCO step of pair c+5 (in cycles). Its change to ``A`` holds from that step
+on, and ``kick`` applies to that step alone, so it is lost if pair c+5 is not
+valid. With the loop disabled, ``A`` is held at 0 and ``I`` is
+``sat(0, 2**31 - 1, NCO_INC)``.
+
+The loop is closed in hardware as follows. Each stage is a register that holds
+pair c in cycle c+k, and a change of any stage's timing changes the figures
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - Register
+   * - 0
+     - port register, pair number
+   * - 1
+     - DC removal
+   * - 2
+     - gain, quantizer, NCO phase ``P``
+   * - 3
+     - crossing, interpolation fraction
+   * - 4
+     - interpolant
+   * - 5
+     - timing error, correlators
+   * - 6
+     - loop filter (``A`` and ``I``), shadow registers, ``stat_int_toggle``
+
+The NCO step of pair c+5 is computed in cycle c+6 from the new ``I``, and the
+interpolator uses that phase in cycle c+7. A pair at the port register thus
+reaches the interpolator phase that it corrects 7 cycles later, inside the
+budget of 9. The accumulator closes in one cycle.
+
+Replica and correlators
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The code is 16,384 chips; chip ``k`` is bit ``k mod 32`` of code RAM word
+``k / 32``, and a 1 chip is a high light level. The replica index ``u`` counts
+half-chips modulo 32,768 and names the replica value
+``c(u) = code[u >> 1] ? +1 : -1``.
+
+Correlation runs only after a start (``start_go``). The first interpolant of a
+pair that enters the port register two or more cycles after ``start_go`` has
+``u`` equal to ``CODE_AID``, and each further interpolant, on-time or half,
+adds 1 to ``u``.
+
+Integrations follow each other without a gap in interpolants. Each starts with
+a guard of 64 interpolants, in which no correlator adds, and then accumulates
+``2 * (L + 1)`` interpolants, where ``L = max(INT_LEN, 255)`` is read at the
+first interpolant of the integration. For each accumulated interpolant,
+correlator ``j`` (0 to ``N_CORR - 1``) adds::
+
+    C[j] = C[j] + y * c(u + j - N_CORR/2)
+
+``C[j]`` is 24 bits and wraps. The first accumulated interpolant of an
+integration replaces ``C[j]`` instead of adding to it. Correlator ``N_CORR/2``
+is the prompt, and ``N_CORR/2 - 1`` and ``N_CORR/2 + 1`` the early and late.
+
+The guard gives the peak search, the slip and the search-bin update time to
+finish with the correlators frozen, so their results never depend on clock
+ratios or on back-pressure.
+
+Measurement
+~~~~~~~~~~~
+
+At the end of integration ``i`` (its last accumulated interpolant, with index
+``u_end``, fraction ``f_end`` and pair number ``tag``) the channel forms:
+
+* ``p``, the index of the largest ``C[j]`` (signed), the lowest index on a tie;
+* ``valid``, true when ``C[p] >= VALID_THR`` as a signed comparison;
+* the code phase ``phi = (u_end + p - N_CORR/2) mod 32768``, the half-chip index
+  of the received code at the tagged interpolant.
+
+The slip ``S`` moves the replica. In track mode ``S = p - N_CORR/2``, which
+centres the prompt on the peak. In search mode ``S = N_CORR`` at the end of a
+dwell and 0 otherwise. The slip applies to the next integration, whose first
+accumulated interpolant has::
+
+    u = u_end + 64 + 1 + S       (mod 32768)
+
+The first integration after a start is measured from the aid, so its
+measurement is valid whenever the received code lies within the window, which
+is 7.5 chips either side of the prompt at ``N_CORR = 32``.
+
+Search bins
+~~~~~~~~~~~
+
+In search mode a dwell is ``DWELL + 1`` integrations. The integration RAM holds
+1,024 bins of 32 bits, two per word (bin ``2w`` in bits 31:0 of word ``w``).
+The dwell's bins are ``b(j) = (base + j) mod 1024``, with ``base`` reset to 0 and
+advanced by ``N_CORR`` (mod 1024) after each dwell. At the end of each
+integration of the dwell::
+
+    bin[b(j)] = |C[j]|                    first integration of the dwell
+    bin[b(j)] = bin[b(j)] + |C[j]|        later ones (32-bit wrap)
+
+At the end of the dwell the channel reports the largest of the dwell's
+``N_CORR`` new bin values and its bin index, the lowest index on a tie. Since
+``N_CORR`` is even, ``base`` is always even and each pair of bins is one RAM
+word. The RAM needs no clearing, because the first integration of a dwell
+overwrites its bins. In track mode the integration RAM is idle.
+
+Dumps
+~~~~~
+
+At the end of an integration its correlations are copied into the shadow
+registers when the previous dump has been sent completely. Otherwise the new
+integration is discarded: it gets no dump and no time-tag strobe, and the next
+dump that is sent carries the overrun flag. The peak search, the slip and the
+search bins use the correlators during the guard, so a discarded integration
+still moves the replica and still adds to the bins exactly as a retained one.
+
+A retained integration toggles ``stat_int_toggle`` and is sent as ``5 +
+N_CORR`` words on ``dump_*`` once its peak search (and, at a dwell end, the
+bin update) is done. The words are listed in :doc:`interface`. The toggle
+is a stage-6 register, so it has its new value in cycle c+6, where c is the
+tagged pair.
+
+Stop
+~~~~
+
+A ``start_stop`` pulse ends correlation: no integration after it is retained.
+The code generator stops reading and the code RAM enable goes low at once, in
+clk_adc, so that the channel reset that follows never lands on an enabled RAM
+cycle. When the dump in progress has been sent and the integration RAM is idle,
+the channel sends the one-word stop marker.
+
+Reset
+~~~~~
+
+``orx_ch_reset`` synchronizes ``rst_n`` and ``chan_rst_n`` in clk_adc. The
+channel reset (from either) holds everything except the configuration
+registers, ``CODE_ADDR``, ``BIN_ADDR`` and the RAM contents. After
+``chan_rst_n`` rises the channel stays in reset for 16 more cycles of clk_adc,
+then releases and raises ``stat_running``. The configuration registers are on
+``rst_n`` alone and keep their values through a stop. While the channel is in
+reset the port register captures nothing, the RAM enables are low and
+``dump_valid`` is low. In test mode both synchronizers pass their raw inputs.
+
+Top behaviour
+-------------
+
+Commands
+~~~~~~~~
+
+The parser takes one packet at a time from ``s_axis_cmd``. Register accesses to
+a channel go through that channel's ``orx_cfg_cdc``, one at a time, and the
+parser waits for each to finish. A register access to a channel is accepted
+only while the channel is running and no stop is pending (states RUN and
+STARTED below); otherwise it gets error 3 and nothing is written. A read
+produces one response record per register.
+
+Channel control
+~~~~~~~~~~~~~~~
+
+Each ``orx_chan_ctrl`` has a run bit, which sets after ``rst_n``, and drives
+``chan_rst_n = rst_n & (run | test_mode)``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Code
+     - Run bit
+     - ``chan_idle``
+     - Left by
+   * - RUN
+     - 0
+     - 1
+     - 0
+     - START: to STARTING. STOP: to STOPPING
+   * - STARTING
+     - 1
+     - 1
+     - 0
+     - start pulse sent: to STARTED. START time out of range: to RUN
+   * - STARTED
+     - 2
+     - 1
+     - 0
+     - STOP: to STOPPING
+   * - STOPPING
+     - 3
+     - 1
+     - 0
+     - stop marker consumed: to STOPPED
+   * - STOPPED
+     - 4
+     - 0
+     - 1
+     - START: to RESTART_WAIT
+   * - RESTART_WAIT
+     - 5
+     - 0
+     - 1
+     - minimum idle time over: to RESTARTING. STOP: to STOPPED
+   * - RESTARTING
+     - 6
+     - 1
+     - 0
+     - ``stat_running`` seen: to STARTING. STOP: to STOPPED
+
+The states after ``rst_n`` are RUN once ``stat_running`` has been seen, and
+RESTARTING before that (code 6 with the run bit set and ``chan_idle`` low).
+
+* A STOP in RUN or STARTED waits until the channel's configuration handshake
+  is idle, then sends a stop request into clk_adcN (``start_stop``). Register
+  accesses to the channel are refused from the moment the STOP is accepted.
+  When the formatter consumes the channel's stop marker, the run bit clears,
+  ``chan_idle`` rises, both sides of the dump FIFO and the time-tag queue are
+  held in reset, and an event record (stopped) is written.
+* A STOP in RESTART_WAIT or RESTARTING cancels the restart: the run bit clears
+  (or stays clear), ``chan_idle`` rises, and the stopped event is written. No
+  request is sent, because the channel has no clock that can be relied on and
+  its FIFO is empty.
+* ``chan_idle`` stays high at least ``MIN_IDLE`` core cycles. A START that
+  comes earlier waits in RESTART_WAIT.
+* In RESTARTING the run bit is set and ``chan_idle`` low. When the clock
+  returns the partition counts 16 cycles and raises ``stat_running``. Once it
+  is seen in clk_core, the FIFO and time-tag queue leave reset and the start
+  sequence below runs.
+* STOP in STOPPED or STOPPING, and START in STARTING, STARTED or STOPPING, get
+  error 5 and change nothing.
+
+Start sequence
+~~~~~~~~~~~~~~
+
+A START carries a time ``Ts``, the code phase ``phi_s`` expected at ``Ts`` (in
+units of 2^-16 half-chip, 31 bits) and the code rate ``R`` (in 2^-24
+half-chips per core cycle). The channel does not wait for ``Ts``. When the
+sequence begins (handshake idle) the controller picks ``t0 = T + 64``, where
+``T`` is the time base in that cycle, and computes::
+
+    delta = t0 - Ts                        (signed)
+    phi0  = phi_s + ((delta * R) >>> 8)    (mod 2**31)
+
+If ``|delta| >= 2**24`` the START gets error 4 and the channel goes back to
+RUN. Otherwise the controller writes ``CODE_AID = phi0[30:16]`` through the
+configuration handshake, and when the time base equals ``t0`` it sends the
+start pulse into clk_adcN and writes an event record (started, with ``t0``).
+The pulse reaches ``start_go`` after the synchronizer, three to four clk_adc
+cycles later, and the software allows for that latency in ``phi_s``.
+
+Dump path and time tags
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel's dump words cross in ``orx_dump_fifo`` with their last flag.
+``orx_time_tag`` synchronizes ``stat_int_toggle`` with two flops; in the core
+cycle in which the synchronized toggle differs from its previous value it
+pushes the time base into a two-entry queue. The formatter pops one tag with
+each dump header. The time tag of a dump is therefore the time base of the
+second or third core clock edge after the toggle changes.
+
+The formatter serves the four FIFOs and its own response queue in round robin.
+It takes a whole dump from a channel before it moves on, and writes the
+records listed in :doc:`interface` into the measurement buffer. A stopped
+channel's FIFO is skipped. Records of one channel, and responses, keep their
+order. Records of different sources interleave in any order.
+
+The measurement buffer holds 512 records. When it is full the formatter
+stalls, the FIFOs fill, and the channels discard integrations (overrun). The
+parser also stalls on a full response queue, with ``s_axis_cmd_tready`` low.
+
+Resets
+------
+
+``rst_n`` asserts asynchronously in every domain and is released through a
+synchronizer in each: clk_core, the four top clk_adcN slices and each
+partition. A global reset returns every register, both time bases and every
+queue to its reset value. It keeps the RAM contents, which nothing reads before
+they are written again, except the code RAM, which software reloads.
+
+A channel's own reset comes only from the stop and restart sequence above. It
+resets the channel partition except its configuration registers, and the
+channel's FIFO and time-tag queue. The other channels and the top are not
+touched.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+* ``s_axis_cmd_tready`` is low while clk_core is in reset;
+* ``m_axis_meas_tvalid`` is low while clk_core is in reset;
+* samples are dropped while their channel is in reset;
+* any access to a channel that is stopping, stopped or restarting gets error 3.
+
+Clock stop
+----------
+
+A stopped channel has no clock. Every path between domains is a bounded
+crossing (7.0 ns) and every top register that the channel's clock drives is in
+reset while it is stopped, so a stopped clock needs no timing mode of its own.
+Reset holds every RAM enable low, so a runt pulse of a stopping clock writes
+nothing.
+
+Sizes
+-----
+
+``N_CORR`` is 32 (the module default of ``orx_channel``). It may be set from 24
+to 40, and must be even. The search rate is ``N_CORR`` half-chips per dwell.
