@@ -161,7 +161,8 @@ to 0. Each valid pair advances it once::
 so ``P`` crosses at most one multiple of 2^31 per pair. A crossing
 (``P[31] != P_old[31]``) produces one interpolant for that pair: an *on-time*
 interpolant when ``P`` wrapped (``P[31] == 0``), a *half* interpolant otherwise.
-On-time interpolants sit at chip centres and half interpolants at chip edges.
+Once the loop is locked, on-time interpolants sit at chip centres and half
+interpolants at chip edges.
 The programmed chip rate is at most 50 Mchip/s, so interpolants arrive at most
 once per cycle.
 
@@ -190,7 +191,7 @@ The detector keeps the last half interpolant ``yh`` and the last on-time
 interpolant ``yo``, both reset to 0. A half interpolant sets ``yh = y``. An
 on-time interpolant produces one error and then sets ``yo = y``::
 
-    err = (yh * (yo - y)) >>> 4
+    err = (yh * (y - yo)) >>> 4
 
 Loop filter
 ~~~~~~~~~~~
@@ -276,7 +277,8 @@ At the end of integration ``i`` (its last accumulated interpolant, with index
 ``u_end``, fraction ``f_end`` and pair number ``tag``) the channel forms:
 
 * ``p``, the index of the largest ``C[j]`` (signed), the lowest index on a tie;
-* ``valid``, true when ``C[p] >= VALID_THR`` as a signed comparison;
+* ``valid``, true when ``C[p] >= VALID_THR``, both read as signed 24-bit
+  numbers;
 * the code phase ``phi = (u_end + p - N_CORR/2) mod 32768``, the half-chip index
   of the received code at the tagged interpolant.
 
@@ -304,7 +306,8 @@ integration of the dwell::
     bin[b(j)] = bin[b(j)] + |C[j]|        later ones (32-bit wrap)
 
 At the end of the dwell the channel reports the largest of the dwell's
-``N_CORR`` new bin values and its bin index, the lowest index on a tie. Since
+``N_CORR`` new bin values (unsigned) and its bin index, the one with the
+lowest ``j`` on a tie. Since
 ``N_CORR`` is even, ``base`` is always even and each pair of bins is one RAM
 word. The RAM needs no clearing, because the first integration of a dwell
 overwrites its bins. In track mode the integration RAM is idle.
