@@ -503,6 +503,41 @@ reset while it is stopped, so a stopped clock needs no timing mode of its own.
 Reset holds every RAM enable low, so a runt pulse of a stopping clock writes
 nothing.
 
+Typical settings
+----------------
+
+These settings track a 50 Mchip/s code (4.8 samples per chip) with a
+frequency offset of up to 200 ppm on the reference model, with every
+integration valid at a signal of 150 LSB against noise of 40 LSB rms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Value
+     - Note
+   * - CTRL
+     - 0x3 (track), 0x7 (search)
+     - loop and AGC on
+   * - NCO_INC
+     - 0x6AAA_AAAB
+     - 50 / 120 chip per pair
+   * - MU_RECIP
+     - 614
+     - ``floor(2**40 / NCO_INC)``
+   * - LOOP_GAIN
+     - 0x0000_030C
+     - ``kp`` 12, ``ki`` 3; 11/2 to 14/5 also lock
+   * - AGC_LEVEL
+     - 0x0030_0008
+     - low 8, high 48; the gain settles near 96
+   * - VALID_THR
+     - 8000
+     - locked peaks 15,000 to 23,000 at INT_LEN 255
+   * - INT_LEN
+     - 255
+     - 5.76 us per integration with the guard
+
 Sizes
 -----
 
