@@ -358,8 +358,8 @@ Commands
 The parser takes one packet at a time from ``s_axis_cmd``. Register accesses to
 a channel go through that channel's ``orx_cfg_cdc``, one at a time, and the
 parser waits for each to finish. A register access to a channel is accepted
-only while the channel is running and no stop is pending (states RUN and
-STARTED below); otherwise it gets error 3 and nothing is written. A read
+only while the channel is running and no stop is pending (states RUN,
+STARTING and STARTED below); otherwise it gets error 3 and nothing is written. A read
 produces one response record per register.
 
 Channel control
@@ -498,8 +498,10 @@ Clock stop
 ----------
 
 A stopped channel has no clock. Every path between domains is a bounded
-crossing (7.0 ns) and every top register that the channel's clock drives is in
-reset while it is stopped, so a stopped clock needs no timing mode of its own.
+crossing (7.0 ns), and every top register that the channel's clock drives is
+either in reset or idle while it is stopped (the receive half of the
+configuration handshake and the slice's reset synchronizer are idle), so a
+stopped clock needs no timing mode of its own.
 Reset holds every RAM enable low, so a runt pulse of a stopping clock writes
 nothing.
 

@@ -1,0 +1,435 @@
+Montijo-ORX floorplan and clocking
+==================================
+
+The four channel partitions are stacked north to south as west-to-east
+strips, channel 0 northmost, so samples enter on the west edge and dumps leave
+on the east. A 20 um port strip runs along the west edge, a 20 um routing
+channel lies north of each partition, and the top logic and the measurement
+buffer fill an east region at full height.
+
+Every size below is a first cut from register counts. The first synthesis
+replaces these numbers, and the outline is fixed at RTL freeze. Figures marked
+(estimate) rest on a guessed delay or cell count rather than on a report.
+
+Area estimate
+-------------
+
+We count the registers that the specification defines and price them at
+63.5 um2 for a scan flop with reset (``sg13g2_sdfrbpq_1``). Every other cell is
+taken at about 10 um2, and the cell totals are the expected 17,000 per
+partition and 10,000 in the top. RAM areas are the datasheet sizes.
+
+.. list-table:: Partition flops at ``N_CORR`` = 32 (estimate)
+   :header-rows: 1
+
+   * - Group
+     - Flops
+   * - Correlators and shadow registers (2 x 32 x 24 bits)
+     - 1,536
+   * - Front end and loops, sample port to loop filter
+     - 310
+   * - Code generator (RAM output register, code windows, replica index)
+     - 200
+   * - Configuration, status and read data
+     - 240
+   * - Peak search, slip and integration counters
+     - 150
+   * - Search bins (RAM output register, write data, dwell peak)
+     - 200
+   * - Dump unit and reset counter
+     - 55
+   * - Total
+     - about 2,700
+
+.. list-table:: Top flops (estimate)
+   :header-rows: 1
+
+   * - Group
+     - Flops
+   * - Dump FIFO storage (4 x 16 x 33 bits)
+     - 2,112
+   * - FIFO pointers and their synchronizers
+     - 160
+   * - Time-tag synchronizers and queues
+     - 400
+   * - Configuration crossings
+     - 320
+   * - Channel controllers
+     - 520
+   * - Command parser, registers and time base
+     - 270
+   * - Response queue, formatter and streamer
+     - 380
+   * - Reset synchronizers
+     - 10
+   * - Total
+     - about 4,200
+
+The FIFO storage is half of the top's flops. It is the first place to look if
+the east region comes out too full.
+
+.. list-table:: Area and outline
+   :header-rows: 1
+
+   * - Item
+     - Partition (um2)
+     - Top (um2)
+   * - Flops at 63.5 um2
+     - 171,500
+     - 266,700
+   * - Other cells at 10 um2
+     - 143,000 (14,300 cells)
+     - 58,000 (5,800 cells)
+   * - Code RAM, 416.64 x 191.34 um
+     - 79,720
+     -
+   * - Integration RAM or measurement buffer, 784.48 x 191.34 um
+     - 150,102
+     - 150,102
+   * - Total
+     - 544,300
+     - 474,800
+   * - Area needed at the starting utilization
+     - 1,027,000 at 53%
+     - 879,300 at 54%
+
+Each further pair of correlators adds 96 flops and about 200 other cells
+(8,100 um2), so ``N_CORR`` = 40 adds about 33,000 um2 and 115 um of partition
+width. ``N_CORR`` is therefore settled before the outline.
+
+Outline
+-------
+
+We keep the partition 540 um high. That leaves 349 um of logic under the RAM
+row and keeps the die close to square. The partition is then 1,900 um wide
+(1,026,000 um2, 53.0%).
+
+A routing channel carries three nets and their repeaters: clk_adcN eastward,
+the clk_scan branch westward and ``chan_idle[N]`` westward. Five cell rows
+(18.9 um) hold the repeaters, so the channel is 20 um wide, against a limit of
+30 um. Nothing else is routed or placed in it.
+
+The stack is 4 x 540 + 4 x 20 = 2,240 um high. The east region needs
+879,300 / 2,240 = 393 um, and we take 395 um (53.7%).
+
+.. list-table:: Regions, origin at the south-west corner
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+   * - Port strip
+     - 0 to 20
+     - 0 to 2,240
+   * - Channel 0
+     - 20 to 1,920
+     - 2,220 to 2,240
+   * - Partition 0
+     - 20 to 1,920
+     - 1,680 to 2,220
+   * - Channel 1
+     - 20 to 1,920
+     - 1,660 to 1,680
+   * - Partition 1
+     - 20 to 1,920
+     - 1,120 to 1,660
+   * - Channel 2
+     - 20 to 1,920
+     - 1,100 to 1,120
+   * - Partition 2
+     - 20 to 1,920
+     - 560 to 1,100
+   * - Channel 3
+     - 20 to 1,920
+     - 540 to 560
+   * - Partition 3
+     - 20 to 1,920
+     - 0 to 540
+   * - East region
+     - 1,920 to 2,315
+     - 0 to 2,240
+
+The block is 2,315 x 2,240 um (5.19 mm2). All four partitions are placed in
+R0.
+
+Utilization is measured by a project script. Partition utilization is (cells +
+RAMs) / partition area, and top utilization is (top cells + measurement buffer)
+/ east region. The channels and the port strip are reported on their own.
+
+Partition placement
+-------------------
+
+* Both RAMs sit along the north edge in R0, so their pins (bottom edge,
+  Metal2) face south into the logic. The integration RAM is flush with the
+  east edge. The code RAM is centred between the front end and the
+  integration RAM, above the correlator bank.
+* The RAM row uses 400 + 416.64 + 784.48 = 1,601 um of the 1,900 um width,
+  which leaves about 90 um on each side of the code RAM for the routes from
+  the front end and to the integration engine. Each RAM has a 10 um halo.
+* The front end (sample port to NCO) fills the west 400 um at full height. The
+  correlator bank lies under the code RAM, the integration engine under the
+  integration RAM, and the dump and configuration units at the east edge.
+* ``orx_ch_reset`` is placed at the centre of the partition, at the root of
+  both reset trees.
+* The code RAM output goes straight into a register at the macro pins, with
+  no logic between. The code window register is copied once per eight
+  correlators to keep its fanout local.
+
+.. list-table:: Partition pins, north to south
+   :header-rows: 1
+
+   * - Edge
+     - Order
+   * - West (Metal3)
+     - ``smp_data[19:10]``, ``clk_adc`` at mid-height, ``smp_valid``,
+       ``smp_data[9:0]``
+   * - East (Metal3)
+     - ``cfg_*``, ``start_go``, ``start_stop``, ``rst_n``, ``chan_rst_n``,
+       ``test_mode``, ``scan_en``, ``stat_running``, ``stat_int_toggle``,
+       ``dump_*``, ``scan_in[3:0]``, ``scan_out[3:0]``
+
+The resets enter near mid-height, so their path to the synchronizers at the
+centre stays short.
+
+Top placement
+-------------
+
+* The port strip holds the input buffers of the sample ports, their hold
+  delay cells and the four clk_adcN clock muxes, each in its own channel's
+  band.
+* Each channel's dump FIFO, time tag, configuration crossing and controller
+  sit in the east region beside their partition's east edge. The clk_core
+  mux sits next to the clk_core pin.
+* The measurement buffer is rotated R90 (191.34 um wide, 784.48 um high) and
+  centred at mid-height. Its pins face east, toward the formatter, the
+  streamer and the command parser, which sit with the AXI ports at the middle
+  of the east edge. The FIFO read data reaches the formatter over the buffer
+  on Metal5 and TopMetal1, because the buffer blocks only Metal1 to Metal4.
+* Bands 1 and 2 are the crowded part of the east region, since the buffer
+  takes half of their width. The core logic that does not touch the buffer
+  (parser registers, time base) may spread into bands 0 and 3.
+
+.. list-table:: Block pins, north to south
+   :header-rows: 1
+
+   * - Edge
+     - Order
+   * - West
+     - per channel band, channel 0 first: ``chan_idle[N]`` beside channel N,
+       ``adcN_data[19:10]``, ``clk_adcN`` in line with the partition's
+       ``clk_adc`` pin, ``adcN_valid``, ``adcN_data[9:0]``
+   * - East, band N
+     - ``scan_in`` and ``scan_out`` of chains 4N to 4N+3 and 16+N
+   * - East, middle
+     - ``s_axis_cmd_*``, ``clk_core``, ``rst_n``, ``clk_scan``,
+       ``test_mode``, ``scan_en``, ``scan_in[20]``, ``scan_out[20]``,
+       ``m_axis_meas_*``
+
+Power grid
+----------
+
+The partitions use Metal1 rails, horizontal Metal5 straps and vertical
+TopMetal1 straps, and their supply pins are the TopMetal1 straps. The RAMs
+get Metal5 straps across their Metal4 supply pins. The top uses the same
+layers in the east region and the port strip, and carries the chip's power on
+horizontal TopMetal2 stripes, which are the block's supply pins. TopVia2 joins
+them to every partition TopMetal1 pin that they cross.
+
+The limit is 2.5% static IR drop per rail, 30 mV at 1.2 V. A partition's
+current passes through the top's TopMetal2 before it reaches the partition's
+own grid, so the two drops add. We give the partition 1.5% (18 mV), because
+its current reaches each cell on the thin lower layers, and the top 1.0%
+(12 mV). The partition's figure counts from its TopMetal1 pins, the top's
+from its TopMetal2 pins to the partition pins and its own cells.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+     - Covers
+   * - func
+     - clk_adc0 to clk_adc3 (8.333 ns), clk_core (10.0 ns)
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - normal operation with any subset of channels stopped
+   * - shift
+     - clk_scan (40.0 ns)
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - scan shift
+
+In the partition both clocks are created on the port ``clk_adc``, clk_adc in
+func and clk_scan in shift.
+
+A stopped channel needs no mode of its own. Its clock launches nothing, and
+every path out of its domain is a bounded crossing whose check does not
+depend on the launch clock running. The top registers on that clock are held
+in reset while it is stopped (FIFO write side), or are idle, because a STOP
+waits for the configuration handshake to finish. Reset holds every RAM enable
+low, so a runt pulse of a stopping clock writes nothing.
+
+Clock trees
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Share
+   * - Skew per domain
+     - 0.6 ns
+     - 0.35 ns inside a partition, 0.25 ns between the top tree and the
+       partition
+   * - Insertion from block pin to flop
+     - 4.6 ns
+     - 2.7 ns inside a partition, the rest in the port strip and the top
+
+* The partition tree runs as a trunk from the west pin to the centre and is
+  balanced from there. Insertion inside the partition is at most 2.7 ns, and
+  skew at most 0.35 ns.
+* clk_adcN leaves its mux in the port strip to the partition pin and, along
+  channel N, to the east region. The top tree there is balanced to the
+  partition's insertion from its timing view within 0.25 ns, which keeps the
+  domain within 0.6 ns.
+* The port strip adds about 0.4 ns (estimate) ahead of the partition, so
+  partition flops see at most 3.1 ns and the top slice flops at most 3.35 ns.
+  That leaves 1.25 ns of the 4.6 ns limit. The 1,900 um route along the
+  channel takes about 1.2 ns (estimate), so the top slice tree is delayed to
+  match, never hurried.
+* clk_core enters at the middle of the east edge and its tree stays in the
+  east region. It needs no balancing against the other domains.
+* clk_scan enters on the east edge, feeds the clk_core mux and runs along
+  each channel to its clk_adcN mux.
+* RAM clocks are not tapped early. Clock to output is 6.4 to 6.6 ns at the
+  slow corner, which leaves about 1.1 ns (estimate) for the wire and the setup
+  of the register at the macro pins.
+* Clock gates (``orx_clk_gate``, ``sg13g2_slgcp_1``, test enable on
+  ``scan_en``) cover the shadow registers, the configuration registers and
+  the integration engine.
+
+Crossings
+~~~~~~~~~
+
+The five functional clocks are asynchronous. The SDC does not use
+``set_clock_groups``, because that would also remove the bound on the
+crossings. Each ordered pair of clocks instead gets ``set_max_delay 7.0
+-ignore_clock_latency`` and ``set_false_path -hold``. Each exception names its
+launch and capture clocks, and its expanded endpoint list is kept under
+``runs/``, as "False Path vs Multicycle Path: Prove the Exception Before
+Adding It" asks in its section "Prove the exception survived the
+implementation".
+
+The bound comes from the Gray-coded FIFO pointers. Two bits that change at
+successive launch edges must reach the synchronizer in that order. The
+``-ignore_clock_latency`` delay leaves out the launch skew (up to 0.6 ns) and
+the setup uncertainty, so with the shortest launch period::
+
+    D + 0.6 + 0.25 < 8.333 ns   so   D < 7.48 ns
+
+We use 7.0 ns, a margin of 0.48 ns. A bound of 8.0 ns would let two bits from
+successive launches arrive together. Launches on clk_core (10.0 ns) have more
+room, and one bound for every crossing keeps the SDC simple.
+
+The data of the configuration handshake is held before its request toggles
+and settles within 7.6 ns, which is less than the capture period (8.333 ns or
+more) that the request's second synchronizer stage adds. The same bound
+applies to the asynchronous inputs ``rst_n`` and ``chan_rst_n`` at the
+synchronizers.
+
+Sample port timing
+~~~~~~~~~~~~~~~~~~
+
+The sample ports are source-synchronous. Their input delays (0.6 ns and
+3.8 ns) count from clk_adcN at the pin, so the full insertion delay ``L`` to
+the port register enters both checks. With ``d`` the data path through the
+port strip::
+
+    setup   3.8 + d_max + t_setup + 0.25 <= 8.333 + L_slow
+    hold    0.6 + d_min >= L_fast + t_hold + 0.05
+
+At the fast corner ``L`` is about 1.5 ns (estimate), so each sample input
+needs about 1.0 ns of added delay, four ``sg13g2_dlygate4sd3_1`` cells in the
+port strip. The same cells take about 2.4 ns at the slow corner, which still
+leaves about 4 ns of setup slack against ``L_slow`` of 2.75 ns or more
+(estimate). The port registers stay on the balanced tree and are not clocked
+early.
+
+Every other port counts from the mean clock arrival at its registers.
+``chan_idle[N]`` crosses the block along channel N, about 2,000 um, and
+takes about 1.5 ns (estimate) of the 5.2 ns left after its 4.5 ns output
+delay and the uncertainty.
+
+Resets
+------
+
+``rst_n`` is synchronized in every domain: clk_core, the four top clk_adcN
+slices and each partition. Inside a partition, ``orx_ch_reset`` synchronizes
+``rst_n`` and ``chan_rst_n`` at the centre, and each output drives a tree that
+the flow builds by script from there. The ``rst_n`` tree reaches the
+configuration registers (``CODE_ADDR`` and ``BIN_ADDR`` included), and the
+channel tree reaches everything else.
+
+The release must meet recovery within one 8.333 ns cycle at the slow corner
+and removal at the fast corner, with no exception. The synchronizer flop sits
+on the same balanced clock tree as the flops it releases, so the insertion
+delay cancels and only the 0.35 ns partition skew remains::
+
+    recovery   t_cq + t_tree + t_rec <= 8.333 - 0.25 - 0.35
+    removal    t_cq + t_tree >= t_rem + 0.05 + 0.35
+
+The tree reaches the farthest corner, about 1,220 um from the centre, in
+about 1.5 ns at the slow corner (estimate), far inside the 7.7 ns that
+recovery allows. At the fast corner the synchronizer output and the tree take
+about 0.8 ns (estimate), which exceeds the 0.4 ns of skew and uncertainty plus
+the removal time of the flops.
+
+``chan_rst_n`` is driven by one top cell as ``rst_n & (run | test_mode)``. In
+test mode the synchronizers pass their raw inputs, so in shift no scan flop
+reaches a reset pin.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Length (estimate)
+   * - 0 to 15, chain 4N + k
+     - partition N, chain k
+     - about 680 flops
+   * - 16 to 19
+     - top clk_adcN slice (FIFO storage and write side)
+     - about 560 flops
+   * - 20
+     - clk_core
+     - about 1,960 flops
+
+* Scan flops keep their reset, and every register is on clk_scan in test
+  mode through its domain's clock mux.
+* No chain crosses a domain or ends on the first stage of a synchronizer.
+* RAM enables are held low in test mode.
+* The flow's scan stage stitches every chain. The partition's scan ports
+  already exist in its RTL.
+* The clk_core chain is the longest, so one load takes about 1,960 shift
+  cycles (78 us at 25 MHz). The interface gives clk_core a single chain, so
+  it is not split.
+
+Open points
+-----------
+
+* The register counts, cell areas, delays and chain lengths above are
+  estimates. The first synthesis and the first clock tree replace them, and
+  the outline is fixed at RTL freeze.
+* The measurement buffer crowds bands 1 and 2 of the east region. If the
+  placed utilization there is high, the core logic moves into bands 0 and 3
+  before the region is widened.
+* In shift, clk_scan reaches the top clk_adcN slices through the west muxes,
+  about 2.5 ns (estimate) later than the clk_core flops. The functional paths
+  between those domains are still timed in shift, so their hold is checked
+  once the first shift constraints run.

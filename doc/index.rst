@@ -1,0 +1,11 @@
+Montijo-ORX
+===========
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   floorplan
+   integration
+   design_review

@@ -1,0 +1,210 @@
+Montijo-ORX integration notes
+=============================
+
+Montijo-ORX sits between four ADCs on its west edge and the terminal's
+command and measurement streams on its east edge. Each ADC drives its own
+sample clock, and the block tells the ADC sequencer through ``chan_idle`` when
+that clock may stop. The ports and registers are given in :doc:`interface`,
+and the layout in :doc:`floorplan`.
+
+ADC sequencer
+-------------
+
+``chan_idle[N]`` high means that channel N is stopped and held in reset. The
+sequencer follows these rules:
+
+* The ADC may stop clk_adcN only after ``chan_idle[N]`` has risen. It may stop
+  it at any phase, and a runt pulse on the way down does no harm.
+* While ``chan_idle[N]`` is low, clk_adcN must run. This includes the time
+  after ``rst_n``, when every ``chan_idle`` is low.
+* When ``chan_idle[N]`` falls, the ADC brings its clock back. The clock must
+  return as full cycles. The channel stays in reset for 16 cycles of the
+  returned clock and then raises ``stat_running``.
+* ``adcN_valid`` may be low in any cycle. Samples that arrive while the
+  channel is in reset are dropped.
+
+``chan_idle`` stays high for at least ``MIN_IDLE`` core cycles (reset value
+1000, which is 10 us). Software sets ``MIN_IDLE`` to the sequencer's longest
+reaction time, from ``chan_idle[N]`` rising to clk_adcN having stopped,
+rounded up to core cycles. A restart that comes earlier waits for it, so a
+late clock stop can never hit a running channel.
+
+``chan_idle`` is launched on clk_core with a 4.5 ns output delay against it. A
+sequencer on another clock must synchronize it.
+
+Software sequences
+------------------
+
+All commands go to ``s_axis_cmd``. Results, errors and events come back as
+records on ``m_axis_meas``. ``CHAN_STATE`` (top register 0x04) shows each
+controller's state.
+
+Configure after reset
+~~~~~~~~~~~~~~~~~~~~~
+
+#. Wait until ``CHAN_STATE`` shows the channel in RUN (0). Until then the
+   channel is in RESTARTING, and register accesses get error 3.
+#. Set the time base with LOAD_TIME.
+#. Load the code. Write ``CODE_ADDR`` = 0, then WRITE_FIXED 512 words to
+   ``CODE_DATA``. The code RAM keeps its contents through a stop but must be
+   reloaded after every ``rst_n``.
+#. Write ``NCO_INC``, ``MU_RECIP`` = floor(2^40 / ``NCO_INC``),
+   ``LOOP_GAIN``, ``INT_LEN``, the AGC registers, ``VALID_THR``, ``DWELL``
+   and last ``CTRL``.
+
+At 50 Mchip/s, for example, ``NCO_INC`` = round(50 / 120 x 2^32) =
+1,789,569,707 and ``MU_RECIP`` = 614.
+
+Start
+~~~~~
+
+A START carries a time ``Ts``, the code phase ``phi_s`` expected at ``Ts`` and
+the code rate ``R``. The channel does not wait for ``Ts``. The controller picks
+``t0 = T + 64`` from the time base ``T`` and extrapolates the aid to it::
+
+    delta    = t0 - Ts
+    phi0     = phi_s + ((delta * R) >>> 8)      (mod 2**31)
+    CODE_AID = phi0[30:16]
+
+``phi_s`` is in units of 2^-16 half-chip and ``R`` in 2^-24 half-chips per core
+cycle. At 50 Mchip/s the code advances one half-chip per core cycle, so
+``R`` = 2^24. A ``delta`` of 1,000 cycles then adds 1,000 half-chips to
+``phi_s``.
+
+``Ts`` must lie within 2^24 core cycles (167.8 ms) of ``t0``. Otherwise the
+START gets error 4 and the channel returns to RUN without a start.
+
+The start pulse leaves the controller when the time base equals ``t0``, and
+the started event record carries ``t0``. The pulse reaches the channel 3 to 4
+clk_adc cycles later. Software adds the code phase of that latency to
+``phi_s``. The remaining one-cycle spread is 0.42 chip at 50 Mchip/s, well
+inside the 7.5-chip window.
+
+Stop
+~~~~
+
+A STOP lets the dump in progress finish, and the channel then sends its stop
+marker. When the marker has been taken, a stopped event record is written
+and ``chan_idle[N]`` rises. From the moment the STOP is accepted, register
+accesses to the channel get error 3, until ``stat_running`` is seen after the
+restart.
+
+Restart
+~~~~~~~
+
+A START to a stopped channel restarts it. The controller waits out
+``MIN_IDLE``, lowers ``chan_idle[N]``, waits for ``stat_running`` and then runs
+the start sequence above. The configuration registers and the code RAM have
+kept their contents, so nothing is written again, and ``CODE_AID`` is
+overwritten by the aid. Software gives the ``Ts`` and ``phi_s`` of its own
+prediction, and the controller extrapolates them to the actual start.
+
+A STOP sent before the restart completes (states RESTART_WAIT and
+RESTARTING) cancels it, and ``chan_idle[N]`` rises at once. A channel whose
+ADC is off after ``rst_n`` is stopped the same way, without its clock.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS at 1.2 V. Its supply pins are
+horizontal TopMetal2 stripes across the whole block, and the chip grid
+connects to them on TopMetal2. Inside, TopVia2 joins the stripes to each
+partition's TopMetal1 supply pins. The RAM array supply is joined to VDD
+inside the block.
+
+Nothing of the chip may be routed over the block except power on TopMetal2.
+The block's 2.5% IR-drop budget per rail counts from its TopMetal2 pins.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Edge
+   * - clk_adc0 to clk_adc3
+     - ADC N
+     - 8.333 ns
+     - west
+   * - clk_core
+     - terminal synthesizer
+     - 10.0 ns
+     - east
+   * - clk_scan
+     - tester, shift only
+     - 40.0 ns
+     - east
+
+The five functional clocks are asynchronous to each other, and no phase
+relation between them is needed. clk_scan is used only in scan shift.
+
+``test_mode`` is static and tied low in operation. The clock muxes are plain
+multiplexers, so ``test_mode`` may change only while the clocks are stopped
+or ``rst_n`` is asserted.
+
+Scan and test
+-------------
+
+The block has 21 scan chains on ``scan_in[20:0]`` and ``scan_out[20:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+   * - 4N to 4N + 3
+     - partition N
+   * - 16 + N
+     - top clk_adcN slice
+   * - 20
+     - clk_core
+
+With ``test_mode`` high every register runs on clk_scan, the reset
+synchronizers pass ``rst_n`` straight through, and the RAM enables are held
+low. ``scan_en`` selects shift and also enables the clock gates. Shift is the
+only timed test mode. Capture paths between two domains are not timed on
+clk_scan, so patterns that capture across a domain boundary should be
+masked.
+
+Reset
+-----
+
+``rst_n`` is asynchronous and low active. It asserts at once in every domain
+and is released through a synchronizer in each: clk_core, the four top
+clk_adcN slices and the four partitions. A domain whose clock is stopped
+stays in reset until its clock runs. ``s_axis_cmd_tready`` rises no earlier
+than the second core clock edge after ``rst_n`` rises.
+
+A channel reset comes only from the stop and restart sequence and touches no
+other channel or the top.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Per
+     - Contents
+   * - GDS
+     - block
+     - full layout, partitions included
+   * - LEF
+     - block
+     - outline, pins, obstructions up to TopMetal1, TopMetal2 supply pins
+   * - Liberty
+     - corner (slow 1.08 V 125 C, typical 1.2 V 25 C, fast 1.32 V -40 C)
+     - port timing of the block
+   * - Netlist
+     - block
+     - final Verilog netlist with the partitions
+   * - SPEF
+     - corner
+     - extracted parasitics, max RC at slow and min RC at fast
+   * - SDC
+     - mode (func, shift)
+     - clocks, case analysis, port budgets and crossing bounds
