@@ -433,6 +433,10 @@ RESTARTING before that (code 6 with the run bit set and ``chan_idle`` low).
   sequence below runs.
 * STOP in STOPPED or STOPPING, and START in STARTING, STARTED or STOPPING, get
   error 5 and change nothing.
+* A STOP in STARTING waits, with ``s_axis_cmd_tready`` low, until the start
+  sequence ends, and then applies.
+* A START in RESTART_WAIT or RESTARTING replaces the aid of the START that is
+  waiting, without an error.
 
 Start sequence
 ~~~~~~~~~~~~~~
@@ -448,8 +452,11 @@ sequence begins (handshake idle) the controller picks ``t0 = T + 64``, where
 
 If ``|delta| >= 2**24`` the START gets error 4 and the channel goes back to
 RUN. Otherwise the controller writes ``CODE_AID = phi0[30:16]`` through the
-configuration handshake, and when the time base equals ``t0`` it sends the
-start pulse into clk_adcN and writes an event record (started, with ``t0``).
+configuration handshake, and 64 core cycles after it took ``T`` (when the time
+base equals ``t0``, unless a LOAD_TIME came in between) it sends the start pulse
+into clk_adcN and writes an event record (started, with the time base in that
+cycle). If the CODE_AID write has not completed by then, the pulse waits for
+it.
 The pulse reaches ``start_go`` after the synchronizer, three to four clk_adc
 cycles later, and the software allows for that latency in ``phi_s``.
 
@@ -463,7 +470,8 @@ pushes the time base into a two-entry queue. The formatter pops one tag with
 each dump header. The time tag of a dump is therefore the time base of the
 second or third core clock edge after the toggle changes.
 
-The formatter serves the four FIFOs and its own response queue in round robin.
+The formatter serves the four FIFOs in round robin, and the record registers of
+the controllers and the parser (responses, errors and events) ahead of them.
 It takes a whole dump from a channel before it moves on, and writes the
 records listed in :doc:`interface` into the measurement buffer. A stopped
 channel's FIFO is skipped. Records of one channel, and responses, keep their
@@ -471,7 +479,8 @@ order. Records of different sources interleave in any order.
 
 The measurement buffer holds 512 records. When it is full the formatter
 stalls, the FIFOs fill, and the channels discard integrations (overrun). The
-parser also stalls on a full response queue, with ``s_axis_cmd_tready`` low.
+parser also stalls, with ``s_axis_cmd_tready`` low, while its record register
+is full.
 
 Resets
 ------

@@ -1,0 +1,42 @@
+// Records out as two AXI4-Stream beats, bits 63:32 first.
+module orx_out_stream (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        record_valid,
+  input  logic [63:0] record_data,
+  output logic        record_pop,
+
+  output logic [31:0] m_axis_meas_tdata,
+  output logic        m_axis_meas_tvalid,
+  input  logic        m_axis_meas_tready,
+  output logic        m_axis_meas_tlast
+);
+
+  logic [63:0] record;
+  logic        second_beat;
+  logic        beat_taken;
+  logic        load;
+
+  assign beat_taken = m_axis_meas_tvalid && m_axis_meas_tready;
+  assign load = !m_axis_meas_tvalid || (beat_taken && second_beat);
+  assign record_pop = load && record_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record <= '0;
+      second_beat <= 1'b0;
+      m_axis_meas_tvalid <= 1'b0;
+    end else if (load) begin
+      record <= record_data;
+      second_beat <= 1'b0;
+      m_axis_meas_tvalid <= record_valid;
+    end else if (beat_taken) begin
+      second_beat <= 1'b1;
+    end
+  end
+
+  assign m_axis_meas_tdata = second_beat ? record[31:0] : record[63:32];
+  assign m_axis_meas_tlast = second_beat;
+
+endmodule

@@ -1,0 +1,102 @@
+// Start time check and code phase aid, shared by the four controllers.
+module orx_start_calc (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [3:0]       request,
+  input  logic [3:0][47:0] start_time,
+  input  logic [3:0][30:0] start_phase,
+  input  logic [3:0][31:0] start_rate,
+  input  logic [47:0]      time_base,
+  output logic [3:0]       begun,           // time base taken for this channel
+  output logic [3:0]       done,
+  output logic             in_range,
+  output logic [14:0]      code_aid
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    MULTIPLY,
+    PHASE
+  } step_t;
+
+  step_t       step;
+  logic [1:0]  owner;
+  logic [1:0]  pick;
+  logic [47:0] delta;
+  logic        delta_in_range;
+  logic [24:0] multiplicand;
+  logic [38:0] multiplicand_wide;
+  logic [31:0] rate;
+  logic [38:0] product;
+  logic [3:0]  multiply_count;
+
+  // CHANNEL SELECT
+  always_comb begin
+    if (request[0]) begin
+      pick = 2'd0;
+    end else if (request[1]) begin
+      pick = 2'd1;
+    end else if (request[2]) begin
+      pick = 2'd2;
+    end else begin
+      pick = 2'd3;
+    end
+  end
+
+  for (genvar channel = 0; channel < 4; channel++) begin : g_begun
+    assign begun[channel] = step == IDLE && (|request) && pick == channel;
+  end
+
+  // OFFSET FROM THE REQUESTED TIME
+  assign delta = time_base + 48'd64 - start_time[pick];
+  assign delta_in_range = delta[47:24] == '0 || (delta[47:24] == '1 && delta[23:0] != '0);
+  assign multiplicand_wide = {{14{multiplicand[24]}}, multiplicand};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= IDLE;
+      owner <= '0;
+      multiplicand <= '0;
+      rate <= '0;
+      product <= '0;
+      multiply_count <= '0;
+      done <= '0;
+      in_range <= 1'b0;
+      code_aid <= '0;
+    end else begin
+      done <= '0;
+      case (step)
+        IDLE: begin
+          if (|request) begin
+            owner <= pick;
+            multiplicand <= delta[24:0];
+            rate <= start_rate[pick];
+            product <= '0;
+            multiply_count <= '0;
+            in_range <= delta_in_range;
+            step <= MULTIPLY;
+          end
+        end
+
+        // Two rate bits a cycle, most significant first. Only product bits
+        // 38:8 reach the phase, so the sum is kept modulo 2^39.
+        MULTIPLY: begin
+          product <= {product[36:0], 2'b00} + (rate[31] ? {multiplicand_wide[37:0], 1'b0} : '0)
+                     + (rate[30] ? multiplicand_wide : '0);
+          rate <= {rate[29:0], 2'b00};
+          multiply_count <= multiply_count + 4'd1;
+          if (multiply_count == 4'd15) begin
+            step <= PHASE;
+          end
+        end
+
+        default: begin
+          code_aid <= 15'((start_phase[owner] + product[38:8]) >> 16);
+          done[owner] <= 1'b1;
+          step <= IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule
