@@ -106,7 +106,7 @@ Top ports
 A beat moves when ``tvalid`` and ``tready`` are both high at a rising edge of
 clk_core. ``m_axis_meas_tdata``, ``tlast`` and ``tvalid`` hold while
 ``tready`` is low. ``s_axis_cmd_tready`` is low in reset and while the parser
-waits for a channel access, a buffer place or a response queue place.
+waits for a channel access or a free record register.
 
 Partition ports
 ---------------
@@ -248,8 +248,8 @@ A packet is a header word and its data words, with ``tlast`` on the last.
 
 Each data word of a write is written as it arrives. A packet whose ``tlast``
 comes early or late gets error 2: words before the early ``tlast`` are written,
-and words past the expected end are dropped up to ``tlast``. A count of 0 also
-gets error 2. START and STOP ignore the address and count fields and take the
+and words past the expected end are dropped up to ``tlast``. A count of 0 or
+above 1024 also gets error 2, and a packet gets at most one error record. START and STOP ignore the address and count fields and take the
 top flag as 0. LOAD_TIME sets the time base in the cycle after its last word;
 the time base then counts up by one every core cycle.
 
@@ -445,7 +445,8 @@ Records
 -------
 
 Each record is 64 bits and goes out as two beats, bits 63:32 first. Bits 63:60
-hold the type and 59:58 the channel.
+hold the type and 59:58 the channel (for responses and errors, the header's
+channel field, also for top registers).
 
 .. list-table::
    :header-rows: 1
