@@ -291,7 +291,7 @@ accumulated interpolant has::
 
 The first integration after a start is measured from the aid, so its
 measurement is valid whenever the received code lies within the window, which
-is 7.5 chips either side of the prompt at ``N_CORR = 32``.
+runs from 6 chips early to 5.5 chips late of the prompt at ``N_CORR = 24``.
 
 Search bins
 ~~~~~~~~~~~
@@ -552,5 +552,8 @@ integration valid at a signal of 150 LSB against noise of 40 LSB rms.
 Sizes
 -----
 
-``N_CORR`` is 32 (the module default of ``orx_channel``). It may be set from 24
-to 40, and must be even. The search rate is ``N_CORR`` half-chips per dwell.
+``N_CORR`` is 24, the module default of ``orx_channel``. The requirement allows
+24 to 40 (even values only, because the search bins pair up), and we took the
+value whose first synthesis came nearest the planned 17,000 cells per channel:
+20,904 logic cells at 24 against 23,204 at 32 (about 290 cells per
+correlator). The search rate is ``N_CORR`` half-chips per dwell.

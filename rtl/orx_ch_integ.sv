@@ -190,10 +190,10 @@ module orx_ch_integ #(
         ram_wdata <= {sum_high, sum_low};
       end
 
-      // A tie goes to the lower bin index, which differs from the lower
-      // correlator index only where the bins wrap past 1023.
+      // Candidates come in correlator order, so the first of equal values
+      // keeps the peak even where the bins wrap past 1023
       if (low_candidate || high_candidate) begin
-        if (!have_best || candidate > best_value || (candidate == best_value && candidate_bin < best_bin)) begin
+        if (!have_best || candidate > best_value) begin
           best_value <= candidate;
           best_bin <= candidate_bin;
         end

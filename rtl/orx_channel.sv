@@ -1,6 +1,6 @@
 // Channel partition: timing recovery, correlators, search bins and dumps.
 module orx_channel #(
-  parameter int N_CORR = 32
+  parameter int N_CORR = 24
 ) (
   input  logic        clk_adc,
   input  logic [19:0] smp_data,

@@ -1,0 +1,153 @@
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 4
+BUILD ?= build
+export PDK_ROOT FLOW_HOME THREADS
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+PARTITION := orx_channel
+TOP := montijo_orx
+LEVELS := $(PARTITION) $(TOP)
+
+# The abstract of the partition is written from this stage until it is routed
+ABSTRACT_STAGE ?= place
+CORNERS := slow typ fast
+
+# Mutants join once the testbench passes (make test MUTANTS=mutants)
+MUTANTS ?=
+
+OPENROAD = openroad -exit -no_init -threads $(THREADS)
+STAGE_ENV = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1)
+
+.PHONY: all synth place cts route final abstract test ci ci-flow early lock \
+        check-floorplan check-floorplan-bad utilization exceptions signoff clean FORCE
+.SECONDARY:
+
+all: place
+
+# STAGE STAMPS
+# A stage reruns only when the hash of its inputs changes, so a rebuilt file
+# with the same content does not restart the stages after it.
+define hash_inputs
+@mkdir -p $(@D)
+@{ cat $(filter-out FORCE,$^); echo "threads $(THREADS)"; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# STAGES OF ONE LEVEL
+define level_rules
+$(BUILD)/$(1)/synth.hash: $(RTL_FILES) flow/lib/synth.tcl flow/lib/abc.script flow/$(1)/setup.tcl FORCE
+	$$(hash_inputs)
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
+	$(call STAGE_ENV,$(1)) RTL_FILES="$(RTL_FILES)" yosys -q -c flow/lib/synth.tcl -l $(BUILD)/$(1)/synth.log
+	cat $(BUILD)/$(1)/synth_cells.txt
+
+$(BUILD)/$(1)/floorplan.hash: $(BUILD)/$(1)/synth.v flow/lib/load.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
+	$$(hash_inputs)
+
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.hash
+	$(call STAGE_ENV,$(1)) $(OPENROAD) -log $(BUILD)/$(1)/floorplan.log flow/lib/floorplan.tcl
+
+$(BUILD)/$(1)/place.hash: $(BUILD)/$(1)/floorplan.odb flow/lib/place.tcl flow/lib/report.tcl FORCE
+	$$(hash_inputs)
+
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.hash
+	$(call STAGE_ENV,$(1)) $(OPENROAD) -log $(BUILD)/$(1)/place.log flow/lib/place.tcl
+
+$(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/place.odb flow/lib/cts.tcl flow/$(1)/clock.tcl FORCE
+	$$(hash_inputs)
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash
+	$(call STAGE_ENV,$(1)) $(OPENROAD) -log $(BUILD)/$(1)/cts.log flow/lib/cts.tcl
+
+$(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/cts.odb flow/lib/route.tcl FORCE
+	$$(hash_inputs)
+
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash
+	$(call STAGE_ENV,$(1)) $(OPENROAD) -log $(BUILD)/$(1)/route.log flow/lib/route.tcl
+
+$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/route.odb flow/$(1)/eco.tcl FORCE
+	$$(hash_inputs)
+
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
+	$(call STAGE_ENV,$(1)) $(OPENROAD) -log $(BUILD)/$(1)/eco.log flow/$(1)/eco.tcl
+
+$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/eco.odb flow/lib/final.tcl FORCE
+	$$(hash_inputs)
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.hash
+	$(call STAGE_ENV,$(1)) $(OPENROAD) -log $(BUILD)/$(1)/final.log flow/lib/final.tcl
+
+synth-$(1): $(BUILD)/$(1)/synth.v
+floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
+place-$(1): $(BUILD)/$(1)/place.odb
+cts-$(1): $(BUILD)/$(1)/cts.odb
+route-$(1): $(BUILD)/$(1)/route.odb
+final-$(1): $(BUILD)/$(1)/final.odb
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1)
+endef
+
+$(eval $(call level_rules,$(PARTITION),))
+$(eval $(call level_rules,$(TOP),$(BUILD)/$(PARTITION)/abstract.hash))
+
+synth: $(foreach level,$(LEVELS),synth-$(level))
+place: $(foreach level,$(LEVELS),place-$(level))
+cts: $(foreach level,$(LEVELS),cts-$(level))
+route: $(foreach level,$(LEVELS),route-$(level))
+final: $(foreach level,$(LEVELS),final-$(level))
+
+# PARTITION ABSTRACT
+# One session a corner, because with several corners loaded every view gets
+# the slow clock-to-output and hides hold misses at the top.
+$(BUILD)/$(PARTITION)/abstract.hash: $(BUILD)/$(PARTITION)/$(ABSTRACT_STAGE).odb flow/lib/abstract.tcl FORCE
+	$(hash_inputs)
+
+$(BUILD)/$(PARTITION)/$(PARTITION).lef: $(BUILD)/$(PARTITION)/abstract.hash
+	$(foreach corner,$(CORNERS),$(call STAGE_ENV,$(PARTITION)) CORNERS=$(corner) STAGE=$(ABSTRACT_STAGE) \
+	  $(OPENROAD) -log $(BUILD)/$(PARTITION)/abstract_$(corner).log flow/lib/abstract.tcl &&) true
+
+abstract: $(BUILD)/$(PARTITION)/$(PARTITION).lef
+
+# PROJECT CHECKS
+check-floorplan: $(BUILD)/$(PARTITION)/place.odb
+	$(call STAGE_ENV,$(PARTITION)) STAGE=place $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must reject a settings file whose RAMs face away from the logic
+check-floorplan-bad: $(BUILD)/$(PARTITION)/place.odb
+	! $(call STAGE_ENV,$(PARTITION)) STAGE=place SETTINGS=tests/cases/orx_channel_ram_flipped.tcl \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+utilization: $(BUILD)/$(PARTITION)/place.odb
+	$(foreach level,$(LEVELS),$(if $(wildcard $(BUILD)/$(level)/place.odb), \
+	  $(call STAGE_ENV,$(level)) STAGE=place $(OPENROAD) scripts/utilization.tcl &&)) true
+
+exceptions:
+	$(foreach level,$(LEVELS),$(if $(wildcard $(BUILD)/$(level)/place.odb), \
+	  $(call STAGE_ENV,$(level)) STAGE=place $(OPENROAD) scripts/exception_endpoints.tcl &&)) true
+
+# SIGN-OFF
+lock:
+	signoff lock
+
+early: $(BUILD)/$(PARTITION)/place.odb $(BUILD)/$(TOP)/synth.v
+	signoff run signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/place.odb
+	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/synth.v
+
+signoff: final
+	signoff run signoff/$(PARTITION).toml
+	signoff run signoff/$(TOP).toml
+
+# TESTS AND CI
+test: lock
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only lock,design,bench$(if $(MUTANTS),$(comma)$(MUTANTS)) &&) true
+
+ci-flow: check-floorplan check-floorplan-bad early
+
+ci: test ci-flow
+
+comma := ,
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

@@ -1,0 +1,32 @@
+source flow/lib/load.tcl
+open_stage $::env(STAGE)
+
+# The port drivers would enter every arc of the model, so the view is
+# written from ideal drivers and the top adds its own.
+set_drive 0 [all_inputs]
+estimate_parasitics -placement
+
+set corner $::env(CORNERS)
+set view $build/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner -scene $corner $view
+
+# The model gives the asynchronous reset pins a setup check, which the top
+# counts as unconstrained from its unclocked rst_n. They reach reset pins
+# inside, so their checks are marked as recovery and removal.
+set file [open $view]
+set text [read $file]
+close $file
+foreach port $async_ports {
+  set start [string first "pin(\"$port\")" $text]
+  set end [string first "\n    \}" $text $start]
+  set pin [string range $text $start $end]
+  set pin [string map {setup_rising recovery_rising hold_rising removal_rising} $pin]
+  set text [string replace $text $start $end $pin]
+}
+set file [open $view w]
+puts -nonewline $file $text
+close $file
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build/$level.lef
+}

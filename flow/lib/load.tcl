@@ -1,0 +1,75 @@
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+set blocks_dir [file dirname $build]
+source flow/$level/setup.tcl
+
+set_thread_count $::env(THREADS)
+
+# TECHNOLOGY AND CELLS
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach macro $macros {
+  read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+foreach block $blocks {
+  read_lef $blocks_dir/$block/$block.lef
+}
+
+# CORNERS
+# A block view is written with one corner loaded (CORNERS=typ and so on),
+# because with several loaded every view gets the slow clock-to-output.
+set corner_names [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow fast"}]
+set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+define_corners {*}$corner_names
+foreach corner $corner_names {
+  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corner $corner].lib
+  foreach macro $macros {
+    read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_[dict get $sram_corner $corner].lib
+  }
+  foreach block $blocks {
+    read_liberty -corner $corner $blocks_dir/$block/${block}_$corner.lib
+  }
+}
+
+# Read the SDC with every STA warning fatal, so that a constraint that
+# matches nothing stops the run instead of leaving a path untimed.
+proc read_constraints {files} {
+  set ::sdc_warnings {}
+  rename ::sta::sta_warn ::sta::sta_warn_reported
+  proc ::sta::sta_warn {id message} {
+    lappend ::sdc_warnings "STA-$id $message"
+    ::sta::sta_warn_reported $id $message
+  }
+  foreach file $files {
+    read_sdc $file
+  }
+  rename ::sta::sta_warn {}
+  rename ::sta::sta_warn_reported ::sta::sta_warn
+  if {[llength $::sdc_warnings]} {
+    error "constraints: [join $::sdc_warnings {; }]"
+  }
+}
+
+# Stop on unconstrained endpoints, unclocked registers and loops
+proc check_constraints {} {
+  set clean [check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]
+  if {!$clean} {
+    error "check_setup reports unconstrained or unclocked logic"
+  }
+}
+
+proc set_layer_parasitics {} {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
+proc open_stage {stage} {
+  read_db $::build/$stage.odb
+  set_layer_parasitics
+  read_constraints $::sdc_files
+}
+
+proc save {stage} {
+  write_db $::build/$stage.odb
+}

@@ -1,0 +1,126 @@
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($micron)}]
+set core_right [expr {[$core xMax] / double($micron)}]
+set core_bottom [expr {[$core yMin] / double($micron)}]
+set core_top [expr {[$core yMax] / double($micron)}]
+set die_height [expr {[[$block getDieArea] yMax] / double($micron)}]
+
+proc micron_to_dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc place_fixed {inst x y} {
+  $inst setOrient [dict get $::macro_orientation [[$inst getMaster] getName]]
+  $inst setLocation [micron_to_dbu $x] [micron_to_dbu $y]
+  $inst setPlacementStatus FIRM
+}
+
+# PARTITIONS
+# Channel 0 is northmost. Each partition has a plain channel on its north
+# side for its clock, the scan clock branch and its chan_idle bit.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $blocks} {
+    lappend partitions [$inst getName]
+  }
+}
+set partitions [lsort -dictionary $partitions]
+set partition_height [expr {[[[$block findInst [lindex $partitions 0]] getMaster] getHeight] / double($micron)}]
+set partition_width [expr {[[[$block findInst [lindex $partitions 0]] getMaster] getWidth] / double($micron)}]
+set strip_pitch [expr {$partition_height + $channel_height}]
+
+set channel 0
+foreach name $partitions {
+  set partition_y($channel) [expr {$core_top - ($channel + 1) * $strip_pitch}]
+  place_fixed [$block findInst $name] $partition_x $partition_y($channel)
+  set channel_y($channel) [expr {$partition_y($channel) + $partition_height}]
+
+  # Soft blockage over the channel: only repeaters are legalized into it
+  set blockage [odb::dbBlockage_create $block [micron_to_dbu $core_left] [micron_to_dbu $channel_y($channel)] \
+    [micron_to_dbu $core_right] [micron_to_dbu [expr {$channel_y($channel) + $channel_height}]]]
+  $blockage setSoft
+  incr channel
+}
+
+set east_left [expr {$partition_x + $partition_width + $partition_gap}]
+
+# Port strip, for input buffers, clock muxes and sample hold cells
+set blockage [odb::dbBlockage_create $block [micron_to_dbu $core_left] [micron_to_dbu $core_bottom] \
+  [micron_to_dbu $partition_x] [micron_to_dbu $core_top]]
+$blockage setSoft
+
+# MEASUREMENT BUFFER
+# Rotated R90 its pins face east, toward the formatter and the streamer, and
+# the channel logic keeps the strip between it and the partitions.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $macros} {
+    set buffer_height [expr {[[$inst getMaster] getWidth] / double($micron)}]
+    set buffer_x [expr {$core_left + floor(($east_left + $buffer_offset - $core_left) / 0.48) * 0.48}]
+    set buffer_y [expr {$core_bottom + floor(($die_height - $buffer_height) / 2 / 3.78) * 3.78}]
+    place_fixed $inst $buffer_x $buffer_y
+  }
+}
+
+# CLOCK MUXES
+# Each clk_adcN mux sits in the port strip beside its clock pin, and the
+# clk_core mux at the middle of the east edge beside clk_core.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_mux2_2"} {
+    continue
+  }
+  set source [[[$inst findITerm A0] getNet] getName]
+  if {[regexp {^clk_adc([0-3])$} $source -> channel]} {
+    $inst setLocation [micron_to_dbu [expr {$core_left + 0.96}]] \
+      [micron_to_dbu [expr {$partition_y($channel) + round($partition_height / 2 / 3.78) * 3.78}]]
+  } elseif {$source eq "clk_core"} {
+    $inst setLocation [micron_to_dbu [expr {$core_right - 20.16}]] \
+      [micron_to_dbu [expr {$core_bottom + round(($die_height / 2 - $core_bottom) / 3.78) * 3.78}]]
+  } else {
+    continue
+  }
+  $inst setPlacementStatus PLACED
+}
+
+# PINS
+# Each channel's clock, samples and valid enter the west edge beside its own
+# partition, the clock in the middle, and chan_idle[N] leaves in channel N.
+for {set channel 0} {$channel < 4} {incr channel} {
+  set middle [expr {$partition_y($channel) + $partition_height / 2}]
+  place_pin -pin_name clk_adc$channel -layer Metal3 -location [list 0 $middle] -pin_size {0.6 0.3} -force_to_die_boundary
+  place_pin -pin_name "chan_idle\[$channel\]" -layer Metal3 -location [list 0 [expr {$channel_y($channel) + $channel_height / 2}]] \
+    -pin_size {0.6 0.3} -force_to_die_boundary
+  set_io_pin_constraint -pin_names [get_ports "adc${channel}_*"] -region left:[expr {$middle - 60}]-[expr {$middle + 60}]
+}
+set_io_pin_constraint -pin_names [get_ports {m_axis_* s_axis_*}] -region right:[expr {$die_height / 2 - 160}]-[expr {$die_height / 2 + 160}]
+set_io_pin_constraint -pin_names [get_ports {clk_core rst_n clk_scan test_mode scan_en scan_in* scan_out*}] -region right:*
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2
+
+# POWER GRID
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# TopMetal2 carries the chip supply and is the level's pin layer
+define_pdn_grid -name core -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 1.8 -pitch 75.6 -offset 4.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 75.6 -offset 13.6
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# The partitions bring their own TopMetal1 straps, joined by vias alone
+define_pdn_grid -name partition -macro -cells $blocks -halo 0
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
+
+# Rotated, the RAM's Metal4 supply pins run east to west, so upright
+# TopMetal1 straps cross them in place of the Metal5 straps in the partitions.
+define_pdn_grid -name ram -macro -cells $macros -halo 2
+add_pdn_stripe -grid ram -layer TopMetal1 -width 2.2 -pitch 15.12 -offset 4
+add_pdn_connect -grid ram -layers {Metal4 TopMetal1}
+add_pdn_connect -grid ram -layers {TopMetal1 TopMetal2}

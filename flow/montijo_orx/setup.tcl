@@ -1,0 +1,36 @@
+# SYNTHESIS
+set clock_period_ps 8333
+set macros {RM_IHPSG13_1P_512x64_c2_bm_bist}
+set block_macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}   ;# inside orx_channel, read for elaboration only
+set blocks {orx_channel}
+
+# CONSTRAINTS
+set sdc_files {constraints/montijo_orx_func.sdc}
+
+# FLOORPLAN
+set die_area {0 0 2330 2880.36}           ;# 762 rows
+set core_area {2.4 3.78 2327.52 2876.58}  ;# 760 rows of 4844 sites
+set partition_x 20.16                      ;# east edge of the port strip
+set partition_gap 10.08                    ;# between the partitions and the east region
+set channel_height 22.68                   ;# six rows north of each partition
+set target_utilization 54
+set macro_halo {2 0}                      ;# the channels and the port strip keep every row
+set macro_orientation {RM_IHPSG13_1P_512x64_c2_bm_bist R90 orx_channel R0}
+set macro_pin_side {RM_IHPSG13_1P_512x64_c2_bm_bist east}
+set buffer_offset 170                      ;# measurement buffer from the west edge of the east region
+set pin_sides {
+  west {clk_adc* adc* chan_idle*}
+  east {clk_core rst_n clk_scan test_mode scan_en scan_in* scan_out* m_axis_* s_axis_*}
+}
+set supply_pin_layer TopMetal2
+
+# SCAN
+set scan_chains {16 clk_adc0 17 clk_adc1 18 clk_adc2 19 clk_adc3 20 clk_core}
+set scan_column_um 40
+set sync_first_stage {*.meta$_*}
+
+# PLACEMENT
+set place_density 0.60
+
+# ROUTING
+set signal_layers {Metal2 TopMetal1}

@@ -1,0 +1,48 @@
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# TRUNK
+# clk_adc enters at the middle of the west edge. A chain of large buffers
+# along the middle row carries it to the centre, where the balanced tree
+# starts, so the west and east ends of the strip see the same insertion delay.
+set port_net [[$block findBTerm clk_adc] getNet]
+set sinks [$port_net getITerms]
+set die [$block getDieArea]
+set centre_x [expr {[$die xMax] / 2}]
+set centre_y [expr {[$die yMax] / 2}]
+set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
+set trunk_step [expr {300 * $micron}]
+
+set net $port_net
+set index 0
+for {set x [expr {20 * $micron}]} {$x < $centre_x} {incr x $trunk_step} {
+  set buffer [odb::dbInst_create $block $trunk_master clk_adc_trunk$index]
+  $buffer setLocation $x $centre_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block clk_adc_trunk$index]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  incr index
+}
+foreach iterm $sinks {
+  $iterm disconnect
+  $iterm connect $net
+}
+detailed_placement
+
+# TREE
+# The gated branches get trees of their own, which the builder leaves out
+# unless their nets are named.
+set tree_nets [list [$net getName]]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+
+# The kit's fanout limit of 8 binds the tree too
+clock_tree_synthesis -clk_nets $tree_nets -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -balance_levels
+detailed_placement

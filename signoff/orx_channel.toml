@@ -1,0 +1,84 @@
+include = "signoff/orx_channel.limits.toml"
+design = "designs/orx_channel.json"
+
+[files]
+synth = "build/orx_channel/synth.v"
+odb = "build/orx_channel/final.odb"
+gds = "build/orx_channel/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/orx_channel_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/orx_channel_shift.sdc"]
+
+# Port budgets, derived from the top's in the functional constraints
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 15.0
+
+[[timing.port]]
+name = "smp_*"
+modes = ["func"]
+input_ns = [0.6, 3.8]              # source-synchronous, as at the top
+against = "pin"
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "dump_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "start_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "stat_*"
+modes = ["func"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops before the power grid and chained by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "chan_rst_n"]
+modes = ["func"]
+reason = "raw global and channel resets into the synchronizers of orx_ch_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "chan_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, and the tester drives the resets on clk_scan"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "held by the tester for the whole of each mode"
