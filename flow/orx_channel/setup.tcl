@@ -8,8 +8,8 @@ set blocks {}
 set sdc_files {constraints/orx_channel_func.sdc}
 
 # FLOORPLAN
-set die_area {0 0 1780 695.52}          ;# 184 rows
-set core_area {2.4 3.78 1777.44 691.74}  ;# 182 rows of 3698 sites
+set die_area {0 0 1780 646.38}          ;# 171 rows
+set core_area {2.4 3.78 1777.44 642.6}   ;# 169 rows of 3698 sites
 set target_utilization 53
 set macro_halo {10 10}
 set macro_orientation {RM_IHPSG13_1P_512x32_c2_bm_bist R0 RM_IHPSG13_1P_512x64_c2_bm_bist R0}
