@@ -19,7 +19,7 @@ MUTANTS ?=
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 STAGE_ENV = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1)
 
-.PHONY: all synth place cts route final abstract test ci ci-flow early lock \
+.PHONY: all synth place cts route final abstract test ci ci-flow early lock pictures \
         check-floorplan check-floorplan-bad utilization exceptions signoff clean FORCE
 .SECONDARY:
 
@@ -126,6 +126,12 @@ utilization: $(BUILD)/$(PARTITION)/place.odb
 exceptions:
 	$(foreach level,$(LEVELS),$(if $(wildcard $(BUILD)/$(level)/place.odb), \
 	  $(call STAGE_ENV,$(level)) STAGE=place $(OPENROAD) scripts/exception_endpoints.tcl &&)) true
+
+# LAYOUT PICTURES
+# Drawn by the OpenROAD viewer off screen into doc/images, where they are kept
+pictures:
+	$(foreach level,$(LEVELS),$(foreach stage,place final,$(if $(wildcard $(BUILD)/$(level)/$(stage).odb), \
+	  $(call STAGE_ENV,$(level)) STAGE=$(stage) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash scripts/layout_picture.tcl &&))) true
 
 # SIGN-OFF
 lock:

@@ -1,4 +1,5 @@
 set scan_flop sg13g2_sdfrbp_1
+set scan_flop_family sg13g2_sdfrbp_*
 
 # The clock port behind a clock pin, through buffers, clock gates and the
 # functional side of the test clock muxes
@@ -63,8 +64,9 @@ proc stitch_scan_chains {} {
   set column [expr {[$block getDbUnitsPerMicron] * $::scan_column_um}]
 
   set domains {}
+  # Timing-driven placement may already have sized a scan flop up
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::scan_flop} {
+    if {![string match ${::scan_flop_family} [[$inst getMaster] getName]]} {
       continue
     }
     set root [clock_root [$inst findITerm CLK]]

@@ -72,14 +72,22 @@ foreach inst [$block getInsts] {
   }
   set source [[[$inst findITerm A0] getNet] getName]
   if {[regexp {^clk_adc([0-3])$} $source -> channel]} {
-    $inst setLocation [micron_to_dbu [expr {$core_left + 0.96}]] \
-      [micron_to_dbu [expr {$partition_y($channel) + round($partition_height / 2 / 3.78) * 3.78}]]
+    set x [expr {$core_left + 0.96}]
+    set y [expr {$partition_y($channel) + round($partition_height / 2 / 3.78) * 3.78}]
   } elseif {$source eq "clk_core"} {
-    $inst setLocation [micron_to_dbu [expr {$core_right - 20.16}]] \
-      [micron_to_dbu [expr {$core_bottom + round(($die_height / 2 - $core_bottom) / 3.78) * 3.78}]]
+    set x [expr {$core_right - 20.16}]
+    set y [expr {$core_bottom + round(($die_height / 2 - $core_bottom) / 3.78) * 3.78}]
   } else {
     continue
   }
+
+  # The row's orientation first, so the cell's rails land on the row's rails
+  foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == [micron_to_dbu $y]} {
+      $inst setOrient [$row getOrient]
+    }
+  }
+  $inst setLocation [micron_to_dbu $x] [micron_to_dbu $y]
   $inst setPlacementStatus PLACED
 }
 

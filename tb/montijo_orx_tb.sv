@@ -1,0 +1,1758 @@
+module montijo_orx_tb;
+
+  import orx_model_pkg::*;
+  import orx_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // SETTINGS
+  localparam int  RING          = 1 << 17;  // pair log entries per channel
+  localparam real ADC_PERIOD    = 8.333;
+  localparam int  RESUME_MARGIN = 8;        // clk_adc cycles after the started event
+  localparam int  MIN_IDLE      = 300;
+
+  localparam bit [31:0] NCO_INC_VALUE   = 32'd1789569707;  // 50 Mchip/s at 120 MHz
+  localparam bit [31:0] MU_RECIP_VALUE  = 32'd614;
+  localparam bit [31:0] LOOP_GAIN_VALUE = 32'h0000_060F;   // kp 15, ki 6
+  localparam bit [31:0] AGC_LEVEL_VALUE = 32'h0080_0010;   // high 128, low 16
+  localparam bit [31:0] VALID_VALUE     = 32'd8000;
+
+  typedef bit [31:0] quad_t [4];
+
+  localparam quad_t TRACKING = '{32'd3, 32'd3, 32'd3, 32'd3};  // loop and AGC on
+  localparam quad_t NO_DWELL = '{32'd0, 32'd0, 32'd0, 32'd0};
+
+  string test_name;
+  int    seed;
+  int    errors;
+  bit    verbose;   // +verbose lists every command word and record
+  bit    judging;   // set once the first reset has acted
+  real   core_period;
+  real   run_limit_ns;
+
+  // DEVICE UNDER TEST
+  logic        clk_adc0;
+  logic        clk_adc1;
+  logic        clk_adc2;
+  logic        clk_adc3;
+  logic [19:0] adc_data [4];
+  logic [3:0]  adc_valid;
+  wire  [3:0]  chan_idle;
+  logic        clk_core;
+  logic        rst_n;
+  logic        clk_scan;
+  logic        test_mode;
+  logic        scan_en;
+  logic [20:0] scan_in;
+  wire  [20:0] scan_out;
+  logic [31:0] cmd_tdata;
+  logic        cmd_tvalid;
+  wire         cmd_tready;
+  logic        cmd_tlast;
+  wire  [31:0] meas_tdata;
+  wire         meas_tvalid;
+  logic        meas_tready;
+  wire         meas_tlast;
+
+  montijo_orx dut (
+    .clk_adc0           (clk_adc0),
+    .clk_adc1           (clk_adc1),
+    .clk_adc2           (clk_adc2),
+    .clk_adc3           (clk_adc3),
+    .adc0_data          (adc_data[0]),
+    .adc1_data          (adc_data[1]),
+    .adc2_data          (adc_data[2]),
+    .adc3_data          (adc_data[3]),
+    .adc0_valid         (adc_valid[0]),
+    .adc1_valid         (adc_valid[1]),
+    .adc2_valid         (adc_valid[2]),
+    .adc3_valid         (adc_valid[3]),
+    .chan_idle          (chan_idle),
+    .clk_core           (clk_core),
+    .rst_n              (rst_n),
+    .clk_scan           (clk_scan),
+    .test_mode          (test_mode),
+    .scan_en            (scan_en),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out),
+    .s_axis_cmd_tdata   (cmd_tdata),
+    .s_axis_cmd_tvalid  (cmd_tvalid),
+    .s_axis_cmd_tready  (cmd_tready),
+    .s_axis_cmd_tlast   (cmd_tlast),
+    .m_axis_meas_tdata  (meas_tdata),
+    .m_axis_meas_tvalid (meas_tvalid),
+    .m_axis_meas_tready (meas_tready),
+    .m_axis_meas_tlast  (meas_tlast)
+  );
+
+  // REPORTING
+  // Record mismatches are listed apart, so that they cannot hide a control fault.
+  int data_errors;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors - data_errors <= 25)
+      $display("ERROR %.3f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic void fail_data(string message);
+    data_errors++;
+    errors++;
+    if (data_errors <= 12)
+      $display("ERROR %.3f ns: %s", $realtime, message);
+  endfunction
+
+  // CORE CLOCK AND TIME BASE
+  real    core_first_edge;
+  longint load_edge;
+  longint load_value;
+  longint last_handshake_edge;
+
+  function automatic longint edge_at_or_before(real time_ns);
+    return longint'($floor((time_ns - core_first_edge) / core_period + 1.0e-6));
+  endfunction
+
+  function automatic longint edge_after(real time_ns);
+    return longint'($floor((time_ns - core_first_edge) / core_period)) + 1;
+  endfunction
+
+  function automatic real edge_time(longint edge_index);
+    return core_first_edge + real'(edge_index) * core_period;
+  endfunction
+
+  // Time base held after a core edge, with LOAD_TIME taking effect after the
+  // edge that took its last word.
+  function automatic longint time_base(longint edge_index);
+    return load_value + (edge_index - load_edge);
+  endfunction
+
+  function automatic longint time_base_now();
+    return time_base(edge_at_or_before($realtime));
+  endfunction
+
+  // Middle of the core cycle in which the time base holds a value
+  function automatic real time_of_base(longint value);
+    return edge_time(load_edge + (value - load_value)) + 0.5 * core_period;
+  endfunction
+
+  initial begin
+    clk_core = 0;
+    #(1.0 + 0.001 * $urandom_range(7000));
+    core_first_edge = $realtime;
+    forever begin
+      clk_core = 1;
+      #(core_period / 2.0);
+      clk_core = 0;
+      #(core_period / 2.0);
+    end
+  end
+
+  initial begin
+    clk_scan = 0;
+    forever
+      #20 clk_scan = ~clk_scan;
+  end
+
+  // ADC CLOCKS
+  real    adc_period [4];
+  bit     adc_on [4];
+  real    adc_phase [4];
+  real    adc_stop_at [4];
+  bit     adc_runt [4];
+  real    adc_return_time [4];
+  longint adc_cycles [4];
+  int     adc_stops [4];
+  logic   adc_clock [4];
+
+  assign clk_adc0 = adc_clock[0];
+  assign clk_adc1 = adc_clock[1];
+  assign clk_adc2 = adc_clock[2];
+  assign clk_adc3 = adc_clock[3];
+
+  for (genvar n = 0; n < 4; n++) begin : g_adc
+    initial begin
+      real next_edge;
+      real high_end;
+      adc_clock[n] = 0;
+      wait (adc_period[n] > 0.0);
+      next_edge = -1.0;
+      forever begin
+        if (!adc_on[n] || next_edge < 0.0) begin
+          adc_clock[n] = 0;
+          wait (adc_on[n]);
+          #(adc_phase[n]);
+          adc_return_time[n] = $realtime;
+          next_edge = $realtime;
+        end
+        adc_clock[n] = 1;
+        high_end = next_edge + adc_period[n] / 2.0;
+
+        // A stop inside the high phase cuts it short, a runt when it is early.
+        if (adc_stop_at[n] >= 0.0 && adc_stop_at[n] < high_end) begin
+          #((adc_stop_at[n] > $realtime + 0.2) ? adc_stop_at[n] - $realtime : 0.2);
+          adc_clock[n] = 0;
+          adc_on[n] = 0;
+          adc_stop_at[n] = -1.0;
+          adc_stops[n]++;
+          next_edge = -1.0;
+          continue;
+        end
+        #(high_end - $realtime);
+        adc_clock[n] = 0;
+        next_edge = next_edge + adc_period[n];
+
+        if (adc_stop_at[n] >= 0.0 && adc_stop_at[n] < next_edge) begin
+          #(adc_stop_at[n] > $realtime ? adc_stop_at[n] - $realtime : 0.0);
+          if (adc_runt[n]) begin
+            adc_clock[n] = 1;
+            #0.3;
+            adc_clock[n] = 0;
+          end
+          adc_on[n] = 0;
+          adc_stop_at[n] = -1.0;
+          adc_stops[n]++;
+          next_edge = -1.0;
+          continue;
+        end
+        #(next_edge - $realtime);
+      end
+    end
+
+    always @(posedge adc_clock[n])
+      adc_edge(n);
+  end
+
+  // COMMAND AND OUTPUT PORT STATE
+  orx_expect expects [$];
+  bit        cmd_busy;
+  bit        cmd_abort;
+  bit        cmd_bubbles;
+  bit        output_stalled;  // m_axis_meas_tready held low, else random
+
+  // CHANNEL STATE
+  orx_channel_model models [4];
+  orx_signal        signals [4];
+  int               n_corr;
+  int               code_words;
+  real              plan_ns;     // run time after the start
+  bit               code_outrun;
+  bit [31:0]        shadow [4][32];
+  bit               drive_valid [4];
+  int               gap_rate;
+  int unsigned      pair_count [4];
+  real              pair_time [4][RING];
+  real              pair_truth [4][RING];
+  longint           pair_valid_index [4][RING];
+  longint           valid_captured [4];
+  real              next_truth [4];
+  int               int_ends [4];
+  real              int_end_time [4];
+  int               stops_in_dump;
+  int               dumps_after_stop;
+
+  // start and resume
+  longint           start_ts [4];
+  bit [30:0]        start_phi [4];
+  bit [31:0]        start_rate [4];
+  longint           start_edge [4];
+  bit [14:0]        code_aid [4];
+  int               aid_offset [4];
+  bit               resume_due [4];
+  longint           resume_cycle [4];
+  bit               resumed [4];
+  bit               restarting [4];
+  bit               restart_watch [4];
+  real              restart_clock [4];
+  real              restart_worst;
+  int               restarts_measured;
+
+  // events and chan_idle
+  int               started_events [4];
+  longint           started_t0 [4];
+  int               stopped_events [4];
+  bit               stop_sent [4];
+  real              stop_time [4];
+  bit               idle_at_stop [4];
+  int               rises_at_stop [4];
+  bit               restart_sent [4];
+  int               idle_rises [4];
+  real              idle_rise_time [4];
+  real              seq_return_delay [4];
+
+  // dumps
+  bit [63:0]        assembly [4][$];
+  int               assembly_length [4];
+  int               dumps_checked [4];
+  int               dumps_since_resume [4];
+  int               discards [4];
+  int               overrun_dumps [4];
+  bit               first_pending [4];
+  longint           span_tags [4];
+  longint           span_valid [4];
+  bit [31:0]        previous_tag [4];
+  bit               previous_tag_known [4];
+  int               min_corr_per_dump;
+  int               finished;
+  bit [63:0]        last_search [4];
+  int               search_records [4];
+
+  function automatic void clear_channel_view(int chan);
+    assembly[chan].delete();
+    assembly_length[chan] = 0;
+    previous_tag_known[chan] = 0;
+  endfunction
+
+  // SAMPLE DRIVE
+  // One call per rising edge of clk_adcN. The model steps with the pair that
+  // the port register captures at this edge, then the next pair is driven.
+  task automatic adc_edge(int chan);
+    bit       valid;
+    bit [9:0] sample0;
+    bit [9:0] sample1;
+    real      now;
+    int       dumps_before;
+
+    now = $realtime;
+    adc_cycles[chan]++;
+    if (resume_due[chan] && adc_cycles[chan] >= resume_cycle[chan])
+      resume(chan);
+
+    if (models[chan] != null) begin
+      dumps_before = models[chan].dumps.size();
+      models[chan].step(adc_valid[chan], adc_data[chan][9:0], adc_data[chan][19:10]);
+      if (models[chan].dumps.size() > dumps_before) begin
+        int_ends[chan]++;
+        int_end_time[chan] = now;
+      end
+    end
+    if (adc_valid[chan]) begin
+      pair_time[chan][pair_count[chan] % RING] = now;
+      pair_truth[chan][pair_count[chan] % RING] = next_truth[chan];
+      pair_valid_index[chan][pair_count[chan] % RING] = valid_captured[chan];
+      valid_captured[chan]++;
+      pair_count[chan]++;
+    end
+
+    valid = drive_valid[chan] && rst_n;
+    if (valid && !code_outrun && signals[chan].position(now) > real'(32 * code_words - 48)) begin
+      fail($sformatf("channel %0d signal ran past the %0d code words loaded", chan, code_words));
+      code_outrun = 1;
+    end
+    sample0 = signals[chan].sample(now);
+    sample1 = signals[chan].sample(now + adc_period[chan] / 2.0);
+    next_truth[chan] = signals[chan].half_chip(now);
+
+    // An invalid cycle pauses the partner signal, so tracking is not disturbed.
+    if (valid && gap_rate > 0 && $urandom_range(gap_rate - 1) == 0) begin
+      valid = 0;
+      signals[chan].shift += adc_period[chan];
+    end
+    adc_data[chan] <= {sample1, sample0};
+    adc_valid[chan] <= valid;
+  endtask
+
+  // Valid pairs begin after the start pulse has passed. The partner signal is
+  // delayed so that the first valid pair sees the code phase that the aid
+  // predicted for the first pair after start_go.
+  task automatic resume(int chan);
+    longint    delta;
+    longint    phase;
+    real       target;
+    bit [14:0] aid;
+
+    resume_due[chan] = 0;
+    delta = started_t0[chan] - start_ts[chan];
+    phase = longint'(start_phi[chan]) + ((delta * longint'(start_rate[chan])) >>> 8);
+    aid = phase[30:16];
+    code_aid[chan] = aid;
+
+    models[chan].reset();
+    models[chan].dumps.delete();
+    for (int address = 0; address < 10; address++)
+      models[chan].regs[address] = shadow[chan][address];
+    models[chan].regs[CODE_AID] = 32'(aid);
+    models[chan].start();
+
+    target = time_of_base(started_t0[chan]) + 0.5 * core_period + 4.5 * adc_period[chan];
+    signals[chan].shift += $realtime - target;
+
+    pair_count[chan] = 0;
+    drive_valid[chan] = 1;
+    resumed[chan] = 1;
+    first_pending[chan] = 1;
+    dumps_since_resume[chan] = 0;
+    span_tags[chan] = 0;
+    span_valid[chan] = 0;
+    previous_tag_known[chan] = 0;
+    if (restarting[chan]) begin
+      restarting[chan] = 0;
+      restart_watch[chan] = 1;
+      restart_clock[chan] = adc_return_time[chan];
+    end
+  endtask
+
+  // COMMAND PORT
+  // Command words change 1 ns after a rising edge and tready is sampled at the
+  // falling edge, so neither side races the DUT's own clock edge.
+  task automatic send_packet(bit [31:0] words [$], orx_expect outcome = null);
+    int waited;
+    while (cmd_busy)
+      @(posedge clk_core);
+    cmd_busy = 1;
+    if (outcome != null)
+      expects.push_back(outcome);
+    @(posedge clk_core);
+    #1;
+    foreach (words[index]) begin
+      if (cmd_bubbles && $urandom_range(15) == 0) begin
+        cmd_tvalid = 0;
+        repeat ($urandom_range(3, 1)) begin
+          @(posedge clk_core);
+          #1;
+        end
+      end
+      cmd_tdata = words[index];
+      cmd_tlast = (index == words.size() - 1);
+      cmd_tvalid = 1;
+      waited = 0;
+      forever begin
+        @(negedge clk_core);
+        if (cmd_abort || cmd_tready)
+          break;
+        waited++;
+        if (waited == 200000) begin
+          fail($sformatf("s_axis_cmd_tready stuck low, word %0d of header %h", index, words[0]));
+          cmd_abort = 1;
+        end
+      end
+      if (cmd_abort)
+        break;
+      last_handshake_edge = edge_at_or_before($realtime) + 1;
+      if (verbose)
+        $display("%.3f cmd %h%s", $realtime, words[index], index == words.size() - 1 ? " last" : "");
+      @(posedge clk_core);
+      #1;
+    end
+    cmd_tvalid = 0;
+    cmd_tlast = 0;
+    cmd_busy = 0;
+  endtask
+
+  task automatic await(orx_expect outcome, real timeout_ns = 200000.0);
+    real limit;
+    limit = $realtime + timeout_ns;
+    while (!outcome.done && $realtime < limit && !cmd_abort)
+      @(posedge clk_core);
+    if (!outcome.done && !cmd_abort)
+      fail($sformatf("no answer to header %h", outcome.header));
+  endtask
+
+  task automatic write_regs(int chan, bit top, bit [7:0] address, bit [31:0] data [$]);
+    bit [31:0] words [$];
+    words.push_back(header(OP_WRITE, chan, top, address, data.size()));
+    foreach (data[index]) begin
+      words.push_back(data[index]);
+      if (!top && address + index < 32)
+        shadow[chan][address+index] = data[index];
+    end
+    send_packet(words);
+  endtask
+
+  task automatic write_reg(int chan, bit top, bit [7:0] address, bit [31:0] value);
+    bit [31:0] data [$];
+    data.push_back(value);
+    write_regs(chan, top, address, data);
+  endtask
+
+  task automatic read_regs(int chan, bit top, bit [7:0] address, int count, bit fixed, output bit [31:0] data [$]);
+    bit [31:0] words [$];
+    orx_expect outcome;
+    words.push_back(header(fixed ? OP_READ_FIXED : OP_READ, chan, top, address, count));
+    outcome = new(words[0], count, 0);
+    send_packet(words, outcome);
+    await(outcome);
+    data.delete();
+    foreach (outcome.records[index])
+      data.push_back(outcome.records[index][31:0]);
+  endtask
+
+  function automatic bit [31:0] read_word(bit [31:0] data [$], int index);
+    return (index < data.size()) ? data[index] : 32'hDEAD_0000;
+  endfunction
+
+  task automatic expect_error(bit [31:0] words [$], int code);
+    orx_expect outcome;
+    outcome = new(words[0], 0, code);
+    send_packet(words, outcome);
+    await(outcome);
+  endtask
+
+  task automatic read_state(output int state [4]);
+    bit [31:0] data [$];
+    read_regs(0, 1, TOP_CHAN_STATE, 1, 0, data);
+    for (int chan = 0; chan < 4; chan++)
+      state[chan] = int'((read_word(data, 0) >> (3 * chan)) & 7);
+  endtask
+
+  task automatic check_state(int chan, int expected, string context_text);
+    int state [4];
+    read_state(state);
+    if (state[chan] != expected)
+      fail($sformatf("%s: channel %0d state %0d, expected %0d", context_text, chan, state[chan], expected));
+  endtask
+
+  task automatic wait_all_run();
+    int state [4];
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      read_state(state);
+      if (state[0] == ST_RUN && state[1] == ST_RUN && state[2] == ST_RUN && state[3] == ST_RUN)
+        return;
+      #200;
+    end
+    fail($sformatf("channels not in RUN: %0d %0d %0d %0d", state[0], state[1], state[2], state[3]));
+  endtask
+
+  task automatic load_time(longint value);
+    bit [31:0] words [$];
+    words.push_back(header(OP_LOAD_TIME, 0, 1, 0, 1));
+    words.push_back(value[31:0]);
+    words.push_back({16'd0, value[47:32]});
+    send_packet(words);
+    load_edge = last_handshake_edge;
+    load_value = value;
+  endtask
+
+  // START with the partner's code phase at Ts. The aid is advanced by the
+  // start pulse latency, half a core cycle and 4.5 clk_adc cycles from the
+  // middle of the t0 cycle to the first counted pair's earlier sample.
+  task automatic start_channel(int chan, longint offset, bit [7:0] address = 0, int count = 1);
+    bit [31:0] words [$];
+    longint    ts;
+    real       truth;
+    real       latency;
+    longint    phi;
+
+    ts = time_base_now() + offset;
+    latency = 0.5 * core_period + 4.5 * adc_period[chan];
+    truth = signals[chan].half_chip(time_of_base(ts) + latency) + real'(aid_offset[chan]);
+    truth = truth - 32768.0 * $floor(truth / 32768.0);
+    phi = longint'(truth * 65536.0) & 64'h7FFF_FFFF;
+    start_ts[chan] = ts;
+    start_phi[chan] = phi[30:0];
+    start_rate[chan] = signals[chan].rate_word(core_period);
+    restarting[chan] = chan_idle[chan];
+    restart_sent[chan] = chan_idle[chan];
+
+    words.push_back(header(OP_START, chan, 0, address, count));
+    words.push_back(ts[31:0]);
+    words.push_back({16'd0, ts[47:32]});
+    words.push_back({1'b0, phi[30:0]});
+    words.push_back(start_rate[chan]);
+    send_packet(words);
+    start_edge[chan] = last_handshake_edge;
+  endtask
+
+  task automatic stop_channel(int chan, bit [7:0] address = 0, int count = 1);
+    bit [31:0] words [$];
+    words.push_back(header(OP_STOP, chan, 0, address, count));
+    stop_sent[chan] = 1;
+    stop_time[chan] = 1.0e18;
+    idle_at_stop[chan] = chan_idle[chan];
+    rises_at_stop[chan] = idle_rises[chan];
+    send_packet(words);
+    stop_time[chan] = $realtime;
+    if (resumed[chan] && $realtime - int_end_time[chan] < 1500.0)
+      stops_in_dump++;
+  endtask
+
+  task automatic wait_started(int chan, int count);
+    real limit;
+    limit = $realtime + 200000.0;
+    while (started_events[chan] < count && $realtime < limit)
+      @(posedge clk_core);
+    if (started_events[chan] < count)
+      fail($sformatf("channel %0d: no started event", chan));
+  endtask
+
+  task automatic wait_stopped(int chan, int count);
+    real limit;
+    limit = $realtime + 200000.0;
+    while (stopped_events[chan] < count && $realtime < limit)
+      @(posedge clk_core);
+    if (stopped_events[chan] < count)
+      fail($sformatf("channel %0d: no stopped event", chan));
+  endtask
+
+  task automatic wait_dumps(int chan, int count, real timeout_ns = 400000.0);
+    real limit;
+    limit = $realtime + timeout_ns;
+    while (dumps_since_resume[chan] < count && $realtime < limit)
+      @(posedge clk_core);
+    if (dumps_since_resume[chan] < count)
+      fail($sformatf("channel %0d: %0d dumps, expected %0d", chan, dumps_since_resume[chan], count));
+  endtask
+
+  task automatic wait_integration_end(int chan);
+    int seen;
+    seen = int_ends[chan];
+    while (int_ends[chan] == seen)
+      @(posedge clk_core);
+  endtask
+
+  // MEASUREMENT STREAM
+  bit        beat_pending;
+  bit [31:0] beat_high;
+  bit        hold_check;
+  bit [31:0] hold_data;
+  bit        hold_last;
+  longint    release_edge;
+
+  // Outputs are sampled at the falling edge, where they hold the values that
+  // the next rising edge takes.
+  always @(negedge clk_core) begin
+    if (!rst_n) begin
+      if (judging && (cmd_tready || meas_tvalid))
+        fail("s_axis_cmd_tready or m_axis_meas_tvalid high in reset");
+      hold_check = 0;
+      beat_pending = 0;
+    end
+    else begin
+      if (edge_at_or_before($realtime) + 1 <= release_edge + 2 && cmd_tready)
+        fail($sformatf("s_axis_cmd_tready high for core edge %0d after the reset",
+                       edge_at_or_before($realtime) + 1 - release_edge));
+      if (edge_at_or_before($realtime) > release_edge + 4 && $isunknown({cmd_tready, meas_tvalid, chan_idle}))
+        fail("unknown value on a control output");
+
+      // AXI hold rule
+      if (hold_check && (!meas_tvalid || meas_tdata !== hold_data || meas_tlast !== hold_last))
+        fail("m_axis_meas changed while tvalid was high and tready low");
+      hold_check = meas_tvalid && !meas_tready;
+      hold_data = meas_tdata;
+      hold_last = meas_tlast;
+
+      if (meas_tvalid && meas_tready) begin
+        if ($isunknown({meas_tdata, meas_tlast}))
+          fail("unknown value on m_axis_meas_tdata");
+        if (!beat_pending) begin
+          if (meas_tlast)
+            fail($sformatf("tlast on the first beat %h", meas_tdata));
+          beat_high = meas_tdata;
+          beat_pending = 1;
+        end
+        else begin
+          if (!meas_tlast)
+            fail($sformatf("no tlast on the second beat %h", meas_tdata));
+          beat_pending = 0;
+          take_record({beat_high, meas_tdata});
+        end
+      end
+    end
+  end
+
+  task automatic take_record(bit [63:0] record);
+    int chan;
+    chan = int'(record[59:58]);
+    if (verbose)
+      $display("%.3f record %h", $realtime, record);
+    case (record[63:60])
+      REC_MEAS, REC_TIME, REC_CORR, REC_SEARCH:
+        take_dump_record(chan, record);
+      REC_RESPONSE, REC_ERROR:
+        take_response(record);
+      REC_EVENT:
+        take_event(chan, record);
+      default:
+        fail($sformatf("record of unknown type %h", record));
+    endcase
+  endtask
+
+  task automatic take_dump_record(int chan, bit [63:0] record);
+    if (record[63:60] == REC_MEAS) begin
+      if (assembly[chan].size() != 0)
+        fail($sformatf("channel %0d: measurement record inside a dump", chan));
+      assembly[chan].delete();
+      assembly_length[chan] = 2 + n_corr / 2 + (record[54] ? 1 : 0);
+    end
+    else if (assembly[chan].size() == 0) begin
+      fail($sformatf("channel %0d: record %h outside a dump", chan, record));
+      return;
+    end
+    assembly[chan].push_back(record);
+    if (assembly[chan].size() == assembly_length[chan]) begin
+      check_dump(chan);
+      assembly[chan].delete();
+    end
+  endtask
+
+  task automatic take_response(bit [63:0] record);
+    orx_expect outcome;
+    if (expects.size() == 0) begin
+      fail($sformatf("unexpected record %h", record));
+      return;
+    end
+    outcome = expects[0];
+    if (record[63:60] == REC_ERROR) begin
+      if (record[31:0] != outcome.header)
+        fail($sformatf("error record %h for header %h", record, outcome.header));
+      if (record[57:52] != 0 || record[47:32] != 0)
+        fail($sformatf("error record %h has stray bits", record));
+      outcome.got_error = int'(record[51:48]);
+      if (outcome.got_error != outcome.error_code && !(outcome.error3_allowed && outcome.got_error == 3))
+        fail($sformatf("header %h: error %0d, expected %0s", outcome.header, outcome.got_error,
+                       outcome.error_code != 0 ? $sformatf("error %0d", outcome.error_code) : "no error"));
+      outcome.done = 1;
+      void'(expects.pop_front());
+      return;
+    end
+    if (outcome.error_code != 0 || outcome.count == 0) begin
+      fail($sformatf("header %h: response %h, expected error %0d", outcome.header, record, outcome.error_code));
+      outcome.done = 1;
+      void'(expects.pop_front());
+      return;
+    end
+    check_response_fields(outcome, record);
+    outcome.records.push_back(record);
+    if (outcome.records.size() == outcome.count) begin
+      outcome.done = 1;
+      void'(expects.pop_front());
+    end
+  endtask
+
+  function automatic void check_response_fields(orx_expect outcome, bit [63:0] record);
+    bit [7:0] address;
+    bit       top;
+    address = outcome.header[23:16];
+    top = outcome.header[25];
+    if (outcome.header[31:28] == OP_READ)
+      address = address + 8'(outcome.records.size());
+    if (record[57] != top || record[55:48] != address || record[56] || record[47:32] != 0)
+      fail($sformatf("response %h to header %h: wrong top flag, address or stray bits", record, outcome.header));
+    if (!top && record[59:58] != outcome.header[27:26])
+      fail($sformatf("response %h to header %h: wrong channel", record, outcome.header));
+  endfunction
+
+  task automatic take_event(int chan, bit [63:0] record);
+    longint now_base;
+    if (assembly[chan].size() != 0)
+      fail($sformatf("channel %0d: event inside a dump", chan));
+    now_base = time_base_now();
+    case (record[51:48])
+      EVENT_STARTED: begin
+        started_t0[chan] = longint'(record[47:0]);
+        started_events[chan]++;
+        if (started_t0[chan] < time_base(start_edge[chan]) + 63 || started_t0[chan] > now_base)
+          fail($sformatf("channel %0d: started at %0d, START taken at %0d, now %0d", chan, started_t0[chan],
+                         time_base(start_edge[chan]), now_base));
+        resume_due[chan] = 1;
+        resume_cycle[chan] = adc_cycles[chan] + RESUME_MARGIN;
+        dumps_since_resume[chan] = 0;
+      end
+      EVENT_STOPPED: begin
+        stopped_events[chan]++;
+        if (!stop_sent[chan])
+          fail($sformatf("channel %0d: stopped event without a STOP", chan));
+        if (!idle_at_stop[chan] && idle_rises[chan] == rises_at_stop[chan])
+          fail($sformatf("channel %0d: stopped event before chan_idle rose", chan));
+        stop_sent[chan] = 0;
+        resumed[chan] = 0;
+        resume_due[chan] = 0;
+        restart_watch[chan] = 0;
+        models[chan].stop();
+        models[chan].dumps.delete();
+      end
+      default:
+        fail($sformatf("event record %h of unknown kind", record));
+    endcase
+  endtask
+
+  // DUMP CHECK
+  task automatic check_dump(int chan);
+    bit [63:0] got [$];
+    bit [63:0] expected [$];
+    bit [31:0] tag;
+    bit [47:0] time_tag;
+    orx_dump_t model_dump;
+    int        skipped;
+    int        mismatches;
+    int        corr_records;
+    real       capture;
+    longint    first_edge;
+    longint    low;
+    longint    high;
+    int        distance;
+    real       periods;
+
+    got = assembly[chan];
+    tag = got[0][31:0];
+    time_tag = got[1][47:0];
+    if (!resumed[chan]) begin
+      fail($sformatf("channel %0d: dump with tag %0d while not started", chan, tag));
+      return;
+    end
+
+    // model dump with this tag, earlier ones were discarded
+    skipped = 0;
+    while (models[chan].dumps.size() > 0 && models[chan].dumps[0].tag != tag) begin
+      if (models[chan].dumps[0].tag > tag)
+        break;
+      void'(models[chan].dumps.pop_front());
+      skipped++;
+    end
+    if (models[chan].dumps.size() == 0 || models[chan].dumps[0].tag != tag) begin
+      fail_data($sformatf("channel %0d: dump with tag %0d has no model integration (next model tag %0d)", chan, tag,
+                     models[chan].dumps.size() > 0 ? models[chan].dumps[0].tag : -1));
+      dumps_since_resume[chan]++;
+      return;
+    end
+    model_dump = models[chan].dumps.pop_front();
+    discards[chan] += skipped;
+    if (skipped > 0)
+      overrun_dumps[chan]++;
+
+    // time tag against the synchronizer bound
+    if (tag < pair_count[chan] && pair_count[chan] - tag < RING) begin
+      capture = pair_time[chan][tag % RING];
+      first_edge = edge_after(capture + 6.0 * adc_period[chan]);
+      low = time_base(first_edge + 1) - 1;
+      high = time_base(first_edge + 2) + 1;
+      if (longint'(time_tag) < low || longint'(time_tag) > high)
+        fail($sformatf("channel %0d tag %0d: time tag %0d outside %0d to %0d", chan, tag, time_tag, low, high));
+    end
+    else begin
+      fail($sformatf("channel %0d: tag %0d beyond the %0d pairs driven", chan, tag, pair_count[chan]));
+      capture = $realtime;
+    end
+
+    dump_records(model_dump, n_corr, chan, skipped > 0, time_tag, expected);
+    if (expected.size() != got.size())
+      fail_data($sformatf("channel %0d tag %0d: %0d records, expected %0d", chan, tag, got.size(), expected.size()));
+    else begin
+      mismatches = 0;
+      foreach (got[index])
+        if (got[index] != expected[index]) begin
+          if (mismatches < 3)
+            fail_data($sformatf("channel %0d tag %0d record %0d: got %h expected %h", chan, tag, index, got[index],
+                           expected[index]));
+          mismatches++;
+        end
+    end
+
+    corr_records = 0;
+    foreach (got[index])
+      if (got[index][63:60] == REC_CORR)
+        corr_records++;
+    if (2 * corr_records < min_corr_per_dump)
+      min_corr_per_dump = 2 * corr_records;
+    if (got[0][54]) begin
+      last_search[chan] = got[got.size()-1];
+      search_records[chan]++;
+    end
+
+    // first dump after a start, and code phase in track mode
+    if (first_pending[chan] && !got[0][55] && !got[0][57])
+      fail_data($sformatf("channel %0d: first integration after the start not valid (tag %0d)", chan, tag));
+    first_pending[chan] = 0;
+    if (got[0][57] && !got[0][55]) begin
+      distance = phase_distance(int'(got[0][46:32]), int'($floor(pair_truth[chan][tag % RING] + 0.5)));
+      if (distance > 2 || distance < -2)
+        fail_data($sformatf("channel %0d tag %0d: phi %0d is %0d half-chips from the signal", chan, tag, got[0][46:32],
+                       distance));
+    end
+
+    // nothing that ends after a stop request is dumped
+    if (stop_sent[chan]) begin
+      if (capture > stop_time[chan] + 1000.0)
+        fail($sformatf("channel %0d: integration ending %.1f ns after the STOP was dumped", chan,
+                       capture - stop_time[chan]));
+      else
+        dumps_after_stop++;
+    end
+
+    // restart figure, counted to the arrival of the dump's last record
+    if (restart_watch[chan] && got[0][57]) begin
+      periods = ($realtime - restart_clock[chan]) / integration_ns(chan);
+      restart_watch[chan] = 0;
+      restarts_measured++;
+      if (periods > restart_worst)
+        restart_worst = periods;
+      $display("restart of channel %0d: valid after %.3f integration periods", chan, periods);
+      if (periods > 2.0)
+        fail($sformatf("channel %0d: first valid measurement %.3f integrations after the clock returned", chan,
+                       periods));
+    end
+
+    // tag span for the sample rate
+    if (previous_tag_known[chan]) begin
+      span_tags[chan] += longint'(tag - previous_tag[chan]);
+      span_valid[chan] += pair_valid_index[chan][tag % RING] - pair_valid_index[chan][previous_tag[chan] % RING];
+    end
+    previous_tag[chan] = tag;
+    previous_tag_known[chan] = 1;
+    dumps_checked[chan]++;
+    dumps_since_resume[chan]++;
+  endtask
+
+  function automatic real integration_ns(int chan);
+    int length;
+    length = (shadow[chan][INT_LEN][15:0] > 255) ? int'(shadow[chan][INT_LEN][15:0]) : 255;
+    return real'(64 + 2 * (length + 1)) / 2.0 / (CHIP_RATE_MHZ * 1.0e-3);
+  endfunction
+
+  // CHAN_IDLE AND THE ADC SEQUENCER
+  logic [3:0] idle_previous;
+
+  always @(chan_idle) begin
+    for (int chan = 0; chan < 4 && judging; chan++) begin
+      if (chan_idle[chan] === 1'b1 && idle_previous[chan] !== 1'b1) begin
+        if (!rst_n)
+          fail($sformatf("chan_idle[%0d] rose in reset", chan));
+        else if (!stop_sent[chan])
+          fail($sformatf("chan_idle[%0d] rose without a STOP", chan));
+        idle_rises[chan]++;
+        idle_rise_time[chan] = $realtime;
+        drive_valid[chan] = 0;
+      end
+      if (chan_idle[chan] === 1'b0 && idle_previous[chan] === 1'b1 && rst_n) begin
+        if (!restart_sent[chan])
+          fail($sformatf("chan_idle[%0d] fell without a START", chan));
+        if ($realtime - idle_rise_time[chan] < real'(MIN_IDLE - 1) * core_period)
+          fail($sformatf("chan_idle[%0d] high for %.1f ns only", chan, $realtime - idle_rise_time[chan]));
+        restart_sent[chan] = 0;
+      end
+    end
+    idle_previous = chan_idle;
+  end
+
+  task automatic adc_sequencer(int chan);
+    real limit;
+    forever begin
+      while (chan_idle[chan] !== 1'b1)
+        @(posedge clk_core);
+      adc_runt[chan] = 1'($urandom_range(1));
+      adc_stop_at[chan] = $realtime + 20.0 + 0.001 * $urandom_range(280000);
+      while (chan_idle[chan] !== 1'b0)
+        @(posedge clk_core);
+      adc_stop_at[chan] = -1.0;
+      if (!adc_on[chan]) begin
+        limit = $realtime + seq_return_delay[chan];
+        while ($realtime < limit && chan_idle[chan] === 1'b0)
+          @(posedge clk_core);
+        if (chan_idle[chan] === 1'b0) begin
+          adc_phase[chan] = 0.001 * $urandom_range(8000);
+          adc_on[chan] = 1;
+        end
+      end
+    end
+  endtask
+
+  // GLOBAL RESET
+  task automatic global_reset_assert();
+    rst_n = 0;
+    cmd_abort = 1;
+    expects.delete();
+    for (int chan = 0; chan < 4; chan++) begin
+      drive_valid[chan] = 0;
+      resumed[chan] = 0;
+      resume_due[chan] = 0;
+      restart_watch[chan] = 0;
+      restarting[chan] = 0;
+      stop_sent[chan] = 0;
+      restart_sent[chan] = 0;
+      dumps_since_resume[chan] = 0;
+      clear_channel_view(chan);
+    end
+  endtask
+
+  task automatic global_reset_release();
+    #(2.0 + 0.001 * $urandom_range(6000));
+    rst_n = 1;
+    cmd_abort = 0;
+    release_edge = edge_at_or_before($realtime);
+  endtask
+
+  // SETUP
+  task automatic configure_channel(int chan, bit [31:0] ctrl, bit [31:0] dwell);
+    bit [31:0] data [$];
+    bit [31:0] readback [$];
+
+    data = '{ctrl, NCO_INC_VALUE, MU_RECIP_VALUE, LOOP_GAIN_VALUE, 32'd255, 32'd64, AGC_LEVEL_VALUE, VALID_VALUE,
+             32'd0, dwell};
+    write_regs(chan, 0, CTRL, data);
+    read_regs(chan, 0, CTRL, 10, 0, readback);
+    for (int address = 0; address < 10; address++)
+      if (read_word(readback, address) != shadow[chan][address])
+        fail($sformatf("channel %0d register %0d reads %h, written %h", chan, address, read_word(readback, address),
+                       shadow[chan][address]));
+  endtask
+
+  // Only the code words that the run can reach are loaded, because every word
+  // costs a register access. The partner codes then restart near chip 0.
+  function automatic void size_code();
+    code_words = int'($ceil((200.0 + CHIP_RATE_MHZ * 1.0e-3 * 1.0001 * plan_ns) / 32.0)) + 4;
+    if (code_words > 512)
+      code_words = 512;
+  endfunction
+
+  task automatic rebase_signals();
+    for (int chan = 0; chan < 4; chan++)
+      signals[chan].origin = 40.0 + 37.0 * chan + 0.37 * $urandom_range(50)
+                             - signals[chan].chips_per_ns * ($realtime - signals[chan].shift);
+  endtask
+
+  task automatic load_code(int chan);
+    bit [31:0] words [$];
+    write_reg(chan, 0, CODE_ADDR, 0);
+    words.push_back(header(OP_WRITE_FIXED, chan, 0, CODE_DATA, code_words));
+    for (int word = 0; word < code_words; word++)
+      words.push_back(signals[chan].code[word]);
+    send_packet(words);
+  endtask
+
+  task automatic check_code(int chan);
+    bit [31:0] data [$];
+    write_reg(chan, 0, CODE_ADDR, 0);
+    read_regs(chan, 0, CODE_DATA, code_words, 1, data);
+    for (int word = 0; word < code_words; word++)
+      if (read_word(data, word) != signals[chan].code[word]) begin
+        fail($sformatf("channel %0d code word %0d reads %h, loaded %h", chan, word, read_word(data, word),
+                       signals[chan].code[word]));
+        break;
+      end
+  endtask
+
+  task automatic new_models();
+    bit [31:0] data [$];
+    read_regs(0, 0, SIZE, 1, 0, data);
+    n_corr = int'(read_word(data, 0) & 8'hFF);
+    if (n_corr < 24 || n_corr > 40 || n_corr % 2 != 0) begin
+      fail($sformatf("SIZE reads %0d", n_corr));
+      n_corr = 32;
+    end
+    for (int chan = 0; chan < 4; chan++) begin
+      models[chan] = new(n_corr);
+      foreach (signals[chan].code[word])
+        models[chan].code[word] = signals[chan].code[word];
+      foreach (shadow[chan][address])
+        shadow[chan][address] = models[chan].regs[address];
+    end
+  endtask
+
+  // Reset release, identification, configuration and code of every channel.
+  task automatic bring_up(quad_t ctrl, quad_t dwell);
+    bit [31:0] data [$];
+    global_reset_release();
+    read_regs(0, 1, TOP_ID, 1, 0, data);
+    if (read_word(data, 0) != ID_VALUE)
+      fail($sformatf("ID reads %h", read_word(data, 0)));
+    wait_all_run();
+    new_models();
+    write_reg(0, 1, TOP_MIN_IDLE, MIN_IDLE);
+    size_code();
+    for (int chan = 0; chan < 4; chan++) begin
+      configure_channel(chan, ctrl[chan], dwell[chan]);
+      load_code(chan);
+    end
+    rebase_signals();
+    load_time({16'h0001, 32'($urandom)} & 48'h0001_FFFF_FFFF);
+  endtask
+
+  task automatic start_all(bit [3:0] mask);
+    int starts [4];
+    for (int chan = 0; chan < 4; chan++) begin
+      starts[chan] = started_events[chan];
+      if (mask[chan])
+        start_channel(chan, longint'($urandom_range(3000)) - 1500);
+    end
+    for (int chan = 0; chan < 4; chan++)
+      if (mask[chan])
+        wait_started(chan, starts[chan] + 1);
+  endtask
+
+  // STOP AND RESTART OF ONE CHANNEL
+  // The STOP lands a random time after an integration end, so often inside
+  // the dump that is being sent.
+  task automatic stop_mid_dump(int chan);
+    wait_integration_end(chan);
+    #(100.0 + 0.001 * $urandom_range(800000));
+    stop_channel(chan);
+  endtask
+
+  task automatic restart_cycle(int chan, bit at_once, real stop_ns);
+    int stops;
+    int starts;
+    stops = stopped_events[chan];
+    stop_mid_dump(chan);
+    wait_stopped(chan, stops + 1);
+    starts = started_events[chan];
+    if (at_once) begin
+      start_channel(chan, 200);
+      check_state(chan, ST_RESTART_WAIT, "START right after the stop");
+    end
+    else begin
+      #(stop_ns);
+      start_channel(chan, longint'($urandom_range(400)) - 200);
+    end
+    wait_started(chan, starts + 1);
+    wait_dumps(chan, 2);
+  endtask
+
+  // RUNS
+  task automatic run_workload();
+    bit [31:0] data [$];
+    longint    earliest;
+    longint    latest;
+    longint    value;
+
+    gap_rate = 64;
+    bring_up(TRACKING, NO_DWELL);
+    start_all(4'hF);
+    for (int chan = 0; chan < 4; chan++)
+      wait_dumps(chan, 1);
+
+    // aid and status
+    for (int chan = 0; chan < 4; chan++) begin
+      read_regs(chan, 0, CODE_AID, 1, 0, data);
+      if (read_word(data, 0) != {17'd0, code_aid[chan]})
+        fail($sformatf("channel %0d CODE_AID reads %h, expected %h", chan, read_word(data, 0), code_aid[chan]));
+      read_regs(chan, 0, STATUS, 1, 0, data);
+      if ((read_word(data, 0) & 3) != 3)
+        fail($sformatf("channel %0d STATUS reads %h", chan, read_word(data, 0)));
+    end
+
+    // time base readback
+    earliest = time_base_now();
+    read_regs(0, 1, TOP_TIME_LO, 2, 0, data);
+    latest = time_base_now();
+    value = (longint'(read_word(data, 1) & 16'hFFFF) << 32) | longint'(read_word(data, 0));
+    if (value < earliest || value > latest)
+      fail($sformatf("TIME_LO and TIME_HI read %0d, outside %0d to %0d", value, earliest, latest));
+
+    for (int chan = 0; chan < 4; chan++)
+      wait_dumps(chan, 10);
+  endtask
+
+  task automatic run_stop_restart();
+    int order [4];
+    int at_once;
+
+    gap_rate = 64;
+    bring_up(TRACKING, NO_DWELL);
+    start_all(4'hF);
+    for (int chan = 0; chan < 4; chan++)
+      wait_dumps(chan, 1);
+
+    order = '{0, 1, 2, 3};
+    order.shuffle();
+    at_once = $urandom_range(3);
+    finished = 0;
+    for (int index = 0; index < 4; index++) begin
+      fork
+        automatic int chan = order[index];
+        automatic int slot = index;
+        begin
+          #(real'(slot) * 9000.0 + 0.001 * $urandom_range(3000000));
+          restart_cycle(chan, slot == at_once, 1000.0 + 0.001 * $urandom_range(9000000));
+          finished++;
+        end
+      join_none
+    end
+    while (finished < 4)
+      @(posedge clk_core);
+    for (int chan = 0; chan < 4; chan++)
+      if (adc_stops[chan] == 0)
+        fail($sformatf("clk_adc%0d never stopped", chan));
+    $display("%0d of 4 stops within 1.5 us of an integration end, %0d dumps completed after a STOP", stops_in_dump,
+             dumps_after_stop);
+  endtask
+
+  task automatic run_reset_global();
+    bit [31:0] words [$];
+    bit [31:0] data [$];
+    orx_expect outcome;
+    int        stops;
+
+    bring_up(TRACKING, NO_DWELL);
+    start_all(4'hF);
+    for (int chan = 0; chan < 4; chan++)
+      wait_dumps(chan, 1);
+    stops = stopped_events[3];
+    stop_channel(3);
+    wait_stopped(3, stops + 1);
+    wait_dumps(0, 2);
+
+    // packet in flight, then reset
+    words.push_back(header(OP_WRITE_FIXED, 1, 0, BIN_ADDR, 400));
+    for (int word = 0; word < 400; word++)
+      words.push_back(32'(word));
+    cmd_bubbles = 1;
+    fork
+      send_packet(words);
+    join_none
+    #(300.0 + 0.001 * $urandom_range(900000));
+    global_reset_assert();
+    #(30.0 + 0.001 * $urandom_range(170000));
+    if (chan_idle !== 4'b0000)
+      fail($sformatf("chan_idle %b in reset", chan_idle));
+    wait (!cmd_busy);
+    cmd_bubbles = 0;
+    cmd_abort = 0;
+
+    // first packet after the reset, presented before it ends
+    words.delete();
+    words.push_back(header(OP_READ, 0, 1, TOP_ID, 2));
+    outcome = new(words[0], 2, 0);
+    fork
+      send_packet(words, outcome);
+    join_none
+    #3;
+    global_reset_release();
+    wait (!cmd_busy);
+    if (last_handshake_edge <= release_edge + 2)
+      fail("first command word taken too early after the reset");
+    await(outcome);
+    if (outcome.records.size() == 2 && (outcome.records[0][31:0] != ID_VALUE || outcome.records[1][31:0] != 1000))
+      fail($sformatf("after the reset ID and MIN_IDLE read %h %h", outcome.records[0][31:0],
+                     outcome.records[1][31:0]));
+    write_reg(0, 1, TOP_MIN_IDLE, MIN_IDLE);
+    read_regs(0, 1, TOP_MIN_IDLE, 1, 0, data);
+    if (read_word(data, 0) != MIN_IDLE)
+      fail($sformatf("MIN_IDLE reads %0d after a write", read_word(data, 0)));
+
+    // channels back with reset values, then traffic again
+    wait_all_run();
+    for (int chan = 0; chan < 4; chan++) begin
+      read_regs(chan, 0, CTRL, 10, 0, data);
+      if (read_word(data, 0) != 0 || read_word(data, 4) != 255 || read_word(data, 5) != 64 ||
+          read_word(data, 6) != 32'h0200_0000)
+        fail($sformatf("channel %0d registers not at reset values after the reset", chan));
+    end
+    new_models();
+    for (int chan = 0; chan < 4; chan++) begin
+      configure_channel(chan, 3, 0);
+      load_code(chan);
+    end
+    rebase_signals();
+    load_time(48'h0000_7000_0000 + 48'($urandom_range(1000000)));
+    start_all(4'hF);
+    for (int chan = 0; chan < 4; chan++)
+      wait_dumps(chan, 2);
+  endtask
+
+  task automatic run_reset_channel();
+    bit [31:0] words [$];
+    int        chan;
+    int        stops;
+    int        starts;
+    int        attempts;
+    orx_expect outcome;
+
+    gap_rate = 64;
+    bring_up(TRACKING, NO_DWELL);
+    start_all(4'hF);
+    for (int other = 0; other < 4; other++)
+      wait_dumps(other, 1);
+    chan = $urandom_range(3);
+    stops = stopped_events[chan];
+    stop_mid_dump(chan);
+    wait_stopped(chan, stops + 1);
+    #(500.0 + 0.001 * $urandom_range(2000000));
+    starts = started_events[chan];
+    start_channel(chan, 100);
+
+    // READ retried until the channel takes it
+    attempts = 0;
+    forever begin
+      words.delete();
+      words.push_back(header(OP_READ, chan, 0, CTRL, 8));
+      outcome = new(words[0], 8, 0, 1);
+      send_packet(words, outcome);
+      await(outcome);
+      attempts++;
+      if (outcome.got_error != 3 || attempts > 5000)
+        break;
+    end
+    if (outcome.records.size() == 8) begin
+      if ($realtime < adc_return_time[chan] + 16.0 * adc_period[chan])
+        fail($sformatf("channel %0d answered before its clock had run 16 cycles", chan));
+      for (int address = 0; address < 8; address++)
+        if (outcome.records[address][31:0] != shadow[chan][address])
+          fail($sformatf("channel %0d register %0d reads %h after the restart, written %h", chan, address,
+                         outcome.records[address][31:0], shadow[chan][address]));
+    end
+    else
+      fail($sformatf("channel %0d never accepted the READ after its restart", chan));
+    $display("channel %0d accepted the READ after %0d attempts", chan, attempts);
+
+    wait_started(chan, starts + 1);
+    wait_dumps(chan, 2);
+    for (int other = 0; other < 4; other++)
+      wait_dumps(other, 2);
+  endtask
+
+  task automatic run_search();
+    bit [31:0] data [$];
+    bit [63:0] search;
+    int        dwells;
+
+    aid_offset = '{-70, -40, 0, 0};
+    bring_up('{32'd7, 32'd7, 32'd3, 32'd3}, '{1, 3, 0, 0});
+    start_all(4'hF);
+
+    // dwell peak registers right after a search record
+    for (int chan = 0; chan < 2; chan++) begin
+      dwells = (chan == 0) ? 4 : 2;
+      while (search_records[chan] < dwells)
+        @(posedge clk_core);
+      search = last_search[chan];
+      read_regs(chan, 0, SEARCH_BIN, 2, 0, data);
+      if (read_word(data, 0) != {22'd0, search[41:32]} || read_word(data, 1) != search[31:0])
+        fail($sformatf("channel %0d SEARCH_BIN and SEARCH_VALUE read %h %h, record %h", chan, read_word(data, 0),
+                       read_word(data, 1), search));
+
+      // bins of the finished dwells
+      write_reg(chan, 0, BIN_ADDR, 0);
+      read_regs(chan, 0, BIN_DATA, dwells * n_corr, 1, data);
+      for (int bin = 0; bin < dwells * n_corr; bin++)
+        if (read_word(data, bin) != models[chan].bin_values[bin]) begin
+          fail($sformatf("channel %0d bin %0d reads %h, model %h", chan, bin, read_word(data, bin),
+                         models[chan].bin_values[bin]));
+          break;
+        end
+    end
+    for (int chan = 0; chan < 4; chan++)
+      wait_dumps(chan, 3);
+  endtask
+
+  task automatic run_backpressure();
+    bit [31:0] data [$];
+    orx_expect outcome;
+    bit [31:0] words [$];
+    bit [7:0]  overruns;
+
+    bring_up(TRACKING, NO_DWELL);
+    start_all(4'hF);
+    for (int chan = 0; chan < 4; chan++)
+      wait_dumps(chan, 1);
+
+    // output held off long enough to fill the buffer and the FIFOs
+    output_stalled = 1;
+    #30000;
+    words.push_back(header(OP_READ, 2, 0, STATUS, 1));
+    outcome = new(words[0], 1, 0);
+    send_packet(words, outcome);
+    #40000;
+    output_stalled = 0;
+    await(outcome);
+    for (int chan = 0; chan < 4; chan++)
+      wait_dumps(chan, dumps_since_resume[chan] + 3);
+
+    for (int chan = 0; chan < 4; chan++) begin
+      if (discards[chan] == 0)
+        fail($sformatf("channel %0d discarded nothing", chan));
+      read_regs(chan, 0, STATUS, 1, 0, data);
+      overruns = 8'(read_word(data, 0) >> 8);
+      if (overruns == 0 || overruns > discards[chan])
+        fail($sformatf("channel %0d STATUS overruns %0d, %0d integrations discarded", chan, overruns,
+                       discards[chan]));
+      $display("channel %0d: %0d integrations discarded, %0d dumps flagged, STATUS overruns %0d", chan,
+               discards[chan], overrun_dumps[chan], overruns);
+    end
+  endtask
+
+  task automatic run_cmd_errors();
+    bit [31:0] words [$];
+    bit [31:0] data [$];
+    bit [3:0]  unknown [3];
+    int        state [4];
+    int        stops;
+    longint    now_base;
+
+    bring_up(TRACKING, NO_DWELL);
+    start_all(4'b0011);
+    stops = stopped_events[3];
+    stop_channel(3);
+    wait_stopped(3, stops + 1);
+
+    // unknown opcodes
+    unknown = '{4'd0, 4'd8, 4'd15};
+    foreach (unknown[index]) begin
+      words = '{{unknown[index], 2'd2, 1'b0, 1'b0, 8'h07, 16'd1}};
+      expect_error(words, 1);
+    end
+
+    // count 0
+    words = '{header(OP_WRITE, 2, 0, VALID_THR, 0)};
+    expect_error(words, 2);
+    words = '{header(OP_READ, 2, 0, VALID_THR, 0)};
+    expect_error(words, 2);
+    words = '{header(OP_WRITE_FIXED, 2, 0, VALID_THR, 0)};
+    expect_error(words, 2);
+    words = '{header(OP_READ_FIXED, 0, 1, TOP_ID, 0)};
+    expect_error(words, 2);
+
+    // early and late tlast
+    words = '{header(OP_WRITE, 2, 0, AGC_GAIN, 3), 32'd70, 32'h0070_0011};
+    expect_error(words, 2);
+    shadow[2][AGC_GAIN] = 70;
+    shadow[2][AGC_LEVEL] = 32'h0070_0011;
+    words = '{header(OP_WRITE, 2, 0, VALID_THR, 1), 32'd9000, 32'h5A5A_5A5A, 32'h0000_00FF};
+    expect_error(words, 2);
+    shadow[2][VALID_THR] = 9000;
+    read_regs(2, 0, CTRL, 10, 0, data);
+    for (int address = 0; address < 10; address++)
+      if (read_word(data, address) != shadow[2][address])
+        fail($sformatf("after the length errors channel 2 register %0d reads %h, expected %h", address,
+                       read_word(data, address), shadow[2][address]));
+
+    // stopped channel
+    words = '{header(OP_WRITE, 3, 0, VALID_THR, 1), 32'd1234};
+    expect_error(words, 3);
+    words = '{header(OP_READ, 3, 0, CTRL, 2)};
+    expect_error(words, 3);
+    words = '{header(OP_WRITE_FIXED, 3, 0, VALID_THR, 2), 32'd77, 32'd78};
+    expect_error(words, 3);
+
+    // START out of range, and commands not allowed in the state
+    now_base = time_base_now();
+    words = '{header(OP_START, 2, 0, 0, 1), 32'(now_base - 64'h100_0000 - 64'd20000),
+              32'((now_base - 64'h100_0000 - 64'd20000) >> 32), 32'd0, 32'h0100_0000};
+    expect_error(words, 4);
+    check_state(2, ST_RUN, "START out of range");
+    words = '{header(OP_START, 2, 0, 0, 1), 32'(now_base + 64'h100_0000 + 64'd20000),
+              32'((now_base + 64'h100_0000 + 64'd20000) >> 32), 32'd0, 32'h0100_0000};
+    expect_error(words, 4);
+    words = '{header(OP_STOP, 3, 0, 0, 1)};
+    expect_error(words, 5);
+    words = '{header(OP_START, 0, 0, 0, 1), 32'd0, 32'd0, 32'd0, 32'd0};
+    expect_error(words, 5);
+    stops = stopped_events[1];
+    stop_channel(1, 8'h33, 0);
+    words = '{header(OP_START, 1, 0, 0, 1), 32'd0, 32'd0, 32'd0, 32'd0};
+    expect_error(words, 5);
+    wait_stopped(1, stops + 1);
+
+    // nothing changed
+    read_state(state);
+    if (state[0] != ST_STARTED || state[1] != ST_STOPPED || state[2] != ST_RUN || state[3] != ST_STOPPED)
+      fail($sformatf("states after the errors %0d %0d %0d %0d", state[0], state[1], state[2], state[3]));
+    read_regs(2, 0, 8'h0E, 2, 0, data);
+    if (read_word(data, 0) != 0 || read_word(data, 1) != 0)
+      fail("unlisted channel addresses do not read 0");
+
+    // the refused channel kept its registers, and START ignores address and count
+    start_channel(3, 500);
+    wait_started(3, 1);
+    read_regs(3, 0, VALID_THR, 1, 0, data);
+    if (read_word(data, 0) != VALID_VALUE)
+      fail($sformatf("channel 3 VALID_THR reads %0d after a refused write", read_word(data, 0)));
+    configure_channel(2, 3, 0);
+    start_channel(2, 300, 8'h55, 0);
+    wait_started(2, 1);
+    wait_dumps(0, 3);
+    wait_dumps(2, 2);
+    wait_dumps(3, 2);
+  endtask
+
+  task automatic run_stop_cases();
+    bit [31:0] words [$];
+    bit [31:0] data [$];
+    orx_expect refused;
+    orx_expect served;
+    int        chan;
+    int        other;
+    int        stops;
+    int        starts;
+    longint    taken;
+
+    bring_up(TRACKING, NO_DWELL);
+    start_all(4'hF);
+    for (int index = 0; index < 4; index++)
+      wait_dumps(index, 1);
+    chan = $urandom_range(3);
+    other = (chan + 1 + $urandom_range(2)) % 4;
+
+    // stop under a stalled output, then a READ to it and one to another channel
+    output_stalled = 1;
+    #2000;
+    stops = stopped_events[chan];
+    stop_channel(chan);
+    taken = edge_at_or_before($realtime);
+    words = '{header(OP_READ, chan, 0, CTRL, 1)};
+    refused = new(words[0], 1, 3);
+    send_packet(words, refused);
+    words = '{header(OP_READ, other, 0, INT_LEN, 1)};
+    served = new(words[0], 1, 0);
+    send_packet(words, served);
+    if (last_handshake_edge - taken > 400)
+      fail($sformatf("commands behind a stop under a stalled output took %0d core cycles", last_handshake_edge - taken));
+    #8000;
+    output_stalled = 0;
+    await(refused);
+    await(served);
+    if (served.records.size() == 1 && served.records[0][31:0] != 255)
+      fail($sformatf("channel %0d INT_LEN reads %0d", other, served.records[0][31:0]));
+    wait_stopped(chan, stops + 1);
+
+    // restart, then stop before the clock comes back
+    seq_return_delay[chan] = 20000.0;
+    start_channel(chan, 100);
+    while (chan_idle[chan] !== 1'b0)
+      @(posedge clk_core);
+    #1000;
+    check_state(chan, ST_RESTARTING, "restart waiting for the clock");
+    stop_channel(chan);
+    wait_stopped(chan, stops + 2);
+    if (chan_idle[chan] !== 1'b1)
+      fail($sformatf("chan_idle[%0d] low after the cancelled restart", chan));
+    if (adc_on[chan])
+      fail($sformatf("clk_adc%0d returned during the cancelled restart", chan));
+    check_state(chan, ST_STOPPED, "restart cancelled");
+
+    // restart for good, then the code RAM read back
+    seq_return_delay[chan] = 300.0;
+    #1000;
+    starts = started_events[chan];
+    start_channel(chan, 100);
+    wait_started(chan, starts + 1);
+    wait_dumps(chan, 1);
+    check_code(chan);
+
+    // stop behind a code read, restart and read the whole RAM again
+    stops = stopped_events[other];
+    write_reg(other, 0, CODE_ADDR, 0);
+    words = '{header(OP_READ_FIXED, other, 0, CODE_DATA, 16)};
+    served = new(words[0], 16, 0);
+    send_packet(words, served);
+    stop_channel(other);
+    await(served);
+    for (int word = 0; word < served.records.size(); word++)
+      if (served.records[word][31:0] != signals[other].code[word])
+        fail($sformatf("channel %0d code word %0d reads %h before the stop", other, word, served.records[word][31:0]));
+    wait_stopped(other, stops + 1);
+    #4000;
+    starts = started_events[other];
+    start_channel(other, 0);
+    wait_started(other, starts + 1);
+    check_code(other);
+    wait_dumps(other, 1);
+  endtask
+
+  task automatic run_restart_late();
+    int chan;
+    int stops;
+    int starts;
+
+    bring_up(TRACKING, NO_DWELL);
+    start_all(4'hF);
+    for (int index = 0; index < 4; index++)
+      wait_dumps(index, 1);
+    chan = $urandom_range(3);
+    seq_return_delay[chan] = 20000.0;
+    stops = stopped_events[chan];
+    stop_mid_dump(chan);
+    wait_stopped(chan, stops + 1);
+    #(real'(MIN_IDLE) * core_period);
+
+    // Ts lies 2 us after the START, 18 us before the clock returns
+    starts = started_events[chan];
+    start_channel(chan, 200);
+    wait_started(chan, starts + 1);
+    if (started_t0[chan] - start_ts[chan] < 1000)
+      fail($sformatf("channel %0d started at %0d for Ts %0d", chan, started_t0[chan], start_ts[chan]));
+    wait_dumps(chan, 2);
+    for (int index = 0; index < 4; index++)
+      wait_dumps(index, 2);
+  endtask
+
+  // OUTPUT READY
+  always @(posedge clk_core) begin
+    #1;
+    meas_tready = !output_stalled && $urandom_range(9) != 0;
+  end
+
+  // MAIN
+  initial begin
+    real    period_ns;
+    real    samples;
+    real    ratio;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    core_period = 10.0;
+    if ($value$plusargs("period_ns=%f", period_ns) && period_ns > 9.9 && period_ns < 10.1)
+      core_period = period_ns;
+
+    errors = 0;
+    data_errors = 0;
+
+    rst_n = 1;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = 0;
+    cmd_tdata = 0;
+    cmd_tvalid = 0;
+    cmd_tlast = 0;
+    cmd_busy = 0;
+    cmd_abort = 0;
+    cmd_bubbles = 0;
+    output_stalled = 0;
+    gap_rate = 0;
+    code_words = 512;
+    code_outrun = 0;
+    min_corr_per_dump = 1000;
+    restart_worst = 0.0;
+    restarts_measured = 0;
+    idle_previous = 4'b0000;
+    load_edge = 0;
+    load_value = 0;
+    judging = 0;
+    finished = 0;
+    stops_in_dump = 0;
+    dumps_after_stop = 0;
+    beat_pending = 0;
+    hold_check = 0;
+    release_edge = 0;
+    last_handshake_edge = 0;
+    meas_tready = 0;
+    for (int chan = 0; chan < 4; chan++) begin
+      adc_cycles[chan] = 0;
+      adc_stops[chan] = 0;
+      adc_return_time[chan] = 0.0;
+      adc_runt[chan] = 0;
+      pair_count[chan] = 0;
+      valid_captured[chan] = 0;
+      next_truth[chan] = 0.0;
+      int_ends[chan] = 0;
+      int_end_time[chan] = -1.0e18;
+      code_aid[chan] = 0;
+      resume_due[chan] = 0;
+      resume_cycle[chan] = 0;
+      resumed[chan] = 0;
+      restarting[chan] = 0;
+      restart_watch[chan] = 0;
+      restart_clock[chan] = 0.0;
+      started_events[chan] = 0;
+      started_t0[chan] = 0;
+      start_edge[chan] = 0;
+      stopped_events[chan] = 0;
+      stop_sent[chan] = 0;
+      stop_time[chan] = 1.0e18;
+      idle_at_stop[chan] = 0;
+      rises_at_stop[chan] = 0;
+      restart_sent[chan] = 0;
+      idle_rises[chan] = 0;
+      idle_rise_time[chan] = 0.0;
+      dumps_checked[chan] = 0;
+      dumps_since_resume[chan] = 0;
+      discards[chan] = 0;
+      overrun_dumps[chan] = 0;
+      first_pending[chan] = 0;
+      span_tags[chan] = 0;
+      span_valid[chan] = 0;
+      previous_tag[chan] = 0;
+      previous_tag_known[chan] = 0;
+      last_search[chan] = 0;
+      search_records[chan] = 0;
+      clear_channel_view(chan);
+    end
+    for (int chan = 0; chan < 4; chan++) begin
+      adc_period[chan] = ADC_PERIOD * (1.0 + 1.0e-6 * (real'($urandom_range(60)) - 30.0));
+      adc_phase[chan] = 0.001 * $urandom_range(8000);
+      adc_on[chan] = 1;
+      adc_stop_at[chan] = -1.0;
+      adc_data[chan] = 0;
+      adc_valid[chan] = 0;
+      drive_valid[chan] = 0;
+      aid_offset[chan] = 0;
+      seq_return_delay[chan] = 100.0 + 0.001 * $urandom_range(900000);
+      signals[chan] = new(chan, (chan % 2 == 0 ? 1.0 : -1.0) * (15.0 + 10.0 * chan) + 0.1 * $urandom_range(50),
+                          seed);
+      fork
+        automatic int sequenced = chan;
+        adc_sequencer(sequenced);
+      join_none
+    end
+
+    // run length after the code load, which sets the code words loaded
+    case (test_name)
+      "workload": plan_ns = 90000.0;
+      "stop_restart": plan_ns = 110000.0;
+      "backpressure": plan_ns = 140000.0;
+      "stop_cases": plan_ns = 160000.0;
+      default: plan_ns = 90000.0;
+    endcase
+    run_limit_ns = 3.0 * plan_ns + 200000.0;
+    fork
+      begin
+        #(run_limit_ns);
+        $display("ERROR %.3f ns: watchdog, run did not finish", $realtime);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    // The reset falls only after every clock has run a few cycles, so that
+    // the reset synchronizers have released once. Registers behind a closed
+    // clock gate see an asynchronous reset only on its falling edge, which a
+    // reset held low from time zero never gives in a two-state simulator.
+    #60;
+    global_reset_assert();
+    repeat (2)
+      @(posedge clk_core);
+    judging = 1;
+    #(20.0 + 0.001 * $urandom_range(60000));
+    case (test_name)
+      "workload":      run_workload();
+      "stop_restart":  run_stop_restart();
+      "reset_global":  run_reset_global();
+      "reset_channel": run_reset_channel();
+      "search":        run_search();
+      "backpressure":  run_backpressure();
+      "cmd_errors":    run_cmd_errors();
+      "stop_cases":    run_stop_cases();
+      "restart_late":  run_restart_late();
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // outstanding answers
+    while (expects.size() > 0) begin
+      await(expects[0]);
+      if (expects.size() > 0 && !expects[0].done)
+        void'(expects.pop_front());
+    end
+
+    samples = 1000.0;
+    for (int chan = 0; chan < 4; chan++) begin
+      if (span_valid[chan] > 0) begin
+        ratio = 2.0 * real'(span_tags[chan]) / real'(span_valid[chan]);
+        if (ratio < samples)
+          samples = ratio;
+      end
+      $display("channel %0d: %0d dumps checked, %0d discarded", chan, dumps_checked[chan], discards[chan]);
+    end
+    if (samples < 1000.0)
+      $display("FIGURE samples_per_cycle %.4f", samples);
+    if (min_corr_per_dump < 1000)
+      $display("FIGURE correlations_per_dump %0d", min_corr_per_dump);
+    if (test_name == "stop_restart") begin
+      $display("FIGURE restart_integrations %.3f", restart_worst);
+      $display("FIGURE stop_restart_cycles %0d", adc_cycles[0]);
+      if (restarts_measured < 4)
+        fail($sformatf("%0d restarts measured", restarts_measured));
+      if (adc_cycles[0] > 99999)
+        fail($sformatf("run took %0d clk_adc0 cycles", adc_cycles[0]));
+    end
+
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors, %0d of them in dump records)", errors, data_errors);
+    $finish;
+  end
+
+endmodule
