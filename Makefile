@@ -9,12 +9,14 @@ PARTITION := orx_channel
 TOP := montijo_orx
 LEVELS := $(PARTITION) $(TOP)
 
-# The abstract of the partition is written from this stage until it is routed
-ABSTRACT_STAGE ?= place
+# The abstract of the partition is written from its clock tree stage until it
+# is routed. A view of the placed partition, with no tree, gave every
+# partition pin 6.6 ns of clock latency, which the top cannot balance.
+ABSTRACT_STAGE ?= cts
 CORNERS := slow typ fast
 
-# Mutants join once the testbench passes (make test MUTANTS=mutants)
-MUTANTS ?=
+# Mutants run with the testbench since it passes (make test MUTANTS= leaves them out)
+MUTANTS ?= mutants
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 STAGE_ENV = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1)
@@ -50,31 +52,31 @@ $(BUILD)/$(1)/floorplan.hash: $(BUILD)/$(1)/synth.v flow/lib/load.tcl flow/lib/f
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.hash
 	$(call STAGE_ENV,$(1)) $(OPENROAD) -log $(BUILD)/$(1)/floorplan.log flow/lib/floorplan.tcl
 
-$(BUILD)/$(1)/place.hash: $(BUILD)/$(1)/floorplan.odb flow/lib/place.tcl flow/lib/report.tcl FORCE
+$(BUILD)/$(1)/place.hash: $(BUILD)/$(1)/floorplan.odb flow/lib/place.tcl flow/lib/report.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
 	$$(hash_inputs)
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.hash
 	$(call STAGE_ENV,$(1)) $(OPENROAD) -log $(BUILD)/$(1)/place.log flow/lib/place.tcl
 
-$(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/place.odb flow/lib/cts.tcl flow/$(1)/clock.tcl FORCE
+$(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/place.odb flow/lib/cts.tcl flow/$(1)/clock.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
 	$$(hash_inputs)
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash
 	$(call STAGE_ENV,$(1)) $(OPENROAD) -log $(BUILD)/$(1)/cts.log flow/lib/cts.tcl
 
-$(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/cts.odb flow/lib/route.tcl FORCE
+$(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/cts.odb flow/lib/route.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
 	$$(hash_inputs)
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash
 	$(call STAGE_ENV,$(1)) $(OPENROAD) -log $(BUILD)/$(1)/route.log flow/lib/route.tcl
 
-$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/route.odb flow/$(1)/eco.tcl FORCE
+$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/route.odb flow/$(1)/eco.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
 	$$(hash_inputs)
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
 	$(call STAGE_ENV,$(1)) $(OPENROAD) -log $(BUILD)/$(1)/eco.log flow/$(1)/eco.tcl
 
-$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/eco.odb flow/lib/final.tcl FORCE
+$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/eco.odb flow/lib/final.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
 	$$(hash_inputs)
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.hash
@@ -90,7 +92,8 @@ final-$(1): $(BUILD)/$(1)/final.odb
 endef
 
 $(eval $(call level_rules,$(PARTITION),))
-$(eval $(call level_rules,$(TOP),$(BUILD)/$(PARTITION)/abstract.hash))
+PARTITION_VIEWS := $(BUILD)/$(PARTITION)/$(PARTITION).lef $(foreach corner,$(CORNERS),$(BUILD)/$(PARTITION)/$(PARTITION)_$(corner).lib)
+$(eval $(call level_rules,$(TOP),$(PARTITION_VIEWS)))
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
@@ -107,6 +110,8 @@ $(BUILD)/$(PARTITION)/abstract.hash: $(BUILD)/$(PARTITION)/$(ABSTRACT_STAGE).odb
 $(BUILD)/$(PARTITION)/$(PARTITION).lef: $(BUILD)/$(PARTITION)/abstract.hash
 	$(foreach corner,$(CORNERS),$(call STAGE_ENV,$(PARTITION)) CORNERS=$(corner) STAGE=$(ABSTRACT_STAGE) \
 	  $(OPENROAD) -log $(BUILD)/$(PARTITION)/abstract_$(corner).log flow/lib/abstract.tcl &&) true
+
+$(BUILD)/$(PARTITION)/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/$(PARTITION).lef ;
 
 abstract: $(BUILD)/$(PARTITION)/$(PARTITION).lef
 

@@ -11,21 +11,28 @@ module orx_ch_sample_in (
 );
 
   // PORT REGISTER
-  // The tag resets to all ones and counts up on every valid pair, so the first
-  // pair after reset is numbered 0 without a separate counter.
+  // Each sample and valid pin drives one flop and nothing else, because the
+  // source-synchronous budget leaves no time for an enable tree behind the pin.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_valid <= 1'b0;
       pair_s0 <= '0;
       pair_s1 <= '0;
-      pair_tag <= '1;
     end else begin
       pair_valid <= smp_valid;
-      if (smp_valid) begin
-        pair_s0 <= smp_data[9:0];
-        pair_s1 <= smp_data[19:10];
-        pair_tag <= pair_tag + 32'd1;
-      end
+      pair_s0 <= smp_data[9:0];
+      pair_s1 <= smp_data[19:10];
+    end
+  end
+
+  // PAIR NUMBER
+  // Counts the valid pairs that have left the port register, so it is the
+  // number of the pair held there.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_tag <= '0;
+    end else if (pair_valid) begin
+      pair_tag <= pair_tag + 32'd1;
     end
   end
 
