@@ -8,8 +8,8 @@ set blocks {orx_channel}
 set sdc_files {constraints/montijo_orx_func.sdc}
 
 # FLOORPLAN
-set die_area {0 0 2330 2683.8}            ;# 710 rows
-set core_area {2.4 3.78 2327.52 2680.02}  ;# 708 rows of 4844 sites
+set die_area {0 0 2251.2 2683.8}          ;# 710 rows
+set core_area {2.4 3.78 2248.8 2680.02}   ;# 708 rows of 4680 sites
 set partition_x 20.16                      ;# east edge of the port strip
 set partition_gap 10.08                    ;# between the partitions and the east region
 set channel_height 22.68                   ;# six rows north of each partition
