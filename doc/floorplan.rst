@@ -100,57 +100,47 @@ width. ``N_CORR`` is therefore settled before the outline.
 Outline
 -------
 
-We keep the partition 540 um high. That leaves 349 um of logic under the RAM
-row and keeps the die close to square. The partition is then 1,900 um wide
-(1,026,000 um2, 53.0%).
+The first synthesis replaced the estimate above (run ``synth-ncorr`` in
+``runs/``). With 24 correlators the placed partition holds 604,600 um2 of
+cells and RAMs. We keep the partition 1,780 um wide, because the width is
+shared by all four strips, and take 169 core rows, which gives a
+1,780 x 646.38 um partition at 53.3% (run ``place-outline``). The top's own
+cells and the measurement buffer place at 634,800 um2, so the east region is
+438.6 um wide for 54.1% (run ``place-top``).
 
 A routing channel carries three nets and their repeaters: clk_adcN eastward,
-the clk_scan branch westward and ``chan_idle[N]`` westward. Five cell rows
-(18.9 um) hold the repeaters, so the channel is 20 um wide, against a limit of
-30 um. Nothing else is routed or placed in it.
+the clk_scan branch westward and ``chan_idle[N]`` westward. Six cell rows
+(22.68 um) hold the repeaters, against a limit of 30 um. Nothing else is
+routed or placed in it, since a soft blockage keeps other cells out.
 
-The stack is 4 x 540 + 4 x 20 = 2,240 um high. The east region needs
-879,300 / 2,240 = 393 um, and we take 395 um (53.7%).
-
-.. list-table:: Regions, origin at the south-west corner
+.. list-table:: Regions, origin at the south-west corner of the die
    :header-rows: 1
 
    * - Region
      - x (um)
      - y (um)
    * - Port strip
-     - 0 to 20
-     - 0 to 2,240
-   * - Channel 0
-     - 20 to 1,920
-     - 2,220 to 2,240
-   * - Partition 0
-     - 20 to 1,920
-     - 1,680 to 2,220
-   * - Channel 1
-     - 20 to 1,920
-     - 1,660 to 1,680
-   * - Partition 1
-     - 20 to 1,920
-     - 1,120 to 1,660
-   * - Channel 2
-     - 20 to 1,920
-     - 1,100 to 1,120
-   * - Partition 2
-     - 20 to 1,920
-     - 560 to 1,100
-   * - Channel 3
-     - 20 to 1,920
-     - 540 to 560
-   * - Partition 3
-     - 20 to 1,920
-     - 0 to 540
+     - 2.40 to 20.16
+     - 3.78 to 2,680.02
+   * - Partition 0, channel 0
+     - 20.16 to 1,800.16
+     - 2,010.96 to 2,657.34, 2,657.34 to 2,680.02
+   * - Partition 1, channel 1
+     - 20.16 to 1,800.16
+     - 1,341.90 to 1,988.28, 1,988.28 to 2,010.96
+   * - Partition 2, channel 2
+     - 20.16 to 1,800.16
+     - 672.84 to 1,319.22, 1,319.22 to 1,341.90
+   * - Partition 3, channel 3
+     - 20.16 to 1,800.16
+     - 3.78 to 650.16, 650.16 to 672.84
    * - East region
-     - 1,920 to 2,315
-     - 0 to 2,240
+     - 1,810.24 to 2,248.80
+     - 3.78 to 2,680.02
 
-The block is 2,315 x 2,240 um (5.19 mm2). All four partitions are placed in
-R0.
+The block is 2,251.2 x 2,683.8 um (6.04 mm2), with 3.78 um of die margin
+around the core. All four partitions are placed in R0, and a 10.08 um gap
+separates them from the east region.
 
 Utilization is measured by a project script. Partition utilization is (cells +
 RAMs) / partition area, and top utilization is (top cells + measurement buffer)
@@ -163,9 +153,9 @@ Partition placement
   Metal2) face south into the logic. The integration RAM is flush with the
   east edge. The code RAM is centred between the front end and the
   integration RAM, above the correlator bank.
-* The RAM row uses 400 + 416.64 + 784.48 = 1,601 um of the 1,900 um width,
-  which leaves about 90 um on each side of the code RAM for the routes from
-  the front end and to the integration engine. Each RAM has a 10 um halo.
+* The integration RAM ends at the east edge of the core and the code RAM
+  sits 60 um west of it, from x = 516 um to 933 um, so the west 516 um stay
+  free of RAM for the front end. Each RAM has a 10 um halo.
 * The front end (sample port to NCO) fills the west 400 um at full height. The
   correlator bank lies under the code RAM, the integration engine under the
   integration RAM, and the dump and configuration units at the east edge.
@@ -228,9 +218,11 @@ Top placement
 Power grid
 ----------
 
-The partitions use Metal1 rails, horizontal Metal5 straps and vertical
-TopMetal1 straps, and their supply pins are the TopMetal1 straps. The RAMs
-get Metal5 straps across their Metal4 supply pins. The top uses the same
+The partitions use Metal1 rails and vertical TopMetal1 straps (4 um every
+75.6 um), and their supply pins are the TopMetal1 straps. The RAMs get Metal5
+straps across their Metal4 supply pins. A core-wide Metal5 layer of straps is
+not built yet, because pdngen stopped on it (PDN-0179); the IR-drop figure
+will show whether the partition needs it. The top uses the same
 layers in the east region and the port strip, and carries the chip's power on
 horizontal TopMetal2 stripes, which are the block's supply pins. TopVia2 joins
 them to every partition TopMetal1 pin that they cross.

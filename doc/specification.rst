@@ -517,9 +517,9 @@ nothing.
 Typical settings
 ----------------
 
-These settings track a 50 Mchip/s code (4.8 samples per chip) with a
-frequency offset of up to 200 ppm on the reference model, with every
-integration valid at a signal of 150 LSB against noise of 40 LSB rms.
+The testbench tracks a 50 Mchip/s code (4.8 samples per chip) with a frequency
+offset of tens of ppm with these settings, and every integration of its
+``test=workload`` run is valid and matches the reference model.
 
 .. list-table::
    :header-rows: 1
@@ -537,14 +537,14 @@ integration valid at a signal of 150 LSB against noise of 40 LSB rms.
      - 614
      - ``floor(2**40 / NCO_INC)``
    * - LOOP_GAIN
-     - 0x0000_030C
-     - ``kp`` 12, ``ki`` 3; 11/2 to 14/5 also lock
+     - 0x0000_060F
+     - ``kp`` 15, ``ki`` 6
    * - AGC_LEVEL
-     - 0x0030_0008
-     - low 8, high 48; the gain settles near 96
+     - 0x0080_0010
+     - low 16, high 128
    * - VALID_THR
      - 8000
-     - locked peaks 15,000 to 23,000 at INT_LEN 255
+     -
    * - INT_LEN
      - 255
      - 5.76 us per integration with the guard

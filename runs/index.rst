@@ -67,5 +67,52 @@ measurement buffer over the east region).
      - 604,594
      - 53.3%
 
-Areas include the RAMs. Hold is before any hold repair, which runs after the
-clock tree; the worst hold paths are the sample ports, timed against the pin.
+   * - :doc:`place-top`, views from the placed partition
+     - 89d01f9
+     - montijo_orx
+     - placement
+     - -6.000 (clk_adc0)
+     - -88.8
+     - -6.247
+     -
+     -
+     -
+     - 45.8%
+   * - :doc:`place-top`, sample port without enable tree
+     - fca2616
+     - orx_channel
+     - clock tree
+     - +0.001
+     - 0.000
+     - +0.050
+     -
+     -
+     - 622,252
+     - 53.1% at placement
+   * - :doc:`place-top`, sample port without enable tree
+     - fca2616
+     - montijo_orx
+     - placement
+     - +0.017 (clk_core), +1.159 (clk_adc0)
+     - 0.000
+     - -0.218
+     -
+     -
+     -
+     - 45.8%
+   * - :doc:`place-top`, die 2,251.2 um wide
+     - 7067513
+     - montijo_orx
+     - placement
+     - +0.012 (clk_core), +1.159 (clk_adc0)
+     - 0.000
+     - -0.181
+     -
+     -
+     -
+     - 54.1%
+
+Areas include the RAMs; the top's area column is left empty because its
+design area counts the partitions. Hold is before any hold repair, which runs
+after the clock tree, except in the clock tree rows. The partition's synthesis
+at fca2616 gave 21,046 logic cells (2,723 flops).

@@ -60,6 +60,36 @@ modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
+# The partition's own directed testbench: cycle-exact dumps against the model,
+# an overrun, stops and restarts, search bins and RAM access at the port
+[[extra_bench]]
+top = "orx_channel_tb"
+files = [
+  "rtl/orx_ch_cfg.sv",
+  "rtl/orx_ch_code_gen.sv",
+  "rtl/orx_ch_corr_bank.sv",
+  "rtl/orx_ch_correlator.sv",
+  "rtl/orx_ch_dc_agc.sv",
+  "rtl/orx_ch_dll.sv",
+  "rtl/orx_ch_dump.sv",
+  "rtl/orx_ch_integ.sv",
+  "rtl/orx_ch_interp.sv",
+  "rtl/orx_ch_loop_filter.sv",
+  "rtl/orx_ch_nco.sv",
+  "rtl/orx_ch_prefix_adder.sv",
+  "rtl/orx_ch_reset.sv",
+  "rtl/orx_ch_sample_in.sv",
+  "rtl/orx_ch_ted.sv",
+  "rtl/orx_channel.sv",
+  "rtl/orx_clk_gate.sv",
+  "rtl/orx_reset_sync.sv",
+  "rtl/orx_sram_512x32.sv",
+  "rtl/orx_sram_512x64.sv",
+  "model/orx_model_pkg.sv",
+  "tb/unit/orx_channel_tb.sv"
+]
+plusargs = ["+seed=1"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

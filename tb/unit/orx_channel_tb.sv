@@ -3,7 +3,7 @@ module orx_channel_tb;
 
   import orx_model_pkg::*;
 
-  parameter int   N_CORR = 32;
+  localparam int  N_CORR = 24;           // the partition's own size, checked against SIZE
   localparam real PERIOD = 8.333;
   localparam int  TRACK_INTEGRATIONS = 10;
   localparam int  SEARCH_INTEGRATIONS = 8;
@@ -30,9 +30,7 @@ module orx_channel_tb;
   logic        stat_int_toggle;
   logic [3:0]  scan_out;
 
-  orx_channel #(
-    .N_CORR(N_CORR)
-  ) u_dut (
+  orx_channel u_dut (
     .clk_adc(clk_adc),
     .smp_data(smp_data),
     .smp_valid(smp_valid),
@@ -254,9 +252,10 @@ module orx_channel_tb;
     end
 
     // reset, registers and code RAM
-    // Both resets fall after time 0, so that every asynchronous reset sees
-    // an edge.
-    #1;
+    // Both resets fall only after the clock has run, so that the reset
+    // synchronizers have released once and every register behind a closed
+    // clock gate sees the falling edge of its reset.
+    repeat (4) @(negedge clk_adc);
     rst_n <= 1'b0;
     chan_rst_n <= 1'b0;
     repeat (4) @(negedge clk_adc);

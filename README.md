@@ -27,20 +27,31 @@ What is open is listed in `signoff/pending` and `tb/pending`.
 
 ## Targets and results
 
+Figures are from the runs named, at the commit given; `runs/index.rst` has the
+table of runs. Placement slack is at the slow corner (1.08 V, 125 C) with 5%
+OCV and the specification's uncertainty, before routing.
+
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Samples accepted per sample cycle | 2.0 | 2.0 | bench `test=workload` |
-| Correlations per integration dump | 24 to 40 | 24 | bench `test=workload` |
-| Restart to first valid measurement | 2 integrations | see below | bench `test=stop_restart` |
-| Stop/restart run length | under 100,000 cycles | see below | bench `test=stop_restart` |
-| Partition setup slack, clk_adc 8.333 ns, slow | >= 0 | see below | runs/ |
-| Top setup slack, clk_core 10.0 ns, slow | >= 0 | see below | runs/ |
-| Partition utilization | 53% | see below | runs/ |
-| Top utilization (east region) | 54% | see below | runs/ |
+| Samples accepted per sample cycle | 2.0 | 2.0 | bench `test=workload`, 89d01f9 |
+| Correlations per integration dump | 24 to 40 | 24 | bench `test=workload`, 89d01f9 |
+| Restart to first valid measurement | 2 integrations | 1.317 | bench `test=stop_restart`, 89d01f9 |
+| Stop/restart run length | under 100,000 cycles | 17,873 | bench `test=stop_restart`, 89d01f9 |
+| Partition setup slack, clk_adc 8.333 ns | >= 0 | +0.001 ns after the clock tree | `place-top`, fca2616 |
+| Partition hold slack, fast corner | >= 0 | +0.050 ns after the clock tree | `place-top`, fca2616 |
+| Top setup slack, clk_core 10.0 ns / clk_adcN | >= 0 | +0.012 ns / +1.159 ns at placement | `place-top`, 7067513 |
+| Partition utilization | 53% | 53.1% | `place-top`, fca2616 |
+| Top utilization (east region) | 54% | 54.1% | `place-top`, 7067513 |
 | Plain channel between partitions | 30 um at most | 22.68 um | `flow/montijo_orx/setup.tcl` |
-| Partition cells | about 17,000 | see below | runs/synth-ncorr |
-| Top cells of its own | about 10,000 | see below | runs/synth-ncorr |
-| Insertion delay, skew, recovery/removal, IR drop | | not measured yet | |
+| Partition cells (logic, at synthesis) | about 17,000 | 21,046 with 24 correlators | `synth-ncorr`, fca2616 |
+| Top cells of its own (logic, at synthesis) | about 10,000 | 17,404 | `synth-ncorr`, 075b637 |
+| Insertion delay 4.6 / 2.7 ns, skew 0.6 ns | | not measured | |
+| Recovery and removal on reset pins, both corners | | not measured | |
+| Static IR drop 2.5% per rail | | not measured | |
+
+The testbench figures are the sign-off tool's own reading of the bench runs
+(`signoff run ... --only bench`). Nothing is routed yet, so no figure here is
+a sign-off figure.
 
 ## Using it
 
