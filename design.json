@@ -66,7 +66,7 @@
     },
     {
       "port": "clk_scan",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -94,7 +94,9 @@
       "+test=backpressure",
       "+test=cmd_errors",
       "+test=stop_cases",
-      "+test=restart_late"
+      "+test=restart_late",
+      "+test=clock_cut",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -77,7 +77,9 @@
    "+test=backpressure",
    "+test=cmd_errors",
    "+test=stop_cases",
-   "+test=restart_late"
+   "+test=restart_late",
+   "+test=clock_cut",
+   "+test=test_mode"
   ]
  },
  "spec": "doc/specification.rst",

@@ -136,9 +136,19 @@ module montijo_orx_tb;
     return edge_time(load_edge + (value - load_value)) + 0.5 * core_period;
   endfunction
 
+  // In test mode every register runs on clk_scan, and clk_core copies it so
+  // that the command and output ports keep their timing.
   initial begin
     clk_core = 0;
     #(1.0 + 0.001 * $urandom_range(7000));
+    if (test_mode) begin
+      @(posedge clk_scan);
+      core_first_edge = $realtime;
+      forever begin
+        clk_core = clk_scan;
+        @(clk_scan);
+      end
+    end
     core_first_edge = $realtime;
     forever begin
       clk_core = 1;
@@ -164,11 +174,14 @@ module montijo_orx_tb;
   longint adc_cycles [4];
   int     adc_stops [4];
   logic   adc_clock [4];
+  bit     adc_cut [4];          // clock masked at once, the generator stops behind it
+  bit     adc_cut_at_once [4];  // the sequencer cuts the clock as chan_idle rises
+  wire    [3:0] adc_pins;
 
-  assign clk_adc0 = adc_clock[0];
-  assign clk_adc1 = adc_clock[1];
-  assign clk_adc2 = adc_clock[2];
-  assign clk_adc3 = adc_clock[3];
+  assign clk_adc0 = adc_pins[0];
+  assign clk_adc1 = adc_pins[1];
+  assign clk_adc2 = adc_pins[2];
+  assign clk_adc3 = adc_pins[3];
 
   for (genvar n = 0; n < 4; n++) begin : g_adc
     initial begin
@@ -219,7 +232,9 @@ module montijo_orx_tb;
       end
     end
 
-    always @(posedge adc_clock[n])
+    assign adc_pins[n] = adc_clock[n] && !adc_cut[n];
+
+    always @(posedge adc_pins[n])
       adc_edge(n);
   end
 
@@ -618,7 +633,7 @@ module montijo_orx_tb;
       beat_pending = 0;
     end
     else begin
-      if (edge_at_or_before($realtime) + 1 <= release_edge + 2 && cmd_tready)
+      if (!test_mode && edge_at_or_before($realtime) + 1 <= release_edge + 2 && cmd_tready)
         fail($sformatf("s_axis_cmd_tready high for core edge %0d after the reset",
                        edge_at_or_before($realtime) + 1 - release_edge));
       if (edge_at_or_before($realtime) > release_edge + 4 && $isunknown({cmd_tready, meas_tvalid, chan_idle}))
@@ -648,6 +663,27 @@ module montijo_orx_tb;
         end
       end
     end
+  end
+
+  // Every clk_core output comes from a flop on the rising edge, so what it
+  // shows a quarter into the cycle must still hold at three quarters.
+  int reset_changes;
+
+  always @(rst_n)
+    reset_changes++;
+
+  always @(posedge clk_core) begin
+    logic [38:0] early;
+    logic [38:0] late;
+    int          changes;
+    #(0.25 * core_period);
+    early = {meas_tdata, meas_tvalid, meas_tlast, cmd_tready, chan_idle};
+    changes = reset_changes;
+    #(0.5 * core_period);
+    late = {meas_tdata, meas_tvalid, meas_tlast, cmd_tready, chan_idle};
+    if (judging && rst_n && changes == reset_changes && early !== late)
+      fail($sformatf("clk_core outputs moved inside the cycle, %h at 25%% and %h at 75%% %s", early, late,
+                     "(tdata, tvalid, tlast, tready, chan_idle)"));
   end
 
   task automatic take_record(bit [63:0] record);
@@ -927,10 +963,23 @@ module montijo_orx_tb;
   task automatic adc_sequencer(int chan);
     real limit;
     forever begin
-      while (chan_idle[chan] !== 1'b1)
+      while (chan_idle[chan] !== 1'b1 && !adc_cut_at_once[chan])
         @(posedge clk_core);
-      adc_runt[chan] = 1'($urandom_range(1));
-      adc_stop_at[chan] = $realtime + 20.0 + 0.001 * $urandom_range(280000);
+
+      // A cut in the time step in which chan_idle rises leaves the channel
+      // no clock edge at all after its reset asserted.
+      if (adc_cut_at_once[chan]) begin
+        while (chan_idle[chan] !== 1'b1)
+          @(chan_idle);
+        adc_cut[chan] = 1;
+        adc_runt[chan] = 0;
+        adc_stop_at[chan] = $realtime;
+      end
+      else begin
+        adc_runt[chan] = 1'($urandom_range(1));
+        adc_stop_at[chan] = $realtime + 20.0 + 0.001 * $urandom_range(280000);
+      end
+
       while (chan_idle[chan] !== 1'b0)
         @(posedge clk_core);
       adc_stop_at[chan] = -1.0;
@@ -940,6 +989,7 @@ module montijo_orx_tb;
           @(posedge clk_core);
         if (chan_idle[chan] === 1'b0) begin
           adc_phase[chan] = 0.001 * $urandom_range(8000);
+          adc_cut[chan] = 0;
           adc_on[chan] = 1;
         end
       end
@@ -950,6 +1000,8 @@ module montijo_orx_tb;
   task automatic global_reset_assert();
     rst_n = 0;
     cmd_abort = 1;
+    hold_check = 0;
+    beat_pending = 0;
     expects.delete();
     for (int chan = 0; chan < 4; chan++) begin
       drive_valid[chan] = 0;
@@ -1040,8 +1092,12 @@ module montijo_orx_tb;
 
   // Reset release, identification, configuration and code of every channel.
   task automatic bring_up(quad_t ctrl, quad_t dwell);
-    bit [31:0] data [$];
     global_reset_release();
+    set_up(ctrl, dwell);
+  endtask
+
+  task automatic set_up(quad_t ctrl, quad_t dwell);
+    bit [31:0] data [$];
     read_regs(0, 1, TOP_ID, 1, 0, data);
     if (read_word(data, 0) != ID_VALUE)
       fail($sformatf("ID reads %h", read_word(data, 0)));
@@ -1565,6 +1621,161 @@ module montijo_orx_tb;
       wait_dumps(index, 2);
   endtask
 
+  // CLOCK CUT AT ONCE
+  task automatic restart_after_cut(int chan);
+    int state [4];
+    int stops;
+    int starts;
+
+    stops = stopped_events[chan];
+    starts = started_events[chan];
+    stop_mid_dump(chan);
+    wait_stopped(chan, stops + 1);
+
+    // restart cancelled inside the minimum idle time
+    start_channel(chan, 200);
+    check_state(chan, ST_RESTART_WAIT, "START inside the minimum idle time");
+    stop_channel(chan);
+    wait_stopped(chan, stops + 2);
+    check_state(chan, ST_STOPPED, "restart cancelled in RESTART_WAIT");
+    if (started_events[chan] != starts)
+      fail($sformatf("channel %0d: started event from a cancelled restart", chan));
+
+    // restart with the clock still off for a while
+    #(real'(MIN_IDLE) * core_period);
+    start_channel(chan, longint'($urandom_range(400)) - 200);
+    while (chan_idle[chan] !== 1'b0)
+      @(posedge clk_core);
+    #500;
+    read_state(state);
+    if (!adc_on[chan] && state[chan] != ST_RESTARTING)
+      fail($sformatf("channel %0d in state %0d before its clock returned", chan, state[chan]));
+    wait_started(chan, starts + 1);
+    wait_dumps(chan, 2);
+  endtask
+
+  task automatic run_clock_cut();
+    bit [31:0] words [$];
+    int        state [4];
+    int        stops [4];
+    int        chan;
+
+    gap_rate = 64;
+    bring_up(TRACKING, NO_DWELL);
+    start_all(4'hF);
+    for (int index = 0; index < 4; index++)
+      wait_dumps(index, 1);
+    for (int index = 0; index < 4; index++) begin
+      adc_cut_at_once[index] = 1;
+      seq_return_delay[index] = 6000.0 + 0.001 * $urandom_range(3000000);
+    end
+
+    finished = 0;
+    for (int index = 0; index < 4; index++) begin
+      fork
+        automatic int slot = index;
+        begin
+          #(real'(slot) * 3000.0 + 0.001 * $urandom_range(2000000));
+          restart_after_cut(slot);
+          finished++;
+        end
+      join_none
+    end
+    while (finished < 4)
+      @(posedge clk_core);
+
+    // every channel stopped, then a reset with records held in the buffer
+    for (int index = 0; index < 4; index++) begin
+      seq_return_delay[index] = 12000.0 + 0.001 * $urandom_range(3000000);
+      stops[index] = stopped_events[index];
+      stop_channel(index);
+    end
+    for (int index = 0; index < 4; index++)
+      wait_stopped(index, stops[index] + 1);
+    output_stalled = 1;
+    words = '{header(OP_READ_FIXED, 0, 1, TOP_ID, 64)};
+    send_packet(words);
+    #(1000.0 + 0.001 * $urandom_range(2000000));
+
+    // short reset pulse between two core edges
+    @(posedge clk_core);
+    #0.5;
+    global_reset_assert();
+    #0.5;
+    global_reset_release();
+    output_stalled = 0;
+
+    // nothing from before the reset leaves after it
+    repeat (300) begin
+      @(negedge clk_core);
+      if (meas_tvalid === 1'b1) begin
+        fail($sformatf("m_axis_meas_tvalid high after the reset before any command, tdata %h", meas_tdata));
+        break;
+      end
+    end
+
+    // channels wait in RESTARTING until their clocks come back
+    read_state(state);
+    for (int index = 0; index < 4; index++)
+      if (!adc_on[index] && state[index] != ST_RESTARTING)
+        fail($sformatf("channel %0d in state %0d after the reset, its clock still off", index, state[index]));
+    chan = $urandom_range(3);
+    if (!adc_on[chan]) begin
+      words = '{header(OP_READ, chan, 0, CTRL, 1)};
+      expect_error(words, 3);
+    end
+    wait_all_run();
+    for (int index = 0; index < 4; index++)
+      if ($realtime < adc_return_time[index] + 16.0 * adc_period[index])
+        fail($sformatf("channel %0d in RUN before its clock had run 16 cycles", index));
+
+    set_up(TRACKING, NO_DWELL);
+    start_all(4'hF);
+    for (int index = 0; index < 4; index++)
+      wait_dumps(index, 2);
+  endtask
+
+  // TEST MODE
+  // The reset synchronizers are bypassed, so a reset pulse between two clk_scan
+  // edges leaves the core with no clock edge in reset at all.
+  task automatic run_test_mode();
+    bit [31:0] words [$];
+    bit [31:0] data [$];
+
+    global_reset_release();
+    read_regs(0, 1, TOP_ID, 1, 0, data);
+    if (read_word(data, 0) != ID_VALUE)
+      fail($sformatf("ID reads %h in test mode", read_word(data, 0)));
+    wait_all_run();
+    write_reg(0, 1, TOP_MIN_IDLE, MIN_IDLE);
+
+    // responses held in the buffer across the reset
+    output_stalled = 1;
+    words = '{header(OP_READ_FIXED, 0, 1, TOP_MIN_IDLE, 16)};
+    send_packet(words);
+    #2000;
+    @(posedge clk_core);
+    #(5.0 + 0.001 * $urandom_range(10000));
+    global_reset_assert();
+    #1;
+    global_reset_release();
+    output_stalled = 0;
+    repeat (100) begin
+      @(negedge clk_core);
+      if (meas_tvalid === 1'b1) begin
+        fail($sformatf("m_axis_meas_tvalid high after the reset before any command, tdata %h", meas_tdata));
+        break;
+      end
+    end
+
+    // registers back at their reset values
+    read_regs(0, 1, TOP_ID, 2, 0, data);
+    if (read_word(data, 0) != ID_VALUE || read_word(data, 1) != 1000)
+      fail($sformatf("after the reset in test mode ID and MIN_IDLE read %h %h", read_word(data, 0),
+                     read_word(data, 1)));
+    wait_all_run();
+  endtask
+
   // OUTPUT READY
   always @(posedge clk_core) begin
     #1;
@@ -1586,12 +1797,14 @@ module montijo_orx_tb;
     core_period = 10.0;
     if ($value$plusargs("period_ns=%f", period_ns) && period_ns > 9.9 && period_ns < 10.1)
       core_period = period_ns;
+    test_mode = (test_name == "test_mode");
+    if (test_mode)
+      core_period = 40.0;
 
     errors = 0;
     data_errors = 0;
 
     rst_n = 1;
-    test_mode = 0;
     scan_en = 0;
     scan_in = 0;
     cmd_tdata = 0;
@@ -1664,6 +1877,8 @@ module montijo_orx_tb;
       adc_period[chan] = ADC_PERIOD * (1.0 + 1.0e-6 * (real'($urandom_range(60)) - 30.0));
       adc_phase[chan] = 0.001 * $urandom_range(8000);
       adc_on[chan] = 1;
+      adc_cut[chan] = 0;
+      adc_cut_at_once[chan] = 0;
       adc_stop_at[chan] = -1.0;
       adc_data[chan] = 0;
       adc_valid[chan] = 0;
@@ -1716,6 +1931,8 @@ module montijo_orx_tb;
       "cmd_errors":    run_cmd_errors();
       "stop_cases":    run_stop_cases();
       "restart_late":  run_restart_late();
+      "clock_cut":     run_clock_cut();
+      "test_mode":     run_test_mode();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
