@@ -82,18 +82,21 @@ $(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/eco.odb flow/lib/final.tcl constraints/$
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.hash
 	$(call STAGE_ENV,$(1)) $(OPENROAD) -log $(BUILD)/$(1)/final.log flow/lib/final.tcl
 
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/lib/gds.py $(3)
+	klayout -zz -r flow/lib/gds.py -rd level=$(1) -rd build=$(BUILD)/$(1)
+
 synth-$(1): $(BUILD)/$(1)/synth.v
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 place-$(1): $(BUILD)/$(1)/place.odb
 cts-$(1): $(BUILD)/$(1)/cts.odb
 route-$(1): $(BUILD)/$(1)/route.odb
-final-$(1): $(BUILD)/$(1)/final.odb
+final-$(1): $(BUILD)/$(1)/final.gds
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1)
 endef
 
-$(eval $(call level_rules,$(PARTITION),))
+$(eval $(call level_rules,$(PARTITION),,))
 PARTITION_VIEWS := $(BUILD)/$(PARTITION)/$(PARTITION).lef $(foreach corner,$(CORNERS),$(BUILD)/$(PARTITION)/$(PARTITION)_$(corner).lib)
-$(eval $(call level_rules,$(TOP),$(PARTITION_VIEWS)))
+$(eval $(call level_rules,$(TOP),$(PARTITION_VIEWS),$(BUILD)/$(PARTITION)/final.gds))
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
