@@ -119,6 +119,7 @@ $(BUILD)/$(PARTITION)/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/$(PARTITION).lef
 abstract: $(BUILD)/$(PARTITION)/$(PARTITION).lef
 
 # PROJECT CHECKS
+include scripts/checks.mk
 check-floorplan: $(BUILD)/$(PARTITION)/place.odb
 	$(call STAGE_ENV,$(PARTITION)) STAGE=place $(OPENROAD) scripts/check_floorplan.tcl
 

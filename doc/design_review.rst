@@ -8,7 +8,9 @@ every fix. Findings DR-13 to DR-17 came from the review of the specification
 and are fixed in it. Every row names the test or run that covers it.
 Testbench runs are named by their plusarg (``test=stop_restart``).
 
-Status is ``open`` until the covering run passes on the current design.
+Status gives the result of the covering run. "Passed (bench, 5b9507a)"
+means that all eleven testbench runs passed in the sign-off tool's bench check
+at that commit.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +35,7 @@ Status is ``open`` until the covering run passes on the current design.
        of the window, so it is valid whenever the aid falls inside it.
      - ``test=stop_restart`` with stops of random length (figure
        ``restart_integrations``)
-     - open
+     - passed (bench, 5b9507a)
    * - DR-02
      - critical
      - In shift the channel reset was ``rst_n`` AND the run bit, and the run
@@ -43,7 +45,7 @@ Status is ``open`` until the covering run passes on the current design.
        reaches a reset pin in shift.
      - scan shift simulation through every chain, crossings and recovery in
        shift mode at sign-off
-     - open
+     - open: scan shift simulation and shift-mode sign-off not run
    * - DR-03
      - major
      - The time tag was taken when the formatter read the FIFO. Round robin
@@ -54,7 +56,7 @@ Status is ``open`` until the covering run passes on the current design.
        with that dump.
      - ``test=backpressure``, time tags within one core cycle of the model's
        bound
-     - open
+     - passed (bench, 5b9507a)
    * - DR-04
      - major
      - The stop raced the last dump. The idle flag could cross ahead of the
@@ -63,7 +65,7 @@ Status is ``open`` until the covering run passes on the current design.
        writes a stop marker. The drain ends when the formatter takes that
        marker.
      - ``test=stop_restart`` with stops landing mid-dump
-     - open
+     - passed (bench, 5b9507a)
    * - DR-05
      - major
      - Resetting the FIFO read pointer while its synchronizer still held the
@@ -73,7 +75,7 @@ Status is ``open`` until the covering run passes on the current design.
        reset with the channel and released only after ``stat_running``. The
        formatter skips a stopped channel's FIFO.
      - ``test=stop_restart``, every record of every channel compared
-     - open
+     - passed (bench, 5b9507a)
    * - DR-06
      - major
      - The configuration handshake was reset on its receive side only. After
@@ -85,7 +87,7 @@ Status is ``open`` until the covering run passes on the current design.
        handshake is idle, and an access to a stopped channel gets an error.
      - ``test=reset_channel`` and ``test=reset_global``, each with a write in
        flight and an access in the first cycle after release
-     - open
+     - passed (bench, 5b9507a)
    * - DR-07
      - major
      - A restart that arrived before the ADC had stopped its clock released
@@ -95,7 +97,7 @@ Status is ``open`` until the covering run passes on the current design.
        ``MIN_IDLE``, which software sets to the sequencer's longest reaction
        time. An earlier restart waits.
      - ``test=stop_restart`` with a restart sent right after a stop
-     - open
+     - passed (bench, 5b9507a)
    * - DR-08
      - major
      - Each dump was a 4-word record with the prompt only. The correlations
@@ -108,7 +110,7 @@ Status is ``open`` until the covering run passes on the current design.
        command.
      - ``test=workload`` (figure ``correlations_per_dump``) and
        ``test=search``
-     - open
+     - passed (bench, 5b9507a)
    * - DR-09
      - major
      - At 60 Mchip/s with a partner 10 ppm fast, the NCO crossed two
@@ -117,7 +119,7 @@ Status is ``open`` until the covering run passes on the current design.
      - The chip rate is at most 50 Mchip/s, and the NCO increment saturates
        below half a chip per cycle.
      - ``test=workload`` at the highest chip rate with a frequency offset
-     - open
+     - passed (bench, 5b9507a)
    * - DR-10
      - major
      - The top's flops alone need about 101,000 um2 at 63.5 um2 each, so an
@@ -127,7 +129,7 @@ Status is ``open`` until the covering run passes on the current design.
        per other cell, and the east region is widened. A 20 um channel lies
        north of every partition, partition 0 included.
      - first synthesis area report and the utilization script
-     - open
+     - measured (runs ``synth-ncorr``, ``place-top``)
    * - DR-11
      - major
      - The RAM clock was allowed an early tap of the whole 0.6 ns skew,
@@ -139,7 +141,7 @@ Status is ``open`` until the covering run passes on the current design.
        every crossing bound is 7.0 ns.
      - flat timing script (skew per domain) and the sdc check of
        ``max_delay_ns``
-     - open
+     - open: early sign-off holds the 7.0 ns bound; flat timing not run
    * - DR-12
      - minor
      - "Dump" meant 16 RAM words in one unit and a 4-word record in another.
@@ -147,7 +149,7 @@ Status is ``open`` until the covering run passes on the current design.
        correlations of one integration, and a record is one 64-bit buffer
        entry.
      - the terms of :doc:`specification`
-     - open
+     - done
    * - DR-13
      - major
      - The channel reset is asynchronous. When it landed while the code
@@ -158,7 +160,7 @@ Status is ``open`` until the covering run passes on the current design.
        drops in clk_adc, before the stop marker is sent, so the reset never
        meets an enabled cycle.
      - ``test=stop_cases``, code RAM read back after a stop during a read
-     - open
+     - passed (bench, 5b9507a)
    * - DR-14
      - critical
      - A register access accepted while a channel drained waited for its
@@ -167,7 +169,7 @@ Status is ``open`` until the covering run passes on the current design.
      - Accesses are refused with error 3 from the moment a STOP is accepted
        until ``stat_running`` is seen after the restart.
      - ``test=stop_cases``
-     - open
+     - passed (bench, 5b9507a)
    * - DR-15
      - critical
      - On an overrun the shadows were reloaded while their dump was still
@@ -179,7 +181,7 @@ Status is ``open`` until the covering run passes on the current design.
        overrun flag. Peak search, slip and bins run on the frozen
        correlators during the guard, so they do not depend on back-pressure.
      - ``test=backpressure``
-     - open
+     - passed (bench, 5b9507a)
    * - DR-16
      - major
      - A STOP sent to a restarting channel before its clock returned sent a
@@ -187,7 +189,7 @@ Status is ``open`` until the covering run passes on the current design.
      - A STOP in RESTART_WAIT or RESTARTING cancels the restart and raises
        ``chan_idle`` directly, with no request to the channel.
      - ``test=stop_cases``
-     - open
+     - passed (bench, 5b9507a)
    * - DR-17
      - critical
      - A restarted channel waited for ``Ts``. Since software must choose
@@ -197,4 +199,4 @@ Status is ``open`` until the covering run passes on the current design.
      - The channel starts as soon as it is ready. The controller picks
        ``t0 = T + 64`` and extrapolates the aid from ``Ts`` to ``t0``.
      - ``test=restart_late``
-     - open
+     - passed (bench, 5b9507a)

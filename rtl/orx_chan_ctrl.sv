@@ -158,7 +158,7 @@ module orx_chan_ctrl #(
         if (command_stop) begin
           state_next = STOPPED;
         end else if (!command_start && running_dropped && running_sync) begin
-          state_next = start_pending ? STARTING : RUN;
+          state_next = state_t'(start_pending ? STARTING : RUN);
         end
       end
     endcase

@@ -196,10 +196,10 @@ module orx_cmd_parser (
               OP_WRITE, OP_WRITE_FIXED, OP_READ, OP_READ_FIXED: begin
                 if (!count_valid) begin
                   error_code <= ERROR_LENGTH;
-                  phase <= s_axis_cmd_tlast ? ERROR : DROP;
+                  phase <= phase_t'(s_axis_cmd_tlast ? ERROR : DROP);
                 end else if (!header_accessible) begin
                   error_code <= ERROR_ACCESS;
-                  phase <= s_axis_cmd_tlast ? ERROR : DROP;
+                  phase <= phase_t'(s_axis_cmd_tlast ? ERROR : DROP);
                 end else if (header_opcode == OP_READ || header_opcode == OP_READ_FIXED) begin
                   phase <= ACCESS;
                 end else if (s_axis_cmd_tlast) begin
@@ -214,7 +214,7 @@ module orx_cmd_parser (
                   error_code <= ERROR_LENGTH;
                   phase <= ERROR;
                 end else begin
-                  phase <= header_opcode == OP_START ? START_WORDS : TIME_WORDS;
+                  phase <= phase_t'(header_opcode == OP_START ? START_WORDS : TIME_WORDS);
                 end
               end
               OP_STOP: begin
@@ -222,7 +222,7 @@ module orx_cmd_parser (
               end
               default: begin
                 error_code <= ERROR_OPCODE;
-                phase <= s_axis_cmd_tlast ? ERROR : DROP;
+                phase <= phase_t'(s_axis_cmd_tlast ? ERROR : DROP);
               end
             endcase
           end
@@ -307,7 +307,7 @@ module orx_cmd_parser (
               error_code <= ERROR_STATE;
             end
             if (packet_last) begin
-              phase <= start_refused ? ERROR : HEADER;
+              phase <= phase_t'(start_refused ? ERROR : HEADER);
             end else begin
               if (!start_refused) begin
                 error_code <= ERROR_LENGTH;
@@ -324,7 +324,7 @@ module orx_cmd_parser (
               error_code <= ERROR_STATE;
             end
             if (packet_last) begin
-              phase <= stop_refused ? ERROR : HEADER;
+              phase <= phase_t'(stop_refused ? ERROR : HEADER);
             end else begin
               if (!stop_refused) begin
                 error_code <= ERROR_LENGTH;
@@ -344,7 +344,7 @@ module orx_cmd_parser (
                 phase <= ERROR;
               end
             end else begin
-              phase <= s_axis_cmd_tlast ? HEADER : DROP;
+              phase <= phase_t'(s_axis_cmd_tlast ? HEADER : DROP);
               if (!s_axis_cmd_tlast) begin
                 error_code <= ERROR_LENGTH;
               end

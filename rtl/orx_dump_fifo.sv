@@ -62,10 +62,13 @@ module orx_dump_fifo (
   for (genvar word = 0; word < 16; word++) begin : g_word
     logic        word_clk;
     logic [32:0] word_q;
+    logic        word_enable;
+
+    assign word_enable = push && write_binary[3:0] == word;
 
     orx_clk_gate u_gate (
       .clk     (write_clk),
-      .enable  (push && write_binary[3:0] == word),
+      .enable  (word_enable),
       .scan_en (scan_en),
       .gclk    (word_clk)
     );

@@ -212,18 +212,18 @@ module orx_meas_fmt (
           if (pop) begin
             flags <= current_word[27:23];
             peak <= current_word[21:16];
-            step <= marker || current_last ? SELECT : TAG;
+            step <= step_t'(marker || current_last ? SELECT : TAG);
           end
         end
         TAG: begin
           if (pop) begin
             sample_tag <= current_word;
-            step <= current_last ? SELECT : PHASE;
+            step <= step_t'(current_last ? SELECT : PHASE);
           end
         end
         PHASE: begin
           if (pop) begin
-            step <= current_last ? SELECT : TIME;
+            step <= step_t'(current_last ? SELECT : TIME);
           end
         end
         TIME: begin
@@ -234,27 +234,27 @@ module orx_meas_fmt (
         BIN: begin
           if (pop) begin
             dwell_bin <= current_word[9:0];
-            step <= current_last ? SELECT : VALUE;
+            step <= step_t'(current_last ? SELECT : VALUE);
           end
         end
         VALUE: begin
           if (pop) begin
             dwell_value <= current_word;
             correlation_index <= '0;
-            step <= current_last ? SELECT : CORR_LOW;
+            step <= step_t'(current_last ? SELECT : CORR_LOW);
           end
         end
         CORR_LOW: begin
           if (pop) begin
             correlation_low <= current_word[23:0];
-            step <= current_last ? SELECT : CORR_HIGH;
+            step <= step_t'(current_last ? SELECT : CORR_HIGH);
           end
         end
         CORR_HIGH: begin
           if (pop) begin
             correlation_index <= correlation_index + 6'd2;
             if (current_last) begin
-              step <= flags[1] ? SEARCH : SELECT;
+              step <= step_t'(flags[1] ? SEARCH : SELECT);
             end else begin
               step <= CORR_LOW;
             end

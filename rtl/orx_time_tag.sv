@@ -44,10 +44,13 @@ module orx_time_tag (
   for (genvar index = 0; index < 2; index++) begin : g_entry
     logic        entry_clk;
     logic [47:0] entry_q;
+    logic        entry_enable;
+
+    assign entry_enable = push && (count != 2'd2 || pop) && (head ^ count[0]) == index;
 
     orx_clk_gate u_gate (
       .clk     (clk),
-      .enable  (push && (count != 2'd2 || pop) && (head ^ count[0]) == index),
+      .enable  (entry_enable),
       .scan_en (scan_en),
       .gclk    (entry_clk)
     );

@@ -14,7 +14,12 @@ write_def $build/final.def
 write_verilog $build/final.v
 save final
 
-# REPORTS
+# PARASITICS AND REPORTS
+# The kit's extraction rules hold one process corner, so both timing corners
+# read the same parasitics here; sign-off extracts its own per corner.
+define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
 source flow/lib/report.tcl
 report_stage final

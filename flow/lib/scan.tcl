@@ -132,6 +132,11 @@ proc stitch_scan_chains {} {
       $output connect $previous
       if {$old ne "NULL" && [llength [$old getITerms]] + [llength [$old getBTerms]] == 0} {
         odb::dbNet_destroy $old
+      } elseif {$old ne "NULL"} {
+        # The tie-low net that held the output keeps other loads. It loses
+        # the port's name, which a written netlist would otherwise print as
+        # the port and so tie the chain's output to ground.
+        $old rename "scan_out_tie$chain"
       }
       puts "scan: chain $chain in $domain has [llength $ordered] flops"
     }
