@@ -2,6 +2,7 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
 BUILD ?= build
+comma := ,
 export PDK_ROOT FLOW_HOME THREADS
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -64,7 +65,13 @@ $(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/place.odb flow/lib/cts.tcl flow/$(1)/clock
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash
 	$(call STAGE_ENV,$(1)) $(OPENROAD) -log $(BUILD)/$(1)/cts.log flow/lib/cts.tcl
 
-$(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/cts.odb flow/lib/route.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
+$(BUILD)/$(1)/grt.hash: $(BUILD)/$(1)/cts.odb flow/lib/grt.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
+	$$(hash_inputs)
+
+$(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/grt.hash
+	$(call STAGE_ENV,$(1)) $(OPENROAD) -log $(BUILD)/$(1)/grt.log flow/lib/grt.tcl
+
+$(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/grt.odb flow/lib/route.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
 	$$(hash_inputs)
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash
@@ -89,9 +96,10 @@ synth-$(1): $(BUILD)/$(1)/synth.v
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 place-$(1): $(BUILD)/$(1)/place.odb
 cts-$(1): $(BUILD)/$(1)/cts.odb
+grt-$(1): $(BUILD)/$(1)/grt.odb
 route-$(1): $(BUILD)/$(1)/route.odb
 final-$(1): $(BUILD)/$(1)/final.gds
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1)
 endef
 
 $(eval $(call level_rules,$(PARTITION),,))
@@ -155,14 +163,20 @@ signoff: final
 	signoff run signoff/$(TOP).toml
 
 # TESTS AND CI
-test: lock
-	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only lock,design,bench$(if $(MUTANTS),$(comma)$(MUTANTS)) &&) true
+test: $(foreach level,$(LEVELS),test-$(level))
+
+# Each level's sign-off folder is its own, so both levels can run at once
+define test_rule
+test-$(1): lock
+	signoff run signoff/$(1).toml --only lock,design,bench$(if $(MUTANTS),$(comma)$(MUTANTS))
+.PHONY: test-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call test_rule,$(level))))
 
 ci-flow: check-floorplan check-floorplan-bad early
 
 ci: test ci-flow
 
-comma := ,
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

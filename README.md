@@ -61,8 +61,9 @@ KLayout, GNU make, Python 3, and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the locked limits, the design files and the nine testbench runs at both levels, then the partition flow through placement with the floorplan check and early sign-off at both levels |
-| `make test` | the testbench and locked limits at both levels only |
+| `make -j 3 ci` | the test command: the locked limits, the design files, the eleven testbench runs and the mutation check at both levels, then the partition flow through placement with the floorplan check and early sign-off at both levels |
+| `make test` | the locked limits, testbench and mutants at both levels only |
+| `make xcheck scan-shift` | the four-state reset check (Icarus) and the scan shift simulation through every chain |
 | `make` | synthesis, floorplan and placement of both levels |
 | `make pictures` | the layout pictures in `doc/images` |
 | `make signoff` | every level from a clean checkout to GDS and the full sign-off run |
