@@ -53,37 +53,37 @@ $(BUILD)/$(1)/floorplan.hash: $(BUILD)/$(1)/synth.v flow/lib/load.tcl flow/lib/f
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.hash
 	$(call STAGE_ENV,$(1)) $(OPENROAD) -log $(BUILD)/$(1)/floorplan.log flow/lib/floorplan.tcl
 
-$(BUILD)/$(1)/place.hash: $(BUILD)/$(1)/floorplan.odb flow/lib/place.tcl flow/lib/report.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
+$(BUILD)/$(1)/place.hash: $(BUILD)/$(1)/floorplan.odb flow/lib/load.tcl flow/$(1)/setup.tcl flow/lib/place.tcl flow/lib/scan.tcl flow/lib/report.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
 	$$(hash_inputs)
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.hash
 	$(call STAGE_ENV,$(1)) $(OPENROAD) -log $(BUILD)/$(1)/place.log flow/lib/place.tcl
 
-$(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/place.odb flow/lib/cts.tcl flow/$(1)/clock.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
+$(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/place.odb flow/lib/load.tcl flow/$(1)/setup.tcl flow/lib/cts.tcl flow/$(1)/clock.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
 	$$(hash_inputs)
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash
 	$(call STAGE_ENV,$(1)) $(OPENROAD) -log $(BUILD)/$(1)/cts.log flow/lib/cts.tcl
 
-$(BUILD)/$(1)/grt.hash: $(BUILD)/$(1)/cts.odb flow/lib/grt.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
+$(BUILD)/$(1)/grt.hash: $(BUILD)/$(1)/cts.odb flow/lib/load.tcl flow/$(1)/setup.tcl flow/lib/grt.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
 	$$(hash_inputs)
 
 $(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/grt.hash
 	$(call STAGE_ENV,$(1)) $(OPENROAD) -log $(BUILD)/$(1)/grt.log flow/lib/grt.tcl
 
-$(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/grt.odb flow/lib/route.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
+$(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/grt.odb flow/lib/load.tcl flow/$(1)/setup.tcl flow/lib/route.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
 	$$(hash_inputs)
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash
 	$(call STAGE_ENV,$(1)) $(OPENROAD) -log $(BUILD)/$(1)/route.log flow/lib/route.tcl
 
-$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/route.odb flow/$(1)/eco.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
+$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/route.odb flow/lib/load.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
 	$$(hash_inputs)
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
 	$(call STAGE_ENV,$(1)) $(OPENROAD) -log $(BUILD)/$(1)/eco.log flow/$(1)/eco.tcl
 
-$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/eco.odb flow/lib/final.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
+$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/eco.odb flow/lib/load.tcl flow/$(1)/setup.tcl flow/lib/final.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
 	$$(hash_inputs)
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.hash

@@ -74,11 +74,12 @@ cycle. At 50 Mchip/s the code advances one half-chip per core cycle, so
 ``Ts`` must lie within 2^24 core cycles (167.8 ms) of ``t0``. Otherwise the
 START gets error 4 and the channel returns to RUN without a start.
 
-The start pulse leaves the controller when the time base equals ``t0``, and
-the started event record carries ``t0``. The pulse reaches the channel 3 to 4
+The start pulse leaves the controller 64 core cycles after it took ``T``
+(when the time base equals ``t0``), and the started event record carries the
+time base of that cycle. The pulse reaches the channel 3 to 4
 clk_adc cycles later. Software adds the code phase of that latency to
 ``phi_s``. The remaining one-cycle spread is 0.42 chip at 50 Mchip/s, well
-inside the 7.5-chip window.
+inside the window of 6 chips early to 5.5 chips late that 24 correlators give.
 
 Stop
 ~~~~

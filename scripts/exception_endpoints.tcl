@@ -23,7 +23,7 @@ foreach mode {func shift} {
     lappend rows [list $launch $capture [get_full_name $end] [format %.3f [get_property $path slack]]]
   }
   set file [open runs/${level}_${mode}_exceptions.txt w]
-  puts $file "# Endpoints of the bounded exceptions in $sdc, from the placed database"
+  puts $file "# Endpoints of the bounded exceptions in $sdc, from the placed database (scripts/exception_endpoints.tcl, make exceptions)"
   puts $file [format "%-14s %-14s %-8s %s" launch capture slack endpoint]
   foreach row [lsort -index 2 [lsort -index 1 [lsort -index 0 $rows]]] {
     lassign $row launch capture endpoint slack
