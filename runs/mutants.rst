@@ -28,6 +28,11 @@ bench,mutants`` at each level.
      - 24 of 30
      - at least 14 of 20
      - fail
+   * - orx_channel
+     - this commit
+     - 28 of 30
+     - 19 of 20
+     - pass
 
 At the top, five mutants survived the first bench. Three showed behaviour that
 the specification defines but no run reached, and the bench now covers them:
@@ -49,8 +54,15 @@ In the partition the survivors concern the loop filter's saturation at the
 negative limit, the DC estimate's clamp at zero, a stop against a later
 integration end, a reset during a register access and at an integration end,
 and the integration RAM enable. The partition's directed testbench became an
-extra bench of its configuration at 4f3f2b5; the miss stays in
-``signoff/pending`` until that bench covers these cases.
+extra bench of its configuration at 4f3f2b5 and now also drives the loop
+integrator into both limits, lifts the AGC gain past 255, times stops just
+before, on and after an integration end, resets the channel in test mode on
+the integration-end strobe, and resets the block in the cycle of a register
+acknowledge. Two survivors remain. The DC clamp at zero cannot fire, because
+one pair moves the estimate by at most 1/128 of itself; the integration RAM
+enable stuck on adds only reads whose data nothing takes. Neither is proved by
+the tool. The top's own bench alone catches 80% of the partition's draw, which
+a release, counting the main bench only, would not accept.
 
 Coverage at the top, from the same bench at 4abe67c: 95.9% of lines and
 92.0% of branches, against 90% for each.

@@ -7,6 +7,9 @@ module orx_channel_tb;
   localparam real PERIOD = 8.333;
   localparam int  TRACK_INTEGRATIONS = 10;
   localparam int  SEARCH_INTEGRATIONS = 8;
+  localparam int  SATURATION_INTEGRATIONS = 12;
+  localparam int  GAIN_INTEGRATIONS = 4;
+  localparam int  LINGER_CYCLES = 2000;   // about three integrations
 
   // DEVICE UNDER TEST
   logic        clk_adc = 1'b0;
@@ -14,6 +17,7 @@ module orx_channel_tb;
   logic        smp_valid = 1'b0;
   logic        rst_n = 1'b1;
   logic        chan_rst_n = 1'b1;
+  logic        test_mode = 1'b0;
   logic        cfg_en = 1'b0;
   logic        cfg_we = 1'b0;
   logic [7:0]  cfg_addr = '0;
@@ -36,7 +40,7 @@ module orx_channel_tb;
     .smp_valid(smp_valid),
     .rst_n(rst_n),
     .chan_rst_n(chan_rst_n),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(4'd0),
     .scan_out(scan_out),
@@ -133,15 +137,18 @@ module orx_channel_tb;
   // Registers are written while no pair is valid, so the model may take
   // them at any step of that gap.
   int unsigned sample_count = 0;
+  int          level_one = 660;
+  int          level_zero = 360;
+  int          noise = 40;
 
   function automatic bit [9:0] sample_value();
     int unsigned chip;
     int          level;
     chip = (sample_count * 5) / 24 + 3000;
-    level = code_words[(chip / 32) % 512][chip % 32] ? 660 : 360;
-    level += $urandom_range(0, 80) - 40;
+    level = code_words[(chip / 32) % 512][chip % 32] ? level_one : level_zero;
+    level += int'($urandom_range(0, 2 * noise)) - noise;
     sample_count++;
-    return 10'(level);
+    return 10'(sat(0, 1023, level));
   endfunction
 
   always @(negedge clk_adc) begin
@@ -155,6 +162,12 @@ module orx_channel_tb;
   end
 
   // CONFIGURATION PORT
+  always @(posedge clk_adc) begin
+    if (!rst_n && cfg_ack) begin
+      fail("cfg_ack high while rst_n is asserted");
+    end
+  end
+
   task automatic cfg_access(input bit write, input bit [7:0] address, input bit [31:0] data,
                             output bit [31:0] result);
     int wait_cycles;
@@ -184,8 +197,9 @@ module orx_channel_tb;
     end
   endtask
 
+  // Reads carry random write data, which must never reach a register.
   task automatic read_register(bit [7:0] address, output bit [31:0] data);
-    cfg_access(1'b0, address, 32'd0, data);
+    cfg_access(1'b0, address, $urandom(), data);
   endtask
 
   task automatic expect_register(bit [7:0] address, bit [31:0] expected);
@@ -204,6 +218,17 @@ module orx_channel_tb;
     stepping = 1'b1;
   endtask
 
+  task automatic restart_channel();
+    stepping = 1'b0;
+    chan_rst_n <= 1'b0;
+    repeat (5) @(negedge clk_adc);
+    model.reset();
+    model.dumps.delete();
+    model.dump_cycle.delete();
+    quiet = 1'b1;
+    release_channel();
+  endtask
+
   task automatic start_channel();
     repeat (8) @(negedge clk_adc);
     quiet = 1'b0;
@@ -214,22 +239,41 @@ module orx_channel_tb;
     start_go <= 1'b0;
   endtask
 
-  task automatic stop_channel();
+  // stat_int_toggle may still change at the edge that takes start_stop, and
+  // never later. After the marker the channel keeps its pairs for the given
+  // number of cycles and must send nothing.
+  task automatic stop_channel(int linger = 0);
     int wait_cycles;
     int marker_count;
+    bit toggle;
     marker_count = markers;
     @(negedge clk_adc);
     start_stop <= 1'b1;
     model.stop();
     @(negedge clk_adc);
     start_stop <= 1'b0;
+    toggle = stat_int_toggle;
     wait_cycles = 0;
     while (markers == marker_count && wait_cycles < 2000) begin
       @(negedge clk_adc);
       wait_cycles++;
+      if (stat_int_toggle != toggle) begin
+        fail("stat_int_toggle changed after the stop");
+        toggle = stat_int_toggle;
+      end
     end
     if (markers == marker_count) begin
       fail("no stop marker");
+    end
+    repeat (linger) begin
+      @(negedge clk_adc);
+      if (dump_valid) begin
+        fail("dump word after the stop marker");
+      end
+      if (stat_int_toggle != toggle) begin
+        fail("stat_int_toggle changed after the stop marker");
+        toggle = stat_int_toggle;
+      end
     end
   endtask
 
@@ -242,7 +286,27 @@ module orx_channel_tb;
     end
   endtask
 
+  // Returns at the falling edge after the model step that ended an
+  // integration, so in the cycle of its tagged pair.
+  task automatic wait_model_end();
+    int count;
+    count = model.dump_cycle.size();
+    while (model.dump_cycle.size() == count) begin
+      @(negedge clk_adc);
+    end
+  endtask
+
+  // A global reset also clears the registers, so the model starts afresh
+  // except for the RAM contents, which the reset keeps.
+  task automatic reset_model_registers();
+    orx_channel_model fresh;
+    fresh = new(N_CORR);
+    model.regs = fresh.regs;
+  endtask
+
   bit [31:0] value;
+  bit        toggle;
+  int        first_bin;
 
   initial begin
     model = new(N_CORR);
@@ -301,13 +365,7 @@ module orx_channel_tb;
     end
 
     // restart in search mode, then read the bins back
-    stepping = 1'b0;
-    chan_rst_n <= 1'b0;
-    repeat (5) @(negedge clk_adc);
-    model.reset();
-    model.dumps.delete();
-    quiet = 1'b1;
-    release_channel();
+    restart_channel();
     write_register(8'h09, 32'd1);
     write_register(8'h00, 32'h7);
     start_channel();
@@ -319,6 +377,130 @@ module orx_channel_tb;
     for (int bin = 0; bin < model.bin_base; bin++) begin
       expect_register(8'h0D, model.bin_values[bin]);
     end
+
+    // one integration per dwell over the bins of the first search
+    // Bins of the dwell before last are final in the model, so they are read
+    // while the channel updates the latest dwell.
+    restart_channel();
+    write_register(8'h09, 32'd0);
+    start_channel();
+    repeat (SEARCH_INTEGRATIONS) begin
+      wait_integrations(1);
+      if (model.bin_base >= 2 * N_CORR) begin
+        first_bin = model.bin_base - 2 * N_CORR;
+        write_register(8'h0C, 32'(first_bin));
+        for (int bin = first_bin; bin < first_bin + 4; bin++) begin
+          expect_register(8'h0D, model.bin_values[bin]);
+        end
+      end
+    end
+    stop_channel(LINGER_CYCLES);
+    expect_register(8'h11, 32'(model.search_bin));
+    expect_register(8'h12, model.search_value);
+    write_register(8'h0C, 32'd0);
+    for (int bin = 0; bin < model.bin_base; bin++) begin
+      expect_register(8'h0D, model.bin_values[bin]);
+    end
+
+    // stops around the end of the first integration
+    // The edge that takes start_stop falls 4, 5 and 6 cycles after the tagged
+    // pair, just before, on and just after the integration end strobe.
+    write_register(8'h00, 32'h3);
+    for (int offset = 2; offset <= 4; offset++) begin
+      restart_channel();
+      start_channel();
+      wait_model_end();
+      repeat (offset) @(negedge clk_adc);
+      stop_channel(LINGER_CYCLES);
+    end
+
+    // integrator pushed into both limits by a noisy input with ki at 28
+    // NCO_INC above 2^31 keeps the NCO running while the integrator sits at
+    // its negative limit. The increment then goes well past the 50 Mchip/s
+    // of normal settings.
+    restart_channel();
+    write_register(8'h00, 32'h1);
+    write_register(8'h01, 32'hC000_0000);
+    write_register(8'h02, 32'(64'h100_0000_0000 / 64'hC000_0000));
+    write_register(8'h03, {19'd0, 5'd28, 3'd0, 5'd0});
+    level_one = 512;
+    level_zero = 512;
+    noise = 511;
+    start_channel();
+    wait_integrations(SATURATION_INTEGRATIONS);
+    stop_channel();
+
+    // AGC gain climbing from 250 past 255 on a weak input
+    // AGC_GAIN is written while the AGC is still off, so the climb starts there.
+    restart_channel();
+    write_register(8'h01, 32'd1789569707);
+    write_register(8'h02, 32'(64'h100_0000_0000 / 64'd1789569707));
+    write_register(8'h03, {19'd0, 5'd2, 3'd0, 5'd6});
+    write_register(8'h05, 32'd250);
+    write_register(8'h06, 32'h0080_0010);
+    write_register(8'h00, 32'h3);
+    level_one = 530;
+    level_zero = 494;
+    noise = 8;
+    start_channel();
+    wait_integrations(GAIN_INTEGRATIONS);
+    stop_channel();
+
+    // channel reset in test mode on the integration end strobe
+    // The reset is shorter than half a clock period, so no clock edge falls
+    // inside it and only the reset itself clears the strobe.
+    restart_channel();
+    level_one = 660;
+    level_zero = 360;
+    noise = 40;
+    start_channel();
+    wait_model_end();
+    repeat (4) @(negedge clk_adc);
+    test_mode <= 1'b1;
+    @(negedge clk_adc);
+    chan_rst_n = 1'b0;
+    #(PERIOD / 8);
+    chan_rst_n = 1'b1;
+    stepping = 1'b0;
+    quiet = 1'b1;
+    toggle = stat_int_toggle;
+    repeat (100) begin
+      @(negedge clk_adc);
+      if (dump_valid) begin
+        fail("dump word after a channel reset");
+      end
+      if (stat_int_toggle != toggle) begin
+        fail("stat_int_toggle changed after a channel reset");
+        toggle = stat_int_toggle;
+      end
+    end
+    test_mode <= 1'b0;
+    restart_channel();
+
+    // global reset in the cycle of an ack, then a request inside the reset
+    stepping = 1'b0;
+    read_register(8'h13, value);
+    rst_n = 1'b0;
+    #(PERIOD / 8);
+    if (cfg_ack) begin
+      fail("cfg_ack high after rst_n fell");
+    end
+    @(negedge clk_adc);
+    cfg_en <= 1'b1;
+    cfg_we <= 1'b1;
+    cfg_addr <= 8'h00;
+    cfg_wdata <= 32'h7;
+    @(negedge clk_adc);
+    cfg_en <= 1'b0;
+    repeat (4) @(negedge clk_adc);
+    rst_n <= 1'b1;
+    wait (stat_running);
+    reset_model_registers();
+    model.reset();
+    expect_register(8'h00, 32'd0);
+    expect_register(8'h04, 32'd255);
+    expect_register(8'h06, 32'h0200_0000);
+    expect_register(8'h13, N_CORR);
 
     if (dumps_checked < TRACK_INTEGRATIONS + SEARCH_INTEGRATIONS - 2) begin
       fail($sformatf("only %0d dumps checked", dumps_checked));
