@@ -128,6 +128,7 @@ abstract: $(BUILD)/$(PARTITION)/$(PARTITION).lef
 
 # PROJECT CHECKS
 include scripts/checks.mk
+include scripts/timing.mk
 check-floorplan: $(BUILD)/$(PARTITION)/place.odb
 	$(call STAGE_ENV,$(PARTITION)) STAGE=place $(OPENROAD) scripts/check_floorplan.tcl
 

@@ -29,7 +29,7 @@ bench,mutants`` at each level.
      - at least 14 of 20
      - fail
    * - orx_channel
-     - this commit
+     - ca15b51
      - 28 of 30
      - 19 of 20
      - pass

@@ -15,7 +15,7 @@ foreach inst [$block getInsts] {
 }
 
 # The kit's fanout limit of 8 binds the tree too
-clock_tree_synthesis -clk_nets $tree_nets -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -balance_levels
+  -distance_between_buffers 100
 detailed_placement

@@ -16,7 +16,7 @@ set trunk_step [expr {300 * $micron}]
 set net $port_net
 set index 0
 for {set x [expr {20 * $micron}]} {$x < $centre_x} {incr x $trunk_step} {
-  set buffer [odb::dbInst_create $block $trunk_master clk_adc_trunk$index]
+  set buffer [odb::dbInst_create $block $trunk_master clk_adc_trunk_buffer$index]
   $buffer setLocation $x $centre_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net

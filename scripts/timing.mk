@@ -1,0 +1,34 @@
+FLAT_ENV = env BUILD=$(BUILD) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS)
+FLAT_EARLY = $(BUILD)/checks/flat_early
+FLAT_PARTITION_STAGE ?= cts
+FLAT_TOP_STAGE ?= place
+FLAT_EARLY_INPUTS = PARTITION_NETLIST=$(FLAT_EARLY)/orx_channel.v PARTITION_SPEF=$(FLAT_EARLY)/orx_channel.spef \
+  TOP_NETLIST=$(FLAT_EARLY)/montijo_orx.v TOP_SPEF=$(FLAT_EARLY)/montijo_orx.spef \
+  EARLY="orx_channel $(FLAT_PARTITION_STAGE).odb and montijo_orx $(FLAT_TOP_STAGE).odb, parasitics estimated from placement"
+
+.PHONY: flat-timing flat-timing-early flat-timing-bad flat-early-inputs
+
+# FLAT TIMING
+# Each level's final netlist and SPEF, linked flat with all four partitions
+flat-timing:
+	$(FLAT_ENV) tclsh scripts/flat_timing.tcl
+
+# Before the levels are routed, netlists and estimated parasitics are written
+# from the stage databases. The stages are not rebuilt here.
+flat-early-inputs:
+	$(FLAT_ENV) LEVEL=orx_channel STAGE=$(FLAT_PARTITION_STAGE) OUT_DIR=$(FLAT_EARLY) \
+	  openroad -exit -no_init -threads $(THREADS) scripts/flat_timing_early.tcl
+	$(FLAT_ENV) LEVEL=montijo_orx STAGE=$(FLAT_TOP_STAGE) OUT_DIR=$(FLAT_EARLY) \
+	  openroad -exit -no_init -threads $(THREADS) scripts/flat_timing_early.tcl
+
+flat-timing-early: flat-early-inputs
+	$(FLAT_ENV) NAME=flat_timing_early $(FLAT_EARLY_INPUTS) tclsh scripts/flat_timing.tcl
+
+# The check must reject clock trees against limits that no tree meets. The
+# partition insertion passes its own limit on the early inputs, so its
+# failure here comes from the limits file alone.
+flat-timing-bad: flat-early-inputs
+	! $(FLAT_ENV) NAME=flat_timing_tight_trees MODES=func LIMITS=tests/cases/flat_timing_tight_trees.tcl \
+	  $(FLAT_EARLY_INPUTS) tclsh scripts/flat_timing.tcl
+	grep -q "^func *slow *skew clk_adc0 .*FAIL" $(BUILD)/checks/flat_timing_tight_trees.txt
+	grep -q "^func *slow *insertion clk_adc0 in u_chan0 .*FAIL" $(BUILD)/checks/flat_timing_tight_trees.txt

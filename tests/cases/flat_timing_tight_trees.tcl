@@ -1,0 +1,2 @@
+dict set limits skew_ns 0.001
+dict set limits partition_insertion_ns 0.5
