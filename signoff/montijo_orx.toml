@@ -34,6 +34,43 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops before the power grid and chained by location after global placement"
 
+# Crossings between clk_core and each clk_adcN
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_slice[*].u_cfg_cdc.acknowledge", "g_slice[*].u_cfg_cdc.request", "g_slice[*].u_chan_ctrl.start_toggle", "g_slice[*].u_chan_ctrl.stop_toggle", "g_slice[*].u_dump_fifo.g_sync[*].u_read_to_write.d", "g_slice[*].u_dump_fifo.g_sync[*].u_write_to_read.d", "u_chan*.stat_int_toggle", "u_chan*.stat_running"]
+reason = "configuration handshake request and acknowledge, start and stop toggles, Gray-coded FIFO pointers, and the partition's integration-end toggle and running flag, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["access_rdata"]
+to = ["u_cmd_parser.read_value"]
+reason = "read data held in clk_adcN from the access until the next one, taken in clk_core after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_slice[*].u_dump_fifo.g_word[*].word_q"]
+to = ["g_slice[*].u_dump_fifo.word_data", "g_slice[*].u_dump_fifo.word_last", "u_meas_buf.u_ram.u_macro.A_DIN"]
+reason = "dump FIFO storage written in clk_adcN and read in clk_core only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "other"
+from = ["g_slice[*].u_cfg_cdc.cfg_we", "cfg_wdata", "cfg_addr"]
+to = ["u_chan*.cfg_we", "u_chan*.cfg_wdata", "u_chan*.cfg_addr"]
+reason = "access held in clk_core from the request until the acknowledge; the partition takes it on cfg_en, which the clk_adcN half of the handshake raises from the synchronized request, inside the hardened block where this check cannot see"
+
+[[crossing]]
+scheme = "other"
+from = ["g_slice[*].u_chan_ctrl.run", "rst_n"]
+to = ["u_chan*.chan_rst_n", "u_chan*.rst_n"]
+modes = ["func"]
+reason = "raw resets into the partition, which synchronizes both in orx_ch_reset; the partition's own crossing check covers them"
+
+[[crossing]]
+scheme = "reset"
+from = ["g_slice[*].u_chan_ctrl.run"]
+modes = ["func"]
+reason = "the run bit asserts a channel's reset at once; the top's clk_adcN slice synchronizes its release"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
