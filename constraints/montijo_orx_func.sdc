@@ -42,7 +42,7 @@ set_output_delay {*}$core -min 0.0 [get_ports s_axis_cmd_tready]
 set_output_delay {*}$core -max 4.0 [get_ports s_axis_cmd_tready]
 
 # SCAN PORTS
-# The tester uses them in shift only. In func each one gets a 2.0 ns budget
+# The tester uses them in shift only. In func each one gets a 1.0 ns budget
 # on the clock of its chain, because a register input with an unclocked bound
 # alone counts as unconstrained.
 foreach channel {0 1 2 3} {
@@ -53,14 +53,14 @@ foreach channel {0 1 2 3} {
     lappend chain_ports "scan_in\[$index\]"
   }
   set_input_delay {*}$launch -min 0.0 [get_ports $chain_ports]
-  set_input_delay {*}$launch -max 2.0 [get_ports $chain_ports]
+  set_input_delay {*}$launch -max 1.0 [get_ports $chain_ports]
   set_output_delay {*}$launch -min 0.0 [get_ports [string map {scan_in scan_out} $chain_ports]]
-  set_output_delay {*}$launch -max 2.0 [get_ports [string map {scan_in scan_out} $chain_ports]]
+  set_output_delay {*}$launch -max 1.0 [get_ports [string map {scan_in scan_out} $chain_ports]]
 }
 set_input_delay {*}$core -min 0.0 [get_ports {scan_in[20]}]
-set_input_delay {*}$core -max 2.0 [get_ports {scan_in[20]}]
+set_input_delay {*}$core -max 1.0 [get_ports {scan_in[20]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[20]}]
-set_output_delay {*}$core -max 2.0 [get_ports {scan_out[20]}]
+set_output_delay {*}$core -max 1.0 [get_ports {scan_out[20]}]
 
 # ASYNCHRONOUS RESET
 # rst_n (any edge) to the reset synchronizers of clk_core, the four clk_adcN

@@ -53,10 +53,23 @@ module orx_dump_fifo (
   end
 
   // WRITE SIDE
-  assign full = write_gray == {~read_gray_sync[4:3], read_gray_sync[2:0]};
-  assign dump_ready = !full;
-  assign push = dump_valid && !full;
+  // The ready is a register, so the partition sees it straight from a flop.
+  // It is computed for the pointer after this cycle's push and the read
+  // pointer as last seen, which can only understate the free space.
+  logic [4:0] write_gray_after;
+
+  assign push = dump_valid && dump_ready;
   assign write_binary_next = write_binary + 5'd1;
+  assign write_gray_after = push ? (write_binary_next ^ (write_binary_next >> 1)) : write_gray;
+  assign full = write_gray_after == {~read_gray_sync[4:3], read_gray_sync[2:0]};
+
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      dump_ready <= 1'b0;
+    end else begin
+      dump_ready <= !full;
+    end
+  end
 
   // Each storage word has its own clock gate in place of 33 enable muxes
   for (genvar word = 0; word < 16; word++) begin : g_word

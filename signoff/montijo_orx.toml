@@ -18,8 +18,8 @@ sdc = ["constraints/montijo_orx_shift.sdc"]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
 
 # The channel partition, hardened once and placed four times
 [[macro]]
