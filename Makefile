@@ -77,7 +77,7 @@ $(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/grt.odb flow/lib/load.tcl flow/$(1)/setu
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash
 	$(call STAGE_ENV,$(1)) $(OPENROAD) -log $(BUILD)/$(1)/route.log flow/lib/route.tcl
 
-$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/route.odb flow/lib/load.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
+$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/route.odb flow/lib/load.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl flow/lib/eco.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
 	$$(hash_inputs)
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
