@@ -13,6 +13,12 @@ check_constraints
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 buffer_ports
+
+# The func constraints hold scan_en at 0, so timing takes its net for a
+# constant and repair would leave all its thousands of loads on one driver.
+# It is freed for the repair and held again when the next stage reads the
+# constraints.
+unset_case_analysis [get_ports scan_en]
 repair_design
 
 # LEGALIZATION AND TIMING REPAIR

@@ -56,7 +56,10 @@ abc -script flow/lib/abc.script -liberty $cell_lib {*}$dont_use -constr $build/a
 setundef -zero
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+# One tie cell for each constant load. A single tie-high had held the reset pin
+# of every flop without a reset, 2,692 of them at the top, on one net that
+# nothing buffers because timing sees it as a constant.
+hilomap -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 insbuf -buf sg13g2_buf_1 A X
 check -assert -mapped
 
