@@ -5,15 +5,22 @@ set_propagated_clock [all_clocks]
 read_constraints $sdc_files
 
 # GLOBAL ROUTING
-# Metal2 is kept light because the RAM pins and most cell pins land on it
+# Metal2 is kept light because the RAM pins and most cell pins land on it. A
+# level may set lighter adjustments in its setup.
 set_routing_layers -signal [join $signal_layers -] -clock Metal3-[lindex $signal_layers 1]
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-[lindex $signal_layers 1] 0.15
+if {![info exists grt_adjustments]} {
+  set grt_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+}
+foreach {layer adjustment} $grt_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations 50 -verbose
 
 estimate_parasitics -global_routing
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -skip_pin_swap
+# Repair aims 0.15 ns past zero, because the partition lost 0.10 ns from
+# global-route parasitics to extraction after detailed routing, and a sizing
+# ECO on the routed database cannot be routed again (DRT-1010)
+repair_timing -setup -setup_margin 0.15 -sequence "unbuffer,sizeup,swap,buffer" -skip_pin_swap
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -start_incremental
