@@ -21,54 +21,62 @@ and TopMetal2 grid.
 ## Status
 
 The design is **not signed off**. The RTL, reference model and testbench are
-complete, both levels are synthesized and placed, and the partition has a
-clock tree. Routing, GDS and the full sign-off run have not been done yet.
-What is open is listed in `signoff/pending` and `tb/pending`.
+complete and pass, with coverage and mutation checks met at both levels. Both
+levels are synthesized, placed and have clock trees; the partition has been
+routed once. The full sign-off run, the top's routing and GDS at both levels
+are open, and so are the figures that need them (insertion delay, skew,
+recovery and removal, IR drop). What fails stands in `signoff/pending`.
 
 ## Targets and results
 
 Figures are from the runs named, at the commit given; `runs/index.rst` has the
-table of runs. Placement slack is at the slow corner (1.08 V, 125 C) with 5%
-OCV and the specification's uncertainty, before routing.
+table of runs and a record of each run that decided something. Slack is at
+the slow corner (1.08 V, 125 C) with 5% OCV and the specification's
+uncertainty, hold at the fast corner (1.32 V, -40 C).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Samples accepted per sample cycle | 2.0 | 2.0 | bench `test=workload`, 89d01f9 |
-| Correlations per integration dump | 24 to 40 | 24 | bench `test=workload`, 89d01f9 |
-| Restart to first valid measurement | 2 integrations | 1.317 | bench `test=stop_restart`, 89d01f9 |
-| Stop/restart run length | under 100,000 cycles | 17,873 | bench `test=stop_restart`, 89d01f9 |
-| Partition setup slack, clk_adc 8.333 ns | >= 0 | +0.001 ns after the clock tree | `place-top`, fca2616 |
-| Partition hold slack, fast corner | >= 0 | +0.050 ns after the clock tree | `place-top`, fca2616 |
-| Top setup slack, clk_core 10.0 ns / clk_adcN | >= 0 | +0.012 ns / +1.159 ns at placement | `place-top`, 7067513 |
+| Samples accepted per sample cycle | 2.0 | 2.0 | bench `test=workload`, ca15b51 |
+| Correlations per integration dump | 24 to 40 | 24 | bench `test=workload`, ca15b51 |
+| Restart to first valid measurement | 2 integrations | 1.317 | bench `test=stop_restart`, ca15b51 |
+| Stop/restart run length | under 100,000 cycles | 17,873 | bench `test=stop_restart`, ca15b51 |
+| Line and branch coverage | 90% each | 98.0% / 97.2% (partition), 95.9% / 92.0% (top) | `mutants`; ca15b51, 4abe67c |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 19 (partition), 28 / 17 (top) | `mutants`; ca15b51, 5b9507a |
+| Partition setup slack, clk_adc 8.333 ns | >= 0 | -0.143 ns routed, extracted | `route-partition`, 683c473 |
+| Partition hold slack | >= 0 | +0.031 ns routed, extracted | `route-partition`, 683c473 |
+| Top setup slack, clk_core / clk_adcN | >= 0 | +0.054 / +0.051 ns after the clock tree | `cts-top`, 553a9f5 |
 | Partition utilization | 53% | 53.1% | `place-top`, fca2616 |
 | Top utilization (east region) | 54% | 54.1% | `place-top`, 7067513 |
 | Plain channel between partitions | 30 um at most | 22.68 um | `flow/montijo_orx/setup.tcl` |
 | Partition cells (logic, at synthesis) | about 17,000 | 21,046 with 24 correlators | `synth-ncorr`, fca2616 |
-| Top cells of its own (logic, at synthesis) | about 10,000 | 17,404 | `synth-ncorr`, 075b637 |
-| Insertion delay 4.6 / 2.7 ns, skew 0.6 ns | | not measured | |
-| Recovery and removal on reset pins, both corners | | not measured | |
+| Top cells of its own (logic, at synthesis) | about 10,000 | 17,700 | `cts-top`, 683c473 |
+| Insertion delay 4.6 / 2.7 ns, skew 0.6 ns | | not measured on routed levels | |
+| Recovery and removal on reset pins, both corners | | not measured on routed levels | |
 | Static IR drop 2.5% per rail | | not measured | |
 
-The testbench figures are the sign-off tool's own reading of the bench runs
-(`signoff run ... --only bench`). Nothing is routed yet, so no figure here is
-a sign-off figure.
+The testbench figures are the sign-off tool's own reading of the bench runs.
+No timing figure here comes from a sign-off run.
 
 ## Using it
 
 Tools the project needs, all installed on the build machine: `signoff` (the
-sign-off command), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator,
-KLayout, GNU make, Python 3, and the IHP SG13G2 kit under `$PDK_ROOT`.
+sign-off command, which is the project's sign-off), Yosys with `read_slang`,
+OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, GNU make, Python 3,
+and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
 | `make -j 3 ci` | the test command: the locked limits, the design files, the eleven testbench runs and the mutation check at both levels, then the partition flow through placement with the floorplan check and early sign-off at both levels |
 | `make test` | the locked limits, testbench and mutants at both levels only |
 | `make xcheck scan-shift` | the four-state reset check (Icarus) and the scan shift simulation through every chain |
+| `make flat-timing` | timing across the hierarchy, with the reset timing reports, on the final netlists |
 | `make` | synthesis, floorplan and placement of both levels |
 | `make pictures` | the layout pictures in `doc/images` |
 | `make signoff` | every level from a clean checkout to GDS and the full sign-off run |
 
-Build output goes to `build/`, which may be a link to a cache folder.
+Build output goes to `build/`, which may be a link to a cache folder. Every
+stage saves a database, and a stage runs again only when the content of its
+inputs changes.
 
 ## Layout of the repository
 
@@ -80,7 +88,7 @@ Build output goes to `build/`, which may be a link to a cache folder.
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Tcl flow library and each level's setup, floorplan, clock and ECO files |
 | `signoff/` | sign-off configuration and locked limits of each level |
-| `scripts/` | the project's own checks (floorplan, utilization, exception endpoints, pictures) |
+| `scripts/` | the project's own checks (floorplan, utilization, four-state, scan shift, flat timing, exception endpoints, pictures) |
 | `doc/` | specification, interface, floorplan, integration notes, design review |
 | `runs/` | table of runs and a record of each run that decided something |
-| `tests/cases/` | inputs that the project's own checks are tested on |
+| `tests/` | inputs that the project's own checks are tested on |
