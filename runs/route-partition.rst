@@ -52,3 +52,16 @@ repair at global route, which now aims 0.15 ns past zero.
      - +0.005
      - 0.000
      -
+
+Second routing
+--------------
+
+With the margin in the global-route repair (commit eb0aada) the repair still
+ended at -0.245 ns on the loop filter's increment, which sizing and
+buffering cannot shorten further. Detailed routing again ended with no
+marker, one antenna violation was left (``ANT-0002 Found 1 net violations``),
+and the extracted slack at the final stage is -0.165 ns (TNS -0.301 ns), with
+hold at +0.030 ns. The loop filter's one-cycle update (error, shift by ``ki``,
+the integrator's saturation and the four-input sum of the increment) is the
+path that the RTL must shorten; the stage table leaves it no register to
+spare. The routed partition is in ``doc/images/orx_channel_final.png``.
