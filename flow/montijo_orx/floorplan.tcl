@@ -94,16 +94,23 @@ foreach inst [$block getInsts] {
 # PINS
 # Each channel's clock, samples and valid enter the west edge beside its own
 # partition, the clock in the middle, and chan_idle[N] leaves in channel N.
+# The pins placed by hand sit on Metal3 tracks, and the others keep 3 um
+# from them, so that the router can reach each one.
+set excluded {}
 for {set channel 0} {$channel < 4} {incr channel} {
-  set middle [expr {$partition_y($channel) + $partition_height / 2}]
+  set middle [expr {round(($partition_y($channel) + $partition_height / 2) / 0.42) * 0.42}]
+  set idle_y [expr {round(($channel_y($channel) + $channel_height / 2) / 0.42) * 0.42}]
   place_pin -pin_name clk_adc$channel -layer Metal3 -location [list 0 $middle] -pin_size {0.6 0.3} -force_to_die_boundary
-  place_pin -pin_name "chan_idle\[$channel\]" -layer Metal3 -location [list 0 [expr {$channel_y($channel) + $channel_height / 2}]] \
+  place_pin -pin_name "chan_idle\[$channel\]" -layer Metal3 -location [list 0 $idle_y] \
     -pin_size {0.6 0.3} -force_to_die_boundary
   set_io_pin_constraint -pin_names [get_ports "adc${channel}_*"] -region left:[expr {$middle - 60}]-[expr {$middle + 60}]
+  foreach y [list $middle $idle_y] {
+    lappend excluded -exclude left:[expr {$y - 3}]-[expr {$y + 3}]
+  }
 }
 set_io_pin_constraint -pin_names [get_ports {m_axis_* s_axis_*}] -region right:[expr {$die_height / 2 - 160}]-[expr {$die_height / 2 + 160}]
 set_io_pin_constraint -pin_names [get_ports {clk_core rst_n clk_scan test_mode scan_en scan_in* scan_out*}] -region right:*
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 {*}$excluded
 
 # POWER GRID
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

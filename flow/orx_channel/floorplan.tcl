@@ -45,11 +45,17 @@ place_ram $code_ram $code_x $ram_y
 # The sample clock enters at the middle of the west edge with the samples
 # around it, and every port toward the top's east region leaves east.
 set die_height [expr {[[$block getDieArea] yMax] / double($micron)}]
-place_pin -pin_name clk_adc -layer Metal3 -location [list 0 [expr {$die_height / 2}]] \
+
+# The clock pin sits on a Metal3 track and the other pins keep 3 um from it.
+# Placed off the grid at the exact middle, it had left smp_data[5] 0.17 um
+# away, which the top's router could not reach (DRT-0073).
+set clock_y [expr {round($die_height / 2 / 0.42) * 0.42}]
+place_pin -pin_name clk_adc -layer Metal3 -location [list 0 $clock_y] \
   -pin_size {0.6 0.3} -force_to_die_boundary
-set_io_pin_constraint -pin_names [lsearch -all -inline -not [dict get $pin_sides west] clk_adc] -region left:[expr {$die_height / 2 - 60}]-[expr {$die_height / 2 + 60}]
+set_io_pin_constraint -pin_names [lsearch -all -inline -not [dict get $pin_sides west] clk_adc] -region left:[expr {$clock_y - 60}]-[expr {$clock_y + 60}]
 set_io_pin_constraint -pin_names [dict get $pin_sides east] -region right:*
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 \
+  -exclude left:[expr {$clock_y - 3}]-[expr {$clock_y + 3}]
 
 # POWER GRID
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
