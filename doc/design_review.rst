@@ -45,7 +45,7 @@ at that commit.
        reaches a reset pin in shift.
      - scan shift simulation through every chain, crossings and recovery in
        shift mode at sign-off
-     - open: scan shift simulation and shift-mode sign-off not run
+     - scan shift simulation passed on the placed levels (eb0aada); shift-mode sign-off not run
    * - DR-03
      - major
      - The time tag was taken when the formatter read the FIFO. Round robin

@@ -35,3 +35,8 @@ the top's own chains.
    * - scan shift
      - ``orx_channel_scan_swap.tcl``, two links swapped
      - fails, 2,713 of 2,723 flops on a chain
+
+After the fix, on the placed databases of commit eb0aada, every chain passes:
+the partition's four (681, 681, 681 and 680 flops), the top's five (600 four
+times and 2,761) and the sixteen partition chains through the top, each
+traced and shifted at the same length.
