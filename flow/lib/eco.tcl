@@ -4,6 +4,10 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_constraints $sdc_files
 
+# The database is saved before extraction, which drops the router's patches
+# (the minimum-area fills), as the sign-off's routing check found
+save eco
+
 # EXTRACTED TIMING
 define_process_corner -ext_model_index 0 nominal
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
@@ -17,4 +21,3 @@ report_stage eco
 # wires destroyed and an incremental detailed route) stopped in the router
 # with DRT-1010 on the wires at the RAM pins, so the stage keeps the routed
 # database as it is and reports its extracted timing.
-save eco
