@@ -632,7 +632,9 @@ module montijo_orx_tb;
       hold_check = 0;
       beat_pending = 0;
     end
-    else begin
+    // Nothing is judged before the first reset has acted, since the state
+    // before it is whatever the simulator started from
+    else if (judging) begin
       if (!test_mode && edge_at_or_before($realtime) + 1 <= release_edge + 2 && cmd_tready)
         fail($sformatf("s_axis_cmd_tready high for core edge %0d after the reset",
                        edge_at_or_before($realtime) + 1 - release_edge));
