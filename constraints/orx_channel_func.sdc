@@ -25,8 +25,16 @@ set_input_delay -clock clk_adc -max 3.8 $samples
 # The top's side is clock to output (0.6 ns), a 150 um route with its
 # repeaters (0.9 ns) and the boundary skew (0.25 ns), with OCV about 1.9 ns.
 # We give it 3.0 ns each way and leave the partition 5.1 ns of the period.
-set_input_delay {*}$outside -min 0.0 [get_ports {cfg_en cfg_we cfg_addr[*] cfg_wdata[*] dump_ready start_go start_stop}]
-set_input_delay {*}$outside -max 3.0 [get_ports {cfg_en cfg_we cfg_addr[*] cfg_wdata[*] dump_ready start_go start_stop}]
+set_input_delay {*}$outside -min 0.0 [get_ports {cfg_en dump_ready start_go start_stop}]
+set_input_delay {*}$outside -max 3.0 [get_ports {cfg_en dump_ready start_go start_stop}]
+
+# The access itself (write flag, address, data) is held by the handshake's
+# clk_core half from the request until the acknowledge, and cfg_en comes two
+# synchronizer stages after the request. The top bounds that crossing at
+# 7.0 ns through this partition's timing view, so the budget here only keeps
+# the register read path short: 2.0 ns.
+set_input_delay {*}$outside -min 0.0 [get_ports {cfg_we cfg_addr[*] cfg_wdata[*]}]
+set_input_delay {*}$outside -max 2.0 [get_ports {cfg_we cfg_addr[*] cfg_wdata[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {cfg_ack cfg_rdata[*] dump_valid dump_data[*] dump_last stat_running stat_int_toggle}]
 set_output_delay {*}$outside -max 3.0 [get_ports {cfg_ack cfg_rdata[*] dump_valid dump_data[*] dump_last stat_running stat_int_toggle}]
 

@@ -27,6 +27,21 @@ input_ns = [0.6, 3.8]              # source-synchronous, as at the top
 against = "pin"
 
 [[timing.port]]
+name = "cfg_we"
+modes = ["func"]
+input_ns = [0.0, 2.0]              # held by the handshake, bounded at the top
+
+[[timing.port]]
+name = "cfg_addr*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "cfg_wdata*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
 name = "cfg_*"
 modes = ["func"]
 input_ns = [0.0, 3.0]

@@ -12,7 +12,7 @@ check_constraints
 
 # TIMING REPAIR AT BOTH CORNERS
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -skip_pin_swap
 repair_timing -hold -hold_margin 0.05
 detailed_placement

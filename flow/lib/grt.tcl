@@ -26,7 +26,7 @@ detailed_placement
 global_route -start_incremental
 global_route -end_incremental
 
-repair_antennas
+repair_antennas -ratio_margin 20
 check_antennas
 
 save grt

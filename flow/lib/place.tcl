@@ -19,7 +19,7 @@ buffer_ports
 # It is freed for the repair and held again when the next stage reads the
 # constraints.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 
 # LEGALIZATION AND TIMING REPAIR
 detailed_placement
