@@ -34,8 +34,9 @@ set place_density 0.60
 
 # GLOBAL ROUTING
 # Lighter than the partition's, because the east region's vertical buses from
-# the four slices to the formatter did not converge with Metal2 at 0.65
-set grt_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+# the four slices to the formatter did not converge with Metal2 at 0.65, and
+# Metal4 at 0.1 still left two overflows there
+set grt_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.05 Metal5 0.1 TopMetal1 0.1}
 
 # ROUTING
 set signal_layers {Metal2 TopMetal1}
