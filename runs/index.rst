@@ -112,6 +112,51 @@ measurement buffer over the east region).
      -
      - 54.1%
 
+   * - :doc:`cts-top`
+     - 553a9f5
+     - montijo_orx
+     - clock tree
+     - +0.054 (clk_core), +0.051 (clk_adc1)
+     - 0.000
+     - +0.048
+     -
+     -
+     -
+     - 54.1% at placement
+   * - :doc:`route-partition`
+     - 683c473
+     - orx_channel
+     - routed
+     - -0.143 (own extraction)
+     - -0.371
+     - +0.031
+     - 0
+     - 0 (router)
+     - 622,252 at the clock tree
+     -
+   * - :doc:`route-partition`, second routing; :doc:`signoff-partition-1`
+     - eb0aada
+     - orx_channel
+     - final, GDS, sign-off
+     - -0.165 (own), -0.400 (sign-off)
+     - -0.301
+     - +0.030 (own), +0.042 (sign-off)
+     - 0
+     - 24,988 (deck, minimum area)
+     - 408,250 cells, 1,150,600 die
+     - 56.3% (sign-off)
+   * - :doc:`route-top`
+     - eb0aada
+     - montijo_orx
+     - global route; detailed route stopped (DRT-0073)
+     - +0.154
+     - 0.000
+     - +0.050
+     - 0
+     -
+     -
+     -
+
 Areas include the RAMs; the top's area column is left empty because its
 design area counts the partitions. Hold is before any hold repair, which runs
 after the clock tree, except in the clock tree rows. The partition's synthesis
