@@ -157,6 +157,18 @@ measurement buffer over the east region).
      -
      -
 
+   * - :doc:`signoff-partition-2`
+     - 0c8adb0
+     - orx_channel
+     - final, GDS, sign-off
+     - -0.232 (own), -0.560 (sign-off)
+     - -0.456 (own)
+     - +0.013 (own), -0.002 (sign-off removal in shift)
+     - 0
+     - 0 (deck), 0 (router)
+     -
+     - 56.2% (sign-off)
+
 Areas include the RAMs; the top's area column is left empty because its
 design area counts the partitions. Hold is before any hold repair, which runs
 after the clock tree, except in the clock tree rows. The partition's synthesis
