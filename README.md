@@ -21,41 +21,48 @@ and TopMetal2 grid.
 ## Status
 
 The design is **not signed off**. The RTL, reference model and testbench are
-complete and pass, with coverage and mutation checks met at both levels. Both
-levels are synthesized, placed and have clock trees; the partition has been
-routed once. The full sign-off run, the top's routing and GDS at both levels
-are open, and so are the figures that need them (insertion delay, skew,
-recovery and removal, IR drop). What fails stands in `signoff/pending`.
+complete and pass, with coverage and mutation checks met at both levels. The
+partition `orx_channel` is routed to GDS and its full sign-off run passes 25
+checks (DRC, LVS, routing, gate-level simulation, equivalence, crossings, IR
+drop among them) and misses setup on the register read path by 0.56 ns,
+removal in shift by 2 ps, one antenna ratio and one port buffer's load; these
+stand in `signoff/pending`. The loop filter's one-cycle update also misses by
+about 0.2 ns and needs an RTL change, so the RTL is not frozen. The top
+`montijo_orx` has a clock tree and routes globally without overflow; its
+detailed routing, GDS and sign-off run are open, and so are the figures that
+need both levels (flat timing, insertion delay from the block pin, skew per
+domain across the levels, IR drop summed over the levels).
 
 ## Targets and results
 
 Figures are from the runs named, at the commit given; `runs/index.rst` has the
 table of runs and a record of each run that decided something. Slack is at
 the slow corner (1.08 V, 125 C) with 5% OCV and the specification's
-uncertainty, hold at the fast corner (1.32 V, -40 C).
+uncertainty, hold at the fast corner (1.32 V, -40 C). Sign-off figures are the
+`signoff` command's own, from its full run of the partition.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Samples accepted per sample cycle | 2.0 | 2.0 | bench `test=workload`, ca15b51 |
-| Correlations per integration dump | 24 to 40 | 24 | bench `test=workload`, ca15b51 |
-| Restart to first valid measurement | 2 integrations | 1.317 | bench `test=stop_restart`, ca15b51 |
-| Stop/restart run length | under 100,000 cycles | 17,873 | bench `test=stop_restart`, ca15b51 |
-| Line and branch coverage | 90% each | 98.0% / 97.2% (partition), 95.9% / 92.0% (top) | `mutants`; ca15b51, 4abe67c |
+| Samples accepted per sample cycle | 2.0 | 2.0 | bench `test=workload`, 0c8adb0 |
+| Correlations per integration dump | 24 to 40 | 24 | bench `test=workload`, 0c8adb0 |
+| Restart to first valid measurement | 2 integrations | 1.317 | bench `test=stop_restart`, 0c8adb0 |
+| Stop/restart run length | under 100,000 cycles | 17,873 | bench `test=stop_restart`, 0c8adb0 |
+| Line and branch coverage | 90% each | 98.0% / 97.2% (partition), 95.9% / 92.0% (top) | `signoff-partition-2`, 0c8adb0; `mutants`, 4abe67c |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 19 (partition), 28 / 17 (top) | `mutants`; ca15b51, 5b9507a |
-| Partition setup slack, clk_adc 8.333 ns | >= 0 | -0.143 ns routed, extracted | `route-partition`, 683c473 |
-| Partition hold slack | >= 0 | +0.031 ns routed, extracted | `route-partition`, 683c473 |
+| Partition setup slack, clk_adc 8.333 ns | >= 0 | -0.560 ns (sign-off) | `signoff-partition-2`, 0c8adb0 |
+| Partition hold, recovery and removal | >= 0 | -0.002 ns (removal in shift) | `signoff-partition-2`, 0c8adb0 |
+| Insertion delay inside the partition | 2.7 ns | 1.80 ns | `signoff-partition-2`, 0c8adb0 |
+| Skew inside the partition | 0.6 ns (0.35 planned) | 0.33 ns | `signoff-partition-2`, 0c8adb0 |
+| Static IR drop, partition share | 1.5% | 0.054% | `signoff-partition-2`, 0c8adb0 |
+| Partition DRC and LVS | clean | clean | `signoff-partition-2`, 0c8adb0 |
 | Top setup slack, clk_core / clk_adcN | >= 0 | +0.054 / +0.051 ns after the clock tree | `cts-top`, 553a9f5 |
-| Partition utilization | 53% | 53.1% | `place-top`, fca2616 |
-| Top utilization (east region) | 54% | 54.1% | `place-top`, 7067513 |
+| Partition utilization | 53% | 53.1% at placement | `place-top`, fca2616 |
+| Top utilization (east region) | 54% | 54.1% at placement | `place-top`, 7067513 |
 | Plain channel between partitions | 30 um at most | 22.68 um | `flow/montijo_orx/setup.tcl` |
 | Partition cells (logic, at synthesis) | about 17,000 | 21,046 with 24 correlators | `synth-ncorr`, fca2616 |
-| Top cells of its own (logic, at synthesis) | about 10,000 | 17,700 | `cts-top`, 683c473 |
-| Insertion delay 4.6 / 2.7 ns, skew 0.6 ns | | not measured on routed levels | |
-| Recovery and removal on reset pins, both corners | | not measured on routed levels | |
-| Static IR drop 2.5% per rail | | not measured | |
-
-The testbench figures are the sign-off tool's own reading of the bench runs.
-No timing figure here comes from a sign-off run.
+| Top cells of its own (logic, at synthesis) | about 10,000 | 17,700 | `route-top`, 683c473 |
+| Insertion delay from the block pin 4.6 ns, skew 0.6 ns per domain across levels | | not measured | |
+| Static IR drop summed over the levels, 2.5% | | not measured | |
 
 ## Using it
 
