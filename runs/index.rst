@@ -169,6 +169,18 @@ measurement buffer over the east region).
      -
      - 56.2% (sign-off)
 
+   * - :doc:`route-top`, second routing
+     - 7b0c392
+     - montijo_orx
+     - routed, extracted
+     - +0.257 (clk_core), +0.888 (clk_adc0)
+     - 0.000
+     - +0.013
+     - 0
+     - 0 (router), 83 antenna nets
+     -
+     -
+
 Areas include the RAMs; the top's area column is left empty because its
 design area counts the partitions. Hold is before any hold repair, which runs
 after the clock tree, except in the clock tree rows. The partition's synthesis

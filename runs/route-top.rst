@@ -40,3 +40,36 @@ router found no legal access to a west-edge sample pin from the port strip.
 The next run must give the west pins an access path (pins off the obstruction
 edge, or an abstract without the bloat and a routing blockage of its own over
 the partitions). The top has no routed database, GDS or sign-off run yet.
+
+Second routing
+--------------
+
+With the hand-placed pins on the track grid and Metal4 at 0.05 (commit
+7b0c392, in a separate build folder whose partition views come from the
+partition's clock tree stage at the same commit), global routing converged
+with no overflow and detailed routing reached no marker after 14 iterations:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 83 net violations.
+    [INFO ANT-0001] Found 98 pin violations.
+
+The script that was to save the database changed under the running session,
+which then stopped on a line of the new file after detailed routing; the
+database it had saved was routed. Its extracted timing (the ECO stage's
+report, one RC corner, partition views from the clock tree stage):
+
+::
+
+    clock           wns_ns    tns_ns   hold_ns
+    clk_adc0         0.888     0.000     0.064
+    clk_adc1         1.047     0.000     0.086
+    clk_adc2         1.034     0.000     0.100
+    clk_adc3         1.041     0.000     0.074
+    clk_core         0.257     0.000     0.013
+
+The 83 antenna nets are open: they need the repair on the routed database
+that the flow now has, and diodes at the partitions' inputs, whose abstract
+carries no antenna figures. The top's final stage, GDS and sign-off run were
+not reached. ``doc/images/montijo_orx_routed.png`` shows this database.

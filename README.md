@@ -11,12 +11,12 @@ partition `orx_channel` is hardened once and placed four times; the top is
 `montijo_orx`. Nine SRAMs are used: a code RAM and an integration RAM per
 channel and the top's measurement buffer.
 
-![montijo_orx placed](doc/images/montijo_orx_place.png)
+![montijo_orx routed](doc/images/montijo_orx_routed.png)
 
-The picture is the placed top (run `place-top` in [runs/](runs/index.rst)),
-drawn by `scripts/layout_picture.tcl` (`make pictures`): four partition strips
-on the west, the east region with the measurement buffer, and the TopMetal1
-and TopMetal2 grid.
+The picture is the routed top (run `route-top`, second routing, in
+[runs/](runs/index.rst)), drawn by `scripts/layout_picture.tcl`: four partition
+strips on the west, the east region with the measurement buffer on its side,
+and the TopMetal1 and TopMetal2 grid.
 
 ## Status
 
@@ -28,8 +28,9 @@ drop among them) and misses setup on the register read path by 0.56 ns,
 removal in shift by 2 ps, one antenna ratio and one port buffer's load; these
 stand in `signoff/pending`. The loop filter's one-cycle update also misses by
 about 0.2 ns and needs an RTL change, so the RTL is not frozen. The top
-`montijo_orx` has a clock tree and routes globally without overflow; its
-detailed routing, GDS and sign-off run are open, and so are the figures that
+`montijo_orx` has been routed once with no router marker and positive
+extracted slack (clk_core +0.257 ns), but with 83 antenna nets open; its
+final stage, GDS and sign-off run are open, and so are the figures that
 need both levels (flat timing, insertion delay from the block pin, skew per
 domain across the levels, IR drop summed over the levels).
 
@@ -55,7 +56,8 @@ uncertainty, hold at the fast corner (1.32 V, -40 C). Sign-off figures are the
 | Skew inside the partition | 0.6 ns (0.35 planned) | 0.33 ns | `signoff-partition-2`, 0c8adb0 |
 | Static IR drop, partition share | 1.5% | 0.054% | `signoff-partition-2`, 0c8adb0 |
 | Partition DRC and LVS | clean | clean | `signoff-partition-2`, 0c8adb0 |
-| Top setup slack, clk_core / clk_adcN | >= 0 | +0.054 / +0.051 ns after the clock tree | `cts-top`, 553a9f5 |
+| Top setup slack, clk_core / clk_adcN | >= 0 | +0.257 / +0.888 ns routed, own extraction | `route-top`, 7b0c392 |
+| Top hold slack | >= 0 | +0.013 ns routed, own extraction | `route-top`, 7b0c392 |
 | Partition utilization | 53% | 53.1% at placement | `place-top`, fca2616 |
 | Top utilization (east region) | 54% | 54.1% at placement | `place-top`, 7067513 |
 | Plain channel between partitions | 30 um at most | 22.68 um | `flow/montijo_orx/setup.tcl` |
