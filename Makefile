@@ -10,10 +10,11 @@ PARTITION := orx_channel
 TOP := montijo_orx
 LEVELS := $(PARTITION) $(TOP)
 
-# The abstract of the partition is written from its clock tree stage until it
-# is routed. A view of the placed partition, with no tree, gave every
-# partition pin 6.6 ns of clock latency, which the top cannot balance.
-ABSTRACT_STAGE ?= cts
+# The abstract of the partition is written from its final, extracted stage,
+# with the clock propagated so that its pins carry the partition's own
+# insertion delay. ABSTRACT_STAGE=cts lets the top start before the partition
+# is routed.
+ABSTRACT_STAGE ?= final
 CORNERS := slow typ fast
 
 # Mutants run with the testbench since it passes (make test MUTANTS= leaves them out)
@@ -115,7 +116,8 @@ final: $(foreach level,$(LEVELS),final-$(level))
 # PARTITION ABSTRACT
 # One session a corner, because with several corners loaded every view gets
 # the slow clock-to-output and hides hold misses at the top.
-$(BUILD)/$(PARTITION)/abstract.hash: $(BUILD)/$(PARTITION)/$(ABSTRACT_STAGE).odb flow/lib/abstract.tcl FORCE
+$(BUILD)/$(PARTITION)/abstract.hash: $(BUILD)/$(PARTITION)/$(ABSTRACT_STAGE).odb flow/lib/abstract.tcl \
+    $(if $(filter final,$(ABSTRACT_STAGE)),$(BUILD)/$(PARTITION)/final.spef) FORCE
 	$(hash_inputs)
 
 $(BUILD)/$(PARTITION)/$(PARTITION).lef: $(BUILD)/$(PARTITION)/abstract.hash
@@ -123,6 +125,7 @@ $(BUILD)/$(PARTITION)/$(PARTITION).lef: $(BUILD)/$(PARTITION)/abstract.hash
 	  $(OPENROAD) -log $(BUILD)/$(PARTITION)/abstract_$(corner).log flow/lib/abstract.tcl &&) true
 
 $(BUILD)/$(PARTITION)/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/$(PARTITION).lef ;
+$(BUILD)/$(PARTITION)/final.spef: $(BUILD)/$(PARTITION)/final.odb ;
 
 abstract: $(BUILD)/$(PARTITION)/$(PARTITION).lef
 

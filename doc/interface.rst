@@ -183,7 +183,8 @@ Partition ports
      - changes at each retained integration end
 
 ``cfg_en`` is raised for one cycle, and the next ``cfg_en`` comes only after
-``cfg_ack``. An access completes in 1 to 64 cycles. ``cfg_ack`` is low while
+``cfg_ack``. The partition takes ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` into
+registers with ``cfg_en``, so an access completes in 2 to 64 cycles. ``cfg_ack`` is low while
 the channel's global reset is asserted. A dump word moves when ``dump_valid``
 and ``dump_ready`` are both high.
 

@@ -210,7 +210,9 @@ reaches and 0 otherwise. An error from the on-time interpolant of pair c reaches
 the NCO step of pair c+5 (in cycles). Its change to ``A`` holds from that step
 on, and ``kick`` applies to that step alone, so it is lost if pair c+5 is not
 valid. With the loop disabled, ``A`` is held at 0 and ``I`` is
-``sat(0, 2**31 - 1, NCO_INC)``.
+``sat(0, 2**31 - 1, NCO_INC)``. The error is shifted by ``ki`` and ``kp`` as
+it is formed (stage 5), so a write to LOOP_GAIN applies to the errors formed
+after it.
 
 The loop is closed in hardware as follows. Each stage is a register that holds
 pair c in cycle c+k, and a change of any stage's timing changes the figures
@@ -232,7 +234,7 @@ above.
    * - 4
      - interpolant
    * - 5
-     - timing error, correlators
+     - timing error and its two shifted terms, correlators
    * - 6
      - loop filter (``A`` and ``I``), shadow registers, ``stat_int_toggle``
 

@@ -11,6 +11,8 @@ module orx_ch_cfg #(
   input  logic [31:0] cfg_wdata,
   output logic        cfg_ack,
   output logic [31:0] cfg_rdata,
+  output logic        access_we,
+  output logic [31:0] access_wdata,
   output logic        loop_en,
   output logic        agc_en,
   output logic        search,
@@ -63,6 +65,30 @@ module orx_ch_cfg #(
   localparam logic [7:0] ADDR_SEARCH_VALUE = 8'h12;
   localparam logic [7:0] ADDR_SIZE         = 8'h13;
 
+  // PORT REGISTERS
+  // The access is taken into registers at the port, so that the decode and
+  // the read multiplexer start from a register and the ports drive one load.
+  // The port holds write flag, address and data until cfg_ack, so the
+  // registered copies stay valid for the whole access.
+  logic       access_en;
+  logic [7:0] access_addr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_en <= 1'b0;
+      access_we <= 1'b0;
+      access_addr <= '0;
+      access_wdata <= '0;
+    end else begin
+      access_en <= cfg_en;
+      if (cfg_en) begin
+        access_we <= cfg_we;
+        access_addr <= cfg_addr;
+        access_wdata <= cfg_wdata;
+      end
+    end
+  end
+
   // ACCESS HANDSHAKE
   // RAM accesses wait for a free cycle of their RAM. A channel in reset
   // has its RAM enables held low, so the access then completes at once
@@ -75,9 +101,9 @@ module orx_ch_cfg #(
   logic bin_step;
   logic [31:0] read_value;
 
-  assign code_access = cfg_en & (cfg_addr == ADDR_CODE_DATA) & stat_running;
-  assign bin_access = cfg_en & (cfg_addr == ADDR_BIN_DATA) & ~cfg_we & stat_running;
-  assign code_step = (code_grant & cfg_we) | code_rdone;
+  assign code_access = access_en & (access_addr == ADDR_CODE_DATA) & stat_running;
+  assign bin_access = access_en & (access_addr == ADDR_BIN_DATA) & ~access_we & stat_running;
+  assign code_step = (code_grant & access_we) | code_rdone;
   assign bin_step = bin_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -97,9 +123,9 @@ module orx_ch_cfg #(
       end else if (bin_access) begin
         bin_request <= 1'b1;
         bin_busy <= 1'b1;
-      end else if (cfg_en) begin
+      end else if (access_en) begin
         cfg_ack <= 1'b1;
-        cfg_rdata <= cfg_we ? '0 : read_value;
+        cfg_rdata <= access_we ? '0 : read_value;
       end
 
       if (code_grant) begin
@@ -112,7 +138,7 @@ module orx_ch_cfg #(
       if (code_step) begin
         code_busy <= 1'b0;
         cfg_ack <= 1'b1;
-        cfg_rdata <= cfg_we ? '0 : code_rdata;
+        cfg_rdata <= access_we ? '0 : code_rdata;
       end
       if (bin_step) begin
         bin_busy <= 1'b0;
@@ -137,10 +163,10 @@ module orx_ch_cfg #(
   logic [2:0] ctrl;
 
   always_comb begin
-    case (cfg_addr)
+    case (access_addr)
       ADDR_CTRL, ADDR_NCO_INC, ADDR_MU_RECIP, ADDR_LOOP_GAIN, ADDR_INT_LEN, ADDR_AGC_GAIN,
       ADDR_AGC_LEVEL, ADDR_VALID_THR, ADDR_CODE_AID, ADDR_DWELL, ADDR_CODE_ADDR,
-      ADDR_BIN_ADDR: config_write = cfg_en & cfg_we;
+      ADDR_BIN_ADDR: config_write = access_en & access_we;
       default:       config_write = 1'b0;
     endcase
   end
@@ -170,44 +196,44 @@ module orx_ch_cfg #(
       bin_address <= '0;
     end else begin
       if (config_write) begin
-        case (cfg_addr)
+        case (access_addr)
           ADDR_CTRL: begin
-            ctrl <= cfg_wdata[2:0];
+            ctrl <= access_wdata[2:0];
           end
           ADDR_NCO_INC: begin
-            nco_inc <= cfg_wdata;
+            nco_inc <= access_wdata;
           end
           ADDR_MU_RECIP: begin
-            mu_recip <= cfg_wdata[15:0];
+            mu_recip <= access_wdata[15:0];
           end
           ADDR_LOOP_GAIN: begin
-            kp <= cfg_wdata[4:0];
-            ki <= cfg_wdata[12:8];
+            kp <= access_wdata[4:0];
+            ki <= access_wdata[12:8];
           end
           ADDR_INT_LEN: begin
-            int_len <= cfg_wdata[15:0];
+            int_len <= access_wdata[15:0];
           end
           ADDR_AGC_GAIN: begin
-            agc_gain <= cfg_wdata[9:0];
+            agc_gain <= access_wdata[9:0];
           end
           ADDR_AGC_LEVEL: begin
-            agc_low <= cfg_wdata[9:0];
-            agc_high <= cfg_wdata[25:16];
+            agc_low <= access_wdata[9:0];
+            agc_high <= access_wdata[25:16];
           end
           ADDR_VALID_THR: begin
-            valid_threshold <= cfg_wdata[23:0];
+            valid_threshold <= access_wdata[23:0];
           end
           ADDR_CODE_AID: begin
-            code_aid <= cfg_wdata[14:0];
+            code_aid <= access_wdata[14:0];
           end
           ADDR_DWELL: begin
-            dwell <= cfg_wdata[7:0];
+            dwell <= access_wdata[7:0];
           end
           ADDR_CODE_ADDR: begin
-            code_address <= cfg_wdata[8:0];
+            code_address <= access_wdata[8:0];
           end
           ADDR_BIN_ADDR: begin
-            bin_address <= cfg_wdata[9:0];
+            bin_address <= access_wdata[9:0];
           end
           default: begin
           end
@@ -228,7 +254,7 @@ module orx_ch_cfg #(
 
   // READ MUX
   always_comb begin
-    case (cfg_addr)
+    case (access_addr)
       ADDR_CTRL:         read_value = {29'd0, ctrl};
       ADDR_NCO_INC:      read_value = nco_inc;
       ADDR_MU_RECIP:     read_value = {16'd0, mu_recip};

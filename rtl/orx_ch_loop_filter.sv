@@ -6,8 +6,8 @@ module orx_ch_loop_filter (
   input  logic [31:0]        nco_inc,
   input  logic [4:0]         kp,
   input  logic [4:0]         ki,
-  input  logic               error_valid,
-  input  logic signed [11:0] error,
+  input  logic               error_load,
+  input  logic signed [11:0] error_next,
   output logic [30:0]        increment
 );
 
@@ -18,13 +18,34 @@ module orx_ch_loop_filter (
   logic signed [31:0] integrator;       // A
 
   // SHIFTED ERROR TERMS
+  // STAGE 5. The error is shifted by the gains as it is formed, so that the
+  // one-cycle update of stage 6 starts from registers. The error lies within
+  // +-1920 and a gain is at most 31, so 43 bits hold either term. A gain
+  // written to LOOP_GAIN applies to errors formed after the write.
+  logic               error_valid;
+  logic signed [42:0] step_shifted;
+  logic signed [42:0] kick_shifted;
   logic               error_applied;
   logic signed [44:0] integral_step;
   logic signed [44:0] kick;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_valid <= 1'b0;
+      step_shifted <= '0;
+      kick_shifted <= '0;
+    end else begin
+      error_valid <= error_load;
+      if (error_load) begin
+        step_shifted <= 43'(error_next) <<< ki;
+        kick_shifted <= 43'(error_next) <<< kp;
+      end
+    end
+  end
+
   assign error_applied = loop_en & error_valid;
-  assign integral_step = error_applied ? 45'(error) <<< ki : '0;
-  assign kick = error_applied ? 45'(error) <<< kp : '0;
+  assign integral_step = error_applied ? 45'(step_shifted) : '0;
+  assign kick = error_applied ? 45'(kick_shifted) : '0;
 
   // INTEGRATOR
   logic signed [44:0] integral_sum;

@@ -5,6 +5,8 @@ module orx_ch_ted (
   input  logic               interp_valid,
   input  logic               interp_ontime,
   input  logic signed [8:0]  interp_y,
+  output logic               error_load,
+  output logic signed [11:0] error_next,
   output logic               error_valid,
   output logic signed [11:0] error
 );
@@ -13,7 +15,6 @@ module orx_ch_ted (
   logic signed [8:0]  ontime_y;         // yo
   logic signed [9:0]  slope;
   logic signed [18:0] product;
-  logic signed [11:0] error_next;
 
   // ERROR
   // Interpolants lie in -128..112, so the error is within +-1920 and the top
@@ -21,6 +22,10 @@ module orx_ch_ted (
   assign slope = 10'(interp_y) - 10'(ontime_y);
   assign product = 19'(half_y) * 19'(slope);
   assign error_next = 12'(product >>> 4);
+
+  // The loop filter takes the error ahead of its register and shifts it by
+  // its gains in the same stage.
+  assign error_load = interp_valid & interp_ontime;
 
   // STAGE 5
   always_ff @(posedge clk or negedge rst_n) begin

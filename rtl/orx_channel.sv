@@ -78,6 +78,9 @@ module orx_channel #(
   logic [9:0]  search_bin;
   logic [31:0] search_value;
 
+  logic        access_we;
+  logic [31:0] access_wdata;
+
   orx_ch_cfg #(
     .N_CORR(N_CORR)
   ) u_cfg (
@@ -90,6 +93,8 @@ module orx_channel #(
     .cfg_wdata(cfg_wdata),
     .cfg_ack(cfg_ack),
     .cfg_rdata(cfg_rdata),
+    .access_we(access_we),
+    .access_wdata(access_wdata),
     .loop_en(loop_en),
     .agc_en(agc_en),
     .search(search),
@@ -141,8 +146,8 @@ module orx_channel #(
   logic signed [8:0] interp_y;
   logic [4:0]        interp_f;
   logic [31:0]       interp_tag;
-  logic              error_valid;
-  logic signed [11:0] error;
+  logic              error_load;
+  logic signed [11:0] error_next;
 
   orx_ch_sample_in u_sample_in (
     .clk(clk_adc),
@@ -207,8 +212,10 @@ module orx_channel #(
     .interp_valid(interp_valid),
     .interp_ontime(interp_ontime),
     .interp_y(interp_y),
-    .error_valid(error_valid),
-    .error(error)
+    .error_load(error_load),
+    .error_next(error_next),
+    .error_valid(),
+    .error()
   );
 
   orx_ch_loop_filter u_loop_filter (
@@ -218,8 +225,8 @@ module orx_channel #(
     .nco_inc(nco_inc),
     .kp(kp),
     .ki(ki),
-    .error_valid(error_valid),
-    .error(error),
+    .error_load(error_load),
+    .error_next(error_next),
     .increment(increment)
   );
 
@@ -256,9 +263,9 @@ module orx_channel #(
     .slip_valid(slip_valid),
     .slip(slip),
     .code_request(code_request),
-    .code_write(cfg_we),
+    .code_write(access_we),
     .code_address(code_address),
-    .code_wdata(cfg_wdata),
+    .code_wdata(access_wdata),
     .code_grant(code_grant),
     .code_rdone(code_rdone),
     .code_rdata(code_rdata),

@@ -49,8 +49,8 @@ reason = "read data held in clk_adcN from the access until the next one, taken i
 [[crossing]]
 scheme = "qualified"
 from = ["g_slice[*].u_dump_fifo.g_word[*].word_q"]
-to = ["g_slice[*].u_dump_fifo.word_data", "g_slice[*].u_dump_fifo.word_last", "u_meas_buf.u_ram.u_macro.A_DIN"]
-reason = "dump FIFO storage written in clk_adcN and read in clk_core only below the synchronized write pointer"
+to = ["g_slice[*].u_dump_fifo.word_data", "g_slice[*].u_dump_fifo.word_last"]
+reason = "dump FIFO storage written in clk_adcN and taken into the clk_core output register only below the synchronized write pointer"
 
 [[crossing]]
 scheme = "other"

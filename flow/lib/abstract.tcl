@@ -4,7 +4,19 @@ open_stage $::env(STAGE)
 # The port drivers would enter every arc of the model, so the view is
 # written from ideal drivers and the top adds its own.
 set_drive 0 [all_inputs]
-estimate_parasitics -placement
+
+# From the clock tree on, the clock is propagated, so that the view carries
+# the partition's own insertion delay to its pins; the source latency of the
+# top's constraints is left out, as the top adds its own tree.
+if {$::env(STAGE) eq "final"} {
+  read_spef $build/final.spef
+} else {
+  estimate_parasitics -placement
+}
+if {$::env(STAGE) ne "place"} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
 set view $build/${level}_$corner.lib

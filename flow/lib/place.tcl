@@ -14,6 +14,14 @@ check_constraints
 estimate_parasitics -placement
 buffer_ports
 
+# In shift the tester drives the resets at the clock's mean arrival, and
+# through the port buffer alone they reached the reset synchronizers 2 ps
+# inside removal (the partition's second sign-off run). A delay cell between
+# the port and its buffer gives them margin; recovery has 7 ns.
+foreach port $reset_port_delay {
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $port -buffer_name ${port}_delay
+}
+
 # The func constraints hold scan_en at 0, so timing takes its net for a
 # constant and repair would leave all its thousands of loads on one driver.
 # It is freed for the repair and held again when the next stage reads the

@@ -31,6 +31,7 @@ set sync_first_stage {*.meta$_*}
 
 # PLACEMENT
 set place_density 0.60
+set reset_port_delay {}
 
 # GLOBAL ROUTING
 # Lighter than the partition's, because the east region's vertical buses from

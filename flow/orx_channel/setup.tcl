@@ -31,6 +31,7 @@ set sync_first_stage {*.meta$_*}
 
 # PLACEMENT
 set place_density 0.62
+set reset_port_delay {rst_n chan_rst_n}
 
 # ROUTING
 set signal_layers {Metal2 Metal5}

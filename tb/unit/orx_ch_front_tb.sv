@@ -40,6 +40,8 @@ module orx_ch_front_tb;
   logic [31:0]       interp_tag;
   logic              error_valid;
   logic signed [11:0] error;
+  logic              error_load;
+  logic signed [11:0] error_next;
   logic [30:0]       increment;
 
   orx_ch_sample_in u_sample_in (
@@ -105,6 +107,8 @@ module orx_ch_front_tb;
     .interp_valid(interp_valid),
     .interp_ontime(interp_ontime),
     .interp_y(interp_y),
+    .error_load(error_load),
+    .error_next(error_next),
     .error_valid(error_valid),
     .error(error)
   );
@@ -116,8 +120,8 @@ module orx_ch_front_tb;
     .nco_inc(nco_inc),
     .kp(kp),
     .ki(ki),
-    .error_valid(error_valid),
-    .error(error),
+    .error_load(error_load),
+    .error_next(error_next),
     .increment(increment)
   );
 
