@@ -17,8 +17,10 @@ LEVELS := $(PARTITION) $(TOP)
 ABSTRACT_STAGE ?= final
 CORNERS := slow typ fast
 
-# Mutants run with the testbench since it passes (make test MUTANTS= leaves them out)
-MUTANTS ?= mutants
+# Sign-off checks that make test runs after the locked limits and the design
+# files: the bench, its coverage (RTL freeze) and the mutants
+# (make test TEST_CHECKS=bench runs the bench alone)
+TEST_CHECKS ?= bench,coverage,mutants
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 STAGE_ENV = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1)
@@ -60,11 +62,12 @@ $(BUILD)/$(1)/place.hash: $(BUILD)/$(1)/floorplan.odb flow/lib/load.tcl flow/$(1
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.hash
 	$(call STAGE_ENV,$(1)) $(OPENROAD) -log $(BUILD)/$(1)/place.log flow/lib/place.tcl
 
-$(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/place.odb flow/lib/load.tcl flow/$(1)/setup.tcl flow/lib/cts.tcl flow/$(1)/clock.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
+$(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/place.odb flow/lib/load.tcl flow/$(1)/setup.tcl flow/lib/cts.tcl flow/$(1)/clock.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) $(4) FORCE
 	$$(hash_inputs)
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash
 	$(call STAGE_ENV,$(1)) $(OPENROAD) -log $(BUILD)/$(1)/cts.log flow/lib/cts.tcl
+	$(if $(4),$(call STAGE_ENV,$(1)) $(OPENROAD) -log $(BUILD)/$(1)/cts_hold_mode.log flow/lib/hold_mode.tcl)
 
 $(BUILD)/$(1)/grt.hash: $(BUILD)/$(1)/cts.odb flow/lib/load.tcl flow/$(1)/setup.tcl flow/lib/grt.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
 	$$(hash_inputs)
@@ -105,7 +108,8 @@ endef
 
 $(eval $(call level_rules,$(PARTITION),,))
 PARTITION_VIEWS := $(BUILD)/$(PARTITION)/$(PARTITION).lef $(foreach corner,$(CORNERS),$(BUILD)/$(PARTITION)/$(PARTITION)_$(corner).lib)
-$(eval $(call level_rules,$(TOP),$(PARTITION_VIEWS),$(BUILD)/$(PARTITION)/final.gds))
+# The top repairs hold in shift as well, after its clock tree (flow/lib/hold_mode.tcl)
+$(eval $(call level_rules,$(TOP),$(PARTITION_VIEWS),$(BUILD)/$(PARTITION)/final.gds,flow/lib/hold_mode.tcl constraints/$(TOP)_shift.sdc))
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
@@ -167,15 +171,27 @@ signoff: final
 	signoff run signoff/$(TOP).toml
 
 # TESTS AND CI
-test: $(foreach level,$(LEVELS),test-$(level))
+test: $(foreach level,$(LEVELS),test-$(level)) test-unit
 
-# Each level's sign-off folder is its own, so both levels can run at once
+# Each level's test folder is its own, so both levels can run at once, and
+# neither empties the folder of the level's full sign-off run, which the top's
+# levels check reads
 define test_rule
 test-$(1): lock
-	signoff run signoff/$(1).toml --only lock,design,bench$(if $(MUTANTS),$(comma)$(MUTANTS))
+	signoff run signoff/$(1).toml --out $(BUILD)/signoff/test-$(1) --only lock,design,$(TEST_CHECKS)
 .PHONY: test-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call test_rule,$(level))))
+
+# Unit testbench of the front end and the chip-timing loop, in Icarus
+UNIT_RTL := $(addprefix rtl/,orx_ch_sample_in.sv orx_ch_dc_agc.sv orx_ch_nco.sv orx_ch_interp.sv orx_ch_ted.sv \
+  orx_ch_loop_filter.sv orx_ch_prefix_adder.sv)
+test-unit: tb/unit/orx_ch_front_tb.sv $(UNIT_RTL)
+	@mkdir -p $(BUILD)/checks
+	iverilog -g2012 -s orx_ch_front_tb -o $(BUILD)/checks/orx_ch_front_tb.vvp $^
+	vvp -n $(BUILD)/checks/orx_ch_front_tb.vvp | tee $(BUILD)/checks/orx_ch_front_tb.log
+	grep -q "^BENCH PASS" $(BUILD)/checks/orx_ch_front_tb.log
+.PHONY: test-unit
 
 ci-flow: check-floorplan check-floorplan-bad early
 

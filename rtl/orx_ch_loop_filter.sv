@@ -20,32 +20,27 @@ module orx_ch_loop_filter (
   // SHIFTED ERROR TERMS
   // STAGE 5. The error is shifted by the gains as it is formed, so that the
   // one-cycle update of stage 6 starts from registers. The error lies within
-  // +-1920 and a gain is at most 31, so 43 bits hold either term. A gain
-  // written to LOOP_GAIN applies to errors formed after the write.
-  logic               error_valid;
+  // +-1920 and a gain is at most 31, so 43 bits hold either term. Both terms
+  // are 0 in a cycle without an error. With the loop disabled, stage 6 takes
+  // neither of them, so the loop enable stays off the adders. A gain written
+  // to LOOP_GAIN applies to the errors formed after the write.
   logic signed [42:0] step_shifted;
   logic signed [42:0] kick_shifted;
-  logic               error_applied;
   logic signed [44:0] integral_step;
   logic signed [44:0] kick;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      error_valid <= 1'b0;
       step_shifted <= '0;
       kick_shifted <= '0;
     end else begin
-      error_valid <= error_load;
-      if (error_load) begin
-        step_shifted <= 43'(error_next) <<< ki;
-        kick_shifted <= 43'(error_next) <<< kp;
-      end
+      step_shifted <= error_load ? 43'(error_next) <<< ki : '0;
+      kick_shifted <= error_load ? 43'(error_next) <<< kp : '0;
     end
   end
 
-  assign error_applied = loop_en & error_valid;
-  assign integral_step = error_applied ? 45'(step_shifted) : '0;
-  assign kick = error_applied ? 45'(kick_shifted) : '0;
+  assign integral_step = 45'(step_shifted);
+  assign kick = 45'(kick_shifted);
 
   // INTEGRATOR
   logic signed [44:0] integral_sum;
@@ -53,9 +48,12 @@ module orx_ch_loop_filter (
   logic               integral_low;
   logic signed [31:0] integrator_next;
 
+  // The limits are read from the top bits of the 45-bit sums, so that no
+  // comparison needs a subtractor: above 2**31 - 1 is positive with a bit set
+  // in 43:31, below -2**31 is negative with a bit clear there.
   assign integral_sum = 45'(integrator) + integral_step;
-  assign integral_high = integral_sum > INTEGRATOR_MAX;
-  assign integral_low = integral_sum < INTEGRATOR_MIN;
+  assign integral_high = ~integral_sum[44] & (|integral_sum[43:31]);
+  assign integral_low = integral_sum[44] & ~(&integral_sum[43:31]);
 
   always_comb begin
     if (!loop_en) begin
@@ -82,10 +80,34 @@ module orx_ch_loop_filter (
   logic [30:0]        increment_nominal;
   logic [30:0]        increment_next;
 
+  // Each multi-operand sum is reduced by carry-save stages to two operands
+  // and one carry-propagate adder. All operands and sums lie within 45 bits
+  // signed (|sum| < 2**44), so the sums modulo 2**45 are exact.
+  function automatic logic [89:0] carry_save(logic [44:0] a, logic [44:0] b, logic [44:0] c);
+    logic [44:0] sum_bits;
+    logic [43:0] carry_bits;
+    sum_bits = a ^ b ^ c;
+    carry_bits = (a[43:0] & b[43:0]) | (a[43:0] & c[43:0]) | (b[43:0] & c[43:0]);
+    return {sum_bits, carry_bits, 1'b0};
+  endfunction
+
+  logic [44:0] open_s1;
+  logic [44:0] open_c1;
+  logic [44:0] open_s2;
+  logic [44:0] open_c2;
+  logic [44:0] high_s;
+  logic [44:0] high_c;
+  logic [44:0] low_s;
+  logic [44:0] low_c;
+
   assign nominal = $signed({13'd0, nco_inc});
-  assign sum_open = nominal + 45'(integrator) + integral_step + kick;
-  assign sum_high = nominal + INTEGRATOR_MAX + kick;
-  assign sum_low = nominal + INTEGRATOR_MIN + kick;
+  assign {open_s1, open_c1} = carry_save(nominal, 45'(integrator), integral_step);
+  assign {open_s2, open_c2} = carry_save(open_s1, open_c1, kick);
+  assign sum_open = open_s2 + open_c2;
+  assign {high_s, high_c} = carry_save(nominal, INTEGRATOR_MAX, kick);
+  assign sum_high = high_s + high_c;
+  assign {low_s, low_c} = carry_save(nominal, INTEGRATOR_MIN, kick);
+  assign sum_low = low_s + low_c;
 
   always_comb begin
     if (integral_high) begin
@@ -102,9 +124,9 @@ module orx_ch_loop_filter (
   always_comb begin
     if (!loop_en) begin
       increment_next = increment_nominal;
-    end else if (increment_sum < 0) begin
+    end else if (increment_sum[44]) begin
       increment_next = '0;
-    end else if (increment_sum > INCREMENT_MAX) begin
+    end else if (|increment_sum[43:31]) begin
       increment_next = INCREMENT_MAX[30:0];
     end else begin
       increment_next = increment_sum[30:0];

@@ -20,7 +20,7 @@ estimate_parasitics -global_routing
 # Repair aims 0.15 ns past zero, because the partition lost 0.10 ns from
 # global-route parasitics to extraction after detailed routing, and a sizing
 # ECO on the routed database cannot be routed again (DRT-1010)
-repair_timing -setup -setup_margin 0.15 -sequence "unbuffer,sizeup,swap,buffer" -skip_pin_swap
+repair_timing -setup -setup_margin 0.15 -sequence "unbuffer,sizeup,swap" -skip_pin_swap
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -start_incremental

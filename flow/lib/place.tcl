@@ -12,6 +12,13 @@ check_constraints
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
+
+# The func constraints hold scan_en and test_mode at 0, so timing takes their
+# nets for constants: buffer_ports skips them, and repair would leave all
+# their loads on one driver (test_mode's 20 loads at the top, spread over the
+# die, had a slew of 7.6 ns). They are freed for the buffering and the repair
+# and held again when the next stage reads the constraints.
+unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
 
 # In shift the tester drives the resets at the clock's mean arrival, and
@@ -22,11 +29,6 @@ foreach port $reset_port_delay {
   insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $port -buffer_name ${port}_delay
 }
 
-# The func constraints hold scan_en at 0, so timing takes its net for a
-# constant and repair would leave all its thousands of loads on one driver.
-# It is freed for the repair and held again when the next stage reads the
-# constraints.
-unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 15 -cap_margin 15
 
 # LEGALIZATION AND TIMING REPAIR

@@ -58,7 +58,12 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $macros} {
     set buffer_height [expr {[[$inst getMaster] getWidth] / double($micron)}]
     set buffer_x [expr {$core_left + floor(($east_left + $buffer_offset - $core_left) / 0.48) * 0.48}]
-    set buffer_y [expr {$core_bottom + floor(($die_height - $buffer_height) / 2 / 3.78) * 3.78}]
+    # Both edges off the row boundaries: on a boundary, the Metal1 rail of the
+    # row beside it overlapped the RAM's own Metal1 along its edge (201 faults
+    # at the macro's edge in the sign-off LVS of the first routed top). The
+    # RAM is 784.48 um high, so 0.94 um above a boundary puts its top edge
+    # 0.82 um below one.
+    set buffer_y [expr {$core_bottom + floor(($die_height - $buffer_height) / 2 / 3.78) * 3.78 + 0.94}]
     place_fixed $inst $buffer_x $buffer_y
   }
 }

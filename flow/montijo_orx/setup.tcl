@@ -6,6 +6,7 @@ set blocks {orx_channel}
 
 # CONSTRAINTS
 set sdc_files {constraints/montijo_orx_func.sdc}
+set hold_mode_sdc_files {constraints/montijo_orx_shift.sdc}   ;# hold repaired after the tree
 
 # FLOORPLAN
 set die_area {0 0 2251.2 2683.8}          ;# 710 rows

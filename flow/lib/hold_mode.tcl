@@ -1,0 +1,23 @@
+# Hold repair in a second mode, in a session of its own, on the database
+# that the clock tree stage saved. The flow's other stages time the func
+# constraints alone, where the crossings between clk_core and the clk_adcN
+# slices carry no hold check; in shift every domain runs on clk_scan, and the
+# first routed top missed hold there by up to 1.14 ns between the trees of
+# different domains. Only hold is repaired: shift runs at 40 ns.
+source flow/lib/load.tcl
+read_db $build/cts.odb
+set_layer_parasitics
+set ::clock_tree_built 1
+read_constraints $hold_mode_sdc_files
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+puts "hold_mode: worst hold before repair [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+puts "hold_mode: worst hold after repair [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
+report_checks -path_delay min -group_path_count 5 -format end > $build/cts_hold_mode.txt
+
+save cts
