@@ -25,11 +25,11 @@ TEST_CHECKS ?= bench,coverage,mutants
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 STAGE_ENV = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1)
 
-.PHONY: all synth place cts route final abstract test ci ci-flow early lock pictures \
-        check-floorplan check-floorplan-bad utilization exceptions signoff clean FORCE
+.PHONY: all synth place cts route final abstract handoff signoff-scripts ir-levels ir-levels-bad test ci ci-flow early lock pictures \
+        check-floorplan check-floorplan-bad utilization utilization-bad exceptions signoff clean FORCE
 .SECONDARY:
 
-all: place
+all: final handoff
 
 # STAGE STAMPS
 # A stage reruns only when the hash of its inputs changes, so a rebuilt file
@@ -117,21 +117,39 @@ cts: $(foreach level,$(LEVELS),cts-$(level))
 route: $(foreach level,$(LEVELS),route-$(level))
 final: $(foreach level,$(LEVELS),final-$(level))
 
-# PARTITION ABSTRACT
+# ABSTRACTS
 # One session a corner, because with several corners loaded every view gets
-# the slow clock-to-output and hides hold misses at the top.
-$(BUILD)/$(PARTITION)/abstract.hash: $(BUILD)/$(PARTITION)/$(ABSTRACT_STAGE).odb flow/lib/abstract.tcl \
-    $(if $(filter final,$(ABSTRACT_STAGE)),$(BUILD)/$(PARTITION)/final.spef) FORCE
-	$(hash_inputs)
+# the slow clock-to-output and hides hold misses at the top. The partition's
+# views feed the top; the top's are hand-off views.
+define abstract_rule
+$(BUILD)/$(1)/abstract.hash: $(BUILD)/$(1)/$(2).odb flow/lib/abstract.tcl \
+    $(if $(filter final,$(2)),$(BUILD)/$(1)/final.spef) FORCE
+	$$(hash_inputs)
 
-$(BUILD)/$(PARTITION)/$(PARTITION).lef: $(BUILD)/$(PARTITION)/abstract.hash
-	$(foreach corner,$(CORNERS),$(call STAGE_ENV,$(PARTITION)) CORNERS=$(corner) STAGE=$(ABSTRACT_STAGE) \
-	  $(OPENROAD) -log $(BUILD)/$(PARTITION)/abstract_$(corner).log flow/lib/abstract.tcl &&) true
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/abstract.hash
+	$(foreach corner,$(CORNERS),$(call STAGE_ENV,$(1)) CORNERS=$(corner) STAGE=$(2) \
+	  $(OPENROAD) -log $(BUILD)/$(1)/abstract_$(corner).log flow/lib/abstract.tcl &&) true
 
-$(BUILD)/$(PARTITION)/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/$(PARTITION).lef ;
-$(BUILD)/$(PARTITION)/final.spef: $(BUILD)/$(PARTITION)/final.odb ;
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/$(1).lef ;
+$(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb ;
+endef
+$(eval $(call abstract_rule,$(PARTITION),$(ABSTRACT_STAGE)))
+$(eval $(call abstract_rule,$(TOP),final))
 
 abstract: $(BUILD)/$(PARTITION)/$(PARTITION).lef
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty per corner, netlist, SPEF (the flow's extraction) and SDC
+# of each level, in one folder
+HANDOFF := $(BUILD)/handoff
+handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/$(level).lef)
+	mkdir -p $(HANDOFF)
+	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/final.gds $(HANDOFF)/$(level).gds && \
+	  cp $(BUILD)/$(level)/final.v $(HANDOFF)/$(level).v && cp $(BUILD)/$(level)/final.spef $(HANDOFF)/$(level).spef && \
+	  cp $(BUILD)/$(level)/$(level).lef $(foreach corner,$(CORNERS),$(BUILD)/$(level)/$(level)_$(corner).lib) $(HANDOFF)/ && \
+	  cp constraints/$(level)_func.sdc constraints/$(level)_shift.sdc $(HANDOFF)/ &&) \
+	cp constraints/orx_electrical.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
 
 # PROJECT CHECKS
 include scripts/checks.mk
@@ -144,13 +162,35 @@ check-floorplan-bad: $(BUILD)/$(PARTITION)/place.odb
 	! $(call STAGE_ENV,$(PARTITION)) STAGE=place SETTINGS=tests/cases/orx_channel_ram_flipped.tcl \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
-utilization: $(BUILD)/$(PARTITION)/place.odb
-	$(foreach level,$(LEVELS),$(if $(wildcard $(BUILD)/$(level)/place.odb), \
-	  $(call STAGE_ENV,$(level)) STAGE=place $(OPENROAD) scripts/utilization.tcl &&)) true
+# Utilization by region and the channel widths, on each level's final stage
+# (UTILIZATION_STAGE=place for an early look)
+UTILIZATION_STAGE ?= final
+utilization: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(UTILIZATION_STAGE).odb)
+	$(foreach level,$(LEVELS),$(call STAGE_ENV,$(level)) STAGE=$(UTILIZATION_STAGE) \
+	  $(OPENROAD) scripts/utilization.tcl &&) true
+
+# The check must reject channels wider than a limit that the floorplan breaks
+utilization-bad: $(BUILD)/$(TOP)/$(UTILIZATION_STAGE).odb
+	! $(call STAGE_ENV,$(TOP)) STAGE=$(UTILIZATION_STAGE) CHANNEL_LIMIT_UM=20 $(OPENROAD) scripts/utilization.tcl \
+	  > $(BUILD)/checks/utilization_bad.log 2>&1
+	grep -q "^FAIL .*channel north of u_chan0 " $(BUILD)/checks/utilization_bad.log
 
 exceptions:
 	$(foreach level,$(LEVELS),$(if $(wildcard $(BUILD)/$(level)/place.odb), \
 	  $(call STAGE_ENV,$(level)) STAGE=place $(OPENROAD) scripts/exception_endpoints.tcl &&)) true
+
+# IR DROP SUMMED OVER THE LEVELS
+# From each level's full sign-off run
+ir-levels:
+	@mkdir -p $(BUILD)/checks
+	python3 scripts/ir_levels.py --build $(BUILD) --out $(BUILD)/checks/ir_levels.txt
+
+# The check must reject a partition whose drop takes more than its share
+ir-levels-bad:
+	@mkdir -p $(BUILD)/checks
+	! python3 scripts/ir_levels.py --build $(BUILD) --report orx_channel=tests/cases/ir_levels_partition_over.json \
+	  --out $(BUILD)/checks/ir_levels_bad.txt
+	grep -q "^FAIL orx_channel VDD: 1.900% over its share" $(BUILD)/checks/ir_levels_bad.txt
 
 # LAYOUT PICTURES
 # Drawn by the OpenROAD viewer off screen into doc/images, where they are kept
@@ -166,9 +206,18 @@ early: $(BUILD)/$(PARTITION)/place.odb $(BUILD)/$(TOP)/synth.v
 	signoff run signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/place.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/synth.v
 
+# Both levels to GDS, the full sign-off run of each (the partition first, as
+# the top's levels check reads its run), then the project's own scripts. A
+# failure does not stop the runs after it; the target fails at the end.
 signoff: final
-	signoff run signoff/$(PARTITION).toml
-	signoff run signoff/$(TOP).toml
+	status=0; \
+	signoff run signoff/$(PARTITION).toml || status=1; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	$(MAKE) --keep-going signoff-scripts || status=1; \
+	exit $$status
+
+signoff-scripts: flat-timing flat-timing-bad utilization utilization-bad ir-levels ir-levels-bad \
+  xcheck xcheck-bad scan-shift scan-shift-bad
 
 # TESTS AND CI
 test: $(foreach level,$(LEVELS),test-$(level)) test-unit

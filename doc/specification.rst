@@ -210,9 +210,9 @@ reaches and 0 otherwise. An error from the on-time interpolant of pair c reaches
 the NCO step of pair c+5 (in cycles). Its change to ``A`` holds from that step
 on, and ``kick`` applies to that step alone, so it is lost if pair c+5 is not
 valid. With the loop disabled, ``A`` is held at 0 and ``I`` is
-``sat(0, 2**31 - 1, NCO_INC)``. The error is shifted by ``ki`` and ``kp`` as
-it is formed (stage 5), so a write to LOOP_GAIN applies to the errors formed
-after it.
+``sat(0, 2**31 - 1, NCO_INC)``. The gains are taken with the error as it is
+formed (stage 5), so a write to LOOP_GAIN applies to the errors formed after
+it.
 
 The loop is closed in hardware as follows. Each stage is a register that holds
 pair c in cycle c+k, and a change of any stage's timing changes the figures
@@ -234,7 +234,7 @@ above.
    * - 4
      - interpolant
    * - 5
-     - timing error and its two shifted terms, correlators
+     - timing error, error shifted by the gains' upper bits, correlators
    * - 6
      - loop filter (``A`` and ``I``), shadow registers, ``stat_int_toggle``
 
@@ -559,3 +559,31 @@ Sizes
 value whose first synthesis came nearest the planned 17,000 cells per channel:
 20,904 logic cells at 24 against 23,204 at 32 (about 290 cells per
 correlator). The search rate is ``N_CORR`` half-chips per dwell.
+RTL freeze
+----------
+
+The RTL is frozen from the commit that records this section. Its last changes
+came from the partition's sign-off runs and the flow's timing reports
+(``runs/loop-filter.rst``): the configuration access taken into registers at
+the partition's port, and the loop filter's shift by the gains split over
+stages 5 and 6 with carry-save sums. A later RTL change needs a reason from a
+report, a review or a failing test, and is recorded with it.
+
+The outlines are fixed with it, from the starting utilization of 53% in the
+partition and 54% over the top's east region:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Core origin (um)
+   * - ``orx_channel``
+     - 1,780.00 x 646.38
+     - 1,775.04 x 638.82
+     - (2.40, 3.78)
+   * - ``montijo_orx``
+     - 2,251.20 x 2,683.80
+     - 2,246.40 x 2,676.24
+     - (2.40, 3.78)

@@ -18,29 +18,39 @@ module orx_ch_loop_filter (
   logic signed [31:0] integrator;       // A
 
   // SHIFTED ERROR TERMS
-  // STAGE 5. The error is shifted by the gains as it is formed, so that the
-  // one-cycle update of stage 6 starts from registers. The error lies within
-  // +-1920 and a gain is at most 31, so 43 bits hold either term. Both terms
-  // are 0 in a cycle without an error. With the loop disabled, stage 6 takes
-  // neither of them, so the loop enable stays off the adders. A gain written
-  // to LOOP_GAIN applies to the errors formed after the write.
-  logic signed [42:0] step_shifted;
-  logic signed [42:0] kick_shifted;
+  // The shift by the gains is split over two stages, so that neither the
+  // error's product (stage 5) nor the one-cycle update (stage 6) carries all
+  // five levels of it. In stage 5 the error is shifted by the gains' upper
+  // bits (0, 4, ... 28) as it is formed and the lower bits are taken with it;
+  // stage 6 shifts by those (0 to 3). The error lies within +-1920, so 40 bits
+  // hold the first shift and 43 bits the whole term. A gain written to
+  // LOOP_GAIN applies to the errors formed after the write. Both terms are 0
+  // in a cycle without an error, and with the loop disabled the update takes
+  // neither of them, so the loop enable stays off the adders.
+  logic signed [39:0] step_coarse;
+  logic signed [39:0] kick_coarse;
+  logic [1:0]         ki_fine;
+  logic [1:0]         kp_fine;
   logic signed [44:0] integral_step;
   logic signed [44:0] kick;
 
+  // STAGE 5
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step_shifted <= '0;
-      kick_shifted <= '0;
+      step_coarse <= '0;
+      kick_coarse <= '0;
+      ki_fine <= '0;
+      kp_fine <= '0;
     end else begin
-      step_shifted <= error_load ? 43'(error_next) <<< ki : '0;
-      kick_shifted <= error_load ? 43'(error_next) <<< kp : '0;
+      step_coarse <= error_load ? 40'(error_next) <<< {ki[4:2], 2'b00} : '0;
+      kick_coarse <= error_load ? 40'(error_next) <<< {kp[4:2], 2'b00} : '0;
+      ki_fine <= ki[1:0];
+      kp_fine <= kp[1:0];
     end
   end
 
-  assign integral_step = 45'(step_shifted);
-  assign kick = 45'(kick_shifted);
+  assign integral_step = 45'(step_coarse) <<< ki_fine;
+  assign kick = 45'(kick_coarse) <<< kp_fine;
 
   // INTEGRATOR
   logic signed [44:0] integral_sum;
@@ -76,7 +86,6 @@ module orx_ch_loop_filter (
   logic signed [44:0] sum_open;
   logic signed [44:0] sum_high;
   logic signed [44:0] sum_low;
-  logic signed [44:0] increment_sum;
   logic [30:0]        increment_nominal;
   logic [30:0]        increment_next;
 
@@ -109,27 +118,37 @@ module orx_ch_loop_filter (
   assign {low_s, low_c} = carry_save(nominal, INTEGRATOR_MIN, kick);
   assign sum_low = low_s + low_c;
 
-  always_comb begin
-    if (integral_high) begin
-      increment_sum = sum_high;
-    end else if (integral_low) begin
-      increment_sum = sum_low;
+  // Each candidate sum is clamped to the increment's range on its own, and
+  // the integrator's limits then pick one, so that the clamp does not follow
+  // the pick.
+  function automatic logic [30:0] clamp_increment(logic [44:0] sum);
+    if (sum[44]) begin
+      return '0;
+    end else if (|sum[43:31]) begin
+      return INCREMENT_MAX[30:0];
     end else begin
-      increment_sum = sum_open;
+      return sum[30:0];
     end
-  end
+  endfunction
 
+  logic [30:0] increment_open;
+  logic [30:0] increment_high;
+  logic [30:0] increment_low;
+
+  assign increment_open = clamp_increment(sum_open);
+  assign increment_high = clamp_increment(sum_high);
+  assign increment_low = clamp_increment(sum_low);
   assign increment_nominal = nco_inc[31] ? INCREMENT_MAX[30:0] : nco_inc[30:0];
 
   always_comb begin
     if (!loop_en) begin
       increment_next = increment_nominal;
-    end else if (increment_sum[44]) begin
-      increment_next = '0;
-    end else if (|increment_sum[43:31]) begin
-      increment_next = INCREMENT_MAX[30:0];
+    end else if (integral_high) begin
+      increment_next = increment_high;
+    end else if (integral_low) begin
+      increment_next = increment_low;
     end else begin
-      increment_next = increment_sum[30:0];
+      increment_next = increment_open;
     end
   end
 

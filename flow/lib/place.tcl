@@ -17,7 +17,7 @@ estimate_parasitics -placement
 # nets for constants: buffer_ports skips them, and repair would leave all
 # their loads on one driver (test_mode's 20 loads at the top, spread over the
 # die, had a slew of 7.6 ns). They are freed for the buffering and the repair
-# and held again when the next stage reads the constraints.
+# and held again after the repair.
 unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
 
@@ -31,10 +31,17 @@ foreach port $reset_port_delay {
 
 repair_design -slew_margin 15 -cap_margin 15
 
+# Held again as the func constraints hold them, before timing repair and the
+# reports: with test_mode free, the reset bypass made paths from rst_n to every
+# register's reset pin, which the placement report showed at -0.724 ns
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 # LEGALIZATION AND TIMING REPAIR
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -skip_pin_swap
+# No rebuffering, as after the tree: here it strung 29 one-input buffers in
+# series (3.3 ns) on the loop filter's path to the integrator.
+repair_timing -setup -sequence "unbuffer,sizeup,swap" -skip_pin_swap
 detailed_placement
 check_placement -verbose
 

@@ -36,7 +36,9 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $level
 
 # GENERIC SYNTHESIS
-synth -top $level -flatten -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# Booth multipliers and carry-save adder trees: the error's product and the
+# loop filter's sums met timing after the tree only with them
+synth -top $level -flatten -booth -arith_tree -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt_clean -purge
 
 # Registers keep their RTL names, which equivalence and scan reports rely on

@@ -25,6 +25,9 @@ set pin_sides {
 }
 set supply_pin_layer TopMetal2
 
+# ABSTRACT (hand-off views)
+set async_ports {rst_n}
+
 # SCAN
 set scan_chains {16 clk_adc0 17 clk_adc1 18 clk_adc2 19 clk_adc3 20 clk_core}
 set scan_column_um 40
