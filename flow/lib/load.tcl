@@ -5,6 +5,12 @@ source flow/$level/setup.tcl
 
 set_thread_count $::env(THREADS)
 
+# The electrical repair buffers every wire longer than this. Timing repair
+# only sizes and swaps (flow/lib/place.tcl), and without this the
+# partition's register read multiplexer kept a gate driving 0.13 pF of wire
+# (1.7 ns of slew, -0.361 ns after extraction).
+set max_wire_um 300
+
 # TECHNOLOGY AND CELLS
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef

@@ -29,7 +29,7 @@ foreach port $reset_port_delay {
   insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $port -buffer_name ${port}_delay
 }
 
-repair_design -slew_margin 15 -cap_margin 15
+repair_design -slew_margin 15 -cap_margin 15 -max_wire_length $max_wire_um
 
 # Held again as the func constraints hold them, before timing repair and the
 # reports: with test_mode free, the reset bypass made paths from rst_n to every
