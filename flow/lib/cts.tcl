@@ -15,7 +15,11 @@ estimate_parasitics -placement
 repair_design -slew_margin 15 -cap_margin 15 -max_wire_length $max_wire_um
 # No rebuffering: on the partition it strung 45 one-input buffers in series
 # on the loop filter's increment path (-0.904 ns after the tree).
-repair_timing -setup -sequence "unbuffer,sizeup,swap" -skip_pin_swap
+# Placement parasitics read optimistic against the routed block, and the repair
+# at global route runs out of moves, so this repair aims 0.3 ns past zero: the
+# partition's third sign-off run missed by 0.011 ns on a port path to a clock
+# gate that the flow had left short at global route.
+repair_timing -setup -setup_margin 0.3 -sequence "unbuffer,sizeup,swap" -skip_pin_swap
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose

@@ -18,8 +18,10 @@ global_route -congestion_iterations 50 -verbose
 
 estimate_parasitics -global_routing
 # Wires are longer than placement estimated: the first routed top had 25 pins
-# over the 300 fF limit after detailed routing
-repair_design -slew_margin 15 -cap_margin 15 -max_wire_length $max_wire_um
+# over the 300 fF limit after detailed routing, and the partition's third
+# sign-off run two RAM address pins at 0.63 ns against their 0.595 ns, so the
+# slew margin is 30% here
+repair_design -slew_margin 30 -cap_margin 15 -max_wire_length $max_wire_um
 # Repair aims 0.15 ns past zero, because the partition lost 0.10 ns from
 # global-route parasitics to extraction after detailed routing, and a sizing
 # ECO on the routed database cannot be routed again (DRT-1010)
