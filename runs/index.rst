@@ -181,6 +181,30 @@ measurement buffer over the east region).
      -
      -
 
+   * - :doc:`loop-filter`, :doc:`signoff-partition-3`
+     - abb937f
+     - orx_channel
+     - final, GDS, sign-off
+     - +0.087 (own), -0.011 (sign-off)
+     - 0.000 (own)
+     - +0.035 (own), +0.043 (sign-off)
+     - 0
+     - 0 (deck), 0 (router)
+     - 418,798 cells
+     - 57.2% (final)
+
+   * - :doc:`signoff-partition-4`
+     - a28c37e
+     - orx_channel
+     - final, GDS, sign-off (SIGNOFF PASS)
+     - +0.116 (own), +0.004 (sign-off)
+     - 0.000
+     - +0.035 (own), +0.043 (sign-off)
+     - 0
+     - 0 (deck), 0 (router)
+     - 418,800 cells
+     - 57%
+
 Areas include the RAMs; the top's area column is left empty because its
 design area counts the partitions. Hold is before any hold repair, which runs
 after the clock tree, except in the clock tree rows. The partition's synthesis
