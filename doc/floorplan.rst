@@ -109,7 +109,8 @@ cells and the measurement buffer place at 634,800 um2, so the east region is
 438.6 um wide for 54.1% (run ``place-top``).
 
 A routing channel carries three nets and their repeaters: clk_adcN eastward,
-the clk_scan branch westward and ``chan_idle[N]`` westward. Six cell rows
+the clk_scan branch westward (channels 1 and 3) and ``chan_idle[N]``
+westward. Six cell rows
 (22.68 um) hold the repeaters, against a limit of 30 um. Nothing else is
 routed or placed in it, since a soft blockage keeps other cells out.
 
@@ -283,8 +284,11 @@ Clock trees
 * The partition tree runs as a trunk from the west pin to the centre and is
   balanced from there. Insertion inside the partition is at most 2.7 ns, and
   skew at most 0.35 ns.
-* clk_adcN leaves its mux in the port strip to the partition pin and, along
-  channel N, to the east region. The top tree there is balanced to the
+* clk_adcN feeds two muxes. The partition's own mux stays in the port strip
+  beside the pin. The slice mux is moved by the tree builder to the
+  channel's registers in the east region and is fed by a buffer line along
+  channel N (``sg13g2_buf_16`` at most 400 um apart), laid out after the
+  tree; left unbuffered, that 2 mm net had 1.2 ns of slew. The top tree there is balanced to the
   partition's insertion from its timing view within 0.25 ns, which keeps the
   domain within 0.6 ns.
 * The port strip adds about 0.4 ns (estimate) ahead of the partition, so
@@ -294,8 +298,15 @@ Clock trees
   match, never hurried.
 * clk_core enters at the middle of the east edge and its tree stays in the
   east region. It needs no balancing against the other domains.
-* clk_scan enters on the east edge, feeds the clk_core mux and runs along
-  each channel to its clk_adcN mux.
+* clk_scan enters on the east edge. A trunk runs north along the east edge
+  to channel 2, and from there one branch each runs along channels 1 and 3
+  to the port strip, where it splits to the partition muxes on either side.
+  The core mux and the four slice muxes are fed from the same point through
+  a line of two delay cells, because their registers sit closer to their
+  muxes than the partitions' registers (about 2.1 ns below the mux in a
+  partition, 0.8 to 2.4 ns in the top). On the placed top the registers then
+  fall within about 3.5 to 5.0 ns of clk_scan at the slow corner (estimate,
+  placement parasitics), against a limit of 1.2 ns either side of the mean.
 * RAM clocks are not tapped early. Clock to output is 6.4 to 6.6 ns at the
   slow corner, which leaves about 1.1 ns (estimate) for the wire and the setup
   of the register at the macro pins.

@@ -68,6 +68,68 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The RAM's wells are on nets of its own, and cells in the rows along its
+# edges broke NW.b1 and NBL.d (1.8 and 2.2 um of PWell to a well of another
+# net, 119 markers) in the first full sign-off run of the top, so the rows
+# keep 4 um from it on every side.
+set keep_out [expr {round(4.0 * $micron)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macros} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x_min [expr {[$box xMin] - $keep_out}]
+  set x_max [expr {[$box xMax] + $keep_out}]
+  set y_min [expr {[$box yMin] - $keep_out}]
+  set y_max [expr {[$box yMax] + $keep_out}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= $y_min || [$row_box yMin] >= $y_max || [$row_box xMax] <= $x_min || [$row_box xMin] >= $x_max} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    lassign [$row getOrigin] row_x row_y
+    set orient [$row getOrient]
+    set sites [$row getSiteCount]
+    set name [$row getName]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x_min - $row_x) / $site_width}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $west_sites $site_width
+    }
+    set east_start [expr {($x_max - $row_x + $site_width - 1) / $site_width}]
+    if {$east_start < $sites} {
+      odb::dbRow_create $block ${name}_east $site [expr {$row_x + $east_start * $site_width}] $row_y $orient \
+        HORIZONTAL [expr {$sites - $east_start}] $site_width
+    }
+  }
+}
+
+# RAM OUTPUT BUFFERS
+# The RAM's read data pins allow 64 fF, and the routed nets to the streamer
+# reached 74 fF in the first full sign-off run of the top, so each pin drives
+# one buffer of its own, which drives the net.
+set output_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macros} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set name [string map {[ _ ] _} [[$iterm getMTerm] getName]]
+    set buffer [odb::dbInst_create $block $output_buffer meas_ram_${name}_buffer]
+    set pin_net [odb::dbNet_create $block meas_ram_$name]
+    $iterm disconnect
+    $iterm connect $pin_net
+    [$buffer findITerm A] connect $pin_net
+    [$buffer findITerm X] connect $net
+  }
+}
+
 # CLOCK MUXES
 # Each clk_adcN mux sits in the port strip beside its clock pin, and the
 # clk_core mux at the middle of the east edge beside clk_core.
