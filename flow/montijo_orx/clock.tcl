@@ -232,7 +232,9 @@ foreach channel {0 1 2 3} {
   line_connect [buffer_line clk_scan_slice$channel $hub [list [list $mux_x $y] [list $mux_x $mux_y]]] $mux A1
 }
 
-# The lines keep their sizes and wires through the repairs
+# The lines keep their sizes and wires through the repairs. Cells made here
+# join the supply nets only by a new global_connect.
 set_dont_touch [get_cells $line_cells]
 set_dont_touch [get_nets $line_nets]
+global_connect
 detailed_placement
