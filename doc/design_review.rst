@@ -45,7 +45,9 @@ at that commit.
        reaches a reset pin in shift.
      - scan shift simulation through every chain, crossings and recovery in
        shift mode at sign-off
-     - scan shift simulation passed on the placed levels (eb0aada); shift-mode sign-off not run
+     - scan shift simulation passed through all 25 chains (a28c37e);
+       shift-mode crossings and recovery passed in both levels' sign-off runs
+       (``signoff-partition-4``, ``signoff-top-2``)
    * - DR-03
      - major
      - The time tag was taken when the formatter read the FIFO. Round robin
@@ -141,7 +143,9 @@ at that commit.
        every crossing bound is 7.0 ns.
      - flat timing script (skew per domain) and the sdc check of
        ``max_delay_ns``
-     - open: early sign-off holds the 7.0 ns bound; flat timing not run
+     - sdc check passed (7.0 ns bound) in both sign-off runs; flat timing
+       (``signoff-top-2``) fails skew per domain, 0.48 to 0.93 ns on
+       clk_adcN and 0.73 ns on clk_core at the slow corner, so open
    * - DR-12
      - minor
      - "Dump" meant 16 RAM words in one unit and a 4-word record in another.

@@ -11,28 +11,39 @@ partition `orx_channel` is hardened once and placed four times; the top is
 `montijo_orx`. Nine SRAMs are used: a code RAM and an integration RAM per
 channel and the top's measurement buffer.
 
-![montijo_orx routed](doc/images/montijo_orx_routed.png)
+![montijo_orx routed](doc/images/montijo_orx_final.png)
 
-The picture is the routed top (run `route-top`, second routing, in
-[runs/](runs/index.rst)), drawn by `scripts/layout_picture.tcl`: four partition
-strips on the west, the east region with the measurement buffer on its side,
+The picture is the routed top of run `signoff-top-2` (in
+[runs/](runs/index.rst)), drawn by `scripts/layout_picture.tcl`: four
+partition strips on the west, the east region with the measurement buffer,
 and the TopMetal1 and TopMetal2 grid.
 
 ## Status
 
-The design is **not signed off**. The RTL, reference model and testbench are
-complete and pass, with coverage and mutation checks met at both levels. The
-partition `orx_channel` is routed to GDS and its full sign-off run passes 25
-checks (DRC, LVS, routing, gate-level simulation, equivalence, crossings, IR
-drop among them) and misses setup on the register read path by 0.56 ns,
-removal in shift by 2 ps, one antenna ratio and one port buffer's load; these
-stand in `signoff/pending`. The loop filter's one-cycle update also misses by
-about 0.2 ns and needs an RTL change, so the RTL is not frozen. The top
-`montijo_orx` has been routed once with no router marker and positive
-extracted slack (clk_core +0.257 ns), but with 83 antenna nets open; its
-final stage, GDS and sign-off run are open, and so are the figures that
-need both levels (flat timing, insertion delay from the block pin, skew per
-domain across the levels, IR drop summed over the levels).
+The design is **not signed off**. The RTL is frozen (see the specification,
+section "RTL freeze"), with the outlines below. Both levels are routed to GDS
+and both have had a complete `signoff run`.
+
+* The partition `orx_channel` gives **SIGNOFF PASS** (run
+  `signoff-partition-4`, commit a28c37e): 28 checks, both modes, both
+  corners, DRC and LVS clean.
+* The top `montijo_orx` fails 5 of its 31 checks (run `signoff-top-2`,
+  commit a28c37e): DRC along the measurement RAM's edges, the RAM's read data
+  pin load, setup at the slow corner on the formatter's word select
+  (-0.234 ns), one shift-mode hold path (-0.012 ns), and clk_scan port skew
+  and clock slew. Each stands in `signoff/pending` with its figure and cause.
+  The flow changes of commit 04f0aee answer the DRC, the pin load and the
+  scan clock; the formatter path is open.
+* The project's own checks: the scan shift simulation and the four-state
+  check pass; flat timing fails on skew per domain, on clk_scan and on hold
+  at the partition boundary; utilization and channel widths pass their
+  limits at placement, and the east region ends at 67.5% after the shift-mode
+  hold repair; IR drop summed over the levels passes.
+
+| Level | Die (um) | Core (um) |
+|---|---|---|
+| `orx_channel` | 1,780.00 x 646.38 | 1,775.04 x 638.82 at (2.40, 3.78) |
+| `montijo_orx` | 2,251.20 x 2,683.80 | 2,246.40 x 2,676.24 at (2.40, 3.78) |
 
 ## Targets and results
 
@@ -40,31 +51,38 @@ Figures are from the runs named, at the commit given; `runs/index.rst` has the
 table of runs and a record of each run that decided something. Slack is at
 the slow corner (1.08 V, 125 C) with 5% OCV and the specification's
 uncertainty, hold at the fast corner (1.32 V, -40 C). Sign-off figures are the
-`signoff` command's own, from its full run of the partition.
+`signoff` command's own; flat figures are `make flat-timing`'s, on both
+levels' final netlists and SPEF.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Samples accepted per sample cycle | 2.0 | 2.0 | bench `test=workload`, 0c8adb0 |
-| Correlations per integration dump | 24 to 40 | 24 | bench `test=workload`, 0c8adb0 |
-| Restart to first valid measurement | 2 integrations | 1.317 | bench `test=stop_restart`, 0c8adb0 |
-| Stop/restart run length | under 100,000 cycles | 17,873 | bench `test=stop_restart`, 0c8adb0 |
-| Line and branch coverage | 90% each | 98.0% / 97.2% (partition), 95.9% / 92.0% (top) | `signoff-partition-2`, 0c8adb0; `mutants`, 4abe67c |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 19 (partition), 28 / 17 (top) | `mutants`; ca15b51, 5b9507a |
-| Partition setup slack, clk_adc 8.333 ns | >= 0 | -0.560 ns (sign-off) | `signoff-partition-2`, 0c8adb0 |
-| Partition hold, recovery and removal | >= 0 | -0.002 ns (removal in shift) | `signoff-partition-2`, 0c8adb0 |
-| Insertion delay inside the partition | 2.7 ns | 1.80 ns | `signoff-partition-2`, 0c8adb0 |
-| Skew inside the partition | 0.6 ns (0.35 planned) | 0.33 ns | `signoff-partition-2`, 0c8adb0 |
-| Static IR drop, partition share | 1.5% | 0.054% | `signoff-partition-2`, 0c8adb0 |
-| Partition DRC and LVS | clean | clean | `signoff-partition-2`, 0c8adb0 |
-| Top setup slack, clk_core / clk_adcN | >= 0 | +0.257 / +0.888 ns routed, own extraction | `route-top`, 7b0c392 |
-| Top hold slack | >= 0 | +0.013 ns routed, own extraction | `route-top`, 7b0c392 |
-| Partition utilization | 53% | 53.1% at placement | `place-top`, fca2616 |
-| Top utilization (east region) | 54% | 54.1% at placement | `place-top`, 7067513 |
-| Plain channel between partitions | 30 um at most | 22.68 um | `flow/montijo_orx/setup.tcl` |
-| Partition cells (logic, at synthesis) | about 17,000 | 21,046 with 24 correlators | `synth-ncorr`, fca2616 |
-| Top cells of its own (logic, at synthesis) | about 10,000 | 17,700 | `route-top`, 683c473 |
-| Insertion delay from the block pin 4.6 ns, skew 0.6 ns per domain across levels | | not measured | |
-| Static IR drop summed over the levels, 2.5% | | not measured | |
+| Samples accepted per sample cycle | 2.0 | 2.0 | `signoff-partition-4`, a28c37e |
+| Correlations per integration dump | 24 to 40 | 24 | `signoff-partition-4`, a28c37e |
+| Restart to first valid measurement | 2 integrations | 1.486 | `signoff-partition-4`, a28c37e |
+| Stop/restart run length | under 100,000 cycles | 20,714 | `signoff-partition-4`, a28c37e |
+| Line and branch coverage, partition | 90% each | 98.4% / 97.6% | `signoff-partition-4`, a28c37e |
+| Line and branch coverage, top | 90% each | 96.3% / 92.5% | `signoff-top-2`, a28c37e |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 95% (partition), 86.7% / 85% (top) | `signoff-partition-4`, `signoff-top-2` |
+| Partition setup, hold | >= 0 | +0.004 / +0.043 ns | `signoff-partition-4`, a28c37e |
+| Partition recovery, removal (both modes) | >= 0 | +2.776 / +0.235 ns | `signoff-partition-4`, a28c37e |
+| Insertion delay inside the partition | 2.7 ns | 1.80 ns (sign-off), 1.84 ns (flat) | `signoff-partition-4`; flat on `signoff-top-2` |
+| Skew inside the partition | 0.35 ns planned | 0.29 ns | `signoff-partition-4`, a28c37e |
+| Partition DRC, LVS | clean | clean | `signoff-partition-4`, a28c37e |
+| Top setup, clk_core | >= 0 | **-0.234 ns** | `signoff-top-2`, a28c37e |
+| Top hold | >= 0 | **-0.012 ns** (shift, slow) | `signoff-top-2`, a28c37e |
+| Hold across the hierarchy | >= 0 | **-0.079 ns** (func, slow) | flat on `signoff-top-2` |
+| Recovery, removal across the hierarchy | >= 0 | +2.950 / +0.264 ns | flat on `signoff-top-2` |
+| Insertion from block pin to flop | 4.6 ns | 2.62 ns (func); **8.26 ns** (clk_scan, shift) | flat on `signoff-top-2` |
+| Skew per domain | 0.6 ns | **0.48 to 0.93 ns** (clk_adcN), **0.73 ns** (clk_core), **4.97 ns** (clk_scan) | flat on `signoff-top-2` |
+| Static IR drop per rail, summed over the levels | 2.5% | 0.254% (VDD), 0.176% (VSS) | `make ir-levels` on both runs |
+| Partition utilization | 53% starting | 53.1% at placement, 57.2% final | `place-outline`; `signoff-partition-4` |
+| Top utilization, east region | 54% starting | 54.1% at placement, 67.5% final | `place-top`; `signoff-top-2` |
+| Plain channel between partitions | 30 um at most | 22.68 um | `make utilization` on `signoff-top-2` |
+| Top DRC | clean | **119 markers** (NW.b1, NBL.d) | `signoff-top-2`, a28c37e |
+| Top LVS | clean | clean | `signoff-top-2`, a28c37e |
+| Power, `test=workload`, typical | | 14.65 mW a partition, 76.67 mW the top with four | `signoff-partition-4`, `signoff-top-2` |
+
+Figures in bold miss their limit.
 
 ## Using it
 
@@ -75,17 +93,19 @@ and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make -j 3 ci` | the test command: the locked limits, the design files, the eleven testbench runs and the mutation check at both levels, then the partition flow through placement with the floorplan check and early sign-off at both levels |
-| `make test` | the locked limits, testbench and mutants at both levels only |
+| `make -j 3 ci` | the test command: the locked limits, the design files, the eleven testbench runs, coverage and the mutation check at both levels, the unit testbench of the front end, then the partition flow through placement with the floorplan check and early sign-off at both levels |
+| `make test` | the locked limits, testbench, coverage and mutants at both levels, and the unit testbench |
+| `make` | both levels to GDS, their abstracts, and the hand-off views in `build/handoff` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make signoff` | every level from a clean checkout to GDS, the full sign-off run of each, then the project's own checks below; fails at the end if any failed |
 | `make xcheck scan-shift` | the four-state reset check (Icarus) and the scan shift simulation through every chain |
-| `make flat-timing` | timing across the hierarchy, with the reset timing reports, on the final netlists |
-| `make` | synthesis, floorplan and placement of both levels |
+| `make flat-timing` | timing across the hierarchy on the final netlists and SPEF, with the reset timing reports |
+| `make utilization ir-levels` | utilization by region and channel widths; IR drop per rail summed over the levels |
 | `make pictures` | the layout pictures in `doc/images` |
-| `make signoff` | every level from a clean checkout to GDS and the full sign-off run |
 
-Build output goes to `build/`, which may be a link to a cache folder. Every
-stage saves a database, and a stage runs again only when the content of its
-inputs changes.
+Each of the project's checks has a `-bad` twin that runs it on an input it
+must reject (`make flat-timing-bad` and so on). Build output goes to
+`build/`, which may be a link to a cache folder. Every stage saves a
+database, and a stage runs again only when the content of its inputs changes.
 
 ## Layout of the repository
 
@@ -96,8 +116,8 @@ inputs changes.
 | `tb/` | top testbench (`montijo_orx_tb`) and unit testbenches |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Tcl flow library and each level's setup, floorplan, clock and ECO files |
-| `signoff/` | sign-off configuration and locked limits of each level |
-| `scripts/` | the project's own checks (floorplan, utilization, four-state, scan shift, flat timing, exception endpoints, pictures) |
+| `signoff/` | sign-off configuration, locked limits and pending items of each level |
+| `scripts/` | the project's own checks (floorplan, utilization, four-state, scan shift, flat timing, IR over the levels, exception endpoints, pictures) |
 | `doc/` | specification, interface, floorplan, integration notes, design review |
-| `runs/` | table of runs and a record of each run that decided something |
+| `runs/` | table of runs, a record of each run that decided something, sign-off figures, reset timing excerpts |
 | `tests/` | inputs that the project's own checks are tested on |
