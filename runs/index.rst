@@ -205,6 +205,29 @@ measurement buffer over the east region).
      - 418,800 cells
      - 57%
 
+   * - :doc:`signoff-top-2`
+     - a28c37e
+     - montijo_orx
+     - final, GDS, sign-off (5 checks failed)
+     - +0.077 (own), -0.234 (sign-off)
+     - 0.000 (own)
+     - +0.036 (own), -0.012 (sign-off, shift)
+     - 0
+     - 119 (deck), 1 (router)
+     -
+     - 67.5% east region (final)
+   * - :doc:`scan-clock`, the clock script of 04f0aee on a28c37e
+     - a28c37e, 04f0aee
+     - montijo_orx
+     - final, GDS, sign-off (7 checks failed)
+     - -0.152 (own), -0.564 (sign-off)
+     - -0.214 (own)
+     - +0.047 (own), -0.048 (sign-off, shift)
+     - 0
+     - 119 (deck), 0 (router)
+     -
+     -
+
 Areas include the RAMs; the top's area column is left empty because its
 design area counts the partitions. Hold is before any hold repair, which runs
 after the clock tree, except in the clock tree rows. The partition's synthesis

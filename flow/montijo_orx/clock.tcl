@@ -232,9 +232,11 @@ foreach channel {0 1 2 3} {
   line_connect [buffer_line clk_scan_slice$channel $hub [list [list $mux_x $y] [list $mux_x $mux_y]]] $mux A1
 }
 
-# The lines keep their sizes and wires through the repairs. Cells made here
-# join the supply nets only by a new global_connect.
+# The lines keep their sizes and wires through the repairs. Their cells,
+# made by odb, join the supply nets first: global_connect skips a dont_touch
+# cell with only a warning (ODB-0383), which left 148 supply pins on no net
+# in the sign-off grid check.
+global_connect
 set_dont_touch [get_cells $line_cells]
 set_dont_touch [get_nets $line_nets]
-global_connect
 detailed_placement
