@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the flow from a clean build folder at the named commit,
-at 4 threads. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and the
+at 4 threads unless the row says otherwise. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and the
 specification's uncertainty, hold at the fast corner (1.32 V, -40 C), both with
 ideal clocks until the clock tree exists. Utilization is the project's own
 measure (cells and RAMs over the partition core, or top cells and the
@@ -227,6 +227,17 @@ measurement buffer over the east region).
      - 119 (deck), 0 (router)
      -
      -
+   * - :doc:`signoff-top-3`
+     - 14dfe99
+     - montijo_orx
+     - final, GDS, sign-off (6 checks failed)
+     - +0.218 (own), -0.048 (sign-off)
+     - 0.000 (own)
+     - +0.001 (own), -0.002 (sign-off, shift)
+     - 0
+     - 0 (deck), 0 (router)
+     -
+     - 66.0% east region (final)
 
 Areas include the RAMs; the top's area column is left empty because its
 design area counts the partitions. Hold is before any hold repair, which runs
