@@ -23,7 +23,11 @@ CORNERS := slow typ fast
 TEST_CHECKS ?= bench,coverage,mutants
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
-STAGE_ENV = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1)
+# A level's stages may run on a thread count of their own (THREADS_montijo_orx=8),
+# so that the top can run wider without rebuilding the partition
+level_threads = $(or $(THREADS_$(1)),$(THREADS))
+STAGE_ENV = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(call level_threads,$(1))
+openroad_level = openroad -exit -no_init -threads $(call level_threads,$(1))
 
 .PHONY: all synth place cts route final abstract handoff signoff-scripts ir-levels ir-levels-bad test ci ci-flow early lock pictures \
         check-floorplan check-floorplan-bad utilization utilization-bad exceptions signoff clean FORCE
@@ -36,7 +40,7 @@ all: final handoff
 # with the same content does not restart the stages after it.
 define hash_inputs
 @mkdir -p $(@D)
-@{ cat $(filter-out FORCE,$^); echo "threads $(THREADS)"; } | sha256sum > $@.new
+@{ cat $(filter-out FORCE,$^); echo "threads $(call level_threads,$(notdir $(@D)))"; } | sha256sum > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -54,44 +58,44 @@ $(BUILD)/$(1)/floorplan.hash: $(BUILD)/$(1)/synth.v flow/lib/load.tcl flow/lib/f
 	$$(hash_inputs)
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.hash
-	$(call STAGE_ENV,$(1)) $(OPENROAD) -log $(BUILD)/$(1)/floorplan.log flow/lib/floorplan.tcl
+	$(call STAGE_ENV,$(1)) $(call openroad_level,$(1)) -log $(BUILD)/$(1)/floorplan.log flow/lib/floorplan.tcl
 
 $(BUILD)/$(1)/place.hash: $(BUILD)/$(1)/floorplan.odb flow/lib/load.tcl flow/$(1)/setup.tcl flow/lib/place.tcl flow/lib/scan.tcl flow/lib/report.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
 	$$(hash_inputs)
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.hash
-	$(call STAGE_ENV,$(1)) $(OPENROAD) -log $(BUILD)/$(1)/place.log flow/lib/place.tcl
+	$(call STAGE_ENV,$(1)) $(call openroad_level,$(1)) -log $(BUILD)/$(1)/place.log flow/lib/place.tcl
 
 $(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/place.odb flow/lib/load.tcl flow/$(1)/setup.tcl flow/lib/cts.tcl flow/$(1)/clock.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) $(4) FORCE
 	$$(hash_inputs)
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash
-	$(call STAGE_ENV,$(1)) $(OPENROAD) -log $(BUILD)/$(1)/cts.log flow/lib/cts.tcl
-	$(if $(4),$(call STAGE_ENV,$(1)) $(OPENROAD) -log $(BUILD)/$(1)/cts_hold_mode.log flow/lib/hold_mode.tcl)
+	$(call STAGE_ENV,$(1)) $(call openroad_level,$(1)) -log $(BUILD)/$(1)/cts.log flow/lib/cts.tcl
+	$(if $(4),$(call STAGE_ENV,$(1)) $(call openroad_level,$(1)) -log $(BUILD)/$(1)/cts_hold_mode.log flow/lib/hold_mode.tcl)
 
 $(BUILD)/$(1)/grt.hash: $(BUILD)/$(1)/cts.odb flow/lib/load.tcl flow/$(1)/setup.tcl flow/lib/grt.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
 	$$(hash_inputs)
 
 $(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/grt.hash
-	$(call STAGE_ENV,$(1)) $(OPENROAD) -log $(BUILD)/$(1)/grt.log flow/lib/grt.tcl
+	$(call STAGE_ENV,$(1)) $(call openroad_level,$(1)) -log $(BUILD)/$(1)/grt.log flow/lib/grt.tcl
 
 $(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/grt.odb flow/lib/load.tcl flow/$(1)/setup.tcl flow/lib/route.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
 	$$(hash_inputs)
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash
-	$(call STAGE_ENV,$(1)) $(OPENROAD) -log $(BUILD)/$(1)/route.log flow/lib/route.tcl
+	$(call STAGE_ENV,$(1)) $(call openroad_level,$(1)) -log $(BUILD)/$(1)/route.log flow/lib/route.tcl
 
-$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/route.odb flow/lib/load.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl flow/lib/eco.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
+$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/route.odb flow/lib/load.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl flow/lib/eco.tcl $(wildcard flow/$(1)/extract.tcl) constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
 	$$(hash_inputs)
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
-	$(call STAGE_ENV,$(1)) $(OPENROAD) -log $(BUILD)/$(1)/eco.log flow/$(1)/eco.tcl
+	$(call STAGE_ENV,$(1)) $(call openroad_level,$(1)) -log $(BUILD)/$(1)/eco.log flow/$(1)/eco.tcl
 
 $(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/eco.odb flow/lib/load.tcl flow/$(1)/setup.tcl flow/lib/final.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
 	$$(hash_inputs)
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.hash
-	$(call STAGE_ENV,$(1)) $(OPENROAD) -log $(BUILD)/$(1)/final.log flow/lib/final.tcl
+	$(call STAGE_ENV,$(1)) $(call openroad_level,$(1)) -log $(BUILD)/$(1)/final.log flow/lib/final.tcl
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/lib/gds.py $(3)
 	klayout -zz -r flow/lib/gds.py -rd level=$(1) -rd build=$(BUILD)/$(1)
@@ -128,7 +132,7 @@ $(BUILD)/$(1)/abstract.hash: $(BUILD)/$(1)/$(2).odb flow/lib/abstract.tcl \
 
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/abstract.hash
 	$(foreach corner,$(CORNERS),$(call STAGE_ENV,$(1)) CORNERS=$(corner) STAGE=$(2) \
-	  $(OPENROAD) -log $(BUILD)/$(1)/abstract_$(corner).log flow/lib/abstract.tcl &&) true
+	  $(call openroad_level,$(1)) -log $(BUILD)/$(1)/abstract_$(corner).log flow/lib/abstract.tcl &&) true
 
 $(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/$(1).lef ;
 $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb ;

@@ -196,6 +196,11 @@ Top placement
   streamer and the command parser, which sit with the AXI ports at the middle
   of the east edge. The FIFO read data reaches the formatter over the buffer
   on Metal5 and TopMetal1, because the buffer blocks only Metal1 to Metal4.
+* The rows keep 4 um from the measurement buffer on every side, because its
+  wells are on nets of its own. Each cell that drives a read data pin
+  (``sg13g2_buf_4``) or holds an input at a constant (a tie cell) is fixed
+  in the first free sites of the row beside that pin, so that the pins see
+  only a few microns of wire.
 * Bands 1 and 2 are the crowded part of the east region, since the buffer
   takes half of their width. The core logic that does not touch the buffer
   (parser registers, time base) may spread into bands 0 and 3.
@@ -298,6 +303,9 @@ Clock trees
   match, never hurried.
 * clk_core enters at the middle of the east edge and its tree stays in the
   east region. It needs no balancing against the other domains.
+* Every leaf buffer of the top's trees is an ``sg13g2_buf_8`` over a cluster
+  of 8 sinks at most and 50 um across, to keep clock slew under 150 ps at
+  the typical corner.
 * clk_scan enters on the east edge. A trunk runs north along the east edge
   to channel 2, and from there one branch each runs along channels 1 and 3
   to the port strip, where it splits to the partition muxes on either side.
@@ -422,6 +430,23 @@ Scan
 * The clk_core chain is the longest, so one load takes about 1,960 shift
   cycles (78 us at 25 MHz). The interface gives clk_core a single chain, so
   it is not split.
+
+Timing closure
+--------------
+
+The kit's extraction rules are nominal only, and sign-off times the slow
+corner with 1.12 times their capacitance and the fast corner with 0.88 times.
+The top's repair after the tree and at global route uses the same factors on
+its layer values (``capacitance_scale`` in its setup), since its long paths
+across the east region are mostly wire. The partition, which meets timing at
+sign-off with nominal values in its flow, keeps them.
+
+The routed top then gets a scripted ECO (``flow/montijo_orx/eco.tcl``). The
+database is extracted in a session of its own, and each corner reads the
+result with its capacitance scaled. Electrical repair, setup repair by
+sizing and hold repair follow, with every cell that they leave alone locked
+while the new and resized cells are legalized. Only the nets of changed
+cells are routed again.
 
 Open points
 -----------

@@ -569,6 +569,22 @@ the partition's port, and the loop filter's shift by the gains split over
 stages 5 and 6 with carry-save sums. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded with it.
 
+.. list-table:: Changes after the freeze
+   :header-rows: 1
+
+   * - Module
+     - Change
+     - Reason
+   * - ``orx_start_calc``
+     - The range check of a start time reads the offset registered in IDLE,
+       in the first multiply cycle, in place of the subtraction's output.
+       ``in_range`` is read only with ``done``, so nothing changes at the
+       module's users.
+     - The routed top of ``signoff-top-4`` missed setup by 0.731 ns from a
+       controller's state through the channel pick, the 48-bit subtraction
+       and the range check to ``in_range`` (slow corner, capacitance
+       scaled as sign-off scales it).
+
 The outlines are fixed with it, from the starting utilization of 53% in the
 partition and 54% over the top's east region:
 

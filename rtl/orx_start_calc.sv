@@ -25,6 +25,7 @@ module orx_start_calc (
   logic [47:0] delta;
   logic        delta_in_range;
   logic [24:0] multiplicand;
+  logic [47:25] delta_high;       // with multiplicand, the offset taken in IDLE
   logic [38:0] multiplicand_wide;
   logic [31:0] rate;
   logic [38:0] product;
@@ -48,8 +49,12 @@ module orx_start_calc (
   end
 
   // OFFSET FROM THE REQUESTED TIME
+  // The range check reads the registered offset in the first multiply cycle.
+  // Taken in IDLE straight from the subtraction, it missed setup by 0.73 ns
+  // at the slow corner. in_range is read only with done.
   assign delta = time_base + 48'd64 - start_time[pick];
-  assign delta_in_range = delta[47:24] == '0 || (delta[47:24] == '1 && delta[23:0] != '0);
+  assign delta_in_range = {delta_high, multiplicand[24]} == '0
+                          || ({delta_high, multiplicand[24]} == '1 && multiplicand[23:0] != '0);
   assign multiplicand_wide = {{14{multiplicand[24]}}, multiplicand};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -57,6 +62,7 @@ module orx_start_calc (
       step <= IDLE;
       owner <= '0;
       multiplicand <= '0;
+      delta_high <= '0;
       rate <= '0;
       product <= '0;
       multiply_count <= '0;
@@ -70,10 +76,10 @@ module orx_start_calc (
           if (|request) begin
             owner <= pick;
             multiplicand <= delta[24:0];
+            delta_high <= delta[47:25];
             rate <= start_rate[pick];
             product <= '0;
             multiply_count <= '0;
-            in_range <= delta_in_range;
             step <= MULTIPLY;
           end
         end
@@ -81,6 +87,9 @@ module orx_start_calc (
         // Two rate bits a cycle, most significant first. Only product bits
         // 38:8 reach the phase, so the sum is kept modulo 2^39.
         MULTIPLY: begin
+          if (multiply_count == 4'd0) begin
+            in_range <= delta_in_range;
+          end
           product <= {product[36:0], 2'b00} + (rate[31] ? {multiplicand_wide[37:0], 1'b0} : '0)
                      + (rate[30] ? multiplicand_wide : '0);
           rate <= {rate[29:0], 2'b00};

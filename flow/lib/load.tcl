@@ -67,7 +67,27 @@ proc check_constraints {} {
 }
 
 proc set_layer_parasitics {} {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  source $rc_file
+
+  # A level may scale the wire capacitance per corner, as sign-off extracts
+  # its slow and fast corners
+  if {![info exists ::capacitance_scale]} {
+    return
+  }
+  set handle [open $rc_file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  foreach {corner scale} $::capacitance_scale {
+    if {$corner ni $::corner_names} {
+      continue
+    }
+    foreach line $lines {
+      if {[regexp {^(set_layer_rc -layer \S+|set_wire_rc -\S+) -resistance (\S+) -capacitance (\S+)} $line -> head resistance capacitance]} {
+        {*}$head -corner $corner -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+      }
+    }
+  }
 }
 
 proc open_stage {stage} {

@@ -130,6 +130,69 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CELLS AT THE RAM PINS
+# Each output buffer, and each tie cell that holds a RAM input, is fixed in
+# the first free sites of the row beside its pin. Placed by global placement,
+# they stood several rows away in the second full sign-off run of the top
+# (A_DOUT[51] at 72 fF against 64, and A_BIST_DIN[46] at 0.392 ns of slew at
+# the fast corner against 0.38).
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macros} {
+    continue
+  }
+  set ram_east [[$inst getBBox] xMax]
+  set rows {}
+  foreach row [$block getRows] {
+    if {[[$row getBBox] xMin] >= $ram_east} {
+      lappend rows $row
+    }
+  }
+  set next_x {}
+  set fixed 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set cell {}
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst} {
+        continue
+      }
+      set other_master [[$other_inst getMaster] getName]
+      if {[$iterm isOutputSignal] && [string match meas_ram_*_buffer [$other_inst getName]]} {
+        set cell $other_inst
+      } elseif {[$iterm isInputSignal] && [string match sg13g2_tie* $other_master] && [llength [$net getITerms]] == 2} {
+        set cell $other_inst
+      }
+    }
+    if {$cell eq {}} {
+      continue
+    }
+    set pin_y [[$iterm getBBox] yCenter]
+    set best {}
+    foreach row $rows {
+      set distance [expr {abs(([[$row getBBox] yMin] + [[$row getBBox] yMax]) / 2 - $pin_y)}]
+      if {$best eq {} || $distance < $best_distance} {
+        set best $row
+        set best_distance $distance
+      }
+    }
+    set row_name [$best getName]
+    if {![dict exists $next_x $row_name]} {
+      dict set next_x $row_name [[$best getBBox] xMin]
+    }
+    set x [dict get $next_x $row_name]
+    $cell setOrient [$best getOrient]
+    $cell setLocation $x [[$best getBBox] yMin]
+    $cell setPlacementStatus FIRM
+    dict set next_x $row_name [expr {$x + [[$cell getMaster] getWidth]}]
+    incr fixed
+  }
+  puts "floorplan: [$inst getName] has $fixed cells fixed beside its pins"
+}
+
 # CLOCK MUXES
 # Each clk_adcN mux sits in the port strip beside its clock pin, and the
 # clk_core mux at the middle of the east edge beside clk_core.
