@@ -580,7 +580,7 @@ report, a review or a failing test, and is recorded with it.
        in the first multiply cycle, in place of the subtraction's output.
        ``in_range`` is read only with ``done``, so nothing changes at the
        module's users.
-     - The routed top of ``signoff-top-4`` missed setup by 0.731 ns from a
+     - The routed top of run ``start-calc`` missed setup by 0.731 ns from a
        controller's state through the channel pick, the 48-bit subtraction
        and the range check to ``in_range`` (slow corner, capacitance
        scaled as sign-off scales it).

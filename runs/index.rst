@@ -238,6 +238,17 @@ measurement buffer over the east region).
      - 0 (deck), 0 (router)
      -
      - 66.0% east region (final)
+   * - :doc:`start-calc` (8 threads)
+     - a0a58fd without its RTL change
+     - montijo_orx
+     - routed, ECO stage
+     - -0.731 (scaled extraction)
+     - -0.7
+     - +0.075 (scaled extraction)
+     - 0
+     - 0 (router)
+     -
+     -
 
 Areas include the RAMs; the top's area column is left empty because its
 design area counts the partitions. Hold is before any hold repair, which runs
