@@ -23,8 +23,10 @@ CORNERS := slow typ fast
 TEST_CHECKS ?= bench,coverage,mutants
 
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
-# A level's stages may run on a thread count of their own (THREADS_montijo_orx=8),
-# so that the top can run wider without rebuilding the partition
+# A level's stages may run on a thread count of their own, so that the top
+# runs wider without rebuilding the partition. A run repeats exactly only at
+# the same count, which is part of every stage's hash.
+THREADS_montijo_orx ?= 8
 level_threads = $(or $(THREADS_$(1)),$(THREADS))
 STAGE_ENV = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(call level_threads,$(1))
 openroad_level = openroad -exit -no_init -threads $(call level_threads,$(1))
