@@ -451,13 +451,29 @@ cells are routed again.
 Open points
 -----------
 
-* The register counts, cell areas, delays and chain lengths above are
-  estimates. The first synthesis and the first clock tree replace them, and
-  the outline is fixed at RTL freeze.
-* The measurement buffer crowds bands 1 and 2 of the east region. If the
-  placed utilization there is high, the core logic moves into bands 0 and 3
-  before the region is widened.
-* In shift, clk_scan reaches the top clk_adcN slices through the west muxes,
-  about 2.5 ns (estimate) later than the clk_core flops. The functional paths
-  between those domains are still timed in shift, so their hold is checked
-  once the first shift constraints run.
+These stand against the top's last routed build (``signoff-top-4``) and are
+listed in ``signoff/pending``.
+
+* The formatter reads each slice's FIFO output register and feeds the time
+  tags' clock gate enables in the other slices, across the east region and
+  back in one clk_core cycle. It misses setup by 0.280 ns at sign-off,
+  where the ECO's own estimate after its repair read +0.116 ns. A second ECO
+  round on a fresh extraction comes next, then a register on the
+  formatter's read data if that is not enough.
+* The shift-mode hold repair runs once, after the tree. Routing took 0.32 ns
+  of its margin on the path from partition 2's running flag into slice 2
+  (-0.167 ns at sign-off), so the ECO needs a shift-mode hold round of its
+  own, in a session with the shift constraints.
+* The controllers' request clock gates get trees whose leaf buffers drive
+  more than 8 registers, with 202.6 ps of clock slew at the typical corner
+  against 150. The gated nets need the tree builder's clustering or a split
+  of their leaf nets after the tree.
+* Skew per domain across the hierarchy is 0.68 to 0.70 ns on clk_adc1 and
+  clk_adc2 and 1.22 ns on clk_core (flat timing, slow corner), against 0.6.
+  The slice trees are not yet balanced against the partitions' insertion,
+  and the clk_core tree's gated branches spread.
+* clk_scan reaches the top's registers through a delay line of two cells,
+  which gives 5.02 ns of insertion and 1.62 ns of skew at the slow corner.
+  The line is sized from placement parasitics and needs a routed figure.
+* The east region ends at 69.3%, after 2,935 delay cells of the shift-mode
+  hold repair.

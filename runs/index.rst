@@ -249,6 +249,17 @@ measurement buffer over the east region).
      - 0 (router)
      -
      -
+   * - :doc:`signoff-top-4` (8 threads)
+     - a0a58fd
+     - montijo_orx
+     - final, GDS, ECO, sign-off (2 checks failed)
+     - +0.009 (own), -0.280 (sign-off)
+     - 0.000 (own), -2.666 (sign-off)
+     - +0.066 (own), -0.167 (sign-off, shift)
+     - 0
+     - 0 (router)
+     -
+     - 69.3% east region (final)
 
 Areas include the RAMs; the top's area column is left empty because its
 design area counts the partitions. Hold is before any hold repair, which runs
