@@ -46,6 +46,12 @@ channels at 22.68 um.
 
 ::
 
+    SIGNOFF FAIL montijo_orx (not signed off): 27 passed; failed: slack,
+    clocks, levels; not applicable: frozen, rebuilt, faults, record
+
+    FAIL  levels       0 of 1 items passed
+          fail orx_channel: build/signoff/orx_channel/report.json says PASS,
+          but changed since: rtl/orx_start_calc.sv
     FAIL  slack        39 of 42 items passed
           fail setup/func/slow_1p08V_125C: -0.27959 ns (at least 0),
           g_slice[0].u_dump_fifo.word_data[28]$_DFFE_PP_/Q to
@@ -65,6 +71,10 @@ channels at 22.68 um.
 
 Diagnosis:
 
+* Levels: the partition's passing run reads every RTL file of the design,
+  and the start calculation (a top module) changed after it. The partition
+  was signed off again on the same database after this run.
+
 * Setup: the formatter's read path from a slice's FIFO output register to
   the time tag's clock gate enable in another slice crosses the east region
   twice. The flow's final report, with nominal capacitance, read +0.009 ns,
@@ -80,6 +90,25 @@ Diagnosis:
   (``clknet_5_8_0_g_slice[0].u_chan_ctrl.request_clk``), so the tree
   builder's sink clustering did not act on that gated net, and stronger leaf
   buffers did not help (185.7 ps in ``signoff-top-3``).
+
+Figures of the run: power 77.05 mW on ``test=workload`` (typical), line
+and branch coverage 96.3% and 92.5%, mutants 90% of all and 85% of control
+(27 of 30 and 17 of 20), IR drop 0.248% (VDD) of the top's own, 0 DRC
+markers, 0 router violations, 98,047 cells over both levels.
+
+The six surviving mutants want better tests, which are not yet written:
+
+* ``orx_sync.sv:13``: ``g_slice[1].u_dump_fifo.g_sync[2].u_write_to_read.meta``
+  never reset;
+* ``orx_ch_cfg.sv:141``: bit 13 of the code RAM read data stuck at 0 in
+  ``u_chan0.u_cfg.cfg_rdata``;
+* ``orx_reset_sync.sv:12``: ``g_slice[0].u_adc_reset_sync.meta`` stuck at 1;
+* ``orx_chan_ctrl.sv:199``: ``state != STOPPED`` inverted in the update of
+  ``running_dropped``;
+* ``orx_ch_cfg.sv:149``: the branch after ``if (code_step)`` stuck at 1 in
+  the busy check;
+* ``orx_ch_cfg.sv:84``: ``cfg_en`` inverted as the condition of the access
+  address update in ``u_chan2``.
 
 Passed: lock, design, size, structure, equiv, crossings, routing, antenna,
 lvs, **grid** and **ir** (the clock lines now join the supplies),
