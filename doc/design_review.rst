@@ -144,8 +144,8 @@ at that commit.
      - flat timing script (skew per domain) and the sdc check of
        ``max_delay_ns``
      - sdc check passed (7.0 ns bound) in both sign-off runs; flat timing
-       (``signoff-top-2``) fails skew per domain, 0.48 to 0.93 ns on
-       clk_adcN and 0.73 ns on clk_core at the slow corner, so open
+       (``signoff-top-4``) fails skew per domain, 0.48 to 0.70 ns on
+       clk_adcN and 1.22 ns on clk_core at the slow corner, so open
    * - DR-12
      - minor
      - "Dump" meant 16 RAM words in one unit and a 4-word record in another.
