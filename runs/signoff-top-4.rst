@@ -72,8 +72,10 @@ channels at 22.68 um.
 Diagnosis:
 
 * Levels: the partition's passing run reads every RTL file of the design,
-  and the start calculation (a top module) changed after it. The partition
-  was signed off again on the same database after this run.
+  and the start calculation (a top module) changed after it. A new
+  partition run on the same database was started after this run and had
+  passed every check up to the gate-level simulation when the work stopped;
+  it did not finish, so the row stays in ``signoff/pending``.
 
 * Setup: the formatter's read path from a slice's FIFO output register to
   the time tag's clock gate enable in another slice crosses the east region
