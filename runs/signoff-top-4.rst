@@ -6,6 +6,7 @@ later, capacitance scaled per corner in the repairs, RAM pin cells fixed
 beside their pins, buf_8 clock leaves, shift hold repair to 0.15 ns and the
 new ECO stage) was built from synthesis to GDS at 8 threads on the partition
 views of ``signoff-partition-4``, rebuilt at 4 threads and signed off again
+before the RTL change
 (SIGNOFF PASS, 29 checks). From synthesis to the GDS took about 85 minutes,
 35 of them in detailed routing and 30 in the ECO stage. ``signoff run
 signoff/montijo_orx.toml -j 8 --record`` then ran whole.

@@ -26,7 +26,8 @@ outlines below. Both levels are routed to GDS and both have had a complete
 `signoff run`.
 
 * The partition `orx_channel` gives **SIGNOFF PASS** (run
-  `signoff-partition-4`, commit a28c37e, repeated on a rebuild at a0a58fd):
+  `signoff-partition-4`, commit a28c37e, repeated on an identical rebuild
+  before the RTL change of a0a58fd):
   29 checks, both modes, both corners, DRC and LVS clean.
 * The top `montijo_orx` fails 3 of its 33 checks (run `signoff-top-4`,
   commit a0a58fd): levels, because the partition's passing run predated
