@@ -238,6 +238,17 @@ measurement buffer over the east region).
      - 0 (deck), 0 (router)
      -
      - 66.0% east region (final)
+   * - :doc:`signoff-partition-4`, repeated on a rebuild from synthesis
+     - fb9058b
+     - orx_channel
+     - final, GDS, sign-off (passed, 29 checks)
+     - +0.116 (own), +0.004 (sign-off)
+     - 0.000 (own)
+     - +0.035 (own), +0.043 (sign-off)
+     - 0
+     - 0
+     - 418,800 cells
+     - 57.2% (final)
    * - :doc:`start-calc` (8 threads)
      - a0a58fd without its RTL change
      - montijo_orx

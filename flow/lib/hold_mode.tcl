@@ -13,7 +13,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 puts "hold_mode: worst hold before repair [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]] ns"
-# The margin covers routing: the third full sign-off run of the top, repaired
+# The margin covers routing: the second full sign-off run of the top, repaired
 # to 0.1 ns here, missed shift hold at the slow corner by 2 ps
 repair_timing -hold -hold_margin 0.15
 detailed_placement

@@ -82,10 +82,15 @@ proc set_layer_parasitics {} {
     if {$corner ni $::corner_names} {
       continue
     }
+    set scaled 0
     foreach line $lines {
       if {[regexp {^(set_layer_rc -layer \S+|set_wire_rc -\S+) -resistance (\S+) -capacitance (\S+)} $line -> head resistance capacitance]} {
         {*}$head -corner $corner -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        incr scaled
       }
+    }
+    if {$scaled == 0} {
+      error "parasitics: no layer values found in $rc_file to scale for the $corner corner"
     }
   }
 }

@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
 # The kit's fanout limit of 8 binds the tree too. Every leaf buffer is a
 # buf_8 and a cluster spans 50 um at most: with buf_4 leaves over 60 um, 27
 # clk_core register clock pins had up to 186 ps of slew at the typical
-# corner (limit 150) in the third full sign-off run of the top.
+# corner (limit 150) in the second full sign-off run of the top.
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
   -sink_clustering_buffer sg13g2_buf_8 -distance_between_buffers 100

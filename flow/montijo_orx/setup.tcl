@@ -28,8 +28,8 @@ set supply_pin_layer TopMetal2
 # PARASITICS
 # Sign-off extracts the slow corner with 1.12 times the nominal capacitance
 # and the fast corner with 0.88 times. Timed with the nominal values, the
-# third full sign-off run of the top read +0.218 ns on the formatter's read path,
-# and sign-off -0.048 ns.
+# second full sign-off run of the top read +0.218 ns on clk_core in the
+# flow's final report, and sign-off -0.048 ns on the formatter's read path.
 set capacitance_scale {slow 1.12 fast 0.88}
 
 # ABSTRACT (hand-off views)

@@ -65,29 +65,38 @@ levels' final netlists and the flow's SPEF, with nominal capacitance.
 | Stop/restart run length | under 100,000 cycles | 20,714 | `signoff-top-4`, a0a58fd |
 | Line and branch coverage, partition | 90% each | 98.4% / 97.6% | `signoff-partition-4`, a28c37e |
 | Line and branch coverage, top | 90% each | 96.3% / 92.5% | `signoff-top-4`, a0a58fd |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 95% (partition), 90% / 85% (top) | `signoff-partition-4`, `signoff-top-4` |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 95% (partition), 90% / 85% (top) | `signoff-partition-4`, a28c37e; `signoff-top-4`, a0a58fd |
 | Partition setup, hold | >= 0 | +0.004 / +0.043 ns | `signoff-partition-4`, a28c37e |
 | Partition recovery, removal (both modes) | >= 0 | +2.776 / +0.235 ns | `signoff-partition-4`, a28c37e |
-| Insertion delay inside the partition | 2.7 ns | 1.80 ns (sign-off), 1.85 ns (flat) | `signoff-partition-4`; flat on `signoff-top-4` |
+| Insertion delay inside the partition | 2.7 ns | 1.80 ns (sign-off), 1.85 ns (flat) | `signoff-partition-4`, a28c37e; flat on `signoff-top-4`, a0a58fd |
 | Skew inside the partition | 0.35 ns planned | 0.29 ns | `signoff-partition-4`, a28c37e |
 | Partition DRC, LVS | clean | clean | `signoff-partition-4`, a28c37e |
 | Top setup, clk_core | >= 0 | **-0.280 ns** | `signoff-top-4`, a0a58fd |
 | Top hold | >= 0 | **-0.167 ns** (shift, slow) | `signoff-top-4`, a0a58fd |
-| Hold across the hierarchy | >= 0 | +0.028 ns (func); **-0.235 ns** (shift, slow) | flat on `signoff-top-4` |
-| Recovery, removal across the hierarchy | >= 0 | +1.066 / +0.071 ns | flat on `signoff-top-4` |
-| Insertion from block pin to flop | 4.6 ns | 2.84 ns (func); **5.02 ns** (clk_scan, shift) | flat on `signoff-top-4` |
-| Skew per domain | 0.6 ns | 0.48 to **0.70 ns** (clk_adcN), **1.22 ns** (clk_core), **1.62 ns** (clk_scan) | flat on `signoff-top-4` |
-| Clock slew at registers (sign-off) | 150 ps | **202.6 ps** (top), partition passes | `signoff-top-4` |
-| Static IR drop per rail, summed over the levels | 2.5% | 0.316% (VDD), 0.151% (VSS) | `make ir-levels` on both runs |
-| Partition utilization | 53% starting | 53.1% at placement, 57.2% final | `place-outline`; `signoff-partition-4` |
-| Top utilization, east region | 54% starting | 54.1% at placement, 69.3% final | `place-top`; `signoff-top-4` |
-| Plain channel between partitions | 30 um at most | 22.68 um | `make utilization` on `signoff-top-4` |
+| Hold across the hierarchy | >= 0 | +0.028 ns (func); **-0.235 ns** (shift, slow) | flat on `signoff-top-4`, a0a58fd |
+| Recovery, removal across the hierarchy | >= 0 | +1.066 / +0.071 ns | flat on `signoff-top-4`, a0a58fd |
+| Insertion from block pin to flop | 4.6 ns | 2.84 ns (func); **5.02 ns** (clk_scan, shift) | flat on `signoff-top-4`, a0a58fd |
+| Skew per domain | 0.6 ns | 0.48 to **0.70 ns** (clk_adcN), **1.22 ns** (clk_core), **1.62 ns** (clk_scan) | flat on `signoff-top-4`, a0a58fd |
+| Clock slew at registers (sign-off) | 150 ps | **202.6 ps** (top), 81 ps (partition) | `signoff-top-4`, a0a58fd; `signoff-partition-4`, a28c37e |
+| Static IR drop per rail, summed over the levels | 2.5% | 0.316% (VDD), 0.151% (VSS) | `make ir-levels` on `signoff-partition-4` (a28c37e) and `signoff-top-4` (a0a58fd) |
+| Partition utilization | 53% starting | 53.1% at placement, 57.2% final | placement at fca2616 (runs table); `signoff-partition-4`, a28c37e |
+| Top utilization, east region | 54% starting | 54.1% at placement, 69.3% final | `place-top`, 7067513; `signoff-top-4`, a0a58fd |
+| Plain channel between partitions | 30 um at most | 22.68 um | `make utilization` on `signoff-top-4`, a0a58fd |
 | Top DRC | clean | clean | `signoff-top-4`, a0a58fd |
 | Top LVS | clean | clean | `signoff-top-4`, a0a58fd |
-| Power, `test=workload`, typical | | 14.65 mW a partition, 77.05 mW the top with four | `signoff-partition-4`, `signoff-top-4` |
+| Power, `test=workload`, typical | | 14.65 mW a partition, 77.05 mW the top with four | `signoff-partition-4`, a28c37e; `signoff-top-4`, a0a58fd |
 
 Figures in bold miss their limit. The top's flat and sign-off figures rest on
 the partition's abstract and its final SPEF, not on a typical-only model.
+
+Closed: throughput, stop/restart, coverage, mutants, the whole partition,
+the top's DRC, LVS, grid, IR drop, electrical limits, gate-level simulation,
+recovery and removal, utilization and channels. Open: the top's setup and
+shift-mode hold, its clock slew and one clk_core port register's skew, skew
+per domain and clk_scan insertion across the hierarchy, and the top's levels
+check, which waits for a partition run made after the RTL change of
+a0a58fd. `signoff/pending` holds each with its figure and cause, and
+`doc/floorplan.rst` (Open points) the planned fixes.
 
 ## Using it
 
