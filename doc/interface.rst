@@ -665,7 +665,7 @@ search record. Other bits are 0.
 The started event carries the time base of the cycle in which the start pulse
 leaves the controller (``t0`` unless a LOAD_TIME came in between). The
 stopped event carries the time base of the cycle in which the formatter takes
-the stop marker, one less than in the first cycle with ``chan_idle`` high, or
+the stop marker, two less than in the first cycle with ``chan_idle`` high, or
 of the cycle that takes a STOP that cancels a restart. Error 4 comes from the
 channel's controller and carries the START's header.
 
@@ -845,8 +845,9 @@ partition. Each reset acting alone does this:
        wait in RESTARTING with ``chan_idle`` low until they see
        ``stat_running``, then go to RUN.
    * - Channel reset through the run bit
-     - The run bit clears when the formatter takes the stop marker, or when
-       a STOP cancels a restart, and ``chan_rst_n`` falls at once. The
+     - The run bit clears in the core cycle after the formatter takes the
+       stop marker, or when a STOP cancels a restart, and ``chan_rst_n``
+       falls at once. The
        partition except its configuration port, the slice's start and stop
        synchronizers and the FIFO's write side are reset. The FIFO's read
        side and the time-tag queue are cleared in clk_core. The

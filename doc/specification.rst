@@ -425,8 +425,8 @@ RESTARTING before that (code 6 with the run bit set and ``chan_idle`` low).
 * A STOP in RUN or STARTED waits until the channel's configuration handshake
   is idle, then sends a stop request into clk_adcN (``start_stop``). Register
   accesses to the channel are refused from the moment the STOP is accepted.
-  When the formatter consumes the channel's stop marker, the run bit clears,
-  ``chan_idle`` rises, the dump FIFO's write side is held in reset, its read
+  In the core cycle after the formatter consumes the channel's stop marker,
+  the run bit clears, ``chan_idle`` rises, the dump FIFO's write side is held in reset, its read
   side, the word buffer and the time-tag queue are held cleared, and an event
   record (stopped) is written.
 * A STOP in RESTART_WAIT or RESTARTING cancels the restart: the run bit clears
@@ -609,6 +609,15 @@ report, a review or a failing test, and is recorded with it.
        formatter's marker decode and pop to the FIFO read enables and time
        tag clock gates of other slices, with about 3 ns of wire on the way
        to the formatter and back.
+   * - ``orx_meas_fmt``
+     - ``marker_consumed`` comes from a register, so the controller sees the
+       consumed stop marker one core cycle after the formatter takes it. The
+       channel's FIFO is empty behind its marker, so the extra cycle of run
+       bit adds nothing to the drain.
+     - The top's sign-off run ``signoff-top-5`` missed setup by 0.313 ns
+       (68 endpoints) from the formatter's source register through the
+       marker decode to a controller's idle counter in another slice, with
+       about 2.6 ns of wire buffers across the east region.
 
 The outlines are fixed with it, from the starting utilization of 53% in the
 partition and 54% over the top's east region:

@@ -182,7 +182,19 @@ module orx_meas_fmt (
   for (genvar index = 0; index < 4; index++) begin : g_channel
     assign word_pop[index] = pop && source == index;
     assign tag_pop[index] = step == TIME && output_free && source == index;
-    assign marker_consumed[index] = step == HEADER && pop && marker && source == index;
+  end
+
+  // MARKER TO THE CONTROLLERS
+  // Registered, because the controllers sit beside their partitions and the
+  // decode from the source register does not reach them in one cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_consumed <= '0;
+    end else begin
+      for (int index = 0; index < 4; index++) begin
+        marker_consumed[index] <= step == HEADER && pop && marker && source == 3'(index);
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

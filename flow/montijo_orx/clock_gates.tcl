@@ -16,6 +16,116 @@ set_propagated_clock [all_clocks]
 clear_derate
 update_timing
 
+# SPREAD LEAVES
+# The request registers of each controller lie over up to 700 um of the east
+# region, because they feed the shared start calculation, and the tree
+# builder gave each leaf buffer of a request gate 5 of them: 221 ps of slew
+# at the typical corner (limit 150) in signoff-top-5. The loads of a leaf
+# buffer are grouped along y within 100 um. The group nearest the buffer
+# stays on it, and every other group gets a buffer of its own at its centre,
+# fed from the leaf buffer through a repeater halfway when it lies more than
+# 300 um away.
+proc place_cell {master name x y} {
+  set cell [odb::dbInst_create [ord::get_db_block] $master $name]
+  $cell setLocation [expr {round($x)}] [expr {round($y)}]
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+
+proc drive_from {cell net name} {
+  [$cell findITerm A] connect $net
+  set out [odb::dbNet_create [ord::get_db_block] $name]
+  $out setSigType CLOCK
+  [$cell findITerm X] connect $out
+  return $out
+}
+
+set group_span [expr {100 * $micron}]
+set repeat_distance [expr {300 * $micron}]
+set spread_count 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set leaf [$driver getInst]
+  # Leaves only, and the tree builder's dummy loads stay on their buffer
+  set loads {}
+  set feeds_buffer 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+      continue
+    }
+    if {[is_buffer [$iterm getInst]]} {
+      set feeds_buffer 1
+    }
+    lappend loads $iterm
+  }
+  if {[llength $loads] < 2 || $feeds_buffer} {
+    continue
+  }
+  set loads [lsort -command {apply {{a b} {
+    expr {[lindex [[$a getInst] getLocation] 1] - [lindex [[$b getInst] getLocation] 1]}
+  }}} $loads]
+  set groups {}
+  set group {}
+  set group_start 0
+  foreach iterm $loads {
+    set y [lindex [[$iterm getInst] getLocation] 1]
+    if {[llength $group] && $y - $group_start > $group_span} {
+      lappend groups $group
+      set group {}
+    }
+    if {![llength $group]} {
+      set group_start $y
+    }
+    lappend group $iterm
+  }
+  lappend groups $group
+  if {[llength $groups] == 1} {
+    continue
+  }
+
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set centres {}
+  foreach group $groups {
+    set x 0.0
+    set y 0.0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+    }
+    lappend centres [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+  }
+  set distances [lmap centre $centres {expr {abs([lindex $centre 0] - $leaf_x) + abs([lindex $centre 1] - $leaf_y)}}]
+  set nearest [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+  set index -1
+  foreach group $groups centre $centres distance $distances {
+    if {[incr index] == $nearest} {
+      continue
+    }
+    lassign $centre x y
+    set feed $net
+    set name clock_spread[incr spread_count]
+    if {$distance > $repeat_distance} {
+      set repeater [place_cell [$leaf getMaster] ${name}_repeater [expr {($leaf_x + $x) / 2}] [expr {($leaf_y + $y) / 2}]]
+      set feed [drive_from $repeater $feed ${name}_repeater_out]
+      lappend balance_cells [$repeater getName]
+    }
+    set buffer [place_cell [$leaf getMaster] $name $x $y]
+    set group_net [drive_from $buffer $feed ${name}_out]
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    lappend balance_cells $name
+  }
+  puts "clock: [$net getName] had [llength $loads] loads over [llength $groups] groups"
+}
+puts "clock: $spread_count spread leaf groups given buffers of their own"
+update_timing
+
 # Ungated registers and tree buffers of each clock mux
 set mux_registers {}
 set mux_buffers {}
