@@ -89,7 +89,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash
 
 # Two rounds on the routed database: the functional constraints, then hold in shift
 $(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/route.odb flow/lib/load.tcl flow/$(1)/setup.tcl flow/lib/eco.tcl flow/lib/extract.tcl \
-    constraints/$(1)_func.sdc constraints/$(1)_shift.sdc constraints/orx_electrical.sdc $(2) FORCE
+    flow/lib/clock_balance.tcl $(wildcard flow/$(1)/eco_clock.tcl) constraints/$(1)_func.sdc constraints/$(1)_shift.sdc constraints/orx_electrical.sdc $(2) FORCE
 	$$(hash_inputs)
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash

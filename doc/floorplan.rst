@@ -300,6 +300,14 @@ Clock trees
   of 8 sinks at most and 50 um across, to keep clock slew under 150 ps at
   the typical corner. A clock buffer left with more than 8 loads is split in
   two along x after the tree.
+* The request registers of each controller feed the shared start
+  calculation and spread over up to 700 um of the east region, and the tree
+  builder still gave each leaf of a request gate 5 of them (221 ps of slew
+  at the typical corner in ``signoff-top-5``). After the tree the loads of
+  every leaf buffer are grouped along y within 100 um. The group nearest the
+  buffer stays on it, and each other group gets an ``sg13g2_buf_8`` at its
+  centre, fed from the leaf through a repeater halfway when it lies more
+  than 300 um away.
 * The tree builder makes every clock gate's branch a tree of its own and
   never weighs it against the ungated registers of its mux. After the tree,
   ``flow/montijo_orx/clock_gates.tcl`` measures the arrivals (slow corner,
@@ -323,6 +331,14 @@ Clock trees
   ``flow/montijo_orx/clock_shift.tcl`` puts delay cells in front of each of
   those five muxes' test inputs until the mean of its registers meets the
   middle of the partitions' registers.
+* Both sets of delay cells are sized at the tree on placement parasitics,
+  and routed in ``signoff-top-5`` the partitions' registers came 0.35 to
+  0.45 ns after their slices'. The ECO therefore sizes each chain again on
+  the extraction, before its repair (``flow/montijo_orx/eco_clock.tcl``).
+  It tries every size of the chain's cells among ``sg13g2_buf_2`` and the
+  three ``sg13g2_dlygate4sd`` cells, which all fit the placed site, and keeps
+  the one that moves the chain's output by the measured offset. The
+  functional round does the partition delays and the shift round the taps.
 * RAM clocks are not tapped early. Clock to output is 6.4 to 6.6 ns at the
   slow corner, which leaves about 1.1 ns (estimate) for the wire and the setup
   of the register at the macro pins.
@@ -449,7 +465,7 @@ its layer values (``capacitance_scale`` in its setup), since its long paths
 across the east region are mostly wire. The partition, which meets timing at
 sign-off with nominal values in its flow, keeps them.
 
-The routed top then gets a scripted ECO (``flow/montijo_orx/eco.tcl``). The
+The routed top then gets a scripted ECO (``flow/lib/eco.tcl``). The
 database is extracted in a session of its own, and each corner reads the
 result with its capacitance scaled. Electrical repair, setup repair by
 sizing and hold repair follow, with every cell that they leave alone locked

@@ -57,6 +57,12 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# A level may size its clock delays on the extraction first
+if {[file exists flow/$level/eco_clock.tcl]} {
+  source flow/$level/eco_clock.tcl
+  report_slack "after the clock delays"
+}
+
 global_route -start_incremental
 if {$mode eq "func"} {
   repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_um

@@ -1,0 +1,108 @@
+# CLOCK DELAYS ON THE ROUTED TOP
+# The partition clock delays and the clk_scan taps are sized at the clock
+# tree on placement parasitics. Routed, in signoff-top-5, the partitions'
+# registers came 0.35 to 0.45 ns after their slices' (flat clk_adcN skew up
+# to 0.743 ns) and clk_scan spread 0.843 ns. Each chain is sized again here
+# on the extraction before the repair. Every size of its cells is tried, and
+# the chain's output pin stands for its registers, which move with it.
+source flow/lib/clock_balance.tcl
+set block [ord::get_db_block]
+set delay_masters {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set partition_middle [partition_register_latency $blocks_dir/orx_channel/orx_channel_slow.lib]
+clear_derate
+report_worst_slack -max
+
+# The delay cells in front of PIN of INST whose names start with PREFIX,
+# nearest first
+proc delay_chain {inst pin prefix} {
+  set cells {}
+  set net [[$inst findITerm $pin] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match $prefix* [[$driver getInst] getName]]} {
+      return $cells
+    }
+    lappend cells [$driver getInst]
+    set net [input_net [$driver getInst]]
+  }
+}
+
+proc combinations {count} {
+  if {$count == 0} {
+    return [list {}]
+  }
+  set result {}
+  foreach rest [combinations [expr {$count - 1}]] {
+    foreach master $::delay_masters {
+      lappend result [concat [list $master] $rest]
+    }
+  }
+  return $result
+}
+
+# Sizes CELLS so that the registers behind PIN of INST move by SHIFT ns
+proc size_chain {label inst pin cells shift} {
+  if {![llength $cells]} {
+    puts [format "eco clock: %s has no delay cells, %.3f ns left" $label $shift]
+    return
+  }
+  set before [arrival $inst $pin]
+  set target [expr {$before + $shift}]
+  set sizes_before [lmap cell $cells {[$cell getMaster] getName}]
+  foreach cell $cells {
+    $cell setDoNotTouch 0
+  }
+  set best_error 1e9
+  foreach combination [combinations [llength $cells]] {
+    foreach cell $cells master $combination {
+      replace_cell [$cell getName] $master
+    }
+    set error [expr {abs([arrival $inst $pin] - $target)}]
+    if {$error < $best_error} {
+      set best $combination
+      set best_error $error
+    }
+  }
+  foreach cell $cells master $best {
+    replace_cell [$cell getName] $master
+    $cell setDoNotTouch 1
+  }
+  puts [format "eco clock: %-36s %+.3f ns wanted, %+.3f ns moved, %s -> %s" $label $shift \
+    [expr {[arrival $inst $pin] - $before}] [join $sizes_before ","] [join $best ","]]
+}
+
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $blocks} {
+    dict set partition_pins [$inst getName] [arrival $inst clk_adc]
+  }
+}
+
+if {$mode eq "func"} {
+  # Each partition's registers to the middle of its slice's range
+  foreach channel {0 1 2 3} {
+    set slice_mux [$block findInst "g_slice\\\[$channel\\\].u_adc_clk_mux.u_mux"]
+    set partition_mux [$block findInst clk_adc${channel}_partition_mux]
+    if {$slice_mux eq "NULL" || $partition_mux eq "NULL"} {
+      error "eco clock: no clock muxes of channel $channel"
+    }
+    lassign [arrival_range [domain_registers $slice_mux]] first last
+    set partition_registers [expr {[dict get $partition_pins u_chan$channel] + $partition_middle}]
+    size_chain u_chan$channel $partition_mux A0 [delay_chain $partition_mux A0 clk_adc${channel}_partition_delay] \
+      [expr {($first + $last) / 2 - $partition_registers}]
+  }
+} else {
+  # The east region's registers to the partitions' registers in shift
+  set pin_sum [tcl::mathop::+ {*}[dict values $partition_pins]]
+  set target [expr {$pin_sum / [dict size $partition_pins] + $partition_middle}]
+  foreach mux [$block getInsts] {
+    if {[[$mux getMaster] getName] ne "sg13g2_mux2_2" || [string match clk_adc*_partition_mux [$mux getName]]} {
+      continue
+    }
+    set registers [domain_registers $mux]
+    size_chain [$mux getName] $mux A1 [delay_chain $mux A1 clk_scan_tap_delay] [expr {$target - [mean_arrival $registers]}]
+  }
+}
+
+# The derate of the stage's constraints back
+read_constraints constraints/orx_electrical.sdc
