@@ -241,9 +241,11 @@ proc reset_pins {register} {
   return $found
 }
 set trees {}
+set releases {}
 foreach register [get_cells -hierarchical {*sync_n$_DFF* *release_n$_DFF*}] {
   set label [regsub {\$_DFF.*$} [get_full_name $register] ""]
   dict set trees $label [reset_pins $register]
+  dict set releases $label [get_full_name $register]
 }
 if {[dict size $trees] != 3 * [llength $channels] + 9} {
   fail "found [dict size $trees] reset release registers, expected [expr {3 * [llength $channels] + 9}]"
@@ -442,7 +444,16 @@ foreach corner $corners {
 
 # RESET TIMING
 # The worst recovery and removal path of each tree in full, under a table of
-# the worst slack of every tree
+# the worst slack and the clock insertion of every tree. Insertion is taken
+# at the release register and at the registers whose reset pins the tree
+# reaches, in the clock of its recovery check, midway between early and late
+# as for the clock trees.
+set register_arrivals {}
+dict for {clock_name sinks} $latencies {
+  dict for {pin at_corner} $sinks {
+    dict set register_arrivals [get_full_name [$pin instance]] $clock_name $at_corner
+  }
+}
 foreach corner $corners {
   set table {}
   set paths {}
@@ -452,6 +463,7 @@ foreach corner $corners {
       continue
     }
     set slack {}
+    set clock_name ""
     foreach {check side} {recovery max removal min} {
       set ends [find_timing_paths -to $pins -path_delay $side -corner $corner -group_path_count 1 -endpoint_path_count 1]
       if {![llength $ends]} {
@@ -464,15 +476,43 @@ foreach corner $corners {
       if {$value < [dict get $limits ${check}_ns]} {
         fail "$mode $corner: $check on $label [format %.3f $value]"
       }
+      if {$clock_name eq ""} {
+        set clock_name [get_name [get_property [lindex $ends 0] endpoint_clock]]
+      }
       sta::redirect_string_begin
       report_checks -to $pins -path_delay $side -corner $corner -group_path_count 1 -format full_clock_expanded \
         -digits 3 -fields {fanout cap slew}
       lappend paths "\n$check, $label\n[sta::redirect_string_end]"
     }
-    lappend table [format "%-44s %6d %9s %9s" $label [llength $pins] {*}$slack]
+
+    # Insertion
+    set insertion {- - -}
+    set release [dict get $releases $label]
+    set times {}
+    set missing {}
+    foreach pin $pins {
+      set register [get_full_name [$pin instance]]
+      if {[dict exists $register_arrivals $register $clock_name $corner]} {
+        lappend times [sta::time_sta_ui [dict get $register_arrivals $register $clock_name $corner]]
+      } else {
+        lappend missing $register
+      }
+    }
+    if {$clock_name eq ""} {
+      fail "$mode $corner: $label has no clock for its insertion"
+    } elseif {![dict exists $register_arrivals $release $clock_name $corner]} {
+      fail "$mode $corner: $clock_name insertion at $release is missing"
+    } elseif {[llength $missing]} {
+      fail "$mode $corner: $clock_name insertion of $label is missing at [llength $missing] of [llength $pins] reset pins ([lindex $missing 0] first)"
+    } else {
+      set insertion [list [format %.3f [sta::time_sta_ui [dict get $register_arrivals $release $clock_name $corner]]] \
+        [format %.3f [tcl::mathfunc::min {*}$times]] [format %.3f [tcl::mathfunc::max {*}$times]]]
+    }
+    lappend table [format "%-44s %6d %9s %9s %-9s %8s %8s %8s" $label [llength $pins] {*}$slack \
+      [expr {$clock_name eq "" ? "-" : $clock_name}] {*}$insertion]
   }
   set handle [open $out_dir/${reset_name}_${mode}_$corner.txt w]
-  puts $handle [format "%-44s %6s %9s %9s" tree pins recovery removal]
+  puts $handle [format "%-44s %6s %9s %9s %-9s %8s %8s %8s" tree pins recovery removal clock release earliest latest]
   puts $handle [join $table "\n"]
   puts $handle [join $paths "\n"]
   close $handle
