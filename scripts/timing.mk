@@ -6,7 +6,7 @@ FLAT_EARLY_INPUTS = PARTITION_NETLIST=$(FLAT_EARLY)/orx_channel.v PARTITION_SPEF
   TOP_NETLIST=$(FLAT_EARLY)/montijo_orx.v TOP_SPEF=$(FLAT_EARLY)/montijo_orx.spef \
   EARLY="orx_channel $(FLAT_PARTITION_STAGE).odb and montijo_orx $(FLAT_TOP_STAGE).odb, parasitics estimated from placement"
 
-.PHONY: flat-timing flat-timing-early flat-timing-bad flat-early-inputs
+.PHONY: flat-timing flat-timing-early flat-timing-bad flat-early-inputs reset-timing
 
 # FLAT TIMING
 # Each level's final netlist and SPEF, linked flat with all four partitions
@@ -32,3 +32,13 @@ flat-timing-bad: flat-early-inputs
 	  $(FLAT_EARLY_INPUTS) tclsh scripts/flat_timing.tcl
 	grep -q "^func *slow *skew clk_adc0 .*FAIL" $(BUILD)/checks/flat_timing_tight_trees.txt
 	grep -q "^func *slow *insertion clk_adc0 in u_chan0 .*FAIL" $(BUILD)/checks/flat_timing_tight_trees.txt
+
+# RESET TIMING RECORD
+# Written from the reports of the last flat timing, which is not run again
+# here. RUN and COMMIT name the build that it timed.
+RUN ?=
+COMMIT ?=
+
+reset-timing:
+	python3 scripts/reset_timing_rst.py --build $(BUILD) --run "$(RUN)" --commit "$(COMMIT)"
+
