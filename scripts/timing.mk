@@ -6,7 +6,7 @@ FLAT_EARLY_INPUTS = PARTITION_NETLIST=$(FLAT_EARLY)/orx_channel.v PARTITION_SPEF
   TOP_NETLIST=$(FLAT_EARLY)/montijo_orx.v TOP_SPEF=$(FLAT_EARLY)/montijo_orx.spef \
   EARLY="orx_channel $(FLAT_PARTITION_STAGE).odb and montijo_orx $(FLAT_TOP_STAGE).odb, parasitics estimated from placement"
 
-.PHONY: flat-timing flat-timing-early flat-timing-bad flat-early-inputs reset-timing
+.PHONY: flat-timing flat-timing-early flat-timing-bad flat-early-inputs reset-timing reset-timing-bad
 
 # FLAT TIMING
 # Each level's final netlist and SPEF, linked flat with all four partitions
@@ -38,7 +38,21 @@ flat-timing-bad: flat-early-inputs
 # here. RUN and COMMIT name the build that it timed.
 RUN ?=
 COMMIT ?=
+RESET_BAD = $(BUILD)/checks/reset_timing_bad
 
 reset-timing:
 	python3 scripts/reset_timing_rst.py --build $(BUILD) --run "$(RUN)" --commit "$(COMMIT)"
 
+# The record must refuse a report with a table line cut short, and leave
+# nothing written
+reset-timing-bad:
+	rm -rf $(RESET_BAD)
+	mkdir -p $(RESET_BAD)/checks
+	cp $(BUILD)/checks/flat_timing.txt $(BUILD)/checks/reset_timing_func_fast.txt \
+	  $(BUILD)/checks/reset_timing_shift_slow.txt $(BUILD)/checks/reset_timing_shift_fast.txt $(RESET_BAD)/checks
+	cp tests/cases/reset_timing_func_slow_cut.txt $(RESET_BAD)/checks/reset_timing_func_slow.txt
+	! python3 scripts/reset_timing_rst.py --build $(RESET_BAD) --run cut --commit cut \
+	  --out $(RESET_BAD)/reset-timing.rst 2> $(RESET_BAD)/reset_timing_rst.log
+	grep -q "^FAIL .*reset_timing_func_slow.txt:21: cannot parse table line 'u_chan2/u_reset.release_n " \
+	  $(RESET_BAD)/reset_timing_rst.log
+	test ! -e $(RESET_BAD)/reset-timing.rst
