@@ -292,7 +292,9 @@ def document(args, reports, inputs, early, periods, order):
         "clk_core synchronizer, by one synchronizer in each clk_adcN slice of the top "
         "and by one in each partition. A channel reset is released by its slice "
         "synchronizer, by the partition's channel synchronizer and by the partition's "
-        "restart hold (``u_reset.release_n``). Recovery must be met one cycle after the "
+        "restart hold (``u_reset.release_n``). The raw ``rst_n`` up to the first stage of "
+        "each synchronizer is asynchronous and bounded by the constraints instead, so it is "
+        "part of no tree. Recovery must be met one cycle after the "
         f"launch edge at the slow corner, where one cycle is {series(cycles)}, and "
         "removal at the launch edge at the fast corner, with no timing exception on "
         "any release.",
