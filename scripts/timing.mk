@@ -44,8 +44,8 @@ reset-timing:
 	python3 scripts/reset_timing_rst.py --build $(BUILD) --run "$(RUN)" --commit "$(COMMIT)"
 
 # The record must refuse a report with a table line cut short, and leave
-# nothing written
-reset-timing-bad:
+# nothing written. The other reports come from the flat timing run just made.
+reset-timing-bad: flat-timing
 	rm -rf $(RESET_BAD)
 	mkdir -p $(RESET_BAD)/checks
 	cp $(BUILD)/checks/flat_timing.txt $(BUILD)/checks/reset_timing_func_fast.txt \
