@@ -282,17 +282,6 @@ measurement buffer over the east region).
      - 0 (router)
      - 419,723 cells
      - 57.3% (sign-off)
-   * - :doc:`signoff-partition-6`
-     - 144ff38
-     - orx_channel
-     - sign-off on the layout of signoff-partition-5 (SIGNOFF PASS, 30 checks)
-     - +0.266 (sign-off)
-     - 0.000
-     - +0.056 (sign-off)
-     - 0
-     - 0 (router)
-     - 419,723 cells
-     - 57.3% (sign-off)
    * - :doc:`clock-balance`, gates matched (8 threads)
      - 42f49f9
      - montijo_orx
@@ -337,7 +326,17 @@ measurement buffer over the east region).
      - 0 (router), 0 (deck)
      -
      - 68.9% east region (final)
-
+   * - :doc:`signoff-partition-6`
+     - 144ff38
+     - orx_channel
+     - sign-off on the layout of signoff-partition-5 (SIGNOFF PASS, 30 checks)
+     - +0.266 (sign-off)
+     - 0.000
+     - +0.056 (sign-off)
+     - 0
+     - 0 (router)
+     - 419,723 cells
+     - 57.3% (sign-off)
 Areas include the RAMs; the top's area column is left empty because its
 design area counts the partitions. Hold is before any hold repair, which runs
 after the clock tree, except in the clock tree rows. The partition's synthesis
