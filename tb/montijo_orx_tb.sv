@@ -31,6 +31,7 @@ module montijo_orx_tb;
   bit    judging;   // set once the first reset has acted
   real   core_period;
   real   run_limit_ns;
+  bit    core_stopped;  // clk_core held low, its edge grid kept
 
   // DEVICE UNDER TEST
   logic        clk_adc0;
@@ -160,7 +161,7 @@ module montijo_orx_tb;
     end
     core_first_edge = $realtime;
     forever begin
-      clk_core = 1;
+      clk_core = !core_stopped;
       #(core_period / 2.0);
       clk_core = 0;
       #(core_period / 2.0);
@@ -181,6 +182,8 @@ module montijo_orx_tb;
   bit     adc_runt [4];
   real    adc_return_time [4];
   longint adc_cycles [4];
+  real    adc_edge_time [4];
+  real    adc_late_stop [4];    // clock stop this long after chan_idle rises, 0 for the usual draw
   int     adc_stops [4];
   logic   adc_clock [4];
   bit     adc_cut [4];          // clock masked at once, the generator stops behind it
@@ -282,6 +285,14 @@ module montijo_orx_tb;
   longint           pair_valid_index [4][RING];
   longint           valid_captured [4];
   real              next_truth [4];
+  bit               valid_in_reset [4];    // pairs valid whatever the reset and chan_idle
+  int               forced_pairs [4];      // edges after the origin before valid_in_reset clears
+  int               origin_countdown [4];  // clk_adc edges to the first pair counted
+  real              origin_time [4];
+  bit               keep_pairs [4];        // the start keeps the pairs counted since the origin
+  bit               pair_logging [4];
+  bit [20:0]        pair_log [4][$];       // valid and data of each edge while no model exists
+  longint           pairs_before_start [4];
   int               int_ends [4];
   real              int_end_time [4];
   int               stops_in_dump;
@@ -321,6 +332,8 @@ module montijo_orx_tb;
   int               assembly_length [4];
   int               dumps_checked [4];
   int               dumps_since_resume [4];
+  bit [31:0]        first_tag [4];
+  bit [31:0]        first_model_tag [4];
   int               discards [4];
   int               overrun_dumps [4];
   bit               first_pending [4];
@@ -351,8 +364,23 @@ module montijo_orx_tb;
 
     now = $realtime;
     adc_cycles[chan]++;
+    adc_edge_time[chan] = now;
     if (resume_due[chan] && adc_cycles[chan] >= resume_cycle[chan])
       resume(chan);
+
+    // first pair counted, at the 19th edge after the channel reset is released
+    if (origin_countdown[chan] > 0) begin
+      origin_countdown[chan]--;
+      if (origin_countdown[chan] == 0)
+        set_origin(chan);
+    end
+    else if (forced_pairs[chan] > 0) begin
+      forced_pairs[chan]--;
+      if (forced_pairs[chan] == 0)
+        valid_in_reset[chan] = 0;
+    end
+    if (pair_logging[chan])
+      pair_log[chan].push_back({adc_valid[chan], adc_data[chan]});
 
     if (models[chan] != null) begin
       dumps_before = models[chan].dumps.size();
@@ -370,7 +398,7 @@ module montijo_orx_tb;
       pair_count[chan]++;
     end
 
-    valid = drive_valid[chan] && rst_n;
+    valid = (drive_valid[chan] && rst_n) || valid_in_reset[chan];
     if (valid && !code_outrun && signals[chan].position(now) > real'(32 * code_words - 48)) begin
       fail($sformatf("channel %0d signal ran past the %0d code words loaded", chan, code_words));
       code_outrun = 1;
@@ -380,13 +408,40 @@ module montijo_orx_tb;
     next_truth[chan] = signals[chan].half_chip(now);
 
     // An invalid cycle pauses the partner signal, so tracking is not disturbed.
-    if (valid && gap_rate > 0 && $urandom_range(gap_rate - 1) == 0) begin
+    if (valid && !valid_in_reset[chan] && gap_rate > 0 && $urandom_range(gap_rate - 1) == 0) begin
       valid = 0;
       signals[chan].shift += adc_period[chan];
     end
     adc_data[chan] <= {sample1, sample0};
     adc_valid[chan] <= valid;
   endtask
+
+  // The pair captured here is pair 0. A model that does not exist yet gets
+  // the pairs from a log once it is made.
+  function automatic void set_origin(int chan);
+    origin_time[chan] = $realtime;
+    pair_count[chan] = 0;
+    keep_pairs[chan] = 1;
+    if (models[chan] != null) begin
+      models[chan].reset();
+      models[chan].dumps.delete();
+    end
+    else begin
+      pair_log[chan].delete();
+      pair_logging[chan] = 1;
+    end
+  endfunction
+
+  function automatic void replay_pairs();
+    for (int chan = 0; chan < 4; chan++) begin
+      if (!pair_logging[chan])
+        continue;
+      foreach (pair_log[chan][index])
+        models[chan].step(pair_log[chan][index][20], pair_log[chan][index][9:0], pair_log[chan][index][19:10]);
+      pair_log[chan].delete();
+      pair_logging[chan] = 0;
+    end
+  endfunction
 
   // Valid pairs begin after the start pulse has passed. The partner signal is
   // delayed so that the first valid pair sees the code phase that the aid
@@ -403,7 +458,15 @@ module montijo_orx_tb;
     aid = phase[30:16];
     code_aid[chan] = aid;
 
-    models[chan].reset();
+    // Pairs counted before the start stay in the model and in the pair number.
+    if (keep_pairs[chan])
+      pairs_before_start[chan] = longint'(models[chan].pair_number);
+    else begin
+      models[chan].reset();
+      pair_count[chan] = 0;
+      pairs_before_start[chan] = 0;
+    end
+    keep_pairs[chan] = 0;
     models[chan].dumps.delete();
     for (int address = 0; address < 10; address++)
       models[chan].regs[address] = shadow[chan][address];
@@ -413,7 +476,6 @@ module montijo_orx_tb;
     target = time_of_base(started_t0[chan]) + 0.5 * core_period + 4.5 * adc_period[chan];
     signals[chan].shift += $realtime - target;
 
-    pair_count[chan] = 0;
     drive_valid[chan] = 1;
     resumed[chan] = 1;
     first_pending[chan] = 1;
@@ -642,6 +704,15 @@ module montijo_orx_tb;
       fail($sformatf("channel %0d: %0d dumps, expected %0d", chan, dumps_since_resume[chan], count));
   endtask
 
+  task automatic wait_idle_low(int chan, real timeout_ns);
+    real limit;
+    limit = $realtime + timeout_ns;
+    while (chan_idle[chan] !== 1'b0 && $realtime < limit)
+      @(posedge clk_core);
+    if (chan_idle[chan] !== 1'b0)
+      fail($sformatf("chan_idle[%0d] still high %.0f ns after the START", chan, timeout_ns));
+  endtask
+
   task automatic wait_integration_end(int chan);
     int seen;
     seen = int_ends[chan];
@@ -858,6 +929,10 @@ module montijo_orx_tb;
     got = assembly[chan];
     tag = got[0][31:0];
     time_tag = got[1][47:0];
+    if (dumps_since_resume[chan] == 0) begin
+      first_tag[chan] = tag;
+      first_model_tag[chan] = (models[chan].dumps.size() > 0) ? models[chan].dumps[0].tag : 32'hFFFF_FFFF;
+    end
     if (!resumed[chan]) begin
       fail($sformatf("channel %0d: dump with tag %0d while not started", chan, tag));
       return;
@@ -1027,6 +1102,8 @@ module montijo_orx_tb;
       else begin
         adc_runt[chan] = 1'($urandom_range(1));
         adc_stop_at[chan] = $realtime + 20.0 + 0.001 * $urandom_range(280000);
+        if (adc_late_stop[chan] > 0.0)
+          adc_stop_at[chan] = $realtime + adc_late_stop[chan];
       end
 
       while (chan_idle[chan] !== 1'b0)
@@ -1127,9 +1204,9 @@ module montijo_orx_tb;
       fail($sformatf("channel %0d CODE_ADDR reads %0d after %0d CODE_DATA reads", chan, read_word(data, 0), words));
   endtask
 
-  task automatic new_models();
+  task automatic new_models(int source = 0);
     bit [31:0] data [$];
-    read_regs(0, 0, SIZE, 1, 0, data);
+    read_regs(source, 0, SIZE, 1, 0, data);
     n_corr = int'(read_word(data, 0) & 8'hFF);
     if (n_corr < 24 || n_corr > 40 || n_corr % 2 != 0) begin
       fail($sformatf("SIZE reads %0d", n_corr));
@@ -1157,12 +1234,17 @@ module montijo_orx_tb;
       fail($sformatf("ID reads %h", read_word(data, 0)));
     wait_all_run();
     new_models();
+    configure_all(ctrl, dwell);
+  endtask
+
+  task automatic configure_all(quad_t ctrl, quad_t dwell, bit [3:0] mask = 4'hF);
     write_reg(0, 1, TOP_MIN_IDLE, MIN_IDLE);
     size_code();
-    for (int chan = 0; chan < 4; chan++) begin
-      configure_channel(chan, ctrl[chan], dwell[chan]);
-      load_code(chan);
-    end
+    for (int chan = 0; chan < 4; chan++)
+      if (mask[chan]) begin
+        configure_channel(chan, ctrl[chan], dwell[chan]);
+        load_code(chan);
+      end
     rebase_signals();
     load_time({16'h0001, 32'($urandom)} & 48'h0001_FFFF_FFFF);
   endtask
@@ -1802,6 +1884,342 @@ module montijo_orx_tb;
       wait_dumps(index, 2);
   endtask
 
+  // RESETS ACTING ALONE
+  // rst_n rises at least 0.5 ns from every running clk_adcN edge, so that the
+  // bench counts the same edges from the release as the channel does.
+  task automatic release_clear_of_adc_edges();
+    bit  clear;
+    real offset;
+    forever begin
+      clear = 1;
+      for (int chan = 0; chan < 4; chan++)
+        if (adc_on[chan]) begin
+          offset = $realtime - adc_edge_time[chan];
+          offset = offset - adc_period[chan] * $floor(offset / adc_period[chan]);
+          if (offset < 0.5 || adc_period[chan] - offset < 0.5)
+            clear = 0;
+        end
+      if (clear)
+        break;
+      #0.25;
+    end
+    rst_n = 1;
+    cmd_abort = 0;
+  endtask
+
+  // The core clock comes back on its old edge grid, so the edge numbers of the
+  // time base functions still hold. Its first edge is edge 1 of the release.
+  task automatic restart_core_clock();
+    real middle;
+    middle = edge_time(edge_at_or_before($realtime) + 1) - 0.5 * core_period;
+    if (middle < $realtime + 0.1)
+      middle += core_period;
+    #(middle - $realtime);
+    core_stopped = 0;
+    release_edge = edge_at_or_before($realtime);
+  endtask
+
+  task automatic wait_run(bit [3:0] mask);
+    int state [4];
+    bit ready;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      read_state(state);
+      ready = 1;
+      for (int chan = 0; chan < 4; chan++)
+        if (mask[chan] && state[chan] != ST_RUN)
+          ready = 0;
+      if (ready)
+        return;
+      #200;
+    end
+    fail($sformatf("channels %b not in RUN: %0d %0d %0d %0d", mask, state[0], state[1], state[2], state[3]));
+  endtask
+
+  // One READ header kept on the port, taken again each time the parser is
+  // back for a header. Only a take may end it, so the port follows the AXI
+  // rule, and the READ taken after the first answer is judged as well.
+  task automatic read_held(int chan, bit [7:0] address, int count, output orx_expect takes [$],
+                           output longint take_edges [$]);
+    bit [31:0] word;
+    bit        answered;
+    orx_expect outcome;
+
+    takes.delete();
+    take_edges.delete();
+    word = header(OP_READ, chan, 0, address, count);
+    while (cmd_busy)
+      @(posedge clk_core);
+    cmd_busy = 1;
+    @(posedge clk_core);
+    #1;
+    cmd_tdata = word;
+    cmd_tlast = 1;
+    cmd_tvalid = 1;
+    answered = 0;
+    while (!answered && !cmd_abort) begin
+      @(negedge clk_core);
+      if (cmd_tready) begin
+        outcome = new(word, count, 0, 1);
+        expects.push_back(outcome);
+        takes.push_back(outcome);
+        take_edges.push_back(edge_at_or_before($realtime) + 1);
+        foreach (takes[index])
+          if (takes[index].records.size() > 0)
+            answered = 1;
+        if (takes.size() >= 4000) begin
+          fail($sformatf("channel %0d: READ held on the port was refused %0d times", chan, takes.size()));
+          answered = 1;
+        end
+      end
+      @(posedge clk_core);
+      #1;
+    end
+    cmd_tvalid = 0;
+    cmd_tlast = 0;
+    cmd_busy = 0;
+  endtask
+
+  // Every take before the first answer gets error 3 and none after it. The
+  // answer comes only after a core edge has seen stat_running, and the last
+  // refusal within 8 core cycles of it.
+  task automatic check_held_read(int chan, orx_expect takes [$], longint take_edges [$], bit [31:0] expected [$],
+                                 string context_text);
+    int     first;
+    longint seen_edge;
+
+    first = -1;
+    foreach (takes[index]) begin
+      await(takes[index]);
+      if (first < 0 && takes[index].got_error == 0)
+        first = index;
+      else if (first >= 0 && takes[index].got_error != 0)
+        fail($sformatf("%s: channel %0d READ refused with error %0d after it had been answered", context_text, chan,
+                       takes[index].got_error));
+    end
+    if (first < 0) begin
+      fail($sformatf("%s: channel %0d never took the READ held on the port", context_text, chan));
+      return;
+    end
+    seen_edge = edge_after(origin_time[chan]);
+    $display("%s: channel %0d READ taken at core edge %0d from the first edge after stat_running, %0d refused before",
+             context_text, chan, take_edges[first] - seen_edge, first);
+    if (take_edges[first] <= seen_edge)
+      fail($sformatf("%s: channel %0d READ taken at core edge %0d, before any core edge saw stat_running (%0d)",
+                     context_text, chan, take_edges[first], seen_edge));
+    if (first > 0 && take_edges[first-1] > seen_edge + 8)
+      fail($sformatf("%s: channel %0d still refused a READ %0d core edges after stat_running", context_text, chan,
+                     take_edges[first-1] - seen_edge));
+    if (takes[first].records.size() != expected.size())
+      fail($sformatf("%s: channel %0d READ gave %0d responses, expected %0d", context_text, chan,
+                     takes[first].records.size(), expected.size()));
+    else
+      foreach (expected[index])
+        if (takes[first].records[index][31:0] != expected[index])
+          fail($sformatf("%s: channel %0d register %0d reads %h, expected %h", context_text, chan, index,
+                         takes[first].records[index][31:0], expected[index]));
+  endtask
+
+  // The first dump's tag against the model, which counted from the pair
+  // captured with stat_running.
+  task automatic check_first_tags(bit [3:0] mask, string context_text);
+    for (int chan = 0; chan < 4; chan++) begin
+      if (!mask[chan])
+        continue;
+      $display("%s: channel %0d first tag %0d, model %0d, %0d pairs counted before the start", context_text, chan,
+               first_tag[chan], first_model_tag[chan], pairs_before_start[chan]);
+      if (first_tag[chan] != first_model_tag[chan])
+        fail($sformatf("%s: channel %0d first tag %0d, model %0d (pairs counted from the one with stat_running)",
+                       context_text, chan, first_tag[chan], first_model_tag[chan]));
+      if (pairs_before_start[chan] == 0)
+        fail($sformatf("%s: channel %0d counted no pair before the start", context_text, chan));
+    end
+  endtask
+
+  task automatic run_reset_alone();
+    bit [31:0] words [$];
+    bit [31:0] data [$];
+    bit [31:0] expected [$];
+    orx_expect outcome;
+    orx_expect takes [$];
+    longint    take_edges [$];
+    int        state [4];
+    int        chan;
+    int        other;
+    int        stops;
+    int        starts;
+    longint    cycles;
+    bit [3:0]  running;
+
+    gap_rate = 64;
+
+    // CORE HELD IN RESET ACROSS THE RELEASE
+    // The channels leave reset on their own clocks and count valid pairs,
+    // which the models get once they exist.
+    @(negedge clk_core);
+    core_stopped = 1;
+    for (int index = 0; index < 4; index++)
+      valid_in_reset[index] = 1;
+    #(300.0 + 0.001 * $urandom_range(200000));
+    release_clear_of_adc_edges();
+    for (int index = 0; index < 4; index++) begin
+      origin_countdown[index] = 19;
+      forced_pairs[index] = 40;
+    end
+    repeat (60) begin
+      #10;
+      if (cmd_tready !== 1'b0 || meas_tvalid !== 1'b0 || chan_idle !== 4'b0000) begin
+        fail($sformatf("with clk_core stopped in reset tready %b, tvalid %b, chan_idle %b", cmd_tready, meas_tvalid,
+                       chan_idle));
+        break;
+      end
+    end
+    for (int index = 0; index < 4; index++)
+      if (valid_in_reset[index] || !pair_logging[index])
+        fail($sformatf("clk_adc%0d ran fewer than 59 edges while clk_core was stopped", index));
+
+    // first command, on the port before the core clock returns
+    words = '{header(OP_READ, 0, 1, TOP_ID, 2)};
+    outcome = new(words[0], 2, 0);
+    fork
+      send_packet(words, outcome);
+    join_none
+    restart_core_clock();
+    wait (!cmd_busy);
+    if (last_handshake_edge != release_edge + 4)
+      fail($sformatf("first command word after the core reset taken at core edge %0d, expected 4",
+                     last_handshake_edge - release_edge));
+    await(outcome);
+    if (outcome.records.size() == 2 && (outcome.records[0][31:0] != ID_VALUE || outcome.records[1][31:0] != 1000))
+      fail($sformatf("after the core reset ID and MIN_IDLE read %h %h", outcome.records[0][31:0],
+                     outcome.records[1][31:0]));
+    read_state(state);
+    for (int index = 0; index < 4; index++)
+      if (state[index] != ST_RUN)
+        fail($sformatf("channel %0d in state %0d after the core reset, expected RUN", index, state[index]));
+    check_status_reset("after the core reset");
+
+    new_models();
+    replay_pairs();
+    configure_all(TRACKING, NO_DWELL);
+    start_all(4'hF);
+    for (int index = 0; index < 4; index++)
+      wait_dumps(index, 1);
+    check_first_tags(4'hF, "core reset alone");
+
+    // CHANNEL RESET WITH VALID PAIRS, READ AT THE RESTART
+    // The clock runs while chan_idle is high and stops 30 core cycles before
+    // the restart, so that its first edge after the return is edge 1.
+    chan = $urandom_range(3);
+    adc_late_stop[chan] = real'(MIN_IDLE - 30) * core_period;
+    seq_return_delay[chan] = 200.0 + 0.001 * $urandom_range(300000);
+    valid_in_reset[chan] = 1;
+    stops = stopped_events[chan];
+    stop_mid_dump(chan);
+    wait_stopped(chan, stops + 1);
+    starts = started_events[chan];
+    cycles = adc_cycles[chan];
+    start_channel(chan, 100);
+    wait_idle_low(chan, 1.5 * real'(MIN_IDLE) * core_period);
+    if (adc_on[chan])
+      fail($sformatf("clk_adc%0d still running when chan_idle fell", chan));
+    if (adc_cycles[chan] - cycles < 200)
+      fail($sformatf("clk_adc%0d ran only %0d cycles while the channel was stopped", chan, adc_cycles[chan] - cycles));
+    origin_countdown[chan] = 19;
+    forced_pairs[chan] = 40;
+    read_held(chan, CTRL, 9, takes, take_edges);
+    wait_started(chan, starts + 1);
+    wait_dumps(chan, 2);
+    expected.delete();
+    for (int address = 0; address < 8; address++)
+      expected.push_back(shadow[chan][address]);
+    expected.push_back({17'd0, code_aid[chan]});
+    check_held_read(chan, takes, take_edges, expected, "restart");
+    check_first_tags(4'(1 << chan), "restart with valid pairs in reset");
+    adc_late_stop[chan] = 0.0;
+
+    // RST_N WITH ONE CLOCK STOPPED
+    other = (chan + 1 + $urandom_range(2)) % 4;
+    running = ~4'(1 << other);
+    seq_return_delay[other] = 1.0e9;
+    stops = stopped_events[other];
+    stop_channel(other);
+    wait_stopped(other, stops + 1);
+    while (adc_on[other])
+      @(posedge clk_core);
+    words.delete();
+    words.push_back(header(OP_WRITE_FIXED, chan, 0, BIN_ADDR, 300));
+    for (int word = 0; word < 300; word++)
+      words.push_back(32'(word + 1));
+    cmd_bubbles = 1;
+    fork
+      send_packet(words);
+    join_none
+    #(300.0 + 0.001 * $urandom_range(600000));
+    global_reset_assert();
+    #(30.0 + 0.001 * $urandom_range(170000));
+    if (chan_idle !== 4'b0000)
+      fail($sformatf("chan_idle %b in reset", chan_idle));
+    wait (!cmd_busy);
+    cmd_bubbles = 0;
+    global_reset_release();
+
+    read_regs(0, 1, TOP_ID, 1, 0, data);
+    if (read_word(data, 0) != ID_VALUE)
+      fail($sformatf("ID reads %h after the reset", read_word(data, 0)));
+    wait_run(running);
+    check_state(other, ST_RESTARTING, "clock stopped across rst_n");
+    if (chan_idle[other] !== 1'b0)
+      fail($sformatf("chan_idle[%0d] high after rst_n with its clock stopped", other));
+    words = '{header(OP_READ, other, 0, CTRL, 1)};
+    expect_error(words, 3);
+    read_regs(chan, 0, BIN_ADDR, 1, 0, data);
+    if (read_word(data, 0) != 0)
+      fail($sformatf("channel %0d BIN_ADDR reads %0d after the reset cut its write", chan, read_word(data, 0)));
+
+    // the other channels run and dump
+    new_models(chan);
+    configure_all(TRACKING, NO_DWELL, running);
+    start_all(running);
+    words = '{header(OP_WRITE, other, 0, VALID_THR, 1), 32'd77};
+    expect_error(words, 3);
+    for (int index = 0; index < 4; index++)
+      if (running[index])
+        wait_dumps(index, 2);
+    check_state(other, ST_RESTARTING, "other channels dumping");
+    if (chan_idle[other] !== 1'b0 || adc_on[other])
+      fail($sformatf("channel %0d: chan_idle %b, clock on %b before its clock returned", other, chan_idle[other],
+                     adc_on[other]));
+
+    // clock back, with the READ on the port from before
+    valid_in_reset[other] = 1;
+    origin_countdown[other] = 19;
+    forced_pairs[other] = 40;
+    fork
+      begin
+        #(200.0 + 0.001 * $urandom_range(300000));
+        adc_phase[other] = 0.001 * $urandom_range(8000);
+        adc_on[other] = 1;
+      end
+    join_none
+    read_held(other, CTRL, 9, takes, take_edges);
+    expected.delete();
+    for (int address = 0; address < 9; address++)
+      expected.push_back(shadow[other][address]);
+    check_held_read(other, takes, take_edges, expected, "rst_n with the clock stopped");
+    while (valid_in_reset[other])
+      @(posedge clk_core);
+    configure_channel(other, 3, 0);
+    load_code(other);
+    starts = started_events[other];
+    start_channel(other, 200);
+    wait_started(other, starts + 1);
+    wait_dumps(other, 2);
+    check_first_tags(4'(1 << other), "clock returned after rst_n");
+    for (int index = 0; index < 4; index++)
+      if (running[index])
+        wait_dumps(index, dumps_since_resume[index] + 1);
+  endtask
+
   // TEST MODE
   // The reset synchronizers are bypassed, so a reset pulse between two clk_scan
   // edges leaves the core with no clock edge in reset at all.
@@ -1896,6 +2314,7 @@ module montijo_orx_tb;
     data_errors = 0;
 
     rst_n = 1;
+    core_stopped = 0;
     scan_en = 0;
     scan_in = 0;
     cmd_tdata = 0;
@@ -1925,6 +2344,17 @@ module montijo_orx_tb;
     meas_tready = 0;
     for (int chan = 0; chan < 4; chan++) begin
       adc_cycles[chan] = 0;
+      adc_edge_time[chan] = 0.0;
+      adc_late_stop[chan] = 0.0;
+      valid_in_reset[chan] = 0;
+      forced_pairs[chan] = 0;
+      origin_countdown[chan] = 0;
+      origin_time[chan] = 0.0;
+      keep_pairs[chan] = 0;
+      pair_logging[chan] = 0;
+      pairs_before_start[chan] = 0;
+      first_tag[chan] = 0;
+      first_model_tag[chan] = 0;
       adc_stops[chan] = 0;
       adc_return_time[chan] = 0.0;
       adc_runt[chan] = 0;
@@ -2032,6 +2462,7 @@ module montijo_orx_tb;
       "restart_late":  run_restart_late();
       "clock_cut":     run_clock_cut();
       "test_mode":     run_test_mode();
+      "reset_alone":   run_reset_alone();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
