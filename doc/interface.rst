@@ -876,7 +876,11 @@ partition. Each reset acting alone does this:
        also does nothing.
    * - ``test_mode`` high
      - The synchronizers pass their raw inputs, the 16-cycle hold is
-       bypassed and ``chan_rst_n`` follows ``rst_n`` alone.
+       bypassed and ``chan_rst_n`` follows ``rst_n`` alone. Stop and restart
+       are functional operations. After a STOP and a START in test mode the
+       channel has not been reset, ``stat_running`` never drops and the
+       controller stays in RESTARTING until ``rst_n``. ``test_mode`` may
+       change only while ``rst_n`` is low.
 
 No port accepts a transfer while the logic behind it is in reset:
 

@@ -2227,6 +2227,7 @@ module montijo_orx_tb;
     bit [31:0] words [$];
     bit [31:0] data [$];
     int        starts;
+    int        stops;
     int        ends;
 
     global_reset_release();
@@ -2283,6 +2284,31 @@ module montijo_orx_tb;
     wait_all_run();
     check_status_reset("after a reset on the integration end in test mode");
     #4000;
+
+    // stop and restart in test mode
+    // chan_rst_n follows rst_n alone, so stat_running never drops and the
+    // controller waits in RESTARTING until the next rst_n. The ADC pins are
+    // not used in test mode, so the sequencer must not bring clk_adc1 back.
+    seq_return_delay[1] = 1.0e9;
+    write_reg(0, 1, TOP_MIN_IDLE, MIN_IDLE);
+    stops = stopped_events[1];
+    stop_channel(1);
+    wait_stopped(1, stops + 1);
+    starts = started_events[1];
+    start_channel(1, 100);
+    wait_idle_low(1, 1.5 * real'(MIN_IDLE) * core_period);
+    #4000;
+    check_state(1, ST_RESTARTING, "STOP and START in test mode");
+    words = '{header(OP_READ, 1, 0, STATUS, 1)};
+    expect_error(words, 3);
+    if (chan_idle[1] !== 1'b0 || started_events[1] != starts)
+      fail($sformatf("channel 1 after STOP and START in test mode: chan_idle %b, %0d started events", chan_idle[1],
+                     started_events[1] - starts));
+    global_reset_assert();
+    #1;
+    global_reset_release();
+    wait_all_run();
+    check_status_reset("after the restart left waiting in test mode");
   endtask
 
   // OUTPUT READY
