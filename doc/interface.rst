@@ -915,43 +915,71 @@ monitor checks in every run that ``s_axis_cmd_tready`` and
      - ``test=reset_global`` (a 400-word WRITE_FIXED to channel 1 in flight,
        channels 0 to 2 dumping, channel 3 stopped). ``test=clock_cut`` (a
        pulse between two core edges with records held in the buffer, every
-       channel stopped). ``test=test_mode`` (a pulse in test mode with responses held in the
-       buffer).
+       channel stopped). ``test=test_mode`` (a pulse in test mode with
+       responses held in the buffer, and a STOP and START in test mode that
+       must leave channel 1 in RESTARTING, with error 3 on access and no
+       started event, until the next pulse).
      - ``test=reset_global`` presents a READ of ID and MIN_IDLE before the
        release, which is taken at the first edge with ``tready`` high.
-       Nothing tests a channel access or a sample in the first cycle after a
-       channel leaves reset.
+       ``test=reset_alone`` holds a channel READ on the port while a clock
+       that stayed stopped through ``rst_n`` returns.
    * - clk_core alone in reset while clk_adcN run
-     - missing
-     - missing
+     - ``test=reset_alone`` holds clk_core stopped while ``rst_n`` rises,
+       with valid pairs on every channel. ``s_axis_cmd_tready``,
+       ``m_axis_meas_tvalid`` and ``chan_idle`` must stay low, every channel
+       must be in RUN at the first CHAN_STATE read, and each channel's first
+       dump must match the model that counted the pairs taken before the
+       core came out of reset.
+     - ``test=reset_alone`` presents a READ of ID and MIN_IDLE before the
+       core clock returns. Its header must move at exactly the fourth core
+       edge, and both values must be right.
    * - clk_adcN slice and partition held in reset by a stopped clock
-     - ``test=clock_cut``, but every channel is stopped at the time, so no
-       other channel carries traffic. A READ to a channel still without its
-       clock gets error 3.
-     - missing. The run polls CHAN_STATE every 200 ns until RUN.
+     - ``test=clock_cut``, with every channel stopped at the time. A READ
+       to a channel still without its clock gets error 3.
+       ``test=reset_alone`` pulses ``rst_n`` with one clock stopped, a
+       WRITE_FIXED in flight and the other channels dumping. The stopped
+       channel must stay in RESTARTING with ``chan_idle`` low and refuse a
+       READ and a WRITE with error 3 while the other channels are set up
+       again, started and checked against the model. When its clock returns
+       it is configured, started and checked against the model as well.
+     - ``test=reset_alone`` holds a READ of CTRL to CODE_AID on the port
+       from before the clock returns. ``test=clock_cut`` polls CHAN_STATE
+       every 200 ns until RUN.
    * - Channel reset through the run bit
      - ``test=stop_restart``, ``test=reset_channel``, ``test=stop_cases``,
        ``test=restart_late`` and ``test=clock_cut``, with the other channels
-       dumping.
-     - missing. ``test=reset_channel`` retries a READ until the channel takes
-       it and checks that this is not before 16 cycles of the returned clock.
-       Each retry waits for its error record, so the READ that is taken can
-       land up to one round trip after the channel leaves RESTARTING.
+       dumping. ``test=reset_alone`` keeps the clock running with valid
+       pairs while ``chan_idle`` is high.
+     - ``test=reset_alone`` holds a READ of CTRL to CODE_AID on the port
+       through the restart. ``test=reset_channel`` retries a READ until the
+       channel takes it and checks that this is not before 16 cycles of the
+       returned clock. Each retry waits for its error record, so the READ
+       that is taken can land up to one round trip after the channel leaves
+       RESTARTING.
 
-These tests are missing:
+A READ held on the port is taken again each time the parser is back for a
+header, which is every second core cycle at best. Every take before the
+first answer must get error 3 and none after it. The answer must come from a
+take after the first core edge that follows ``stat_running``, and the last
+refusal must come no more than 8 core edges after that edge, because the
+specification gives this delay only as a few core cycles. The runs measure 3
+or 4 edges, depending on where the takes fall, so not every run has a take
+in the first cycle out of RESTARTING. The answer must hold
+the registers as written (after a restart, with CODE_AID equal to the aid of
+the START) or at their reset values (after ``rst_n``).
 
-#. clk_core held in reset across the ``rst_n`` release (clock stopped) while
-   the clk_adcN run with valid samples, then a command in the first cycle
-   after the core reset ends.
-#. ``rst_n`` released with one clk_adcN stopped while the other channels
-   carry dumps and commands.
-#. A channel register access whose header is taken in the first cycle that
-   CHAN_STATE leaves RESTARTING, after a restart and after ``rst_n``.
-#. Valid samples driven into a channel in reset (global, channel, and the
-   16-cycle hold) and in the cycle that ``stat_running`` rises, with the pair
-   number checked from the first pair captured. Every run holds the valid
-   low from ``chan_idle`` rising, and while ``rst_n`` is low, until 8
-   clk_adc cycles after the started event.
+``test=reset_alone`` drives valid pairs into a channel in three resets:
+``rst_n`` with clk_core stopped, the channel reset with the clock running
+while ``chan_idle`` is high, and the synchronizer and 16-cycle hold of a
+returned clock, after a restart and after ``rst_n``. The bench counts clk_adcN
+edges from the release and starts the model with the pair captured at the
+19th edge, and 40 more valid pairs follow before the valid is held low until
+8 clk_adc cycles after the started event. ``rst_n`` rises at least 0.5 ns from
+every clk_adcN edge, and a returned clock comes back only after
+``chan_rst_n`` has risen, so the count is never in doubt. A pair captured one
+edge early or late shows as a first tag one off the model's. Every other run
+holds the valid low from ``chan_idle`` rising, and while ``rst_n`` is low,
+until 8 clk_adc cycles after the started event.
 
 Three of the six mutants that survive in run ``signoff-top-4`` sit in this
 reset logic: a FIFO pointer synchronizer stage without its reset, the first
