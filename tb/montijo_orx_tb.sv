@@ -2052,7 +2052,7 @@ module montijo_orx_tb;
 
     gap_rate = 64;
 
-    // CORE HELD IN RESET ACROSS THE RELEASE
+    // core held in reset across the release
     // The channels leave reset on their own clocks and count valid pairs,
     // which the models get once they exist.
     @(negedge clk_core);
@@ -2106,7 +2106,7 @@ module montijo_orx_tb;
       wait_dumps(index, 1);
     check_first_tags(4'hF, "core reset alone");
 
-    // CHANNEL RESET WITH VALID PAIRS, READ AT THE RESTART
+    // channel reset with valid pairs, READ at the restart
     // The clock runs while chan_idle is high and stops 30 core cycles before
     // the restart, so that its first edge after the return is edge 1.
     chan = $urandom_range(3);
@@ -2137,7 +2137,7 @@ module montijo_orx_tb;
     check_first_tags(4'(1 << chan), "restart with valid pairs in reset");
     adc_late_stop[chan] = 0.0;
 
-    // RST_N WITH ONE CLOCK STOPPED
+    // rst_n with one clock stopped
     other = (chan + 1 + $urandom_range(2)) % 4;
     running = ~4'(1 << other);
     seq_return_delay[other] = 1.0e9;
