@@ -929,13 +929,13 @@ module montijo_orx_tb;
     got = assembly[chan];
     tag = got[0][31:0];
     time_tag = got[1][47:0];
-    if (dumps_since_resume[chan] == 0) begin
-      first_tag[chan] = tag;
-      first_model_tag[chan] = (models[chan].dumps.size() > 0) ? models[chan].dumps[0].tag : 32'hFFFF_FFFF;
-    end
     if (!resumed[chan]) begin
       fail($sformatf("channel %0d: dump with tag %0d while not started", chan, tag));
       return;
+    end
+    if (dumps_since_resume[chan] == 0) begin
+      first_tag[chan] = tag;
+      first_model_tag[chan] = (models[chan].dumps.size() > 0) ? models[chan].dumps[0].tag : 32'hFFFF_FFFF;
     end
 
     // model dump with this tag, earlier ones were discarded
