@@ -80,7 +80,8 @@
    "+test=stop_cases",
    "+test=restart_late",
    "+test=clock_cut",
-   "+test=test_mode"
+   "+test=test_mode",
+   "+test=reset_alone"
   ]
  },
  "spec": "doc/specification.rst",

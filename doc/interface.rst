@@ -847,9 +847,9 @@ partition. Each reset acting alone does this:
    * - Channel reset through the run bit
      - The run bit clears in the core cycle after the formatter takes the
        stop marker, or when a STOP cancels a restart, and ``chan_rst_n``
-       falls at once. The
-       partition except its configuration port, the slice's start and stop
-       synchronizers and the FIFO's write side are reset. The FIFO's read
+       falls at once. The partition except its configuration port, the
+       slice's start and stop synchronizers and the FIFO's write side are
+       reset. The FIFO's read
        side and the time-tag queue are cleared in clk_core. The
        configuration registers, CODE_ADDR, BIN_ADDR, the RAMs, both halves
        of the handshake, the other channels and the top are not touched.
@@ -965,8 +965,8 @@ take after the first core edge that follows ``stat_running``, and the last
 refusal must come no more than 8 core edges after that edge, because the
 specification gives this delay only as a few core cycles. The runs measure 3
 or 4 edges, depending on where the takes fall, so not every run has a take
-in the first cycle out of RESTARTING. The answer must hold
-the registers as written (after a restart, with CODE_AID equal to the aid of
+in the first cycle out of RESTARTING. The answer must hold the registers as
+written (after a restart, with CODE_AID equal to the aid of
 the START) or at their reset values (after ``rst_n``).
 
 ``test=reset_alone`` drives valid pairs into a channel in three resets:
