@@ -26,3 +26,21 @@ scan-shift-bad: $(BUILD)/$(PARTITION)/place.odb
 	! $(CHECK_ENV) LEVELS=$(PARTITION) NAME=scan_shift_swap EDIT=tests/cases/orx_channel_scan_swap.tcl \
 	  tclsh scripts/scan_shift.tcl
 	grep -q "scan flops are on a chain" $(BUILD)/checks/scan_shift_swap.txt
+
+# STRICT ANTENNA CHECK
+# The kit's antenna deck, edited so that a diffusion counts only on the layers
+# at and above the one that joins it, run on the top's GDS. A top wire into a
+# partition gate, or a partition output into a top gate, shows up here and
+# nowhere else, because the partition's abstract carries no antenna data.
+BUILD ?= build
+ANTENNA_GDS ?= $(BUILD)/montijo_orx/final.gds
+ANTENNA_TOP_CELL ?= montijo_orx
+ANTENNA_NAME ?= antenna_strict
+ANTENNA_ALLOWED ?= 220
+ANTENNA_TIMEOUT ?= 10800
+
+.PHONY: check-antenna-strict
+
+check-antenna-strict:
+	$(CHECK_ENV) python3 scripts/antenna_strict.py --gds $(ANTENNA_GDS) --top $(ANTENNA_TOP_CELL) \
+	  --out-dir $(BUILD)/checks --name $(ANTENNA_NAME) --allowed $(ANTENNA_ALLOWED) --timeout $(ANTENNA_TIMEOUT)
