@@ -33,14 +33,24 @@ scan-shift-bad: $(BUILD)/$(PARTITION)/place.odb
 # partition gate, or a partition output into a top gate, shows up here and
 # nowhere else, because the partition's abstract carries no antenna data.
 BUILD ?= build
+PYTHON_EXE ?= python3
 ANTENNA_GDS ?= $(BUILD)/montijo_orx/final.gds
 ANTENNA_TOP_CELL ?= montijo_orx
 ANTENNA_NAME ?= antenna_strict
 ANTENNA_ALLOWED ?= 220
 ANTENNA_TIMEOUT ?= 10800
 
-.PHONY: check-antenna-strict
+.PHONY: check-antenna-strict check-antenna-strict-bad
 
 check-antenna-strict:
 	$(CHECK_ENV) python3 scripts/antenna_strict.py --gds $(ANTENNA_GDS) --top $(ANTENNA_TOP_CELL) \
 	  --out-dir $(BUILD)/checks --name $(ANTENNA_NAME) --allowed $(ANTENNA_ALLOWED) --timeout $(ANTENNA_TIMEOUT)
+
+# The check must flag a single gate on a long Metal1 wire that has no diode
+check-antenna-strict-bad:
+	@mkdir -p $(BUILD)/checks
+	$(PYTHON_EXE) tests/cases/antenna_long_wire.py $(BUILD)/checks/antenna_long_wire.gds
+	! $(CHECK_ENV) python3 scripts/antenna_strict.py --gds $(BUILD)/checks/antenna_long_wire.gds \
+	  --top antenna_long_wire --out-dir $(BUILD)/checks --name antenna_strict_bad --timeout 600
+	grep -q "^FAIL Ant.b_Metal1 ratio 616.4 > 220.0 at 0.40,0.25 in antenna_long_wire" \
+	  $(BUILD)/checks/antenna_strict_bad.txt
