@@ -46,7 +46,9 @@ check-antenna-strict:
 	$(CHECK_ENV) python3 scripts/antenna_strict.py --gds $(ANTENNA_GDS) --top $(ANTENNA_TOP_CELL) \
 	  --out-dir $(BUILD)/checks --name $(ANTENNA_NAME) --allowed $(ANTENNA_ALLOWED) --timeout $(ANTENNA_TIMEOUT)
 
-# The check must flag a single gate on a long Metal1 wire that has no diode
+# The check must flag a single gate on a long Metal1 wire that has no diode,
+# and the same gate when a drain joins the wire on Metal2 only, which the kit
+# deck passes
 check-antenna-strict-bad:
 	@mkdir -p $(BUILD)/checks
 	$(PYTHON_EXE) tests/cases/antenna_long_wire.py $(BUILD)/checks/antenna_long_wire.gds
@@ -54,3 +56,8 @@ check-antenna-strict-bad:
 	  --top antenna_long_wire --out-dir $(BUILD)/checks --name antenna_strict_bad --timeout 600
 	grep -q "^FAIL Ant.b_Metal1 ratio 616.4 > 220.0 at 0.40,0.25 in antenna_long_wire" \
 	  $(BUILD)/checks/antenna_strict_bad.txt
+	$(PYTHON_EXE) tests/cases/antenna_long_wire.py --metal2-driver $(BUILD)/checks/antenna_metal2_driver.gds
+	! $(CHECK_ENV) python3 scripts/antenna_strict.py --gds $(BUILD)/checks/antenna_metal2_driver.gds \
+	  --top antenna_long_wire --out-dir $(BUILD)/checks --name antenna_strict_bad_driver --timeout 600
+	grep -q "^FAIL Ant.b_Metal1 ratio 616.4 > 220.0 at 0.40,0.25 in antenna_long_wire" \
+	  $(BUILD)/checks/antenna_strict_bad_driver.txt

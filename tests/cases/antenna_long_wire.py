@@ -26,10 +26,15 @@ def kit_layers(names):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: antenna_long_wire.py OUT.gds")
+    arguments = sys.argv[1:]
+    driver = "--metal2-driver" in arguments
+    if driver:
+        arguments.remove("--metal2-driver")
+    if len(arguments) != 1:
+        sys.exit("usage: antenna_long_wire.py [--metal2-driver] OUT.gds")
 
-    names = ["Activ.drawing", "GatPoly.drawing", "Cont.drawing", "Metal1.drawing"]
+    names = ["Activ.drawing", "GatPoly.drawing", "Cont.drawing", "Metal1.drawing",
+             "Via1.drawing", "Metal2.drawing"]
     sources = kit_layers(names)
     layout = db.Layout()
     layout.dbu = 0.001
@@ -53,8 +58,23 @@ def main():
     # LONG WIRE
     box("Metal1.drawing", 0.53, 0.85, 0.53 + WIRE_LENGTH, 1.05)
 
-    layout.write(sys.argv[1])
-    print("wrote %s (top cell %s, Metal1 wire %.1f um)" % (sys.argv[1], TOP, WIRE_LENGTH))
+    # DRIVER JOINED ON METAL2
+    # A drain at the far end of the wire, reached through Metal2 only. The kit
+    # deck takes it as the net's diode and passes the gate, while the strict
+    # deck still counts the Metal1 that was etched before Metal2 joined it.
+    if driver:
+        end = 0.53 + WIRE_LENGTH
+        drain = end + 5.0
+        box("Activ.drawing", drain, 0.0, drain + 1.0, 1.0)
+        box("Cont.drawing", drain + 0.42, 0.42, drain + 0.58, 0.58)
+        box("Metal1.drawing", drain + 0.37, 0.37, drain + 0.63, 0.63)
+        box("Via1.drawing", drain + 0.405, 0.405, drain + 0.595, 0.595)
+        box("Via1.drawing", end - 0.53, 0.855, end - 0.34, 1.045)
+        box("Metal2.drawing", end - 0.58, 0.35, drain + 0.65, 1.1)
+
+    layout.write(arguments[0])
+    print("wrote %s (top cell %s, Metal1 wire %.1f um%s)"
+          % (arguments[0], TOP, WIRE_LENGTH, ", drain joined on Metal2" if driver else ""))
 
 
 main()
