@@ -33,6 +33,10 @@ for via, prop in zip(VIAS, VIA_RATIOS):
     RATIO_OF["Ant.f_" + via] = prop
 RULES = ["Ant.a", "Ant.c", "Ant.g", "Ant.h", "Ant.i"] + sorted(RATIO_OF)
 
+# Ratio that each layer adds on its own
+LAYER_RATIOS = [("M1", "m1_ratio"), ("M2", "m2_ratio"), ("M3", "m3_ratio"), ("M4", "m4_ratio"),
+                ("M5", "m5_ratio"), ("TM1", "tm1_ratio"), ("TM2", "tm2_ratio")]
+
 SHAPE_VALUE = re.compile(r"^(polygon|box|edge|edge-pair|path|text): \((.*)\)$")
 TAGGED_VALUE = re.compile(r"^\[#(\w+)\] float: (\S+)$")
 LIMIT = re.compile(r"(?:=|:)\s*(\d+(?:\.\d+)?)\.?\s*$")
@@ -211,6 +215,9 @@ def read_report(report, top):
             "top": to_top(cell, centre),
             "ratio": properties.get(prop) if prop else None,
             "gate_key": (cell, tuple(points)),
+            "layers": [(label, properties.get(name, 0.0)) for label, name in LAYER_RATIOS],
+            "net_key": (cell, tuple(sorted((name, round(value, 6)) for name, value in properties.items()
+                                           if name.endswith("_ratio") and name != "has_diode"))),
         })
     return limits, markers
 
@@ -243,7 +250,7 @@ def summarize(limits, markers, top, allowed):
                 marker["category"], marker["ratio"], marker["allowed"], where(marker, top)))
 
     gates = {marker["gate_key"] for marker in markers}
-    lines.append("markers %d on %d gate%s" % (len(markers), len(gates), "" if len(gates) == 1 else "s"))
+    lines.append("markers %d on %d gate shape%s" % (len(markers), len(gates), "" if len(gates) == 1 else "s"))
     if markers:
         lines.append("")
         lines.append("%-18s %7s %8s %8s %8s  %s" % ("category", "markers", "limit", "allowed", "worst", "location of worst"))
@@ -264,6 +271,22 @@ def summarize(limits, markers, top, allowed):
         worst = max(metal, key=lambda marker: marker["ratio"])
         lines.append("")
         lines.append("worst metal ratio %.1f (%s) at %s" % (worst["ratio"], worst["category"], where(worst, top)))
+    # Gate shapes in one cell with equal ratios on every layer are taken as
+    # one net, because the report names no nets
+    nets = {}
+    for marker in metal:
+        nets.setdefault(marker["net_key"], []).append(marker)
+    if nets:
+        lines.append("")
+        lines.append("%d net%s over the kit limit on a metal rule" % (len(nets), "" if len(nets) == 1 else "s"))
+        lines.append("%8s  %-10s %6s  %-40s %s" % ("worst", "from", "shapes", "ratio added by layer", "location"))
+    for group in sorted(nets.values(), key=lambda group: -max(marker["ratio"] for marker in group)):
+        worst = max(group, key=lambda marker: marker["ratio"])
+        first = min(group, key=lambda marker: RULES.index(marker["category"]))
+        shapes = len({marker["gate_key"] for marker in group})
+        added = ", ".join("%s %.1f" % (label, value) for label, value in worst["layers"] if value > 0)
+        lines.append("%8.1f  %-10s %6d  %-40s %s" % (
+            worst["ratio"], first["category"].split("_", 1)[1], shapes, added, where(worst, top)))
     standing = [marker for marker in markers if marker["ratio"] is not None and marker["ratio"] <= marker["allowed"]]
     if standing:
         lines.append("%d markers stand within the allowed ratio" % len(standing))
