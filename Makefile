@@ -235,7 +235,7 @@ signoff: final
 
 signoff-scripts: flat-timing flat-timing-bad utilization utilization-bad ir-levels ir-levels-bad \
   xcheck xcheck-bad scan-shift scan-shift-bad check-diodes check-diodes-bad check-liberty check-liberty-bad \
-  handoff-manifest-bad reset-timing-bad
+  handoff-manifest-bad reset-timing-bad check-antenna-strict check-antenna-strict-bad
 
 # TESTS AND CI
 test: $(foreach level,$(LEVELS),test-$(level)) test-unit
