@@ -327,9 +327,9 @@ measurement buffer over the east region).
      -
      - 68.9% east region (final)
    * - :doc:`signoff-partition-6`
-     - 144ff38
+     - 144ff38, 916d00f
      - orx_channel
-     - sign-off on the layout of signoff-partition-5 (SIGNOFF PASS, 30 checks)
+     - sign-off on the layout of signoff-partition-5, twice (SIGNOFF PASS, 30 checks)
      - +0.266 (sign-off)
      - 0.000
      - +0.056 (sign-off)

@@ -26,3 +26,21 @@ runs on the RTL and gate-level simulation its 22 runs.
 The run counts the main bench and the partition's own bench together for
 mutants. A release counts the main bench alone, which catches 25 of 30 on
 this draw (``release-mutants orx_channel`` in ``signoff/pending``).
+
+Run again with the reset tests
+------------------------------
+
+At commit 916d00f the bench gained ``test=reset_alone`` (twelve runs), and
+the partition's configuration runs it too. ``signoff run
+signoff/orx_channel.toml`` ran whole once more on the same layout, in 43
+minutes beside the top's detailed route:
+
+::
+
+    SIGNOFF PASS orx_channel: 30 passed; not applicable: frozen, rebuilt,
+    levels, faults
+
+All twelve runs pass on the RTL, and on the synthesized and final netlists
+from three random starts and from all ones (48 gate-level runs per netlist).
+Coverage (98.37% / 97.58%), mutants (27 of 30, 19 of 20) and the timing
+figures are unchanged.
