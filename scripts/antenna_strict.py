@@ -310,7 +310,8 @@ def main():
     args = parser.parse_args()
 
     os.makedirs(args.out_dir, exist_ok=True)
-    base = os.path.join(args.out_dir, args.name)
+    # The deck opens its report beside the GDS unless the path is absolute
+    base = os.path.join(os.path.abspath(args.out_dir), args.name)
     summary_path = base + ".txt"
     kit_deck = os.path.join(args.pdk_root, "ihp-sg13g2", "libs.tech", "klayout", "tech", "drc",
                             "rule_decks", "antenna.drc")
