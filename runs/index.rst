@@ -337,6 +337,18 @@ measurement buffer over the east region).
      - 0 (router)
      - 419,723 cells
      - 57.3% (sign-off)
+   * - :doc:`signoff-top-6` (8 threads)
+     - 144ff38
+     - montijo_orx
+     - final, GDS, ECO, sign-off (clocks failed on stale pending rows, slack open)
+     - -0.092 (own), -0.366 (sign-off)
+     - -1.794 (sign-off)
+     - +0.046 (own), +0.066 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     -
+     - 69.0% east region (final)
+
 Areas include the RAMs; the top's area column is left empty because its
 design area counts the partitions. Hold is before any hold repair, which runs
 after the clock tree, except in the clock tree rows. The partition's synthesis

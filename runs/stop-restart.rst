@@ -329,5 +329,60 @@ The log lines are wrapped here. The run prints them only in
 Final netlists
 --------------
 
-This record covers the RTL only. The gate-level runs of both levels (the
-partition and the top) are taken from the next full sign-off run.
+The sign-off tool's gate-level check runs the same bench on each level's
+synthesized and final netlist, from three random starts of every register
+(``+verilator+rand+reset+2`` with seeds 1 to 3) and from all ones. On the
+partition (``signoff-partition-6``, the second run at 916d00f) the final
+netlist of ``orx_channel`` stands in all four channels. On the top
+(``signoff-top-6``, build of 144ff38) the top's final netlist runs with the
+partitions as RTL. Every one of these ``test=stop_restart`` runs passed, with
+0 record mismatches on all channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist, start
+     - ``restart_integrations``
+     - ``stop_restart_cycles``
+   * - both levels, seed 1
+     - 1.327
+     - 19,887
+   * - both levels, seed 2
+     - 1.375
+     - 19,887
+   * - both levels, seed 3
+     - 1.350
+     - 19,887
+   * - both levels, all ones
+     - 1.327
+     - 19,887
+
+At seed 1 on the top's final netlist the stops came in the order 3, 2, 0, 1:
+
+::
+
+    channel 3 STOP taken at 126354.662 ns, clk_adc3 cycle 15163
+    clk_adc3 stopped in its high phase at 127339.112 ns
+    channel 2 STOP taken at 132064.662 ns, clk_adc2 cycle 15848
+    clk_adc2 stopped in its low phase at 132811.642 ns
+    channel 3 START taken at 133714.662 ns
+    channel 2 START taken at 141114.662 ns
+    restart of channel 3: valid after 1.325 integration periods
+    channel 0 STOP taken at 143174.662 ns, clk_adc0 cycle 17182
+    clk_adc0 stopped in its high phase at 144147.545 ns
+    channel 0 START taken right after the stop at 144164.662 ns
+    channel 1 STOP taken at 149284.662 ns, clk_adc1 cycle 17915
+    restart of channel 2: valid after 1.327 integration periods
+    clk_adc1 stopped in its low phase after a runt at 150133.860 ns
+    channel 1 START taken at 154304.662 ns
+    restart of channel 0: valid after 1.316 integration periods
+    restart of channel 1: valid after 1.322 integration periods
+    0 record mismatches on all channels
+
+The time tag of each dump stays 7.2 to 8.4 clk_adc cycles after the capture
+of the pair that it tags, before and after each restart (for example
+``channel 3 tag 690 after the restart ... 7.375 clk_adc cycles later``), so
+the sample-count latency is unchanged by a restart at gate level too. The
+RTL figures above come from commit 62b4537 (19,716 cycles). With the
+registered ``marker_consumed`` (fb31618 and later) the RTL bench gives
+19,887 cycles and 1.327, the figures of the gate-level runs at seed 1.
