@@ -475,25 +475,19 @@ cells are routed again.
 Open points
 -----------
 
-These stand against the top's last routed build (``signoff-top-5``) and are
+These stand against the top's last routed build (``signoff-top-6``) and are
 listed in ``signoff/pending``.
 
-* The formatter's ``source`` register reaches each controller's idle counter
-  in the same clk_core cycle through the marker decode of the word buffer's
-  head and ``marker_consumed``, across the east region (-0.313 ns at
-  sign-off, 68 endpoints). Registering ``marker_consumed`` in the formatter
-  costs one core cycle in the stop sequence and removes the path.
-* The delay cells that put each partition's clock with its slice and the
-  shift taps with the partitions are sized at the clock tree with placement
-  parasitics. Routed, the partitions' registers come 0.35 to 0.45 ns after
-  their slices' (flat skew 0.69 to 0.74 ns on clk_adcN) and clk_scan spreads
-  0.84 ns. They want sizing again in the ECO from the routed arrivals, by
-  swapping delay cells of the ``sg13g2_dlygate4sd`` family.
-* Slices 0 to 2 keep their FIFO registers up to 0.3 ns after their ungated
-  registers, because the search for the ungated root stopped too low; the
-  search is corrected and has not run yet.
-* The request registers under slice 3's request gate see 219.7 ps of clock
-  slew at the typical corner against 150 since that gate takes its clock
-  from an earlier buffer; the routed tree is still to be read.
-* The east region ends at 68.9% with 552 cells of the routed shift hold
-  round and 666 of the func hold repair after the tree.
+* The formatter's pop reaches every slice's word buffer in the same clk_core
+  cycle through the marker decode of the current buffer's head (-0.366 ns
+  at sign-off, 6 endpoints). The placer put the formatter at y = 800 to
+  870 um and slice 0's word buffer at y = 2,020 um. A placement region for
+  the four word buffers and the formatter beside the measurement buffer's
+  pins removes the round trip, since the word buffers' other paths are
+  register to register.
+* The flow's extraction in the ECO read that path 0.6 ns better than
+  sign-off, so the ECO did not repair it. Where the two part is not yet
+  known.
+* clk_scan's flat skew is 0.599 ns against 0.6, so any change to the east
+  region's trees needs the shift taps sized again, as the ECO now does.
+* The east region ends at 69.0% after the hold repairs of both modes.

@@ -216,36 +216,32 @@ the project's flat timing of the final netlists.
      - Run
    * - Insertion, block pin to register, func
      - 4.6 ns
-     - 2.84 ns
-     - flat timing of ``signoff-top-4``
+     - 2.48 to 2.71 ns (clk_adcN), 2.55 ns (clk_core)
+     - flat timing of ``signoff-top-6``
    * - Insertion inside a partition
      - 2.7 ns
-     - 1.80 ns (1.85 ns flat)
-     - ``signoff-partition-4``
+     - 1.81 ns (1.85 ns flat)
+     - ``signoff-partition-6``
    * - Skew inside a partition
      - 0.35 ns
      - 0.29 ns
-     - ``signoff-partition-4``
+     - ``signoff-partition-6``
    * - Skew per domain, clk_adcN
      - 0.6 ns
-     - 0.48 to 0.70 ns (clk_adc1 0.678, clk_adc2 0.701)
-     - flat timing of ``signoff-top-4``
+     - 0.357 to 0.433 ns
+     - flat timing of ``signoff-top-6``
    * - Skew per domain, clk_core
      - 0.6 ns
-     - 1.218 ns
-     - flat timing of ``signoff-top-4``
+     - 0.490 ns
+     - flat timing of ``signoff-top-6``
    * - clk_scan, insertion and skew in shift
      - 4.6 ns, 0.6 ns
-     - 5.021 ns, 1.616 ns (0.696 ns fast)
-     - flat timing of ``signoff-top-4``
-   * - Clock slew at registers, typical
-     - 150 ps
-     - 202.6 ps top, 81 ps partition
-     - ``signoff-top-4``, ``signoff-partition-4``
+     - 3.893 ns, 0.599 ns (0.288 ns fast)
+     - flat timing of ``signoff-top-6``
 
-The run records give the worst insertion over the block, not a figure per
-clock. Per-clock insertion and the fast-corner figures in func are not yet
-recorded.
+At the fast corner every domain is tighter: skew 0.14 to 0.22 ns in func
+and 0.29 ns on clk_scan, insertion 1.10 ns on clk_core and 1.73 ns on
+clk_scan (flat timing of ``signoff-top-6``).
 
 ADC clock stop and return
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -594,18 +590,22 @@ leaves out. These points are not covered by sign-off:
 Open items
 ----------
 
-These stand in ``signoff/pending`` against runs ``signoff-top-5`` and
-``signoff-partition-5``:
+These stand in ``signoff/pending`` against runs ``signoff-top-6`` and
+``signoff-partition-6``:
 
-* Setup, func, slow: -0.313 ns over 68 endpoints, from the formatter's
-  source register to the controllers' idle counters across the east region.
-* Clock slew, typical, func and shift: 219.7 ps against 150 at 28 clock pins
-  of slice 3's request registers.
-* Flat timing: setup -0.082 ns on the same path, skew 0.69 to 0.74 ns on
-  clk_adcN and 0.84 ns on clk_scan against 0.6. Insertion is within 4.6 ns
-  (3.07 ns in func, 4.34 ns on clk_scan).
+* Setup, func, slow: -0.366 ns over 6 endpoints, from the formatter's
+  source register through the current word buffer's head to slice 0's word
+  buffer count, across the east region. Flat timing shows the same path at
+  -0.092 ns with the flow's extraction.
 * Antennas across the partition edge, which sign-off cannot see (above).
+  The diode check and the strict antenna deck stand in.
+* The partition's mutant bar when the main bench alone counts (83.3%
+  against 85%).
+* A channel access exactly in the first cycle out of RESTARTING is bounded
+  to 8 core edges, because the specification gives that delay only as a few
+  core cycles.
 
-One more item is open outside ``signoff/pending``: the missing reset tests
-listed in :doc:`interface`. The planned fixes for the timing items are in
-:doc:`floorplan` (Open points).
+Every flat clock figure is within its limit on ``signoff-top-6``: skew 0.36
+to 0.43 ns on clk_adcN, 0.49 ns on clk_core and 0.599 ns on clk_scan,
+insertion 2.71 ns in func and 3.89 ns on clk_scan. The planned fix for the
+setup path is in :doc:`floorplan` (Open points).
