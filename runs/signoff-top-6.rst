@@ -112,9 +112,28 @@ Own checks on this build
 ``make scan-shift`` (25 chains), ``make xcheck``, ``make utilization``
 (channels 22.68 um), ``make check-diodes`` (75 inputs), ``make
 check-liberty`` and ``make ir-levels`` pass. The reset timing record
-(:doc:`reset-timing`) is regenerated from this flat timing. The strict
-antenna check on this GDS was still running when this record was written;
-its first attempt stopped on a relative report path, which is fixed.
+(:doc:`reset-timing`) is regenerated from this flat timing. ``make
+check-antenna-strict`` on this GDS passes after 1,308 s. Its first attempt
+stopped on a relative report path, which is fixed (d7240c9):
+
+::
+
+    markers 10 on 2 gate shapes
+    worst metal ratio 204.8 (Ant.b_Metal3) at 1378.76,478.08 in orx_channel
+    1 net over the kit limit on a metal rule
+    10 markers stand within the allowed ratio
+    PASSED
+
+The one net lies inside the partition, at a RAM address pin, and no marker
+lies on a net that crosses the partition edge.
+
+At the clock tree, before routing, the flat timing on placement parasitics
+(``flat_timing.tcl`` on the tree's netlist with the partition's final views)
+already put every domain within 0.6 ns: clk_adcN 0.364 to 0.479 ns, clk_core
+0.471 ns, clk_scan 0.575 ns. Its hold miss of -0.157 ns at the slow corner
+sat on the sample port paths into the partitions, whose clock delays the ECO
+then shortened by 0.29 to 0.37 ns; routed, flat hold is +0.110 ns at the
+slow corner.
 
 Next fix
 --------
