@@ -62,7 +62,7 @@ $(BUILD)/$(1)/floorplan.hash: $(BUILD)/$(1)/synth.v flow/lib/load.tcl flow/lib/f
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.hash
 	$(call STAGE_ENV,$(1)) $(call openroad_level,$(1)) -log $(BUILD)/$(1)/floorplan.log flow/lib/floorplan.tcl
 
-$(BUILD)/$(1)/place.hash: $(BUILD)/$(1)/floorplan.odb flow/lib/load.tcl flow/$(1)/setup.tcl flow/lib/place.tcl flow/lib/input_diodes.tcl flow/lib/scan.tcl flow/lib/report.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
+$(BUILD)/$(1)/place.hash: $(BUILD)/$(1)/floorplan.odb flow/lib/load.tcl flow/$(1)/setup.tcl flow/lib/place.tcl $(wildcard flow/$(1)/preplace.tcl) flow/lib/input_diodes.tcl flow/lib/scan.tcl flow/lib/report.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
 	$$(hash_inputs)
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.hash
@@ -75,7 +75,7 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash
 	$(call STAGE_ENV,$(1)) $(call openroad_level,$(1)) -log $(BUILD)/$(1)/cts.log flow/lib/cts.tcl
 	$(if $(4),$(call STAGE_ENV,$(1)) $(call openroad_level,$(1)) -log $(BUILD)/$(1)/cts_hold_mode.log flow/lib/hold_mode.tcl)
 
-$(BUILD)/$(1)/grt.hash: $(BUILD)/$(1)/cts.odb flow/lib/load.tcl flow/$(1)/setup.tcl flow/lib/grt.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
+$(BUILD)/$(1)/grt.hash: $(BUILD)/$(1)/cts.odb flow/lib/load.tcl flow/$(1)/setup.tcl flow/lib/grt.tcl flow/lib/block_diodes.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
 	$$(hash_inputs)
 
 $(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/grt.hash
@@ -88,7 +88,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash
 	$(call STAGE_ENV,$(1)) $(call openroad_level,$(1)) -log $(BUILD)/$(1)/route.log flow/lib/route.tcl
 
 # Two rounds on the routed database: the functional constraints, then hold in shift
-$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/route.odb flow/lib/load.tcl flow/$(1)/setup.tcl flow/lib/eco.tcl flow/lib/extract.tcl \
+$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/route.odb flow/lib/load.tcl flow/$(1)/setup.tcl flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/cut_resistance.tcl \
     flow/lib/clock_balance.tcl $(wildcard flow/$(1)/eco_clock.tcl) constraints/$(1)_func.sdc constraints/$(1)_shift.sdc constraints/orx_electrical.sdc $(2) FORCE
 	$$(hash_inputs)
 
@@ -96,7 +96,7 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
 	$(call STAGE_ENV,$(1)) ECO_MODE=func $(call openroad_level,$(1)) -log $(BUILD)/$(1)/eco_func.log flow/lib/eco.tcl
 	$(call STAGE_ENV,$(1)) ECO_MODE=shift $(call openroad_level,$(1)) -log $(BUILD)/$(1)/eco.log flow/lib/eco.tcl
 
-$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/eco.odb flow/lib/load.tcl flow/$(1)/setup.tcl flow/lib/final.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
+$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/eco.odb flow/lib/load.tcl flow/$(1)/setup.tcl flow/lib/final.tcl flow/lib/cut_resistance.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
 	$$(hash_inputs)
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.hash
@@ -223,13 +223,24 @@ early: $(BUILD)/$(PARTITION)/place.odb $(BUILD)/$(TOP)/synth.v
 	signoff run signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/place.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/synth.v
 
-# Both levels to GDS, the full sign-off run of each (the partition first, as
-# the top's levels check reads its run), then the project's own scripts. A
-# failure does not stop the runs after it; the target fails at the end.
-signoff: final
+# Both levels to GDS, the full sign-off run of each, then the project's own
+# scripts. The partition's run starts once its GDS and views are built, so
+# that with make -j3 it runs while the top is built, and the top's run follows
+# it, as the top's levels check reads the partition's run. Each run's exit
+# status is kept, so that a failure stops no other run; the target fails at
+# the end.
+signoff_status = $(BUILD)/checks/signoff_$(1).status
+$(call signoff_status,$(PARTITION)): $(BUILD)/$(PARTITION)/final.gds $(PARTITION_VIEWS) FORCE
+	@mkdir -p $(@D)
+	signoff run signoff/$(PARTITION).toml; echo $$? > $@
+
+$(call signoff_status,$(TOP)): $(BUILD)/$(TOP)/final.gds $(call signoff_status,$(PARTITION)) FORCE
+	@mkdir -p $(@D)
+	signoff run signoff/$(TOP).toml; echo $$? > $@
+
+signoff: $(foreach level,$(LEVELS),$(call signoff_status,$(level)))
 	status=0; \
-	signoff run signoff/$(PARTITION).toml || status=1; \
-	signoff run signoff/$(TOP).toml || status=1; \
+	for level in $(LEVELS); do test "$$(cat $(BUILD)/checks/signoff_$$level.status)" = 0 || status=1; done; \
 	$(MAKE) --keep-going signoff-scripts || status=1; \
 	exit $$status
 

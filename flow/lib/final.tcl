@@ -17,6 +17,7 @@ save final
 # PARASITICS AND REPORTS
 # The kit's extraction rules hold one process corner, so both timing corners
 # read the same parasitics here; sign-off extracts its own per corner.
+source flow/lib/cut_resistance.tcl
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 write_spef $build/final.spef

@@ -27,6 +27,9 @@ repair_design -slew_margin 30 -cap_margin 15 -max_wire_length $max_wire_um
 # ECO on the routed database cannot be routed again (DRT-1010)
 repair_timing -setup -setup_margin 0.15 -sequence "unbuffer,sizeup,swap" -skip_pin_swap
 repair_timing -hold -hold_margin 0.05
+if {[info exists block_diode_master]} {
+  source flow/lib/block_diodes.tcl
+}
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -4,7 +4,17 @@ open_stage floorplan
 
 # GLOBAL PLACEMENT
 set_routing_layers -signal [join $signal_layers -]
+if {[file exists flow/$level/preplace.tcl]} {
+  source flow/$level/preplace.tcl
+}
 global_placement -density $place_density -timing_driven
+
+# Registers that a level placed are fixed through global placement only
+if {[info exists preplaced]} {
+  foreach inst $preplaced {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # SCAN CHAINS
 stitch_scan_chains

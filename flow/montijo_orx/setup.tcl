@@ -49,6 +49,7 @@ set reset_port_delay {}
 # the four slices to the formatter did not converge with Metal2 at 0.65, and
 # Metal4 at 0.1 still left two overflows there
 set grt_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.05 Metal5 0.1 TopMetal1 0.1}
+set block_diode_master sg13g2_antennanp     ;# beside the gates that the partitions drive
 
 # ROUTING
 set signal_layers {Metal2 TopMetal1}
