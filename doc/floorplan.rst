@@ -201,6 +201,15 @@ Top placement
   (``sg13g2_buf_4``) or holds an input at a constant (a tie cell) is fixed
   in the first free sites of the row beside that pin, so that the pins see
   only a few microns of wire.
+* The registers of the formatter and of the four word buffers (406 flops)
+  are placed by script in rows under the measurement buffer, each in twice
+  its width so that their gates fit between them, and are fixed through
+  global placement only (``flow/montijo_orx/preplace.tcl``). The formatter
+  pops a word buffer's head in the cycle that it decodes it, so this loop
+  stays within about 250 um. Placed by wire length alone, slice 0's word
+  buffer sat beside its FIFO 1,600 um away and the pop crossed the east
+  region three times. The FIFO to word buffer paths are register to
+  register in both directions, so they take the long wires instead.
 * Bands 1 and 2 are the crowded part of the east region, since the buffer
   takes half of their width. The core logic that does not touch the buffer
   (parser registers, time base) may spread into bands 0 and 3.
@@ -465,6 +474,14 @@ its layer values (``capacitance_scale`` in its setup), since its long paths
 across the east region are mostly wire. The partition, which meets timing at
 sign-off with nominal values in its flow, keeps them.
 
+The kit's wire settings write 2 ohms a cut into the database for Via1 to
+Via4, against 20 ohms in the technology LEF, which sign-off extracts with.
+The flow's extraction (ECO and final stage) therefore sets every cut layer
+back to the LEF's resistance first. Without it, the ECO of ``signoff-top-6``
+read the formatter's pop path at +0.195 ns where sign-off read -0.366 ns.
+With it, the flow reads the same layout at -0.51 ns, so it now errs on the
+safe side.
+
 The routed top then gets a scripted ECO (``flow/lib/eco.tcl``). The
 database is extracted in a session of its own, and each corner reads the
 result with its capacitance scaled. Electrical repair, setup repair by
@@ -478,16 +495,11 @@ Open points
 These stand against the top's last routed build (``signoff-top-6``) and are
 listed in ``signoff/pending``.
 
-* The formatter's pop reaches every slice's word buffer in the same clk_core
-  cycle through the marker decode of the current buffer's head (-0.366 ns
-  at sign-off, 6 endpoints). The placer put the formatter at y = 800 to
-  870 um and slice 0's word buffer at y = 2,020 um. A placement region for
-  the four word buffers and the formatter beside the measurement buffer's
-  pins removes the round trip, since the word buffers' other paths are
-  register to register.
-* The flow's extraction in the ECO read that path 0.6 ns better than
-  sign-off, so the ECO did not repair it. Where the two part is not yet
-  known.
+* The formatter's pop reached slice 0's word buffer across the east region
+  (-0.366 ns at sign-off, 6 endpoints). The registers are now placed
+  together under the measurement buffer (above), which moves slice 0's pop
+  from +0.54 to +2.60 ns at placement; the routed figure comes from the
+  release build.
 * clk_scan's flat skew is 0.599 ns against 0.6, so any change to the east
   region's trees needs the shift taps sized again, as the ECO now does.
 * The east region ends at 69.0% after the hold repairs of both modes.

@@ -572,8 +572,12 @@ leaves out. These points are not covered by sign-off:
   most such cases. The partition therefore carries an antenna diode
   (``sg13g2_antennanp``) on the net of every input pin, fixed in the row
   beside the pin at placement, and ``make check-diodes`` checks that every
-  input net has one within 25 um of its pin. This stands in
-  ``signoff/pending`` under ``antenna-partition-edge``.
+  input net has one within 25 um of its pin. On the other side of the edge
+  the top puts a diode beside every top gate that a partition output drives,
+  before global routing (``flow/lib/block_diodes.tcl``, 903 in the run
+  ``formatter-placement``), because the abstract has no driver diffusion
+  either. This stands in ``signoff/pending`` under
+  ``antenna-partition-edge``.
 * Crossings that the configuration lists as "static" or "other" (``test_mode``,
   the configuration access data held across the handshake, the raw resets
   into the partitions, ``rst_n`` in shift) are taken on their stated reason.

@@ -348,6 +348,17 @@ measurement buffer over the east region).
      - 0 (router), 0 (deck)
      -
      - 69.0% east region (final)
+   * - :doc:`formatter-placement` (8 and 4 threads)
+     - e3e2cf8
+     - montijo_orx
+     - placement to global route on the floorplan of signoff-top-6, registers of the formatter and word buffers placed by script
+     - +0.084 (global route, after repair)
+     - 0.000
+     - +0.050 (clock tree)
+     - 0
+     -
+     -
+     -
 
 Areas include the RAMs; the top's area column is left empty because its
 design area counts the partitions. Hold is before any hold repair, which runs
