@@ -359,6 +359,17 @@ measurement buffer over the east region).
      -
      -
      -
+   * - :doc:`release-1.0` (4 and 8 threads)
+     - e3e2cf8
+     - both
+     - clean clone to GDS, sign-off at both levels (partition PASS; top failed clocks, electrical, record and a stale pending row), release runs
+     - +0.266 / +0.355 (sign-off), +0.374 (own)
+     - 0.000
+     - +0.056 / +0.069 (sign-off), +0.049 (own)
+     - 0
+     - 0 (router), 0 (deck)
+     -
+     - 57.3% partition, 69.2% east region (final)
 
 Areas include the RAMs; the top's area column is left empty because its
 design area counts the partitions. Hold is before any hold repair, which runs

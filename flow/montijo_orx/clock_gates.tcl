@@ -22,9 +22,11 @@ update_timing
 # builder gave each leaf buffer of a request gate 5 of them: 221 ps of slew
 # at the typical corner (limit 150) in signoff-top-5. The loads of a leaf
 # buffer are grouped along y within 100 um. The group nearest the buffer
-# stays on it, and every other group gets a buffer of its own at its centre,
-# fed from the leaf buffer through a repeater halfway when it lies more than
-# 300 um away.
+# stays on it if its centre lies within 150 um, and every other group gets a
+# buffer of its own at its centre, fed from the leaf buffer through a
+# repeater halfway when it lies more than 300 um away. In release-1.0 the
+# nearest group of some request leaves lay 450 um from its buffer, with
+# 221 ps at the typical corner.
 proc place_cell {master name x y} {
   set cell [odb::dbInst_create [ord::get_db_block] $master $name]
   $cell setLocation [expr {round($x)}] [expr {round($y)}]
@@ -42,6 +44,7 @@ proc drive_from {cell net name} {
 
 set group_span [expr {100 * $micron}]
 set repeat_distance [expr {300 * $micron}]
+set leaf_reach [expr {150 * $micron}]
 set spread_count 0
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
@@ -82,9 +85,6 @@ foreach net [$block getNets] {
     lappend group $iterm
   }
   lappend groups $group
-  if {[llength $groups] == 1} {
-    continue
-  }
 
   lassign [$leaf getLocation] leaf_x leaf_y
   set centres {}
@@ -100,6 +100,11 @@ foreach net [$block getNets] {
   }
   set distances [lmap centre $centres {expr {abs([lindex $centre 0] - $leaf_x) + abs([lindex $centre 1] - $leaf_y)}}]
   set nearest [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+  if {[lindex $distances $nearest] > $leaf_reach} {
+    set nearest -1
+  } elseif {[llength $groups] == 1} {
+    continue
+  }
   set index -1
   foreach group $groups centre $centres distance $distances {
     if {[incr index] == $nearest} {

@@ -13,25 +13,24 @@ channel and the top's measurement buffer.
 
 <img src="doc/images/montijo_orx_final.png" alt="montijo_orx routed" width="300">
 
-The routed top of run `signoff-top-6` (drawn by `scripts/layout_picture.tcl`):
-four partition strips on the west and the east region with the measurement
-buffer. `doc/images/montijo_orx_final_clocks.png` shows its clock nets alone.
+The routed top of the release build `release-1.0` (drawn by
+`scripts/layout_picture.tcl`): four partition strips on the west and the east
+region with the measurement buffer. `doc/images/montijo_orx_final_clocks.png`
+shows its clock nets alone.
 
 ## Status
 
-The design is **not signed off**. The partition `orx_channel` gives
-**SIGNOFF PASS** (run `signoff-partition-6`, 30 checks, at commits 144ff38
-and 916d00f on the layout built at f9a8e39). The top `montijo_orx` (run
-`signoff-top-6`, built with the flow of 144ff38, judged at 1b0a0d3) passes 29
-checks and misses setup at the slow corner by 0.366 ns at 6 endpoints, on the
-formatter's pop to the word buffers across the east region (open on its
-pending row). Its clocks check failed only on two pending rows for a slew miss
-that the build fixed (118.1 ps against 150); with the rows removed,
-`signoff run --only clocks` on the same database passes. DRC, LVS, antenna,
-grid, IR drop, electrical limits, hold, port skew, crossings, bench, coverage,
-mutants, gate-level simulation, levels and goals pass. Flat timing across the
-levels meets every clock limit and misses only setup, on the same path. Each
-miss stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**. In the release build `release-1.0`
+(`make -j 3 signoff` on a clean clone of commit e3e2cf8) the partition
+`orx_channel` gives **SIGNOFF PASS** (29 checks), and the top `montijo_orx`
+passes 27 checks and fails four. Setup is met at the slow corner (+0.355 ns);
+the slack check failed only on its pending row, which is now removed. The
+clocks check fails on clock slew at the typical corner (221.2 ps against 150
+on 28 request registers), electrical on fanout (three ECO buffers at 16
+against 8), and record on figures that moved (recorded again since). The
+project's flat timing fails on skew (0.622 ns on clk_adc1, 0.657 ns on
+clk_core, 0.769 ns on clk_scan, against 0.6); every other project check
+passes. Each miss stands in `signoff/pending` with its figure and cause.
 
 | Level | Die (um) | Core (um) |
 |---|---|---|
@@ -40,65 +39,64 @@ miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
-Figures come from the runs named, at the commit whose flow built them
-(`runs/index.rst` has the table of runs and a record of each run that decided
-something). Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and the
-specification's uncertainty, hold at the fast corner (1.32 V, -40 C).
-Sign-off figures are the `signoff` command's own. Flat figures are
-`make flat-timing`'s, on both levels' final netlists with the flow's SPEF at
-nominal capacitance.
+Figures come from the release build `release-1.0` at commit e3e2cf8 unless
+the row says otherwise (`runs/index.rst` has the table of runs and a record
+of each run that decided something). Slack is at the slow corner (1.08 V,
+125 C) with 5% OCV and the specification's uncertainty, hold at the fast
+corner (1.32 V, -40 C). Sign-off figures are the `signoff` command's own.
+Flat figures are `make flat-timing`'s, on both levels' final netlists with
+the flow's SPEF.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Samples accepted per sample cycle | 2.0 | 2.0 | `signoff-top-6`, 144ff38 |
-| Correlations per integration dump | 24 to 40 | 24 | `signoff-top-6`, 144ff38 |
-| Restart to first valid measurement | 2 integrations | 1.327 (RTL), 1.316 to 1.375 at gate level | `signoff-top-6`, 144ff38 |
-| Stop/restart run length | under 100,000 cycles | 19,887 | `signoff-top-6`, 144ff38 |
-| Line and branch coverage, partition | 90% each | 98.4% / 97.6% | `signoff-partition-6`, 916d00f |
-| Line and branch coverage, top | 90% each | 96.3% / 92.5% | `signoff-top-6`, 144ff38 |
-| Mutants caught, all / control | 85% / 70% | 90% / 95% (partition, both benches), 93.3% / 85% (top) | `signoff-partition-6`, 916d00f; `signoff-top-6`, 144ff38 |
-| Mutants caught by the main bench alone (the release count), partition | 85% / 70% | **83.3%** / 95% | `runs/mutants.rst`, e7223ec |
-| Partition setup, hold | >= 0 | +0.266 / +0.056 ns | `signoff-partition-6`, 916d00f |
-| Partition recovery, removal (both modes) | >= 0 | +2.805 / +0.237 ns | `signoff-partition-5`, f9a8e39 |
-| Insertion delay inside the partition | 2.7 ns | 1.81 ns (sign-off), 1.85 ns (flat) | `signoff-partition-6`, 916d00f; flat on `signoff-top-6`, 144ff38 |
-| Skew inside the partition | 0.35 ns planned | 0.29 ns | `signoff-partition-6`, 916d00f |
-| Partition DRC, LVS | clean | clean | `signoff-partition-6`, 916d00f |
-| Top setup, slow | >= 0 | **-0.366 ns** (6 endpoints) | `signoff-top-6`, 144ff38 |
-| Top hold, both modes | >= 0 | +0.066 ns (fast) | `signoff-top-6`, 144ff38 |
-| Setup across the hierarchy | >= 0 | **-0.092 ns** | flat on `signoff-top-6`, 144ff38 |
-| Hold across the hierarchy | >= 0 | +0.046 ns (func, fast), +0.046 ns (shift, fast) | flat on `signoff-top-6`, 144ff38 |
-| Recovery, removal across the hierarchy | >= 0 | +0.898 / +0.304 ns | flat on `signoff-top-6`, 144ff38 |
-| Reset release within one cycle (slow), removal (fast), every tree | >= 0 | +2.975 / +0.304 ns | `runs/reset-timing.rst`, flat on `signoff-top-6`, 144ff38 |
-| Insertion from block pin to flop | 4.6 ns | 2.71 ns (func), 3.89 ns (clk_scan, shift) | flat on `signoff-top-6`, 144ff38 |
-| Skew per domain | 0.6 ns | 0.36 to 0.43 ns (clk_adcN), 0.49 ns (clk_core), 0.599 ns (clk_scan) | flat on `signoff-top-6`, 144ff38 |
-| Port skew at port registers (sign-off) | sign-off's bar | met (0.340 ns worst) | `signoff-top-6`, 144ff38 |
-| Clock slew at registers (sign-off), typical | 150 ps | 118.1 ps (top), 78.5 ps (partition) | `signoff-top-6`, 144ff38; `signoff-partition-6`, 916d00f |
-| Static IR drop per rail, summed over the levels | 2.5% | 0.325% (VDD), 0.154% (VSS) | `make ir-levels` on `signoff-partition-6`, 916d00f and `signoff-top-6`, 144ff38 |
-| Partition utilization | 53% starting | 53.1% at placement, 57.3% final | placement at fca2616 (runs table); `signoff-partition-6`, 916d00f |
-| Top utilization, east region | 54% starting | 54.1% at placement, 69.0% final | `place-top`, 7067513; `make utilization` on `signoff-top-6`, 144ff38 |
-| Plain channel between partitions | 30 um at most | 22.68 um | `make utilization` on `signoff-top-6`, 144ff38 |
-| Antenna diode on every partition input | every input | 75 of 75 | `make check-diodes` on `signoff-partition-6`, 916d00f |
-| Antennas by the kit deck made strict, top GDS | 200 (220 may stand) | 204.8, one net inside the partition, none across its edge | `make check-antenna-strict` on `signoff-top-6`, 144ff38 |
-| Partition Liberty against its own timing | 30 ps | within 30 ps at every corner | `make check-liberty` on `signoff-partition-6`, 916d00f |
-| Scan shift through every chain, four-state check | pass | pass (25 chains) | `make scan-shift xcheck` on `signoff-top-6`, 144ff38 |
-| Top DRC, LVS | clean | clean | `signoff-top-6`, 144ff38 |
-| Power, `test=workload`, typical | | 14.65 mW a partition, 80.28 mW the top with four | `signoff-partition-6`, 916d00f; `signoff-top-6`, 144ff38 |
+| Samples accepted per sample cycle | 2.0 | 2.0 | `release-1.0`, e3e2cf8 |
+| Correlations per integration dump | 24 to 40 | 24 | `release-1.0`, e3e2cf8 |
+| Restart to first valid measurement | 2 integrations | 1.327 (RTL), 1.327 to 1.375 at gate level | `release-1.0`, e3e2cf8 |
+| Stop/restart run length | under 100,000 cycles | 19,887 (RTL), up to 20,301 at gate level | `release-1.0`, e3e2cf8 |
+| Line and branch coverage, partition | 90% each | 98.4% / 97.6% | `release-1.0`, e3e2cf8 |
+| Line and branch coverage, top | 90% each | 96.3% / 92.5% | `release-1.0`, e3e2cf8 |
+| Mutants caught, all / control | 85% / 70% | 90% / 95% (partition, both benches), 93.3% / 85% (top) | `release-1.0`, e3e2cf8 |
+| Mutants caught by the main bench alone (the release count), partition | 85% / 70% | **83.3%** / 95% | `signoff run --release`, `release-1.0`, e3e2cf8 |
+| Partition setup, hold | >= 0 | +0.266 / +0.056 ns | `release-1.0`, e3e2cf8 |
+| Top setup, slow | >= 0 | +0.355 ns | `release-1.0`, e3e2cf8 |
+| Top hold, both modes | >= 0 | +0.069 ns (fast) | `release-1.0`, e3e2cf8 |
+| Setup, hold across the hierarchy | >= 0 | +0.374 / +0.049 ns | flat on `release-1.0`, e3e2cf8 |
+| Recovery, removal across the hierarchy | >= 0 | +1.646 / +0.273 ns | flat on `release-1.0`, e3e2cf8 |
+| Reset release within one cycle (slow), removal (fast), every tree | >= 0 | +2.975 / +0.273 ns | `runs/reset-timing.rst`, flat on `release-1.0`, e3e2cf8 |
+| Insertion from block pin to flop | 4.6 ns | 2.80 ns (func), 4.06 ns (clk_scan, shift) | flat on `release-1.0`, e3e2cf8 |
+| Insertion delay inside the partition | 2.7 ns | 1.81 ns (sign-off), 1.85 ns (flat) | `release-1.0`, e3e2cf8 |
+| Skew per domain | 0.6 ns | 0.38 ns (clk_adc0, 2, 3), **0.622 ns** (clk_adc1), **0.657 ns** (clk_core), **0.769 ns** (clk_scan) | flat on `release-1.0`, e3e2cf8 |
+| Skew inside the partition | 0.35 ns planned | 0.29 ns | `signoff-partition-6` (same layout) |
+| Port skew at port registers (sign-off) | sign-off's bar | met (0.506 ns worst) | `release-1.0`, e3e2cf8 |
+| Clock slew at registers (sign-off), typical | 150 ps | **221.2 ps** (top, 28 pins), within 150 (partition) | `release-1.0`, e3e2cf8 |
+| Fanout (sign-off) | 8 | **16** on 3 top buffers | `release-1.0`, e3e2cf8 |
+| Static IR drop per rail, summed over the levels | 2.5% | 0.319% (VDD), 0.178% (VSS) | `make ir-levels` on `release-1.0`, e3e2cf8 |
+| Partition utilization | 53% starting | 53.1% at placement, 57.3% final | placement at fca2616 (runs table); `release-1.0`, e3e2cf8 |
+| Top utilization, east region | 54% starting | 54.1% at placement, 69.2% final | `place-top`, 7067513; `make utilization` on `release-1.0`, e3e2cf8 |
+| Plain channel between partitions | 30 um at most | 22.68 um | `make utilization` on `release-1.0`, e3e2cf8 |
+| Antenna diode on every partition input | every input | 75 of 75 | `make check-diodes` on `release-1.0`, e3e2cf8 |
+| Antennas by the kit deck made strict, top GDS | 200 (220 may stand) | 204.8, one net inside the partition, none across its edge | `make check-antenna-strict` on `release-1.0`, e3e2cf8 |
+| Partition Liberty against its own timing | 30 ps | within 30 ps at every corner | `make check-liberty` on `release-1.0`, e3e2cf8 |
+| Scan shift through every chain, four-state check | pass | pass (25 chains) | `make scan-shift xcheck` on `release-1.0`, e3e2cf8 |
+| DRC, LVS, both levels | clean | clean | `release-1.0`, e3e2cf8 |
+| Power, `test=workload`, typical | | 14.65 mW a partition, 80.54 mW the top with four | `release-1.0`, e3e2cf8 |
 
 Figures in bold miss their limit. The top's flat and sign-off figures rest on
 the partition's abstract and its final SPEF, not on a typical-only model.
 
 Closed: throughput, stop/restart (RTL and gate level), coverage and mutants
-in a full run, the whole partition, the top's hold in both modes, clock
-slew, port skew, every flat skew and insertion limit, reset release and
-removal, DRC, LVS, grid, IR drop, electrical limits, gate-level simulation,
-utilization and channels, the partition-edge diodes and strict antennas, the
-partition's Liberty views and the reset tests of each domain alone. Open:
-the top's setup on the formatter's pop to the word buffers (sign-off and
-flat), the partition's mutant bar when the main bench alone counts
-(`runs/mutants.rst`), the exact first cycle of a channel access after a
-restart, and the antenna gap at the partition edge that sign-off cannot see
-(`signoff/pending`, a `tool:` row). `doc/floorplan.rst` (Open points) gives
-the next fixes.
+in a full run, the whole partition, the top's setup and hold in both modes,
+setup, hold, recovery and removal across the hierarchy, port skew,
+insertion, reset release and removal, DRC, LVS, grid, IR drop,
+gate-level simulation, utilization and channels, the partition-edge diodes
+and strict antennas, the partition's Liberty views, the hand-off views and
+the reset tests of each domain alone. Open: clock slew on the controllers'
+request registers, fanout on three ECO buffers, flat skew on clk_adc1,
+clk_core and clk_scan, the partition's mutant bar when the main bench alone
+counts (`runs/mutants.rst`), the exact first cycle of a channel access after
+a restart, and the antenna gap at the partition edge that sign-off cannot
+see (`signoff/pending`, a `tool:` row). The clock stage and ECO fixes for
+the first two are written and not yet built (`runs/release-1.0.rst`).
 
 ## Using it
 
@@ -146,5 +144,17 @@ repeats exactly, and another count rebuilds the level.
 
 ## Release 1.0
 
-Not made yet. The release run (`make signoff` from a clean checkout, then
-`signoff run --release` at each level) follows once closure has landed.
+Release 1.0 is commit e3e2cf8, built by `make -j 3 signoff` on a clean clone
+with an empty build folder, then judged by `signoff run --release` at each
+level (`runs/release-1.0.rst`). It is **not signed off**:
+
+| Run | Verdict |
+|---|---|
+| `make -j 3 signoff`, `orx_channel` | SIGNOFF PASS, 29 checks |
+| `make -j 3 signoff`, `montijo_orx` | SIGNOFF FAIL: slack (stale pending row), clocks, electrical, record |
+| `make -j 3 signoff`, project checks | flat timing fails on skew; every other check passes |
+| `signoff run --release`, `orx_channel` | SIGNOFF FAIL: mutants, 83.3% by the main bench alone against 85% |
+| `signoff run --release`, `montijo_orx` | see `runs/release-1.0.rst` |
+
+The hand-off views of both levels were built from the release databases by
+`make handoff HANDOFF_AS_BUILT=1` in the release clone.
