@@ -492,14 +492,16 @@ cells are routed again.
 Open points
 -----------
 
-These stand against the top's last routed build (``signoff-top-6``) and are
-listed in ``signoff/pending``.
+These stand against the release build (``release-1.0``) and are listed in
+``signoff/pending``.
 
-* The formatter's pop reached slice 0's word buffer across the east region
-  (-0.366 ns at sign-off, 6 endpoints). The registers are now placed
-  together under the measurement buffer (above), which moves slice 0's pop
-  from +0.54 to +2.60 ns at placement; the routed figure comes from the
-  release build.
-* clk_scan's flat skew is 0.599 ns against 0.6, so any change to the east
-  region's trees needs the shift taps sized again, as the ECO now does.
-* The east region ends at 69.0% after the hold repairs of both modes.
+* The controllers' request registers lie up to 480 um from the leaf buffer
+  that keeps them as its nearest group, with 221 ps of clock slew at the
+  typical corner. The clock stage now gives such a group a buffer of its
+  own. This is checked at the clock stage only.
+* Flat skew is 0.622 ns on clk_adc1, 0.657 ns on clk_core and 0.769 ns on
+  clk_scan. The request gates' branches hold both ends of clk_core, so the
+  slew fix comes first, then the shift taps.
+* Three buffers that the ECO's repair put in for wire length drive 16
+  registers each. The ECO now repairs a second time.
+* The east region ends at 69.2% after the hold repairs of both modes.

@@ -216,32 +216,32 @@ the project's flat timing of the final netlists.
      - Run
    * - Insertion, block pin to register, func
      - 4.6 ns
-     - 2.48 to 2.71 ns (clk_adcN), 2.55 ns (clk_core)
-     - flat timing of ``signoff-top-6``
+     - 2.50 to 2.80 ns (clk_adcN), 2.65 ns (clk_core)
+     - flat timing of ``release-1.0``
    * - Insertion inside a partition
      - 2.7 ns
      - 1.81 ns (1.85 ns flat)
-     - ``signoff-partition-6``
+     - ``release-1.0``
    * - Skew inside a partition
      - 0.35 ns
      - 0.29 ns
      - ``signoff-partition-6``
    * - Skew per domain, clk_adcN
      - 0.6 ns
-     - 0.357 to 0.433 ns
-     - flat timing of ``signoff-top-6``
+     - 0.369 to 0.382 ns, 0.622 ns on clk_adc1 (over)
+     - flat timing of ``release-1.0``
    * - Skew per domain, clk_core
      - 0.6 ns
-     - 0.490 ns
-     - flat timing of ``signoff-top-6``
+     - 0.657 ns (over)
+     - flat timing of ``release-1.0``
    * - clk_scan, insertion and skew in shift
      - 4.6 ns, 0.6 ns
-     - 3.893 ns, 0.599 ns (0.288 ns fast)
-     - flat timing of ``signoff-top-6``
+     - 4.062 ns, 0.769 ns (over; 0.362 ns fast)
+     - flat timing of ``release-1.0``
 
-At the fast corner every domain is tighter: skew 0.14 to 0.22 ns in func
-and 0.29 ns on clk_scan, insertion 1.10 ns on clk_core and 1.73 ns on
-clk_scan (flat timing of ``signoff-top-6``).
+At the fast corner every domain is within its limit: skew 0.15 to 0.32 ns
+in func and 0.36 ns on clk_scan, insertion 1.19 ns on clk_core and 1.81 ns
+on clk_scan (flat timing of ``release-1.0``).
 
 ADC clock stop and return
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -594,13 +594,17 @@ leaves out. These points are not covered by sign-off:
 Open items
 ----------
 
-These stand in ``signoff/pending`` against runs ``signoff-top-6`` and
-``signoff-partition-6``:
+These stand in ``signoff/pending`` against the release build
+``release-1.0``:
 
-* Setup, func, slow: -0.366 ns over 6 endpoints, from the formatter's
-  source register through the current word buffer's head to slice 0's word
-  buffer count, across the east region. Flat timing shows the same path at
-  -0.092 ns with the flow's extraction.
+* Clock slew at the typical corner: 221.2 ps against 150 on 28 request
+  registers of the controllers.
+* Fanout: three buffers of the top's ECO drive 16 registers each against a
+  limit of 8.
+* Flat skew: 0.622 ns on clk_adc1, 0.657 ns on clk_core and 0.769 ns on
+  clk_scan, against 0.6. Setup, hold, recovery and removal across the
+  hierarchy are met (+0.374, +0.049, +1.646 and +0.273 ns), and insertion is
+  2.80 ns at most in func and 4.06 ns on clk_scan.
 * Antennas across the partition edge, which sign-off cannot see (above).
   The diode check and the strict antenna deck stand in.
 * The partition's mutant bar when the main bench alone counts (83.3%
@@ -609,7 +613,4 @@ These stand in ``signoff/pending`` against runs ``signoff-top-6`` and
   to 8 core edges, because the specification gives that delay only as a few
   core cycles.
 
-Every flat clock figure is within its limit on ``signoff-top-6``: skew 0.36
-to 0.43 ns on clk_adcN, 0.49 ns on clk_core and 0.599 ns on clk_scan,
-insertion 2.71 ns in func and 3.89 ns on clk_scan. The planned fix for the
-setup path is in :doc:`floorplan` (Open points).
+The fixes for the first two are in :doc:`floorplan` (Open points).

@@ -156,7 +156,11 @@ Both are written and not yet built through sign-off:
 
 * The clock stage gives the nearest group of a leaf its own buffer when the
   group's centre lies more than 150 um from the leaf
-  (``flow/montijo_orx/clock_gates.tcl``).
+  (``flow/montijo_orx/clock_gates.tcl``). Run at 4 threads on this build's
+  placement, it gave 371 groups a buffer (296 before), and with placement
+  parasitics at the typical corner the worst register clock slew fell from
+  218.4 ps (52 register pins over 140 ps) to 160.9 ps, on the measurement
+  buffer's clock pin alone, which the change does not touch.
 * The ECO runs its electrical repair a second time. On this build's final
   database the second pass found the 3 fanout violations and left none.
 

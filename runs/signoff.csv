@@ -8,14 +8,14 @@ montijo_orx,core_area_um2,6.01191e+06
 montijo_orx,die_area_um2,6.04177e+06
 montijo_orx,excepted_endpoints,1054
 montijo_orx,exceptions,10
-montijo_orx,hold_slack_ns,0.069545
+montijo_orx,hold_slack_ns,0.06945
 montijo_orx,max_delays_ns,7
 montijo_orx,period_ns,8.333
-montijo_orx,power_mw,78.8977
-montijo_orx,setup_slack_ns,-0.312811
+montijo_orx,power_mw,21.9531
+montijo_orx,setup_slack_ns,0.355235
 montijo_orx,synth_cells,23778
 montijo_orx,timed_endpoints,27827
-montijo_orx,wire_length_um,2.11939e+06
+montijo_orx,wire_length_um,2.18788e+06
 orx_channel,bench_correlations_per_dump,24
 orx_channel,bench_restart_integrations,1.318
 orx_channel,bench_samples_per_cycle,2
