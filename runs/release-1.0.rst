@@ -60,7 +60,9 @@ check passed. The top's four failures:
   the new buffer's fanout.
 * **record**: the figures moved from the recorded ones (power 80.539 mW
   against 78.898, setup +0.355 ns against -0.313, wire length 2.188e6 um
-  against 2.119e6). ``runs/signoff.csv`` is recorded again from this build.
+  against 2.119e6). ``runs/signoff.csv`` is recorded again from this build
+  (``signoff run --only power,slack,routing --record`` in the release
+  clone, which renews those five figures).
 
 .. list-table:: Sign-off figures
    :header-rows: 1
@@ -140,6 +142,25 @@ The ECO, on the flow's extraction with the LEF's cut resistance:
     eco func: after repair (new nets estimated) setup 0.074 ns, hold 0.031 ns
     eco shift: before setup 13.190 ns, hold -0.120 ns
     eco shift: after repair (new nets estimated) setup 13.231 ns, hold 0.051 ns
+
+Release runs
+------------
+
+``signoff run --release`` then ran at each level on the release build, each
+into a folder of its own (``--out``), with the locked limits beside the
+clone:
+
+::
+
+    SIGNOFF FAIL orx_channel (not signed off): 29 passed; failed: mutants;
+    not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL montijo_orx (not signed off): 27 passed; failed: slack,
+    clocks, electrical, record; not applicable: frozen, rebuilt, faults
+
+At a release only the main bench counts for mutants. The partition's main
+bench catches 25 of 30 (83.3%, at least 85), with 19 of 20 control mutants,
+as its pending row states; the top's catches 93.3% and 85%. The top failed
+on the same four checks as in the full run. Both lock checks passed.
 
 Hand-off views
 --------------

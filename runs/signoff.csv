@@ -11,7 +11,7 @@ montijo_orx,exceptions,10
 montijo_orx,hold_slack_ns,0.06945
 montijo_orx,max_delays_ns,7
 montijo_orx,period_ns,8.333
-montijo_orx,power_mw,21.9531
+montijo_orx,power_mw,80.5392
 montijo_orx,setup_slack_ns,0.355235
 montijo_orx,synth_cells,23778
 montijo_orx,timed_endpoints,27827

@@ -154,7 +154,7 @@ level (`runs/release-1.0.rst`). It is **not signed off**:
 | `make -j 3 signoff`, `montijo_orx` | SIGNOFF FAIL: slack (stale pending row), clocks, electrical, record |
 | `make -j 3 signoff`, project checks | flat timing fails on skew; every other check passes |
 | `signoff run --release`, `orx_channel` | SIGNOFF FAIL: mutants, 83.3% by the main bench alone against 85% |
-| `signoff run --release`, `montijo_orx` | see `runs/release-1.0.rst` |
+| `signoff run --release`, `montijo_orx` | SIGNOFF FAIL: the same four as the full run; mutants pass the release bar (93.3% / 85%) |
 
 The hand-off views of both levels were built from the release databases by
 `make handoff HANDOFF_AS_BUILT=1` in the release clone.
