@@ -503,5 +503,6 @@ These stand against the release build (``release-1.0``) and are listed in
   clk_scan. The request gates' branches hold both ends of clk_core, so the
   slew fix comes first, then the shift taps.
 * Three buffers that the ECO's repair put in for wire length drive 16
-  registers each. The ECO now repairs a second time.
+  registers each. The ECO now repeats its repair while any fanout is
+  over.
 * The east region ends at 69.2% after the hold repairs of both modes.

@@ -182,8 +182,10 @@ Both are written and not yet built through sign-off:
   parasitics at the typical corner the worst register clock slew fell from
   218.4 ps (52 register pins over 140 ps) to 160.9 ps, on the measurement
   buffer's clock pin alone, which the change does not touch.
-* The ECO runs its electrical repair a second time. On this build's final
-  database the second pass found the 3 fanout violations and left none.
+* The ECO runs its electrical repair again while any fanout is over, at
+  most three passes. On this build's routed database (placement parasitics,
+  4 threads) the first pass made the three violations and the second left
+  none.
 
 The flat skew misses need a look at the clock stage with flat figures, as
 ``early_cts`` did before: the request branches first, then the shift taps.

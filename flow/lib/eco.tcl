@@ -65,11 +65,22 @@ if {[file exists flow/$level/eco_clock.tcl]} {
 
 global_route -start_incremental
 if {$mode eq "func"} {
-  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_um
-  # Again, because a buffer that the first pass inserts for wire length is not
-  # checked for fanout: in release-1.0 three of them drove 16 FIFO registers
-  # and their 16 diodes each, against a limit of 8
-  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_um
+  # A buffer that the repair inserts for wire length is not checked for
+  # fanout: in release-1.0 three of them drove 16 FIFO registers and their
+  # 16 diodes each, against a limit of 8. The repair runs again while any
+  # fanout is over.
+  set pass 0
+  while {1} {
+    repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_um
+    incr pass
+    # The report also readies the checks that the count reads; without it
+    # the count crashed
+    report_check_types -max_fanout -violators > $build/eco_${mode}_fanout.txt
+    if {[sta::max_fanout_violation_count] == 0 || $pass == 3} {
+      break
+    }
+  }
+  puts "eco $mode: electrical repair in $pass passes, [sta::max_fanout_violation_count] fanout violations left"
   # Sizing only: buffering for setup on the routed nets fails here (RSZ-0075)
   repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -skip_pin_swap
   repair_timing -hold -hold_margin 0.02
