@@ -196,3 +196,44 @@ output register without a reset, and the search flag loaded outside a shadow
 load. A dwell long enough for a bin to pass 2^24 takes about 256
 integrations, which no run can afford.
 
+
+The partition's draw at 1768d08
+-------------------------------
+
+The draw follows the RTL, and at 1768d08 two of the five survivors above
+(``orx_ch_loop_filter.sv:128`` and ``orx_ch_dc_agc.sv:35``) are no longer
+drawn. With the copy of ``signoff/orx_channel.toml`` without its extra bench,
+``signoff run ... --only bench,mutants -j 3`` gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Commit
+     - All modules
+     - Control logic
+   * - main bench alone
+     - 1768d08
+     - 26 of 30 (86.7%)
+     - 19 of 20 (95%)
+
+The survivors are ``orx_ch_integ.sv:225`` (``read_issue`` stuck at 1),
+``orx_ch_cfg.sv:109`` (``cfg_ack`` without a reset), ``orx_ch_dump.sv:48``
+(``~stopped`` stuck at 1), ``orx_ch_loop_filter.sv:66`` (``integral_low``
+stuck at 0) and, in control logic, ``orx_ch_cfg.sv:169`` (``access_en``
+stuck at 1). The bar of 85% is met with one mutant to spare, so a later draw
+can fall below it.
+
+We tried a monitor of the partition's ``start_stop`` and ``stat_int_toggle``
+ports in the top bench, with a directed part of ``test=stop_cases`` that aims
+stops of one channel at its integration ends (they landed 2 cycles before to
+1 cycle after). On the mutant ``orx_ch_dump.sv:48`` it reported::
+
+    ERROR 361717.371 ns: channel 2: stat_int_toggle changed in cycle 40371, so the integration ending in cycle 40370 was retained after start_stop in cycle 40369
+    BENCH FAIL (2 errors, 0 of them in dump records)
+
+and with it the main bench caught 27 of 30. It is not in the bench, because
+sign-off's design check refuses a bench that names anything inside the
+design (``bench/inside``), partition ports included. The mutant's extra dump
+never reaches a record (the stop marker goes first and the FIFO reset drops
+the late dump), so from the block's ports it stays invisible, as argued above.
