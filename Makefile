@@ -132,7 +132,7 @@ final: $(foreach level,$(LEVELS),final-$(level))
 # the slow clock-to-output and hides hold misses at the top. The partition's
 # views feed the top; the top's are hand-off views.
 define abstract_rule
-$(BUILD)/$(1)/abstract.hash: $(BUILD)/$(1)/$(2).odb flow/lib/abstract.tcl \
+$(BUILD)/$(1)/abstract.hash: $(BUILD)/$(1)/$(2).odb flow/lib/abstract.tcl flow/lib/abstract_antenna.tcl \
     $(if $(filter final,$(2)),$(BUILD)/$(1)/final.spef) FORCE
 	$$(hash_inputs)
 

@@ -43,7 +43,7 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(call handoff_source,$(BUILD)/$(1)/final.spef)
 
 # One session a corner, as for the flow's abstracts; the LEF comes with the
 # slow corner
-$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF)/$(1)/$(1)_%.spef flow/lib/abstract.tcl flow/lib/load.tcl flow/$(1)/setup.tcl \
+$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF)/$(1)/$(1)_%.spef flow/lib/abstract.tcl flow/lib/abstract_antenna.tcl flow/lib/load.tcl flow/$(1)/setup.tcl \
     constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(call handoff_source,$(BUILD)/$(1)/final.odb $(2))
 	@mkdir -p $(HANDOFF)/logs
 	$(call STAGE_ENV,$(1)) CORNERS=$$* STAGE=final SPEF=$$< VIEW_DIR=$$(@D) \

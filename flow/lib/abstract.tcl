@@ -63,4 +63,5 @@ close $file
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+  source flow/lib/abstract_antenna.tcl
 }
