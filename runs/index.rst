@@ -370,6 +370,28 @@ measurement buffer over the east region).
      - 0 (router), 0 (deck)
      -
      - 57.3% partition, 69.2% east region (final)
+   * - :doc:`signoff-7` (4 and 8 threads)
+     - 1768d08
+     - both
+     - clean clone to GDS, sign-off at both levels (partition PASS; top failed only on two stale pending rows), flat timing PASS
+     - +0.266 / +0.330 (sign-off), +0.374 (own)
+     - 0.000
+     - +0.056 / +0.068 (sign-off), +0.045 (own)
+     - 0
+     - 0 (router), 0 (deck)
+     -
+     - 57.3% partition, 69.4% east region (final)
+   * - :doc:`signoff-7`, abstract with antenna areas (8 threads, build cache)
+     - e1fac45
+     - montijo_orx
+     - floorplan to GDS on the partition of ``signoff-7``, sign-off (failed only on the same two stale rows; antenna passed)
+     - +0.331 (sign-off)
+     - 0.000
+     - +0.064 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     -
+     -
 
 Areas include the RAMs; the top's area column is left empty because its
 design area counts the partitions. Hold is before any hold repair, which runs
