@@ -314,9 +314,11 @@ Clock trees
   builder still gave each leaf of a request gate 5 of them (221 ps of slew
   at the typical corner in ``signoff-top-5``). After the tree the loads of
   every leaf buffer are grouped along y within 100 um. The group nearest the
-  buffer stays on it, and each other group gets an ``sg13g2_buf_8`` at its
-  centre, fed from the leaf through a repeater halfway when it lies more
-  than 300 um away.
+  buffer stays on it if its centre lies within 150 um, and each other group
+  gets an ``sg13g2_buf_8`` at its centre, fed from the leaf through a
+  repeater halfway when it lies more than 300 um away. In ``release-1.0``
+  the nearest group of some request leaves lay 450 um away (221 ps again);
+  with the 150 um reach every clock pin met 150 ps in ``signoff-7``.
 * The tree builder makes every clock gate's branch a tree of its own and
   never weighs it against the ungated registers of its mux. After the tree,
   ``flow/montijo_orx/clock_gates.tcl`` measures the arrivals (slow corner,
@@ -492,17 +494,7 @@ cells are routed again.
 Open points
 -----------
 
-These stand against the release build (``release-1.0``) and are listed in
-``signoff/pending``.
-
-* The controllers' request registers lie up to 480 um from the leaf buffer
-  that keeps them as its nearest group, with 221 ps of clock slew at the
-  typical corner. The clock stage now gives such a group a buffer of its
-  own. This is checked at the clock stage only.
-* Flat skew is 0.622 ns on clk_adc1, 0.657 ns on clk_core and 0.769 ns on
-  clk_scan. The request gates' branches hold both ends of clk_core, so the
-  slew fix comes first, then the shift taps.
-* Three buffers that the ECO's repair put in for wire length drive 16
-  registers each. The ECO now repeats its repair while any fanout is
-  over.
-* The east region ends at 69.2% after the hold repairs of both modes.
+The floorplan and clock plan have no open item in ``signoff/pending`` since
+``signoff-7``. The east region ends at 69.4% after the hold repairs of both
+modes, against 54% at the start, and clk_core's flat skew (0.564 ns) is the
+domain nearest its limit, held by the spread of the request gates' leaves.

@@ -216,32 +216,32 @@ the project's flat timing of the final netlists.
      - Run
    * - Insertion, block pin to register, func
      - 4.6 ns
-     - 2.50 to 2.80 ns (clk_adcN), 2.65 ns (clk_core)
-     - flat timing of ``release-1.0``
+     - 2.50 to 2.79 ns (clk_adcN), 2.60 ns (clk_core)
+     - flat timing of ``signoff-7``
    * - Insertion inside a partition
      - 2.7 ns
      - 1.81 ns (1.85 ns flat)
-     - ``release-1.0``
+     - ``signoff-7``
    * - Skew inside a partition
      - 0.35 ns
      - 0.29 ns
-     - ``signoff-partition-6``
+     - ``signoff-7``
    * - Skew per domain, clk_adcN
      - 0.6 ns
-     - 0.369 to 0.382 ns, 0.622 ns on clk_adc1 (over)
-     - flat timing of ``release-1.0``
+     - 0.367 to 0.393 ns
+     - flat timing of ``signoff-7``
    * - Skew per domain, clk_core
      - 0.6 ns
-     - 0.657 ns (over)
-     - flat timing of ``release-1.0``
+     - 0.564 ns
+     - flat timing of ``signoff-7``
    * - clk_scan, insertion and skew in shift
      - 4.6 ns, 0.6 ns
-     - 4.062 ns, 0.769 ns (over; 0.362 ns fast)
-     - flat timing of ``release-1.0``
+     - 3.839 ns, 0.564 ns
+     - flat timing of ``signoff-7``
 
-At the fast corner every domain is within its limit: skew 0.15 to 0.32 ns
-in func and 0.36 ns on clk_scan, insertion 1.19 ns on clk_core and 1.81 ns
-on clk_scan (flat timing of ``release-1.0``).
+At the fast corner skew is 0.15 to 0.27 ns in func and 0.28 ns on clk_scan,
+and insertion 1.15 ns on clk_core and 1.72 ns on clk_scan (flat timing of
+``signoff-7``).
 
 ADC clock stop and return
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -565,19 +565,21 @@ leaves out. These points are not covered by sign-off:
 * Timing across the hierarchy. The top is timed with the partition's
   Liberty view, so paths inside the partition, skew across the two levels
   and the match of the partition's budgets with the top's are not judged.
-  The project's flat timing covers them and fails on skew (see Open items).
-* Antennas across the partition edge. The partition's abstract carries no
-  antenna gate areas, so a top wire that charges a gate inside a partition is
-  not seen by the top's antenna check, and the kit's antenna deck passes
-  most such cases. The partition therefore carries an antenna diode
-  (``sg13g2_antennanp``) on the net of every input pin, fixed in the row
-  beside the pin at placement, and ``make check-diodes`` checks that every
-  input net has one within 25 um of its pin. On the other side of the edge
-  the top puts a diode beside every top gate that a partition output drives,
-  before global routing (``flow/lib/block_diodes.tcl``, 903 in the run
-  ``formatter-placement``), because the abstract has no driver diffusion
-  either. This stands in ``signoff/pending`` under
-  ``antenna-partition-edge``.
+  The project's flat timing covers them, and passed in ``signoff-7``.
+* Antennas across the partition edge, in part. The partition's LEF gives
+  each pin the gate and diffusion areas that its net reaches inside
+  (``flow/lib/abstract_antenna.tcl``), so the top's antenna repair and
+  sign-off's antenna check count a partition's gates and diodes on every top
+  net. They do not see the partition's own wire from the pin to those
+  cells, nor on which layer it joins them. The partition therefore carries
+  an antenna diode (``sg13g2_antennanp``) on the net of every input pin,
+  fixed in the row beside the pin at placement (``make check-diodes``
+  checks each within 25 um of its pin), and the top puts a diode beside
+  every top gate that a partition output drives, before global routing
+  (``flow/lib/block_diodes.tcl``). The kit's antenna deck, made strict so
+  that it counts only diffusion on the layer already built, runs on the
+  flat GDS of the top (``make check-antenna-strict``, worst net 204.8
+  against 220 in ``signoff-7``, inside a partition).
 * Crossings that the configuration lists as "static" or "other" (``test_mode``,
   the configuration access data held across the handshake, the raw resets
   into the partitions, ``rst_n`` in shift) are taken on their stated reason.
@@ -594,23 +596,11 @@ leaves out. These points are not covered by sign-off:
 Open items
 ----------
 
-These stand in ``signoff/pending`` against the release build
-``release-1.0``:
+One item stands in ``signoff/pending``. A channel access exactly in the
+first cycle out of RESTARTING is bounded to 8 core edges and not held to
+one cycle, because the specification gives the delay from ``stat_running``
+to the state change only as a few core cycles.
 
-* Clock slew at the typical corner: 221.2 ps against 150 on 28 request
-  registers of the controllers.
-* Fanout: three buffers of the top's ECO drive 16 registers each against a
-  limit of 8.
-* Flat skew: 0.622 ns on clk_adc1, 0.657 ns on clk_core and 0.769 ns on
-  clk_scan, against 0.6. Setup, hold, recovery and removal across the
-  hierarchy are met (+0.374, +0.049, +1.646 and +0.273 ns), and insertion is
-  2.80 ns at most in func and 4.06 ns on clk_scan.
-* Antennas across the partition edge, which sign-off cannot see (above).
-  The diode check and the strict antenna deck stand in.
-* The partition's mutant bar when the main bench alone counts (83.3%
-  against 85%).
-* A channel access exactly in the first cycle out of RESTARTING is bounded
-  to 8 core edges, because the specification gives that delay only as a few
-  core cycles.
-
-The fixes for the first two are in :doc:`floorplan` (Open points).
+The partition's mutants meet the release bar with one to spare: the main
+bench alone catches 26 of 30 (86.7%) on the draw of 1768d08, so a later draw
+can fall below 85%.

@@ -20,17 +20,12 @@ shows its clock nets alone.
 
 ## Status
 
-The design is **not signed off**. In the release build `release-1.0`
-(`make -j 3 signoff` on a clean clone of commit e3e2cf8) the partition
-`orx_channel` gives **SIGNOFF PASS** (29 checks), and the top `montijo_orx`
-passes 27 checks and fails four. Setup is met at the slow corner (+0.355 ns);
-the slack check failed only on its pending row, which is now removed. The
-clocks check fails on clock slew at the typical corner (221.2 ps against 150
-on 28 request registers), electrical on fanout (three ECO buffers at 16
-against 8), and record on figures that moved (recorded again since). The
-project's flat timing fails on skew (0.622 ns on clk_adc1, 0.657 ns on
-clk_core, 0.769 ns on clk_scan, against 0.6); every other project check
-passes. Each miss stands in `signoff/pending` with its figure and cause.
+In the build `signoff-7` (`make -j 3 signoff` on a clean clone of commit
+1768d08) the partition `orx_channel` gives **SIGNOFF PASS** (30 checks) and
+every project check passes, flat timing across the hierarchy included. The
+top `montijo_orx` passed 29 checks and failed two, clocks and electrical,
+each only on a row of `signoff/pending` under which nothing failed any more.
+Commit 489206b removes those rows and changes no build input.
 
 | Level | Die (um) | Core (um) |
 |---|---|---|
@@ -39,64 +34,63 @@ passes. Each miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
-Figures come from the release build `release-1.0` at commit e3e2cf8 unless
-the row says otherwise (`runs/index.rst` has the table of runs and a record
-of each run that decided something). Slack is at the slow corner (1.08 V,
-125 C) with 5% OCV and the specification's uncertainty, hold at the fast
-corner (1.32 V, -40 C). Sign-off figures are the `signoff` command's own.
-Flat figures are `make flat-timing`'s, on both levels' final netlists with
-the flow's SPEF.
+Figures come from the build `signoff-7` at commit 1768d08 unless the row says
+otherwise (`runs/index.rst` has the table of runs and a record of each run
+that decided something). Slack is at the slow corner (1.08 V, 125 C) with 5%
+OCV and the specification's uncertainty, hold at the fast corner (1.32 V,
+-40 C). Sign-off figures are the `signoff` command's own. Flat figures are
+`make flat-timing`'s, on both levels' final netlists with the flow's SPEF.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Samples accepted per sample cycle | 2.0 | 2.0 | `release-1.0`, e3e2cf8 |
-| Correlations per integration dump | 24 to 40 | 24 | `release-1.0`, e3e2cf8 |
-| Restart to first valid measurement | 2 integrations | 1.327 (RTL), 1.327 to 1.375 at gate level | `release-1.0`, e3e2cf8 |
-| Stop/restart run length | under 100,000 cycles | 19,887 (RTL), up to 20,301 at gate level | `release-1.0`, e3e2cf8 |
-| Line and branch coverage, partition | 90% each | 98.4% / 97.6% | `release-1.0`, e3e2cf8 |
-| Line and branch coverage, top | 90% each | 96.3% / 92.5% | `release-1.0`, e3e2cf8 |
-| Mutants caught, all / control | 85% / 70% | 90% / 95% (partition, both benches), 93.3% / 85% (top) | `release-1.0`, e3e2cf8 |
-| Mutants caught by the main bench alone (the release count), partition | 85% / 70% | **83.3%** / 95% | `signoff run --release`, `release-1.0`, e3e2cf8 |
-| Partition setup, hold | >= 0 | +0.266 / +0.056 ns | `release-1.0`, e3e2cf8 |
-| Top setup, slow | >= 0 | +0.355 ns | `release-1.0`, e3e2cf8 |
-| Top hold, both modes | >= 0 | +0.069 ns (fast) | `release-1.0`, e3e2cf8 |
-| Setup, hold across the hierarchy | >= 0 | +0.374 / +0.049 ns | flat on `release-1.0`, e3e2cf8 |
-| Recovery, removal across the hierarchy | >= 0 | +1.646 / +0.273 ns | flat on `release-1.0`, e3e2cf8 |
-| Reset release within one cycle (slow), removal (fast), every tree | >= 0 | +2.975 / +0.273 ns | `runs/reset-timing.rst`, flat on `release-1.0`, e3e2cf8 |
-| Insertion from block pin to flop | 4.6 ns | 2.80 ns (func), 4.06 ns (clk_scan, shift) | flat on `release-1.0`, e3e2cf8 |
-| Insertion delay inside the partition | 2.7 ns | 1.81 ns (sign-off), 1.85 ns (flat) | `release-1.0`, e3e2cf8 |
-| Skew per domain | 0.6 ns | 0.38 ns (clk_adc0, 2, 3), **0.622 ns** (clk_adc1), **0.657 ns** (clk_core), **0.769 ns** (clk_scan) | flat on `release-1.0`, e3e2cf8 |
-| Skew inside the partition | 0.35 ns planned | 0.29 ns | `signoff-partition-6` (same layout) |
-| Port skew at port registers (sign-off) | sign-off's bar | met (0.506 ns worst) | `release-1.0`, e3e2cf8 |
-| Clock slew at registers (sign-off), typical | 150 ps | **221.2 ps** (top, 28 pins), within 150 (partition) | `release-1.0`, e3e2cf8 |
-| Fanout (sign-off) | 8 | **16** on 3 top buffers | `release-1.0`, e3e2cf8 |
-| Static IR drop per rail, summed over the levels | 2.5% | 0.319% (VDD), 0.178% (VSS) | `make ir-levels` on `release-1.0`, e3e2cf8 |
-| Partition utilization | 53% starting | 53.1% at placement, 57.3% final | placement at fca2616 (runs table); `release-1.0`, e3e2cf8 |
-| Top utilization, east region | 54% starting | 54.1% at placement, 69.2% final | `place-top`, 7067513; `make utilization` on `release-1.0`, e3e2cf8 |
-| Plain channel between partitions | 30 um at most | 22.68 um | `make utilization` on `release-1.0`, e3e2cf8 |
-| Antenna diode on every partition input | every input | 75 of 75 | `make check-diodes` on `release-1.0`, e3e2cf8 |
-| Antennas by the kit deck made strict, top GDS | 200 (220 may stand) | 204.8, one net inside the partition, none across its edge | `make check-antenna-strict` on `release-1.0`, e3e2cf8 |
-| Partition Liberty against its own timing | 30 ps | within 30 ps at every corner | `make check-liberty` on `release-1.0`, e3e2cf8 |
-| Scan shift through every chain, four-state check | pass | pass (25 chains) | `make scan-shift xcheck` on `release-1.0`, e3e2cf8 |
-| DRC, LVS, both levels | clean | clean | `release-1.0`, e3e2cf8 |
-| Power, `test=workload`, typical | | 14.65 mW a partition, 80.54 mW the top with four | `release-1.0`, e3e2cf8 |
+| Samples accepted per sample cycle | 2.0 | 2.0 | `signoff-7`, 1768d08 |
+| Correlations per integration dump | 24 to 40 | 24 | `signoff-7`, 1768d08 |
+| Restart to first valid measurement | 2 integrations | 1.327 (RTL) | `signoff-7`, 1768d08 |
+| Stop/restart run length | under 100,000 cycles | 19,887 (RTL) | `signoff-7`, 1768d08 |
+| Line and branch coverage, partition | 90% each | 98.4% / 97.6% | `signoff-7`, 1768d08 |
+| Line and branch coverage, top | 90% each | 96.3% / 92.5% | `signoff-7`, 1768d08 |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 95% (partition, both benches), 93.3% / 85% (top) | `signoff-7`, 1768d08 |
+| Mutants caught by the main bench alone (the release count), partition | 85% / 70% | 86.7% / 95% | `runs/mutants.rst`, 1768d08 |
+| Partition setup, hold | >= 0 | +0.266 / +0.056 ns | `signoff-7`, 1768d08 |
+| Top setup, slow | >= 0 | +0.330 ns | `signoff-7`, 1768d08 |
+| Top hold, both modes | >= 0 | +0.068 ns (fast) | `signoff-7`, 1768d08 |
+| Setup, hold across the hierarchy, func | >= 0 | +0.374 / +0.045 ns | flat on `signoff-7`, 1768d08 |
+| Hold across the hierarchy, shift | >= 0 | +0.185 (slow) / +0.045 ns (fast) | flat on `signoff-7`, 1768d08 |
+| Recovery, removal across the hierarchy | >= 0 | +1.660 / +0.273 ns | flat on `signoff-7`, 1768d08 |
+| Reset release within one cycle (slow), removal (fast), every tree | >= 0 | +2.975 / +0.273 ns | `runs/reset-timing.rst`, flat on `signoff-7`, 1768d08 |
+| Insertion from block pin to flop | 4.6 ns | 2.79 ns (func), 3.84 ns (clk_scan, shift) | flat on `signoff-7`, 1768d08 |
+| Insertion delay inside the partition | 2.7 ns | 1.81 ns (sign-off), 1.85 ns (flat) | `signoff-7`, 1768d08 |
+| Skew per domain | 0.6 ns | 0.367 to 0.393 ns (clk_adcN), 0.564 ns (clk_core), 0.564 ns (clk_scan) | flat on `signoff-7`, 1768d08 |
+| Skew inside the partition | 0.35 ns planned | 0.29 ns | `signoff-7`, 1768d08 |
+| Port skew at port registers (sign-off) | sign-off's bar | met (0.361 ns worst at the top) | `signoff-7`, 1768d08 |
+| Clock slew at registers (sign-off), typical | 150 ps | within 150 ps at both levels | `signoff-7`, 1768d08 |
+| Fanout (sign-off) | 8 | within 8 at both levels | `signoff-7`, 1768d08 |
+| Static IR drop per rail, summed over the levels | 2.5% | 0.316% (VDD), 0.178% (VSS) | `make ir-levels` on `signoff-7`, 1768d08 |
+| Partition utilization | 53% starting | 53.1% at placement, 57.3% final | placement at fca2616 (runs table); `signoff-7`, 1768d08 |
+| Top utilization, east region | 54% starting | 54.1% at placement, 69.4% final | `place-top`, 7067513; `make utilization` on `signoff-7`, 1768d08 |
+| Plain channel between partitions | 30 um at most | 22.68 um | `make utilization` on `signoff-7`, 1768d08 |
+| Antenna diode on every partition input | every input | 75 of 75 | `make check-diodes` on `signoff-7`, 1768d08 |
+| Antennas by the kit deck made strict, top GDS | 200 (220 may stand) | 204.8, one net inside the partition, none across its edge | `make check-antenna-strict` on `signoff-7`, 1768d08 |
+| Partition Liberty against its own timing | 30 ps | within 30 ps at every corner | `make check-liberty` on `signoff-7`, 1768d08 |
+| Scan shift through every chain, four-state check | pass | pass (25 chains) | `make scan-shift xcheck` on `signoff-7`, 1768d08 |
+| DRC, LVS, both levels | clean | clean | `signoff-7`, 1768d08 |
+| Power, `test=workload`, typical | | 14.65 mW a partition, 80.73 mW the top with four | `signoff-7`, 1768d08 |
 
-Figures in bold miss their limit. The top's flat and sign-off figures rest on
-the partition's abstract and its final SPEF, not on a typical-only model.
+The top's flat and sign-off figures rest on the partition's abstract and its
+final SPEF, not on a typical-only model.
 
-Closed: throughput, stop/restart (RTL and gate level), coverage and mutants
-in a full run, the whole partition, the top's setup and hold in both modes,
-setup, hold, recovery and removal across the hierarchy, port skew,
-insertion, reset release and removal, DRC, LVS, grid, IR drop,
-gate-level simulation, utilization and channels, the partition-edge diodes
-and strict antennas, the partition's Liberty views, the hand-off views and
-the reset tests of each domain alone. Open: clock slew on the controllers'
-request registers, fanout on three ECO buffers, flat skew on clk_adc1,
-clk_core and clk_scan, the partition's mutant bar when the main bench alone
-counts (`runs/mutants.rst`), the exact first cycle of a channel access after
-a restart, and the antenna gap at the partition edge that sign-off cannot
-see (`signoff/pending`, a `tool:` row). The clock stage and ECO fixes for
-the first two are written and not yet built (`runs/release-1.0.rst`).
+Closed: throughput, stop/restart, coverage and mutants, both levels'
+sign-off checks, setup, hold, recovery and removal across the hierarchy in
+both modes, skew, insertion and clock slew in every domain, port skew, reset
+release and removal, DRC, LVS, grid, IR drop, gate-level simulation,
+utilization and channels, the partition-edge diodes and strict antennas, the
+partition's Liberty views, the hand-off views and the reset tests of each
+domain alone. Since e1fac45 the partition's LEF also carries the antenna
+areas of its pins, so sign-off's antenna check sees the gates and diodes
+behind them (`runs/signoff-7.rst`); that change is not in a release yet.
+Open (`signoff/pending`): the exact first cycle of a channel access after a
+restart, which the specification bounds only to a few core cycles. The
+partition's release mutant count meets its bar with one mutant to spare.
 
 ## Using it
 
