@@ -162,5 +162,9 @@ cells' LEF (on 148 pins; the 75 inputs carry their diode's 2.0154 um2 of
 diffusion). A top built with it in the build cache, from the partition of
 this run and the same settings, found 52 antenna violations at global route
 for 55 and placed 50 diodes for 52. Its sign-off run failed on the same two
-stale rows alone, with the antenna check passed. This change came after the
+stale rows alone, with the antenna check passed (setup +0.331 ns, hold
++0.064 ns). Every project check passed on it: flat skew 0.362 to 0.387 ns
+on the clk_adcN, 0.578 ns on clk_core and on clk_scan, and the strict
+antenna deck's worst net at 212.6 within 220 (Metal4, in the top at
+2138.76, 1339.62 um). This change came after the
 release build and is not in ``release-1.1``.
