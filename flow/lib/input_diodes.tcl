@@ -1,6 +1,7 @@
 # An antenna diode on every input pin's net, fixed in the row beside the pin.
-# The block's abstract carries no gate areas, so the level above cannot see a
-# long wire of its own charging a gate in here; the diode drains it.
+# A long wire of the level above charges the gates behind each input. The
+# abstract gives that level only the pin's summed areas, not where the wire
+# in here joins the gates, so the diode drains the charge at the pin.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster $input_diode_master]
