@@ -381,6 +381,17 @@ measurement buffer over the east region).
      - 0 (router), 0 (deck)
      -
      - 57.3% partition, 69.4% east region (final)
+   * - :doc:`release-1.1` (4 and 8 threads)
+     - 489206b
+     - both
+     - clean clone to GDS, SIGNOFF PASS at both levels, every project check passed, release runs PASS; databases equal to ``signoff-7``
+     - +0.266 / +0.330 (sign-off), +0.374 (own)
+     - 0.000
+     - +0.056 / +0.068 (sign-off), +0.045 (own)
+     - 0
+     - 0 (router), 0 (deck)
+     -
+     - 57.3% partition, 69.4% east region (final)
    * - :doc:`signoff-7`, abstract with antenna areas (8 threads, build cache)
      - e1fac45
      - montijo_orx

@@ -472,3 +472,19 @@ partition's apart from the probe's lines, which there also give clk_core at
 gave the verdict FAIL, from its slack, clocks, electrical and record checks.
 Those are not simulation checks, and this record does not cover them. We
 read the logs and the two runs' reports only, and ran nothing.
+
+Later builds
+------------
+
+The RTL, testbench and model are unchanged since e3e2cf8. In ``signoff-7``
+(commit 1768d08) and in the release build ``release-1.1`` (commit 489206b,
+the same databases) the bench check of both levels gave the same figures,
+``restart_integrations`` 1.327 and ``stop_restart_cycles`` 19,887. We read
+the 16 gate-level ``test=stop_restart`` logs of ``signoff-7``, the 16 of the
+release runs on its clone, and the 32 of ``release-1.1`` (full and release
+runs). Every one ends in ``BENCH PASS`` with ``0 record
+mismatches on all channels``, with the same order of stops, integration
+periods and cycle counts per start as the table above (1.327 and 19,887 at
+seed 1 and from all ones, 1.375 and 20,270 at seed 2, 1.350 and 20,301 at
+seed 3). Both levels gave SIGNOFF PASS in ``release-1.1``.
+

@@ -13,19 +13,18 @@ channel and the top's measurement buffer.
 
 <img src="doc/images/montijo_orx_final.png" alt="montijo_orx routed" width="300">
 
-The routed top of the release build `release-1.0` (drawn by
+The routed top of the release build `release-1.1` (drawn by
 `scripts/layout_picture.tcl`): four partition strips on the west and the east
 region with the measurement buffer. `doc/images/montijo_orx_final_clocks.png`
 shows its clock nets alone.
 
 ## Status
 
-In the build `signoff-7` (`make -j 3 signoff` on a clean clone of commit
-1768d08) the partition `orx_channel` gives **SIGNOFF PASS** (30 checks) and
-every project check passes, flat timing across the hierarchy included. The
-top `montijo_orx` passed 29 checks and failed two, clocks and electrical,
-each only on a row of `signoff/pending` under which nothing failed any more.
-Commit 489206b removes those rows and changes no build input.
+The design is **signed off**. In the release build `release-1.1`
+(`make -j 3 signoff` on a clean clone of commit 489206b) both levels give
+**SIGNOFF PASS** (`orx_channel` 30 checks, `montijo_orx` 31), every project
+check passes, flat timing across the hierarchy included, and
+`signoff run --release` passes at both levels.
 
 | Level | Die (um) | Core (um) |
 |---|---|---|
@@ -34,8 +33,8 @@ Commit 489206b removes those rows and changes no build input.
 
 ## Targets and results
 
-Figures come from the build `signoff-7` at commit 1768d08 unless the row says
-otherwise (`runs/index.rst` has the table of runs and a record of each run
+Figures come from the release build `release-1.1` at commit 489206b unless
+the row says otherwise (`runs/index.rst` has the table of runs and a record of each run
 that decided something). Slack is at the slow corner (1.08 V, 125 C) with 5%
 OCV and the specification's uncertainty, hold at the fast corner (1.32 V,
 -40 C). Sign-off figures are the `signoff` command's own. Flat figures are
@@ -43,38 +42,38 @@ OCV and the specification's uncertainty, hold at the fast corner (1.32 V,
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Samples accepted per sample cycle | 2.0 | 2.0 | `signoff-7`, 1768d08 |
-| Correlations per integration dump | 24 to 40 | 24 | `signoff-7`, 1768d08 |
-| Restart to first valid measurement | 2 integrations | 1.327 (RTL) | `signoff-7`, 1768d08 |
-| Stop/restart run length | under 100,000 cycles | 19,887 (RTL) | `signoff-7`, 1768d08 |
-| Line and branch coverage, partition | 90% each | 98.4% / 97.6% | `signoff-7`, 1768d08 |
-| Line and branch coverage, top | 90% each | 96.3% / 92.5% | `signoff-7`, 1768d08 |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 95% (partition, both benches), 93.3% / 85% (top) | `signoff-7`, 1768d08 |
-| Mutants caught by the main bench alone (the release count), partition | 85% / 70% | 86.7% / 95% | `runs/mutants.rst`, 1768d08 |
-| Partition setup, hold | >= 0 | +0.266 / +0.056 ns | `signoff-7`, 1768d08 |
-| Top setup, slow | >= 0 | +0.330 ns | `signoff-7`, 1768d08 |
-| Top hold, both modes | >= 0 | +0.068 ns (fast) | `signoff-7`, 1768d08 |
-| Setup, hold across the hierarchy, func | >= 0 | +0.374 / +0.045 ns | flat on `signoff-7`, 1768d08 |
-| Hold across the hierarchy, shift | >= 0 | +0.185 (slow) / +0.045 ns (fast) | flat on `signoff-7`, 1768d08 |
-| Recovery, removal across the hierarchy | >= 0 | +1.660 / +0.273 ns | flat on `signoff-7`, 1768d08 |
-| Reset release within one cycle (slow), removal (fast), every tree | >= 0 | +2.975 / +0.273 ns | `runs/reset-timing.rst`, flat on `signoff-7`, 1768d08 |
-| Insertion from block pin to flop | 4.6 ns | 2.79 ns (func), 3.84 ns (clk_scan, shift) | flat on `signoff-7`, 1768d08 |
-| Insertion delay inside the partition | 2.7 ns | 1.81 ns (sign-off), 1.85 ns (flat) | `signoff-7`, 1768d08 |
-| Skew per domain | 0.6 ns | 0.367 to 0.393 ns (clk_adcN), 0.564 ns (clk_core), 0.564 ns (clk_scan) | flat on `signoff-7`, 1768d08 |
-| Skew inside the partition | 0.35 ns planned | 0.29 ns | `signoff-7`, 1768d08 |
-| Port skew at port registers (sign-off) | sign-off's bar | met (0.361 ns worst at the top) | `signoff-7`, 1768d08 |
-| Clock slew at registers (sign-off), typical | 150 ps | within 150 ps at both levels | `signoff-7`, 1768d08 |
-| Fanout (sign-off) | 8 | within 8 at both levels | `signoff-7`, 1768d08 |
-| Static IR drop per rail, summed over the levels | 2.5% | 0.316% (VDD), 0.178% (VSS) | `make ir-levels` on `signoff-7`, 1768d08 |
-| Partition utilization | 53% starting | 53.1% at placement, 57.3% final | placement at fca2616 (runs table); `signoff-7`, 1768d08 |
-| Top utilization, east region | 54% starting | 54.1% at placement, 69.4% final | `place-top`, 7067513; `make utilization` on `signoff-7`, 1768d08 |
-| Plain channel between partitions | 30 um at most | 22.68 um | `make utilization` on `signoff-7`, 1768d08 |
-| Antenna diode on every partition input | every input | 75 of 75 | `make check-diodes` on `signoff-7`, 1768d08 |
-| Antennas by the kit deck made strict, top GDS | 200 (220 may stand) | 204.8, one net inside the partition, none across its edge | `make check-antenna-strict` on `signoff-7`, 1768d08 |
-| Partition Liberty against its own timing | 30 ps | within 30 ps at every corner | `make check-liberty` on `signoff-7`, 1768d08 |
-| Scan shift through every chain, four-state check | pass | pass (25 chains) | `make scan-shift xcheck` on `signoff-7`, 1768d08 |
-| DRC, LVS, both levels | clean | clean | `signoff-7`, 1768d08 |
-| Power, `test=workload`, typical | | 14.65 mW a partition, 80.73 mW the top with four | `signoff-7`, 1768d08 |
+| Samples accepted per sample cycle | 2.0 | 2.0 | `release-1.1`, 489206b |
+| Correlations per integration dump | 24 to 40 | 24 | `release-1.1`, 489206b |
+| Restart to first valid measurement | 2 integrations | 1.327 (RTL), 1.327 to 1.375 at gate level | `release-1.1`, 489206b |
+| Stop/restart run length | under 100,000 cycles | 19,887 (RTL), up to 20,301 at gate level | `release-1.1`, 489206b |
+| Line and branch coverage, partition | 90% each | 98.4% / 97.6% | `release-1.1`, 489206b |
+| Line and branch coverage, top | 90% each | 96.3% / 92.5% | `release-1.1`, 489206b |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 95% (partition, both benches), 93.3% / 85% (top) | `release-1.1`, 489206b |
+| Mutants caught by the main bench alone (the release count), partition | 85% / 70% | 86.7% / 95% | `signoff run --release`, `release-1.1`, 489206b |
+| Partition setup, hold | >= 0 | +0.266 / +0.056 ns | `release-1.1`, 489206b |
+| Top setup, slow | >= 0 | +0.330 ns | `release-1.1`, 489206b |
+| Top hold, both modes | >= 0 | +0.068 ns (fast) | `release-1.1`, 489206b |
+| Setup, hold across the hierarchy, func | >= 0 | +0.374 / +0.045 ns | flat on `release-1.1`, 489206b |
+| Hold across the hierarchy, shift | >= 0 | +0.185 (slow) / +0.045 ns (fast) | flat on `release-1.1`, 489206b |
+| Recovery, removal across the hierarchy | >= 0 | +1.660 / +0.273 ns | flat on `release-1.1`, 489206b |
+| Reset release within one cycle (slow), removal (fast), every tree | >= 0 | +2.975 / +0.273 ns | `runs/reset-timing.rst`, flat on `release-1.1`, 489206b |
+| Insertion from block pin to flop | 4.6 ns | 2.79 ns (func), 3.84 ns (clk_scan, shift) | flat on `release-1.1`, 489206b |
+| Insertion delay inside the partition | 2.7 ns | 1.81 ns (sign-off), 1.85 ns (flat) | `release-1.1`, 489206b |
+| Skew per domain | 0.6 ns | 0.367 to 0.393 ns (clk_adcN), 0.564 ns (clk_core), 0.564 ns (clk_scan) | flat on `release-1.1`, 489206b |
+| Skew inside the partition | 0.35 ns planned | 0.29 ns | `release-1.1`, 489206b |
+| Port skew at port registers (sign-off) | sign-off's bar | met (0.361 ns worst at the top) | `release-1.1`, 489206b |
+| Clock slew at registers (sign-off), typical | 150 ps | within 150 ps at both levels | `release-1.1`, 489206b |
+| Fanout (sign-off) | 8 | within 8 at both levels | `release-1.1`, 489206b |
+| Static IR drop per rail, summed over the levels | 2.5% | 0.316% (VDD), 0.178% (VSS) | `make ir-levels` on `release-1.1`, 489206b |
+| Partition utilization | 53% starting | 53.1% at placement, 57.3% final | placement at fca2616 (runs table); `release-1.1`, 489206b |
+| Top utilization, east region | 54% starting | 54.1% at placement, 69.4% final | `place-top`, 7067513; `make utilization` on `release-1.1`, 489206b |
+| Plain channel between partitions | 30 um at most | 22.68 um | `make utilization` on `release-1.1`, 489206b |
+| Antenna diode on every partition input | every input | 75 of 75 | `make check-diodes` on `release-1.1`, 489206b |
+| Antennas by the kit deck made strict, top GDS | 200 (220 may stand) | 204.8, one net inside the partition, none across its edge | `make check-antenna-strict` on `release-1.1`, 489206b |
+| Partition Liberty against its own timing | 30 ps | within 30 ps at every corner | `make check-liberty` on `release-1.1`, 489206b |
+| Scan shift through every chain, four-state check | pass | pass (25 chains) | `make scan-shift xcheck` on `release-1.1`, 489206b |
+| DRC, LVS, both levels | clean | clean | `release-1.1`, 489206b |
+| Power, `test=workload`, typical | | 14.65 mW a partition, 80.73 mW the top with four | `release-1.1`, 489206b |
 
 The top's flat and sign-off figures rest on the partition's abstract and its
 final SPEF, not on a typical-only model.
@@ -109,7 +108,7 @@ and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make flat-timing` | timing across the hierarchy on the final netlists and SPEF, with the reset timing reports |
 | `make utilization ir-levels` | utilization by region and channel widths; IR drop per rail summed over the levels |
 | `make check-diodes check-liberty` | an antenna diode beside every partition input pin; the partition's Liberty views against its own timing at every corner |
-| `make check-antenna-strict` | the kit's antenna deck made strict at run time (a driver joined only on a higher metal counts for nothing) on the top's GDS, which sign-off's check cannot replace across the partition edge; about 25 minutes |
+| `make check-antenna-strict` | the kit's antenna deck made strict at run time (a driver joined only on a higher metal counts for nothing) on the top's GDS, which also sees the partition's own wire behind each pin that the abstract leaves out; about 15 minutes |
 | `make reset-timing RUN=... COMMIT=...` | regenerates `runs/reset-timing.rst` from the last flat timing |
 | `make pictures` | the layout pictures in `doc/images` |
 
@@ -136,19 +135,24 @@ repeats exactly, and another count rebuilds the level.
 | `runs/` | table of runs, a record of each run that decided something, sign-off figures, reset timing excerpts |
 | `tests/` | inputs that the project's own checks are tested on |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit e3e2cf8, built by `make -j 3 signoff` on a clean clone
+Release 1.1 is commit 489206b, built by `make -j 3 signoff` on a clean clone
 with an empty build folder, then judged by `signoff run --release` at each
-level (`runs/release-1.0.rst`). It is **not signed off**:
+level (`runs/release-1.1.rst`). Its build inputs equal those of 1768d08, and
+every stage database matched the build `signoff-7` of that commit.
 
 | Run | Verdict |
 |---|---|
-| `make -j 3 signoff`, `orx_channel` | SIGNOFF PASS, 29 checks |
-| `make -j 3 signoff`, `montijo_orx` | SIGNOFF FAIL: slack (stale pending row), clocks, electrical, record |
-| `make -j 3 signoff`, project checks | flat timing fails on skew; every other check passes |
-| `signoff run --release`, `orx_channel` | SIGNOFF FAIL: mutants, 83.3% by the main bench alone against 85% |
-| `signoff run --release`, `montijo_orx` | SIGNOFF FAIL: the same four as the full run; mutants pass the release bar (93.3% / 85%) |
+| `make -j 3 signoff`, `orx_channel` | SIGNOFF PASS, 30 checks |
+| `make -j 3 signoff`, `montijo_orx` | SIGNOFF PASS, 31 checks |
+| `make -j 3 signoff`, project checks | every check passes |
+| `signoff run --release`, `orx_channel` | SIGNOFF PASS, 30 checks (main bench alone: 86.7% / 95% of mutants) |
+| `signoff run --release`, `montijo_orx` | SIGNOFF PASS, 31 checks |
 
 The hand-off views of both levels were built from the release databases by
 `make handoff HANDOFF_AS_BUILT=1` in the release clone.
+
+Release 1.0 (commit e3e2cf8, `runs/release-1.0.rst`) was not signed off: the
+top failed on clock slew, fanout and a stale pending row, and flat timing on
+skew.
