@@ -596,10 +596,14 @@ leaves out. These points are not covered by sign-off:
 Open items
 ----------
 
-One item stands in ``signoff/pending``. A channel access exactly in the
-first cycle out of RESTARTING is bounded to 8 core edges and not held to
-one cycle, because the specification gives the delay from ``stat_running``
-to the state change only as a few core cycles.
+Two items stand in ``signoff/pending``:
+
+* A channel access exactly in the first cycle out of RESTARTING is bounded
+  to 8 core edges and not held to one cycle, because the specification
+  gives the delay from ``stat_running`` to the state change only as a few
+  core cycles.
+* Antennas across the partition edge, in the part that sign-off cannot see
+  through the LEF (above). The diodes and the strict deck stand in.
 
 The partition's mutants meet the release bar with one to spare: the main
 bench alone catches 26 of 30 (86.7%) on the draw of 1768d08, so a later draw
