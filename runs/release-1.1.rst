@@ -27,9 +27,12 @@ and flat skew misses, and in the mutant record. The abstract's antenna areas
    * - the project's own checks
      - 02:57
 
-Every stage database of both levels has the same MD5 sum as in
-``signoff-7`` (``orx_channel/route.odb`` 79d6cdcb..., ``montijo_orx/final.odb``
-0d5482d3...), so the layout and every figure of that build hold here.
+Every stage database (``.odb``, synthesis to final) and every netlist of
+both levels has the same MD5 sum as in ``signoff-7`` (``orx_channel/route.odb``
+79d6cdcb..., ``montijo_orx/final.odb`` 0d5482d3...), and every figure below
+equals that build's. The two GDS files differ from ``signoff-7``'s byte for
+byte, which we did not trace (the streams carry their write date); DRC and
+LVS ran on this build's own GDS.
 
 Sign-off
 --------

@@ -19,7 +19,7 @@ over its limit.
      - 22:39
    * - ``orx_channel`` sign-off run, beside the top's build
      - 23:04
-   * - ``montijo_orx`` synthesis to GDS (route 47 minutes, ECO 24)
+   * - ``montijo_orx`` synthesis to GDS (route 47 minutes, ECO 23)
      - 00:05
    * - ``montijo_orx`` sign-off run
      - 00:30

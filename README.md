@@ -91,8 +91,8 @@ Open (`signoff/pending`): the exact first cycle of a channel access after a
 restart, which the specification bounds only to a few core cycles, and a
 `tool:` row for the partition's own wire behind each pin, which sign-off's
 antenna check cannot see through the LEF (the strict deck on the flat GDS
-stands in). The
-partition's release mutant count meets its bar with one mutant to spare.
+stands in). The partition's release mutant count meets its bar with one
+mutant to spare.
 
 ## Using it
 
@@ -143,7 +143,8 @@ repeats exactly, and another count rebuilds the level.
 Release 1.1 is commit 489206b, built by `make -j 3 signoff` on a clean clone
 with an empty build folder, then judged by `signoff run --release` at each
 level (`runs/release-1.1.rst`). Its build inputs equal those of 1768d08, and
-every stage database matched the build `signoff-7` of that commit.
+every stage database and netlist matched the build `signoff-7` of that
+commit.
 
 | Run | Verdict |
 |---|---|
