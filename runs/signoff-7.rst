@@ -166,5 +166,7 @@ stale rows alone, with the antenna check passed (setup +0.331 ns, hold
 +0.064 ns). Every project check passed on it: flat skew 0.362 to 0.387 ns
 on the clk_adcN, 0.578 ns on clk_core and on clk_scan, and the strict
 antenna deck's worst net at 212.6 within 220 (Metal4, in the top at
-2138.76, 1339.62 um). This change came after the
-release build and is not in ``release-1.1``.
+2138.76, 1339.62 um). The top's own hand-off LEF, written with the
+same script from that build's final database, got areas on its 209 signal
+pins. This change came after the release build and is not in
+``release-1.1``.
