@@ -61,5 +61,9 @@ missing = sorted(name for name in (layout.cell(index).name for index in top.call
 if missing:
     raise RuntimeError(f"gds: cells without a layout: {' '.join(missing[:20])}")
 
-layout.write(gds_file)
+# The stream's BGNLIB and BGNSTR dates are written as zero instead of the
+# time of writing, so that the same database always gives the same bytes
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print(f"gds: {gds_file} written, top cell {top.name}")

@@ -72,7 +72,9 @@ def main():
         box("Via1.drawing", end - 0.53, 0.855, end - 0.34, 1.045)
         box("Metal2.drawing", end - 0.58, 0.35, drain + 0.65, 1.1)
 
-    layout.write(arguments[0])
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(arguments[0], save)
     print("wrote %s (top cell %s, Metal1 wire %.1f um%s)"
           % (arguments[0], TOP, WIRE_LENGTH, ", drain joined on Metal2" if driver else ""))
 
