@@ -31,7 +31,7 @@ level_threads = $(or $(THREADS_$(1)),$(THREADS))
 STAGE_ENV = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(call level_threads,$(1))
 openroad_level = openroad -exit -no_init -threads $(call level_threads,$(1))
 
-.PHONY: all synth place cts route final abstract handoff signoff-scripts ir-levels ir-levels-bad test ci ci-flow early lock pictures \
+.PHONY: all synth place cts route final abstract handoff signoff-scripts ir-levels ir-levels-bad cell-classes power-groups test ci ci-flow early lock pictures \
         check-floorplan check-floorplan-bad check-diodes check-diodes-bad utilization utilization-bad exceptions signoff clean FORCE
 .SECONDARY:
 
@@ -207,6 +207,24 @@ ir-levels-bad:
 	! python3 scripts/ir_levels.py --build $(BUILD) --report orx_channel=tests/cases/ir_levels_partition_over.json \
 	  --out $(BUILD)/checks/ir_levels_bad.txt
 	grep -q "^FAIL orx_channel VDD: 1.900% over its share" $(BUILD)/checks/ir_levels_bad.txt
+
+# RECORDS
+# The top's cells by class and by the stage that added them, with the east
+# region's utilization after each stage, from the stage databases of
+# CELL_CLASSES_FROM (another build's level folder may be named; it is only read)
+CELL_CLASSES_FROM ?= $(BUILD)/$(TOP)
+cell-classes: $(CELL_CLASSES_FROM)/final.odb
+	@mkdir -p $(BUILD)/checks
+	env LEVEL=$(TOP) BUILD_DIR=$(CELL_CLASSES_FROM) OUT=$(BUILD)/checks/cell_classes.txt \
+	  openroad -exit -no_init -threads 1 scripts/cell_classes.tcl
+
+# Power by group (report_power) on the inputs of each level's sign-off power
+# run in POWER_FROM
+POWER_FROM ?= $(BUILD)/signoff
+power-groups:
+	@mkdir -p $(BUILD)/checks
+	$(foreach level,$(LEVELS),env SIGNOFF_RUN=$(POWER_FROM)/$(level) OUT=$(BUILD)/checks/power_groups_$(level).txt \
+	  openroad -exit -no_init -threads 1 scripts/power_groups.tcl &&) true
 
 # LAYOUT PICTURES
 # Drawn by the OpenROAD viewer off screen into doc/images, where they are kept
