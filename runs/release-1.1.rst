@@ -30,9 +30,25 @@ and flat skew misses, and in the mutant record. The abstract's antenna areas
 Every stage database (``.odb``, synthesis to final) and every netlist of
 both levels has the same MD5 sum as in ``signoff-7`` (``orx_channel/route.odb``
 79d6cdcb..., ``montijo_orx/final.odb`` 0d5482d3...), and every figure below
-equals that build's. The two GDS files differ from ``signoff-7``'s byte for
-byte, which we did not trace (the streams carry their write date); DRC and
-LVS ran on this build's own GDS.
+equals that build's. DRC and LVS ran on this build's own GDS.
+
+The GDS files of both levels differ from ``signoff-7``'s in their date stamps
+alone. A dump of the GDSII records shows the same number of records in each
+pair (3,107,445 in the partition's stream, 7,483,969 in the top's) and puts
+every differing byte in the BGNLIB record and in the BGNSTR record of each
+structure (215 structures in the partition's stream, 230 in the top's),
+where KLayout's writer puts the time of writing (22:39:14 on 23 December
+against 00:58:29 on 24 December for the partition). Every other record is
+equal, so the writer's order of cells and shapes repeats. Since 027f3f3 the flow writes the stream with
+``gds2_write_timestamps`` off, which sets those dates to zero. Two streams of
+this build's final DEF with that writer gave identical files at both levels::
+
+    orx_channel   e825373fb177343d45304664acd48814  (twice)
+    montijo_orx   16d1467d8fb708b1872641d6b3f32b04  (twice)
+
+and each differs from this build's own GDS in the date records only. The
+release's GDS files keep their dates, and a build at 027f3f3 or later
+streams both levels again, because the writer is an input of the GDS.
 
 Sign-off
 --------

@@ -66,7 +66,7 @@ OCV and the specification's uncertainty, hold at the fast corner (1.32 V,
 | Fanout (sign-off) | 8 | within 8 at both levels | `release-1.1`, 489206b |
 | Static IR drop per rail, summed over the levels | 2.5% | 0.316% (VDD), 0.178% (VSS) | `make ir-levels` on `release-1.1`, 489206b |
 | Partition utilization | 53% starting | 53.1% at placement, 57.3% final | placement at fca2616 (runs table); `release-1.1`, 489206b |
-| Top utilization, east region | 54% starting | 54.1% at placement, 69.4% final | `place-top`, 7067513; `make utilization` on `release-1.1`, 489206b |
+| Top utilization, east region | 54% starting | 54.1% at placement (61.8% in the release build), 69.4% final | `place-top`, 7067513; `make utilization` and `make cell-classes` on `release-1.1`, 489206b |
 | Plain channel between partitions | 30 um at most | 22.68 um | `make utilization` on `release-1.1`, 489206b |
 | Antenna diode on every partition input | every input | 75 of 75 | `make check-diodes` on `release-1.1`, 489206b |
 | Antennas by the kit deck made strict, top GDS | 200 (220 may stand) | 204.8, one net inside the partition, none across its edge | `make check-antenna-strict` on `release-1.1`, 489206b |
@@ -114,14 +114,20 @@ and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make check-antenna-strict` | the kit's antenna deck made strict at run time (a driver joined only on a higher metal counts for nothing) on the top's GDS, which also sees the partition's own wire behind each pin that the abstract leaves out; about 15 minutes |
 | `make reset-timing RUN=... COMMIT=...` | regenerates `runs/reset-timing.rst` from the last flat timing |
 | `make pictures` | the layout pictures in `doc/images` |
+| `make cell-classes` | the top's cells by class and by the stage that added them, with the east region's utilization after each stage (`build/checks/cell_classes.txt`) |
+| `make power-groups` | power by group (`report_power`) of each level on the inputs of its sign-off power run (`build/checks/power_groups_LEVEL.txt`) |
 
 Each of the project's checks has a `-bad` twin that runs it on an input it
 must reject (`make flat-timing-bad` and so on). Build output goes to
 `build/`, which may be a link to a cache folder. Every stage saves a
 database, and a stage runs again only when the content of its inputs changes.
 The partition's stages run at 4 threads (`THREADS`) and the top's at 8
-(`THREADS_montijo_orx`). The count is part of each stage's hash, so a run
-repeats exactly, and another count rebuilds the level.
+(`THREADS_montijo_orx`). The count is part of each stage's hash, and another
+count rebuilds the level. At the same count a run repeats exactly: the
+release build and `signoff-7` have the same stage databases and netlists,
+and their GDS streams differed only in the write dates of their BGNLIB and
+BGNSTR records, which the stream carries as zero since 027f3f3, so that the
+GDS repeats byte for byte as well (`runs/release-1.1.rst`).
 
 ## Layout of the repository
 
@@ -133,7 +139,7 @@ repeats exactly, and another count rebuilds the level.
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Tcl flow library and each level's setup, floorplan, clock and ECO files |
 | `signoff/` | sign-off configuration, locked limits and pending items of each level |
-| `scripts/` | the project's own checks (floorplan, utilization, four-state, scan shift, flat timing, IR over the levels, input diodes, Liberty views, exception endpoints, pictures) and the hand-off rules |
+| `scripts/` | the project's own checks (floorplan, utilization, four-state, scan shift, flat timing, IR over the levels, input diodes, Liberty views, exception endpoints, pictures), the records of cell classes and power by group, and the hand-off rules |
 | `doc/` | specification, interface, floorplan, integration notes, design review |
 | `runs/` | table of runs, a record of each run that decided something, sign-off figures, reset timing excerpts |
 | `tests/` | inputs that the project's own checks are tested on |
@@ -144,7 +150,8 @@ Release 1.1 is commit 489206b, built by `make -j 3 signoff` on a clean clone
 with an empty build folder, then judged by `signoff run --release` at each
 level (`runs/release-1.1.rst`). Its build inputs equal those of 1768d08, and
 every stage database and netlist matched the build `signoff-7` of that
-commit.
+commit. The GDS streams differed from `signoff-7`'s only in their write
+dates.
 
 | Run | Verdict |
 |---|---|
