@@ -362,12 +362,22 @@ Crossings
 
 The five functional clocks are asynchronous. The SDC does not use
 ``set_clock_groups``, because that would also remove the bound on the
-crossings. Each ordered pair of clocks instead gets ``set_max_delay 7.0
--ignore_clock_latency`` and ``set_false_path -hold``. Each exception names its
-launch and capture clocks, and its expanded endpoint list is kept under
-``runs/``, as "False Path vs Multicycle Path: Prove the Exception Before
-Adding It" asks in its section "Prove the exception survived the
-implementation".
+crossings. Instead each clk_adcN gets ``set_max_delay 7.0
+-ignore_clock_latency`` and ``set_false_path -hold`` to clk_core and from
+clk_core. Each exception names its launch and capture clocks, and its
+expanded endpoint list is kept under ``runs/``, as "False Path vs Multicycle
+Path: Prove the Exception Before Adding It" asks in its section "Prove the
+exception survived the implementation".
+
+The clk_adcN pairs get no exception. A channel's data reaches the other
+channels only through clk_core (dump FIFO, configuration crossing, start and
+stop), so no path joins two channel domains. OpenSTA on the final netlist of
+``release-1.1`` (slow corner, the partitions as Liberty views) finds no setup
+or hold path from any clk_adcN to another, while it finds the 73 endpoints
+from clk_adc0 to clk_core that the exception list holds. A path between two
+channels that a later change adds is then timed as a single-cycle path
+between two 8.333 ns clocks and shows up as a timing failure, instead of
+passing under a bound that was meant for the FIFOs.
 
 The bound comes from the Gray-coded FIFO pointers. Two bits that change at
 successive launch edges must reach the synchronizer in that order. The
@@ -491,10 +501,292 @@ sizing and hold repair follow, with every cell that they leave alone locked
 while the new and resized cells are legalized. Only the nets of changed
 cells are routed again.
 
+East region by stage
+--------------------
+
+The east region holds 1,173,692 um2 of rows beside the measurement buffer.
+The tables below record where its area went in ``release-1.1``, from the
+stage databases of the top (``make cell-classes``, which runs
+``scripts/cell_classes.tcl`` and writes ``build/checks/cell_classes.txt``).
+Each instance counts at the stage where it first appears, by its master and
+by the name that the stage gives it. Area that a later stage adds by resizing
+counts at that stage. The east column is the part of each row that stands in
+the east region at the final stage, so it sums to the final 814,752 um2 (fill
+excluded). The port strip and the channels hold the rest.
+
+.. list-table:: Top cells by the stage that added them (``release-1.1``)
+   :header-rows: 1
+
+   * - Stage
+     - Class
+     - Cells
+     - Area (um2)
+     - In the east region (um2)
+   * - synthesis, floorplan
+     - registers
+     - 5,464
+     - 376,728
+     - 373,280
+   * -
+     - RAM read data drivers
+     - 64
+     - 929
+     - 929
+   * -
+     - clock gates
+     - 76
+     - 2,344
+     - 2,344
+   * -
+     - measurement buffer RAM
+     - 1
+     - 150,102
+     - 150,102
+   * -
+     - other logic
+     - 13,562
+     - 119,830
+     - 119,339
+   * -
+     - tie cells
+     - 3,179
+     - 23,072
+     - 23,057
+   * - placement
+     - resized
+     - 8
+     - 42
+     - 42
+   * -
+     - port buffers
+     - 203
+     - 1,479
+     - 833
+   * -
+     - repair buffers
+     - 5,758
+     - 56,979
+     - 55,254
+   * - clock tree
+     - removed
+     - 19
+     - -312
+     - 0
+   * -
+     - resized
+     - 17
+     - 60
+     - 60
+   * -
+     - clock buffers, leaf groups
+     - 423
+     - 11,218
+     - 11,195
+   * -
+     - clock buffers, tree builder
+     - 1,754
+     - 49,363
+     - 49,248
+   * -
+     - clock delay cells
+     - 45
+     - 675
+     - 539
+   * -
+     - clock dummy loads
+     - 265
+     - 2,250
+     - 2,239
+   * -
+     - clock lines and muxes
+     - 80
+     - 3,440
+     - 1,678
+   * -
+     - hold cells, func
+     - 567
+     - 9,259
+     - 7,675
+   * -
+     - hold cells, shift
+     - 52
+     - 849
+     - 833
+   * -
+     - repair buffers
+     - 304
+     - 3,754
+     - 3,716
+   * - global route
+     - resized
+     - 39
+     - 147
+     - 147
+   * -
+     - antenna repair diodes
+     - 52
+     - 283
+     - 283
+   * -
+     - block diodes
+     - 888
+     - 4,834
+     - 4,654
+   * -
+     - hold cells, func
+     - 70
+     - 1,143
+     - 1,143
+   * -
+     - repair buffers
+     - 359
+     - 5,079
+     - 4,734
+   * - detailed route
+     - antenna repair diodes
+     - 8
+     - 44
+     - 38
+   * - ECO, func round
+     - resized
+     - 8
+     - -27
+     - 0
+   * -
+     - antenna repair diodes
+     - 3
+     - 16
+     - 11
+   * -
+     - hold cells, func
+     - 6
+     - 98
+     - 98
+   * -
+     - repair buffers
+     - 61
+     - 466
+     - 452
+   * - ECO, shift round
+     - resized
+     - 9
+     - -20
+     - -20
+   * -
+     - hold cells, shift
+     - 52
+     - 849
+     - 849
+   * - final
+     - fill
+     - 54,925
+     - 564,307
+     - 340,733
+
+.. list-table:: East region after each stage (``release-1.1``, 1,173,692 um2)
+   :header-rows: 1
+
+   * - Stage
+     - Cells and RAM (um2)
+     - Utilization
+   * - placement
+     - 725,287
+     - 61.8%
+   * - clock tree
+     - 802,445
+     - 68.4%
+   * - global route
+     - 813,324
+     - 69.3%
+   * - detailed route
+     - 813,362
+     - 69.3%
+   * - ECO, func round
+     - 813,922
+     - 69.3%
+   * - ECO, shift round
+     - 814,752
+     - 69.4%
+   * - final
+     - 814,752
+     - 69.4%
+
+The classes are recognized as follows:
+
+* Synthesis and floorplan are every instance of the floorplan database, split
+  by master (``sg13g2_sdfrbp``, ``sg13g2_slgcp``, ``sg13g2_tie*``), with the
+  ``meas_ram_*_buffer`` drivers by name. No database is saved at synthesis.
+  Its netlist has 23,836 cells, and the floorplan removes its 1,550 buffers
+  and adds the 64 drivers.
+* Port buffers are ``inputN`` and ``outputN``, and repair buffers are
+  ``wireN``, ``fanoutN``, ``max_lengthN`` and ``placeN``, the resizer's names.
+* Clock buffers are the tree builder's ``clkbuf_*``, the leaf group buffers
+  and repeaters ``clock_spread*``, and the lines and muxes of the clock
+  scripts (``clk_adcN_line_*``, ``clk_adcN_port_buffer*``,
+  ``clk_adcN_partition_mux``, ``clk_scan_*``, ``clock_balance_split*``).
+  Clock delay cells are ``clock_balance_delay*``, ``clock_balance_ungated*``,
+  ``clk_scan_tap_delay*`` and ``clk_adcN_partition_delay*``, and dummy loads
+  are the tree builder's ``clkloadN``.
+* Hold cells are ``holdN``. Their mode follows from the session: the
+  functional repairs of the clock tree, global route and the ECO's first
+  round, and the shift repairs after the tree and in the ECO's second round.
+  The shift session after the tree saves over the clock tree stage's
+  database, so its 52 cells are told by number. The resizer numbers new
+  instances after the highest existing number, so they are the last 52, the
+  count in ``cts_hold_mode.log``.
+* Block diodes are ``block_diode_N``, and the antenna repair's diodes
+  ``ANTENNA_*``. The top places no input diodes, which only the partition
+  has.
+* A resized instance keeps its name and changes its master. The removed
+  cells at the clock tree are the 19 buffers that the resizer took out there
+  (17 wire buffers, one port buffer and one long-wire buffer).
+
+.. list-table:: Main classes in the east region, ``release-1.1``
+   :header-rows: 1
+
+   * - Class
+     - East region (um2)
+     - Points
+   * - synthesis, tie cells
+     - 23,057
+     - 2.0
+   * - placement, repair buffers
+     - 55,254
+     - 4.7
+   * - clock tree, clock buffers
+     - 62,121
+     - 5.3
+   * - clock tree, dummy loads and delay cells
+     - 2,778
+     - 0.2
+   * - hold cells, func (all stages)
+     - 8,916
+     - 0.8
+   * - hold cells, shift (all stages)
+     - 1,682
+     - 0.1
+   * - repair buffers after placement
+     - 8,902
+     - 0.8
+   * - block and antenna diodes
+     - 4,986
+     - 0.4
+
+The placement of ``release-1.1`` already stands at 61.8%, against the 54.1%
+of ``place-top`` at 7067513, which came before a tie cell for each constant
+load (683c473) and before the 300 um wire limit at every stage (abb937f).
+The table does not split that difference. From placement to the final stage
+the region grows by 89,465 um2 (7.6 points), 77,158 um2 of it at the clock
+tree stage, where the clock buffers alone take 62,121 um2. The tree
+builder's buffers are the largest part (49,248 um2), followed by the leaf
+group buffers (11,195 um2). Hold cells of both modes take 10,598 um2, and the
+ECO adds 1,390 um2.
+
 Open points
 -----------
 
 The floorplan and clock plan have no open item in ``signoff/pending`` since
 ``signoff-7``. The east region ends at 69.4% after the hold repairs of both
-modes, against 54% at the start, and clk_core's flat skew (0.564 ns) is the
+modes, against 54% planned and 61.8% at placement in ``release-1.1``
+(East region by stage), and clk_core's flat skew (0.564 ns) is the
 domain nearest its limit, held by the spread of the request gates' leaves.
