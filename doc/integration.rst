@@ -8,7 +8,8 @@ that clock may stop. The ports and registers are given in :doc:`interface`,
 and the layout in :doc:`floorplan`.
 
 Figures below name the run they come from (records in ``runs/``). The block
-is not signed off yet, and the open items are listed at the end.
+is signed off since release 1.1 (run ``release-1.1``, SIGNOFF PASS at both
+levels), and the items that stay open are listed at the end.
 
 Outline and placement
 ---------------------
@@ -165,6 +166,68 @@ level's sign-off, and the sum is checked by ``make ir-levels``.
 
 These are static figures at the power of ``test=workload`` (typical corner,
 14.65 mW a partition and 77.05 mW the block with its four partitions).
+
+Power by group
+~~~~~~~~~~~~~~
+
+The table gives the power of ``test=workload`` at the typical corner (1.2 V,
+25 C) in the release build ``release-1.1``. The figures are OpenSTA's
+``report_power`` groups, made by ``make power-groups``
+(``scripts/power_groups.tcl``) from the same inputs as sign-off's power
+check: its layout, its typical extraction, its port loads and the
+workload's activity on every pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - ``orx_channel`` (mW)
+     - ``montijo_orx``, own cells (mW)
+     - ``montijo_orx`` with four partitions (mW)
+   * - Clock network
+     - 5.318
+     - 11.777
+     - 33.049
+   * - Registers
+     - 7.713
+     - 9.427
+     - 40.280
+   * - Combinational logic
+     - 1.464
+     - 0.848
+     - 6.703
+   * - Macros
+     - 0.151 (code and integration RAMs)
+     - 0.090 (measurement buffer)
+     - 0.694
+   * - Pads
+     - none
+     - none
+     - none
+   * - Total
+     - 14.647
+     - 22.141
+     - 80.727
+
+* The top's own report counts its cells and the measurement buffer, and a
+  partition instance has no power there. Sign-off adds the partition's own
+  run (14.65 mW) for each of the four, and the last column adds the
+  partition's groups four times. Both totals equal sign-off's, 14.65 mW and
+  80.73 mW.
+* Sign-off's power script sets no clocks, and without them
+  ``report_power`` counts the clock network as combinational logic. The
+  clock row therefore comes from a second report with the clocks of the
+  func mode. In that report OpenSTA also gives the clock's activity to the
+  partition RAMs' read data pins, which it takes for part of the clock
+  network behind the clock-to-output arc (240 M transitions per second on
+  bit 15 of the code RAM's output, against 0.46 M in the workload). That adds
+  0.61 mW to the registers behind them and 0.26 mW to the RAMs (15.52 mW in
+  all), so the register and macro rows come from the report without clocks.
+  At the top both reports give the same total.
+* Sign-off's own split of the top's cells (clock 11.755 mW, combinational
+  0.870 mW) counts an instance as clock network when one of its outputs
+  carries a clock, and differs from OpenSTA's by 0.02 mW.
+* The clock network takes 41% of the block and the registers 50%.
 
 Clocks
 ------
@@ -517,7 +580,8 @@ pattern that captures across a domain boundary, or from a RAM output, should
 be masked. The scan shift check (``tests/scan``, ``make scan-shift``)
 simulates the placed netlist without delays, with the functional clocks low,
 ``rst_n`` high and clk_scan at 40 ns. Shift timing rests on the shift-mode
-constraints, whose hold miss is an open item.
+constraints, under which hold is met across the hierarchy at +0.185 ns (slow)
+and +0.045 ns (fast) in the flat timing of ``release-1.1``.
 
 Hand-off views
 --------------

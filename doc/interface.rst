@@ -982,10 +982,13 @@ edge early or late shows as a first tag one off the model's. Every other run
 holds the valid low from ``chan_idle`` rising, and while ``rst_n`` is low,
 until 8 clk_adc cycles after the started event.
 
-Three of the six mutants that survive in run ``signoff-top-4`` sit in this
-reset logic: a FIFO pointer synchronizer stage without its reset, the first
-stage of a slice's reset synchronizer stuck at 1, and the condition that
-clears ``running_dropped``.
+Three of the five mutants that survived at the top in ``release-1.1`` sit in
+this reset logic: a FIFO pointer synchronizer stage without its reset, the
+first stage of a slice's reset synchronizer stuck at 1, and the condition that
+clears ``running_dropped``. They are the survivors of ``signoff-top-4`` less
+the one that ``test=workload`` now catches, and "Mutation checks of the
+testbench" (section "Survivors of the top's fourth run") gives the reason
+each one is left.
 
 The partition's own testbench (``tb/unit/orx_channel_tb.sv``, not a
 ``+test`` run) asserts ``rst_n`` in the cycle of a ``cfg_ack`` with a
