@@ -717,6 +717,55 @@ A START whose ``Ts`` is out of range gets error 4 only when the start
 calculation runs. After a restart this is once the channel is out of reset,
 which then stays in RUN without a start.
 
+Stop latency
+------------
+
+A STOP reaches the channel at fixed edges when it is taken in RUN or
+STARTED, with its controller's record register empty and the channel's
+configuration handshake idle. Count from the clk_core edge k that takes the
+STOP's last word (its header):
+
+#. At edge k+1 the controller enters STOPPING, and at edge k+2 it toggles the
+   stop request into clk_adcN.
+#. The slice's two-flop synchronizer takes the toggle at the first and
+   second clk_adcN edges after edge k+2, and its pulse register raises
+   ``start_stop`` at the third, for one cycle.
+#. The fourth clk_adcN edge after edge k+2 ends the channel's retention. An
+   integration whose ``stat_int_toggle`` change falls at that edge or
+   earlier is retained (the toggle has its new value in cycle c+6, with c
+   the tagged pair, so its tagged pair is captured at the sixth clk_adcN
+   edge before that one or earlier) and is dumped before the stop marker,
+   unless it was discarded for a dump still in progress. No integration
+   whose change would fall later is retained.
+
+The last integration dumped before the stop marker is therefore the last
+one, not discarded, whose tagged pair is captured at least six clk_adcN
+edges before the fourth clk_adcN edge after edge k+2. This holds as long as
+no clk_adcN edge coincides with clk_core edge k+2, and it is exact in RTL
+and in gate-level simulation without delays. The STOP acts later, and the
+count starts from the edge at which it acts, when it has to wait: for the
+handshake to go idle after an access to the channel (about 3 clk_adcN and 3
+clk_core cycles after the access completes), for its controller's record
+register, or for a start sequence to end (see below).
+
+The top testbench holds every STOP to a started channel to this rule. It
+predicts the retention edge from the clocks it drives and requires, at the
+stopped event, that every integration whose toggle change falls at that
+edge or earlier was dumped (not within 60 us of the output being held off,
+when integrations can be discarded). For a STOP taken after the channel's
+started event has arrived (its record register is then empty), with the
+command port quiet in the 8 core cycles before it (so the handshake is
+idle) and with edge k+2 at least 0.5 ns from the channel's clk_adcN edges,
+it also requires that no dumped integration changes its toggle after the
+retention edge. A STOP sent while the port is free waits up to three core
+cycles for such an edge, and one behind a busy port is sent at once and
+held only to the first part. ``test=reset_alone`` ends with two STOPs aimed
+at channels that search with the loop open, whose integration ends the
+bench foresees from the model: one taken so that an integration changes its
+toggle one clk_adcN edge after the retention edge, which must not be dumped
+although its bin update holds the stop marker back, and one so that it
+changes at the retention edge, which must be dumped.
+
 Requests that meet
 ------------------
 
@@ -883,6 +932,22 @@ partition. Each reset acting alone does this:
        controller stays in RESTARTING until ``rst_n``. ``test_mode`` may
        change only while ``rst_n`` is low.
 
+A channel leaves RESTARTING at a fixed clk_core edge. ``chan_rst_n`` rises
+at the clk_core edge at which ``chan_idle`` falls after a stop (and after
+``rst_n`` it is already high when a stopped clock returns), and
+``stat_running`` rises at the 19th clk_adcN edge after that edge or after the
+clock returns. The controller's two-flop synchronizer takes ``stat_running``
+at the first and second clk_core edges after that clk_adcN edge, and the
+controller leaves RESTARTING at the third: CHAN_STATE shows STARTING (a
+restart) or RUN (after ``rst_n``) from that edge on. A channel register
+access whose header is taken at the third clk_core edge still gets error 3,
+and one whose header is taken at the fourth edge, which ends the first cycle
+out of RESTARTING, or later is served (in STARTING once the controller has
+written the aid). This holds as long as no clk_adcN edge coincides with a
+clk_core edge, and a START or STOP to the channel issued in the cycle before
+the third edge keeps it in RESTARTING for that edge (a STOP moves it to
+STOPPED). It is exact in RTL and in gate-level simulation without delays.
+
 No port accepts a transfer while the logic behind it is in reset:
 
 * ``s_axis_cmd_tready`` is low while clk_core is in reset and for one cycle
@@ -922,8 +987,9 @@ monitor checks in every run that ``s_axis_cmd_tready`` and
        started event, until the next pulse).
      - ``test=reset_global`` presents a READ of ID and MIN_IDLE before the
        release, which is taken at the first edge with ``tready`` high.
-       ``test=reset_alone`` holds a channel READ on the port while a clock
-       that stayed stopped through ``rst_n`` returns.
+       ``test=reset_alone`` presents a channel READ at the first cycle out
+       of RESTARTING, or at the cycle before, when a clock that stayed
+       stopped through ``rst_n`` returns.
    * - clk_core alone in reset while clk_adcN run
      - ``test=reset_alone`` holds clk_core stopped while ``rst_n`` rises,
        with valid pairs on every channel. ``s_axis_cmd_tready``,
@@ -943,31 +1009,40 @@ monitor checks in every run that ``s_axis_cmd_tready`` and
        READ and a WRITE with error 3 while the other channels are set up
        again, started and checked against the model. When its clock returns
        it is configured, started and checked against the model as well.
-     - ``test=reset_alone`` holds a READ of CTRL to CODE_AID on the port
-       from before the clock returns. ``test=clock_cut`` polls CHAN_STATE
-       every 200 ns until RUN.
+     - ``test=reset_alone`` presents a READ of CTRL to CODE_AID at the
+       first cycle out of RESTARTING or at the cycle before, whichever its
+       restart through the run bit did not have. ``test=clock_cut`` polls
+       CHAN_STATE every 200 ns until RUN.
    * - Channel reset through the run bit
      - ``test=stop_restart``, ``test=reset_channel``, ``test=stop_cases``,
        ``test=restart_late`` and ``test=clock_cut``, with the other channels
        dumping. ``test=reset_alone`` keeps the clock running with valid
        pairs while ``chan_idle`` is high.
-     - ``test=reset_alone`` holds a READ of CTRL to CODE_AID on the port
-       through the restart. ``test=reset_channel`` retries a READ until the
+     - ``test=stop_restart`` restarts every channel twice and presents a
+       READ of CTRL to CODE_AID at the first cycle out of RESTARTING in one
+       restart and at the cycle before in the other. ``test=reset_alone``
+       does one of the two, drawn at random, in its restart.
+       ``test=reset_channel`` retries a READ until the
        channel takes it and checks that this is not before 16 cycles of the
        returned clock. Each retry waits for its error record, so the READ
        that is taken can land up to one round trip after the channel leaves
        RESTARTING.
 
-A READ held on the port is taken again each time the parser is back for a
-header, which is every second core cycle at best. Every take before the
-first answer must get error 3 and none after it. The answer must come from a
-take after the first core edge that follows ``stat_running``, and the last
-refusal must come no more than 8 core edges after that edge, because the
-specification gives this delay only as a few core cycles. The runs measure 3
-or 4 edges, depending on where the takes fall, so not every run has a take
-in the first cycle out of RESTARTING. The answer must hold the registers as
-written (after a restart, with CODE_AID equal to the aid of
-the START) or at their reset values (after ``rst_n``).
+The bench predicts the edge at which a channel leaves RESTARTING (see
+Resets) from the clocks it drives, without looking inside the block. It
+notes the core edge at which ``chan_idle`` falls, or for a clock that
+returns after ``rst_n`` the return, counts 19 clk_adcN edges to the one that
+raises ``stat_running``, and presents a fresh READ header, not one held from
+before, one cycle ahead so that it is taken at exactly the fourth clk_core
+edge after that clk_adcN edge, where it must be served, or at exactly the
+third, where it must get error 3. The parser is back for a header every
+second core cycle at best, so one restart has one of the two, and the runs
+alternate them over restarts. A returning clock comes back on a phase
+whose first 40 edges all lie at least 0.5 ns from every clk_core edge, so no
+count is in doubt. The served READ must hold the registers as written
+(after a restart, with CODE_AID equal to the aid of the START) or at their
+reset values (after ``rst_n``); after the refused one, a READ once the
+channel runs must.
 
 ``test=reset_alone`` drives valid pairs into a channel in three resets:
 ``rst_n`` with clk_core stopped, the channel reset with the clock running

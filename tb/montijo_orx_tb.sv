@@ -664,18 +664,125 @@ module montijo_orx_tb;
     start_edge[chan] = last_handshake_edge;
   endtask
 
-  task automatic stop_channel(int chan, bit [7:0] address = 0, int count = 1);
+  // A STOP to a started channel is held to the retention edge (see STOP
+  // LATENCY). at_edge, when given, is the core edge that is to take it.
+  task automatic stop_channel(int chan, bit [7:0] address = 0, int count = 1, longint at_edge = -1);
     bit [31:0] words [$];
     words.push_back(header(OP_STOP, chan, 0, address, count));
+    stop_take_plan(chan, at_edge);
     stop_sent[chan] = 1;
     stop_time[chan] = 1.0e18;
+    stop_exact[chan] = 0;
+    retention_edge[chan] = -1.0;
     idle_at_stop[chan] = chan_idle[chan];
     rises_at_stop[chan] = idle_rises[chan];
     send_packet(words);
     stop_time[chan] = $realtime;
+    stop_rule(chan);
     if (resumed[chan] && $realtime - int_end_time[chan] < 1500.0)
       stops_in_dump++;
   endtask
+
+  // STOP LATENCY
+  // A STOP taken at core edge k in RUN or STARTED, with the controller's
+  // record register empty and the channel's handshake idle, toggles the stop
+  // request at edge k+2. start_stop is high in the clk_adcN cycle from the
+  // third clk_adcN edge after that, and the fourth (the retention edge) is the
+  // last at which an integration is retained. An integration changes
+  // stat_int_toggle six clk_adcN edges after its tagged pair is captured.
+  // The bench takes the record register as empty once its started event has
+  // arrived, and the handshake as idle when the command port has been quiet
+  // for the 8 core cycles before the STOP.
+  bit     stop_exact [4];       // the retention edge is held exactly
+  real    retention_edge [4];   // time of the retention edge, -1 where no integration runs
+  longint port_activity_edge;   // last core edge that took a command word or ended a cycle with tready low
+  longint activity_before_take; // the same, before the last word taken
+  real    stall_time;           // last core edge with the output held off
+  int     exact_stops;
+
+  always @(negedge clk_core) begin
+    longint ending;
+    ending = edge_at_or_before($realtime) + 1;
+    if (cmd_tvalid && cmd_tready) begin
+      activity_before_take = port_activity_edge;
+      port_activity_edge = ending;
+    end
+    else if (!rst_n || cmd_tready !== 1'b1)
+      port_activity_edge = ending;
+  end
+
+  always @(posedge clk_core)
+    if (output_stalled)
+      stall_time = $realtime;
+
+  // At least 0.5 ns from every edge of a running clk_adcN
+  function automatic bit adc_clear(int chan, real time_ns);
+    real offset;
+    offset = time_ns - adc_edge_time[chan];
+    offset = offset - adc_period[chan] * $floor(offset / adc_period[chan]);
+    return offset >= 0.5 && adc_period[chan] - offset >= 0.5;
+  endfunction
+
+  // A STOP is sent so that the edge two after the one that takes it lies
+  // clear of the channel's clock edges, a few core cycles later at most, when
+  // the port is free. It is sent at once when the port was busy just before,
+  // so that a STOP behind an access stays behind it.
+  task automatic stop_take_plan(int chan, longint at_edge);
+    longint next;
+    if (at_edge >= 0) begin
+      if ($realtime < edge_time(at_edge - 2) + 0.5 * core_period)
+        #(edge_time(at_edge - 2) + 0.5 * core_period - $realtime);
+      return;
+    end
+    if (test_mode || !adc_on[chan] || !(resume_due[chan] || resumed[chan]))
+      return;
+    for (int tries = 0; tries < 4; tries++) begin
+      next = edge_at_or_before($realtime) + 1;
+      if (cmd_busy || port_activity_edge > next - 7 || adc_clear(chan, edge_time(next + 3)))
+        return;
+      #(core_period);
+    end
+  endtask
+
+  // The retention edge of the STOP just taken
+  function automatic void stop_rule(int chan);
+    longint taken;
+    real    request;
+    real    first;
+    taken = last_handshake_edge;
+    if (cmd_abort || test_mode || !adc_on[chan] || !(resume_due[chan] || resumed[chan]))
+      return;
+    request = edge_time(taken + 2);
+    first = adc_edge_time[chan] + adc_period[chan] * ($floor((request - adc_edge_time[chan]) / adc_period[chan]) + 1.0);
+    stop_exact[chan] = activity_before_take <= taken - 8 && adc_clear(chan, request);
+    // An edge in doubt could start the count one edge early
+    retention_edge[chan] = first + (stop_exact[chan] ? 3.0 : 2.0) * adc_period[chan];
+    if (stop_exact[chan])
+      exact_stops++;
+  endfunction
+
+  // Time at which the integration with this tag changes stat_int_toggle
+  function automatic real toggle_time(int chan, bit [31:0] tag);
+    if (tag >= pair_count[chan] || pair_count[chan] - tag >= RING)
+      return -1.0;
+    return pair_time[chan][tag % RING] + 6.0 * adc_period[chan];
+  endfunction
+
+  // At the stopped event: every integration that changed stat_int_toggle at
+  // or before the retention edge was dumped before the marker. Integrations
+  // discarded for a full FIFO are excused while the output was held off.
+  function automatic void check_retained(int chan);
+    real toggle;
+    if (retention_edge[chan] < 0.0 || $realtime - stall_time < 60000.0 || models[chan] == null)
+      return;
+    foreach (models[chan].dumps[index]) begin
+      toggle = toggle_time(chan, models[chan].dumps[index].tag);
+      if (toggle >= 0.0 && toggle < retention_edge[chan] + 0.5 * adc_period[chan])
+        fail($sformatf("channel %0d: integration with tag %0d changed stat_int_toggle %0d clk_adc edges before the STOP's retention edge but was not dumped before the stop marker",
+                       chan, models[chan].dumps[index].tag,
+                       longint'((retention_edge[chan] - toggle) / adc_period[chan])));
+    end
+  endfunction
 
   task automatic wait_started(int chan, int count);
     real limit;
@@ -897,6 +1004,8 @@ module montijo_orx_tb;
           fail($sformatf("channel %0d: stopped event without a STOP", chan));
         if (!idle_at_stop[chan] && idle_rises[chan] == rises_at_stop[chan])
           fail($sformatf("channel %0d: stopped event before chan_idle rose", chan));
+        if (stop_sent[chan])
+          check_retained(chan);
         stop_sent[chan] = 0;
         resumed[chan] = 0;
         resume_due[chan] = 0;
@@ -1007,9 +1116,13 @@ module montijo_orx_tb;
                        distance));
     end
 
-    // nothing that ends after a stop request is dumped
+    // nothing that ends after a stop request is dumped, and after an exact
+    // STOP nothing that changes stat_int_toggle after its retention edge
     if (stop_sent[chan]) begin
-      if (capture > stop_time[chan] + 1000.0)
+      if (stop_exact[chan] && capture + 6.0 * adc_period[chan] > retention_edge[chan] + 0.5 * adc_period[chan])
+        fail($sformatf("channel %0d: integration with tag %0d dumped after the STOP, its stat_int_toggle changing %0d clk_adc edges after the retention edge",
+                       chan, tag, longint'((capture + 6.0 * adc_period[chan] - retention_edge[chan]) / adc_period[chan])));
+      else if (capture > stop_time[chan] + 1000.0)
         fail($sformatf("channel %0d: integration ending %.1f ns after the STOP was dumped", chan,
                        capture - stop_time[chan]));
       else
@@ -1114,7 +1227,7 @@ module montijo_orx_tb;
         while ($realtime < limit && chan_idle[chan] === 1'b0)
           @(posedge clk_core);
         if (chan_idle[chan] === 1'b0) begin
-          adc_phase[chan] = 0.001 * $urandom_range(8000);
+          adc_phase[chan] = clear_return_phase(chan);
           adc_cut[chan] = 0;
           adc_on[chan] = 1;
         end
@@ -1270,15 +1383,27 @@ module montijo_orx_tb;
     stop_channel(chan);
   endtask
 
-  task automatic restart_cycle(int chan, bit at_once, real stop_ns);
-    int stops;
-    int starts;
+  // access: -1 none, 1 a READ served in the first cycle out of RESTARTING, 0
+  // one refused in the cycle before
+  task automatic restart_cycle(int chan, bit at_once, real stop_ns, int access = -1);
+    int        stops;
+    int        starts;
+    int        falls;
+    orx_expect outcome;
+    bit [31:0] expected [$];
+    // A START right after the stop must not wait, so that restart holds the
+    // access lock from before its STOP.
+    if (access >= 0 && at_once)
+      restart_access_lock();
     stops = stopped_events[chan];
     stop_mid_dump(chan);
     $display("channel %0d STOP taken at %s", chan, clock_point(chan));
     wait_stopped(chan, stops + 1);
     $display("channel %0d stopped event at %s", chan, clock_point(chan));
     starts = started_events[chan];
+    if (access >= 0 && !at_once)
+      restart_access_lock();
+    falls = idle_falls[chan];
     if (at_once) begin
       start_channel(chan, 200);
       $display("channel %0d START taken right after the stop at %s", chan, clock_point(chan));
@@ -1289,8 +1414,19 @@ module montijo_orx_tb;
       start_channel(chan, longint'($urandom_range(400)) - 200);
       $display("channel %0d START taken at %s", chan, clock_point(chan));
     end
+    if (access >= 0) begin
+      access_at_restart(chan, access == 1, falls, CTRL, 9, outcome);
+      await(outcome);
+      restart_access_busy = 0;
+    end
     wait_started(chan, starts + 1);
     wait_dumps(chan, 2);
+    if (access >= 0) begin
+      for (int address = 0; address < 8; address++)
+        expected.push_back(shadow[chan][address]);
+      expected.push_back({17'd0, code_aid[chan]});
+      check_restart_access(chan, access == 1, outcome, CTRL, expected, "restart");
+    end
   endtask
 
   // RUNS
@@ -1350,13 +1486,17 @@ module montijo_orx_tb;
     order.shuffle();
     at_once = $urandom_range(3);
     finished = 0;
+    // Each channel restarts twice, with a READ at the first cycle out of
+    // RESTARTING once and at the cycle before once.
     for (int index = 0; index < 4; index++) begin
       fork
         automatic int chan = order[index];
         automatic int slot = index;
+        automatic int served = $urandom_range(1);
         begin
           #(real'(slot) * 9000.0 + 0.001 * $urandom_range(3000000));
-          restart_cycle(chan, slot == at_once, 1000.0 + 0.001 * $urandom_range(9000000));
+          restart_cycle(chan, slot == at_once, 1000.0 + 0.001 * $urandom_range(9000000), served);
+          restart_cycle(chan, 0, 1000.0 + 0.001 * $urandom_range(4000000), 1 - served);
           finished++;
         end
       join_none
@@ -1368,6 +1508,7 @@ module montijo_orx_tb;
         fail($sformatf("clk_adc%0d never stopped", chan));
     $display("%0d of 4 stops within 1.5 us of an integration end, %0d dumps completed after a STOP", stops_in_dump,
              dumps_after_stop);
+    $display("%0d STOPs held exactly to their retention edge", exact_stops);
   endtask
 
   task automatic run_reset_global();
@@ -1935,88 +2076,263 @@ module montijo_orx_tb;
     fail($sformatf("channels %b not in RUN: %0d %0d %0d %0d", mask, state[0], state[1], state[2], state[3]));
   endtask
 
-  // One READ header kept on the port, taken again each time the parser is
-  // back for a header. Only a take may end it, so the port follows the AXI
-  // rule, and the READ taken after the first answer is judged as well.
-  task automatic read_held(int chan, bit [7:0] address, int count, output orx_expect takes [$],
-                           output longint take_edges [$]);
-    bit [31:0] word;
-    bit        answered;
-    orx_expect outcome;
+  // ACCESS AT THE RESTART
+  // chan_rst_n rises at the core edge where chan_idle falls, and
+  // stat_running at the 19th clk_adcN edge after it (or after a clock returns
+  // that was stopped through rst_n). The controller's synchronizer takes it at
+  // the first and second core edges after that clk_adcN edge, and the
+  // controller leaves RESTARTING at the third: a header taken at the third
+  // still gets error 3, one taken at the fourth is served.
+  int     idle_falls [4];
+  bit     restart_access_busy;    // one restart with an access at a time, so that the port is free for it
+  longint idle_fall_cycles [4];   // clk_adcN edges counted when chan_idle fell
+  real    idle_fall_time [4];
+  logic   [3:0] idle_last;
 
-    takes.delete();
-    take_edges.delete();
-    word = header(OP_READ, chan, 0, address, count);
+  initial begin
+    idle_last = 4'b0000;
+    restart_access_busy = 0;
+    stall_time = -1.0e18;
+    port_activity_edge = 0;
+    activity_before_take = 0;
+    exact_stops = 0;
+    for (int chan = 0; chan < 4; chan++) begin
+      idle_falls[chan] = 0;
+      idle_fall_cycles[chan] = 0;
+      idle_fall_time[chan] = 0.0;
+      stop_exact[chan] = 0;
+      retention_edge[chan] = -1.0;
+    end
+  end
+
+  always @(chan_idle) begin
+    for (int chan = 0; chan < 4; chan++)
+      if (chan_idle[chan] === 1'b0 && idle_last[chan] === 1'b1 && rst_n === 1'b1) begin
+        idle_falls[chan]++;
+        idle_fall_cycles[chan] = adc_cycles[chan];
+        idle_fall_time[chan] = $realtime;
+      end
+    idle_last = chan_idle;
+  end
+
+  // Distance from a time to the nearest clk_core rising edge
+  function automatic real core_edge_distance(real time_ns);
+    real offset;
+    offset = time_ns - core_first_edge;
+    offset = offset - core_period * $floor(offset / core_period);
+    return (offset < core_period - offset) ? offset : core_period - offset;
+  endfunction
+
+  // Phase of a returning clk_adcN whose first 40 edges all lie at least
+  // 0.5 ns from the clk_core edges, so that the edge counts of the restart
+  // are never in doubt.
+  function automatic real clear_return_phase(int chan);
+    real phase;
+    bit  clear;
+    phase = 0.0;
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      phase = 0.001 * $urandom_range(8000);
+      clear = 1;
+      for (int index = 0; index < 40 && clear; index++)
+        if (core_edge_distance($realtime + phase + real'(index) * adc_period[chan]) < 0.5)
+          clear = 0;
+      if (clear)
+        break;
+    end
+    return phase;
+  endfunction
+
+  // A fresh READ whose header is taken at the fourth core edge after the
+  // clk_adcN edge that raises stat_running (served), or at the third
+  // (error 3). falls is idle_falls before the START of a run-bit restart, or
+  // -1 for a clock that returns after rst_n, which must still be stopped.
+  task automatic access_at_restart(int chan, bit served, int falls, bit [7:0] address, int count,
+                                   output orx_expect outcome);
+    longint    reference;
+    longint    first;
+    longint    target;
+    real       raised;
+    bit [31:0] word;
+
+    if (falls < 0)
+      reference = adc_cycles[chan];
+    else begin
+      while (idle_falls[chan] <= falls)
+        @(posedge clk_core);
+      reference = idle_fall_cycles[chan];
+      if (adc_on[chan] && !adc_clear(chan, idle_fall_time[chan]))
+        fail($sformatf("channel %0d: clk_adc%0d edge within 0.5 ns of the core edge that released the channel",
+                       chan, chan));
+    end
     while (cmd_busy)
       @(posedge clk_core);
     cmd_busy = 1;
-    @(posedge clk_core);
-    #1;
+    if (adc_cycles[chan] >= reference + 19)
+      fail($sformatf("channel %0d: the port was busy until after stat_running rose", chan));
+    // (a loop, since a wait on an expression of this task's arguments loses
+    // them to a concurrent call in Verilator)
+    while (adc_cycles[chan] < reference + 19) begin
+      @(posedge adc_pins[chan]);
+      #0.01;
+    end
+    raised = adc_edge_time[chan];
+    if (core_edge_distance(raised) < 0.5)
+      fail($sformatf("channel %0d: the clk_adc%0d edge that raises stat_running is %.3f ns from a core edge", chan,
+                     chan, core_edge_distance(raised)));
+    first = edge_after(raised);
+    target = first + (served ? 3 : 2);
+    if (edge_time(target - 1) + 1.0 > $realtime)
+      #(edge_time(target - 1) + 1.0 - $realtime);
+
+    word = header(OP_READ, chan, 0, address, count);
+    if (served)
+      outcome = new(word, count, 0);
+    else
+      outcome = new(word, 0, 3);
+    expects.push_back(outcome);
     cmd_tdata = word;
     cmd_tlast = 1;
     cmd_tvalid = 1;
-    answered = 0;
-    while (!answered && !cmd_abort) begin
+    forever begin
       @(negedge clk_core);
-      if (cmd_tready) begin
-        outcome = new(word, count, 0, 1);
-        expects.push_back(outcome);
-        takes.push_back(outcome);
-        take_edges.push_back(edge_at_or_before($realtime) + 1);
-        foreach (takes[index])
-          if (takes[index].records.size() > 0)
-            answered = 1;
-        if (takes.size() >= 4000) begin
-          fail($sformatf("channel %0d: READ held on the port was refused %0d times", chan, takes.size()));
-          answered = 1;
-        end
-      end
-      @(posedge clk_core);
-      #1;
+      if (cmd_abort || cmd_tready)
+        break;
     end
+    @(posedge clk_core);
+    last_handshake_edge = edge_at_or_before($realtime);
+    #1;
     cmd_tvalid = 0;
     cmd_tlast = 0;
     cmd_busy = 0;
+    $display("channel %0d: READ header taken at core edge %0d after the clk_adc%0d edge that raised stat_running, %s",
+             chan, last_handshake_edge - first + 1, chan, served ? "to be served" : "to get error 3");
+    if (last_handshake_edge != target)
+      fail($sformatf("channel %0d: READ header taken at core edge %0d after stat_running rose, not at %0d", chan,
+                     last_handshake_edge - first + 1, target - first + 1));
   endtask
 
-  // Every take before the first answer gets error 3 and none after it. The
-  // answer comes only after a core edge has seen stat_running, and the last
-  // refusal within 8 core cycles of it.
-  task automatic check_held_read(int chan, orx_expect takes [$], longint take_edges [$], bit [31:0] expected [$],
-                                 string context_text);
-    int     first;
-    longint seen_edge;
+  task automatic restart_access_lock();
+    while (restart_access_busy)
+      @(posedge clk_core);
+    restart_access_busy = 1;
+  endtask
 
-    first = -1;
-    foreach (takes[index]) begin
-      await(takes[index]);
-      if (first < 0 && takes[index].got_error == 0)
-        first = index;
-      else if (first >= 0 && takes[index].got_error != 0)
-        fail($sformatf("%s: channel %0d READ refused with error %0d after it had been answered", context_text, chan,
-                       takes[index].got_error));
+  // The READ's outcome: the served one must hold the expected registers, and
+  // after the refused one a READ once the channel runs must.
+  task automatic check_restart_access(int chan, bit served, orx_expect outcome, bit [7:0] address,
+                                      bit [31:0] expected [$], string context_text);
+    bit [31:0] data [$];
+    await(outcome);
+    if (served) begin
+      data.delete();
+      foreach (outcome.records[index])
+        data.push_back(outcome.records[index][31:0]);
+      if (outcome.got_error != 0)
+        fail($sformatf("%s: channel %0d refused the READ taken in its first cycle out of RESTARTING with error %0d",
+                       context_text, chan, outcome.got_error));
     end
-    if (first < 0) begin
-      fail($sformatf("%s: channel %0d never took the READ held on the port", context_text, chan));
-      return;
-    end
-    seen_edge = edge_after(origin_time[chan]);
-    $display("%s: channel %0d READ taken at core edge %0d from the first edge after stat_running, %0d refused before",
-             context_text, chan, take_edges[first] - seen_edge, first);
-    if (take_edges[first] <= seen_edge)
-      fail($sformatf("%s: channel %0d READ taken at core edge %0d, before any core edge saw stat_running (%0d)",
-                     context_text, chan, take_edges[first], seen_edge));
-    if (first > 0 && take_edges[first-1] > seen_edge + 8)
-      fail($sformatf("%s: channel %0d still refused a READ %0d core edges after stat_running", context_text, chan,
-                     take_edges[first-1] - seen_edge));
-    if (takes[first].records.size() != expected.size())
-      fail($sformatf("%s: channel %0d READ gave %0d responses, expected %0d", context_text, chan,
-                     takes[first].records.size(), expected.size()));
+    else
+      read_regs(chan, 0, address, expected.size(), 0, data);
+    if (data.size() != expected.size())
+      fail($sformatf("%s: channel %0d READ gave %0d responses, expected %0d", context_text, chan, data.size(),
+                     expected.size()));
     else
       foreach (expected[index])
-        if (takes[first].records[index][31:0] != expected[index])
+        if (data[index] != expected[index])
           fail($sformatf("%s: channel %0d register %0d reads %h, expected %h", context_text, chan, index,
-                         takes[first].records[index][31:0], expected[index]));
+                         data[index], expected[index]));
+  endtask
+
+  // AIMED STOPS
+  // Pairs from the last one captured to the one that closes the running
+  // integration, when every pair from here is valid and the loop is open, so
+  // that the NCO steps by NCO_INC alone. -1 when that cannot be foreseen.
+  function automatic int pairs_to_close(int chan);
+    orx_channel_model model;
+    int        remaining;
+    int        length;
+    bit [31:0] phase;
+    bit [31:0] previous;
+    bit [31:0] increment;
+    model = models[chan];
+    if (model == null || !model.started || model.regs[REG_CTRL][0])
+      return -1;
+    length = (model.regs[REG_INT_LEN][15:0] > 255) ? int'(model.regs[REG_INT_LEN][15:0]) : 255;
+    if (model.in_guard)
+      remaining = GUARD_LENGTH - model.guard_count + 2 * ((model.guard_count == 0 ? length : model.int_length) + 1);
+    else
+      remaining = 2 * (model.int_length + 1) - model.accumulated;
+    increment = 32'(sat(0, INT31_MAX, longint'(model.regs[REG_NCO_INC])));
+    phase = model.phase;
+    for (int pairs = 1; pairs < 4000; pairs++) begin
+      previous = phase;
+      phase = phase + increment;
+      if (phase[31] != previous[31]) begin
+        remaining--;
+        if (remaining == 0)
+          return pairs;
+      end
+    end
+    return -1;
+  endfunction
+
+  // A STOP taken so that the next integration of a searching channel with
+  // its loop open changes stat_int_toggle one clk_adc edge after the
+  // retention edge (late) or at it. Its end then starts the bin update, so
+  // the integration RAM is busy when the marker could go. The gaps in the
+  // valid pairs are held off meanwhile.
+  task automatic aim_stop(int chan, bit late);
+    int        saved_gap;
+    int        pairs;
+    int        stops;
+    real       toggle;
+    real       target;
+    longint    request;
+    bit [31:0] tag;
+    bit        aimed;
+
+    saved_gap = gap_rate;
+    gap_rate = 0;
+    repeat (3)
+      @(posedge adc_pins[chan]);
+    aimed = 0;
+    stops = stopped_events[chan];
+    for (int attempt = 0; attempt < 8 && !aimed; attempt++) begin
+      pairs = -1;
+      while (pairs < 0 || pairs > 24) begin
+        @(negedge clk_core);
+        pairs = pairs_to_close(chan);
+        if (pairs < 0 && models[chan] != null && !models[chan].started && !resumed[chan])
+          break;
+      end
+      if (pairs < 0) begin
+        fail($sformatf("channel %0d: no integration to aim a STOP at", chan));
+        break;
+      end
+      toggle = adc_edge_time[chan] + real'(pairs + 6) * adc_period[chan];
+      target = late ? toggle - adc_period[chan] : toggle;
+      // core edge k+2 between the fourth and third clk_adc edges before the
+      // retention edge, clear of both
+      request = edge_after(target - 4.0 * adc_period[chan] + 0.5);
+      if (edge_time(request) > target - 3.0 * adc_period[chan] - 0.5 || cmd_busy ||
+          edge_time(request - 4) + 0.5 * core_period < $realtime + 0.1) begin
+        wait_integration_end(chan);
+        continue;
+      end
+      tag = 32'(pair_count[chan] + pairs - 1);
+      stop_channel(chan, 0, 1, request - 2);
+      aimed = 1;
+      $display("channel %0d: STOP taken at core edge %0d, so that the integration with tag %0d changes stat_int_toggle %s the retention edge (%s)",
+               chan, last_handshake_edge, tag, late ? "one clk_adc edge after" : "at",
+               late ? "not retained" : "retained");
+      if (last_handshake_edge != request - 2 || !stop_exact[chan])
+        fail($sformatf("channel %0d: aimed STOP taken at core edge %0d, planned %0d, %s", chan, last_handshake_edge,
+                       request - 2, stop_exact[chan] ? "exact" : "not held exactly"));
+    end
+    if (!aimed)
+      fail($sformatf("channel %0d: no integration end could be aimed at", chan));
+    gap_rate = saved_gap;
+    wait_stopped(chan, stops + 1);
   endtask
 
   // The first dump's tag against the model, which counted from the pair
@@ -2040,15 +2356,17 @@ module montijo_orx_tb;
     bit [31:0] data [$];
     bit [31:0] expected [$];
     orx_expect outcome;
-    orx_expect takes [$];
-    longint    take_edges [$];
     int        state [4];
     int        chan;
     int        other;
+    int        third;
     int        stops;
     int        starts;
+    int        falls;
+    bit        served;
     longint    cycles;
     bit [3:0]  running;
+    quad_t     modes;
 
     gap_rate = 64;
 
@@ -2118,6 +2436,7 @@ module montijo_orx_tb;
     wait_stopped(chan, stops + 1);
     starts = started_events[chan];
     cycles = adc_cycles[chan];
+    falls = idle_falls[chan];
     start_channel(chan, 100);
     wait_idle_low(chan, 1.5 * real'(MIN_IDLE) * core_period);
     if (adc_on[chan])
@@ -2126,14 +2445,15 @@ module montijo_orx_tb;
       fail($sformatf("clk_adc%0d ran only %0d cycles while the channel was stopped", chan, adc_cycles[chan] - cycles));
     origin_countdown[chan] = 19;
     forced_pairs[chan] = 40;
-    read_held(chan, CTRL, 9, takes, take_edges);
+    served = 1'($urandom_range(1));
+    access_at_restart(chan, served, falls, CTRL, 9, outcome);
     wait_started(chan, starts + 1);
     wait_dumps(chan, 2);
     expected.delete();
     for (int address = 0; address < 8; address++)
       expected.push_back(shadow[chan][address]);
     expected.push_back({17'd0, code_aid[chan]});
-    check_held_read(chan, takes, take_edges, expected, "restart");
+    check_restart_access(chan, served, outcome, CTRL, expected, "restart");
     check_first_tags(4'(1 << chan), "restart with valid pairs in reset");
     adc_late_stop[chan] = 0.0;
 
@@ -2176,9 +2496,17 @@ module montijo_orx_tb;
     if (read_word(data, 0) != 0)
       fail($sformatf("channel %0d BIN_ADDR reads %0d after the reset cut its write", chan, read_word(data, 0)));
 
-    // the other channels run and dump
+    // the other channels run and dump, channel 0 and one more searching with
+    // the loop open, so that their integration ends can be foreseen for the
+    // stops at the end
+    third = 1;
+    while (third == other)
+      third++;
+    modes = TRACKING;
+    modes[0] = 32'd4;
+    modes[third] = 32'd4;
     new_models(chan);
-    configure_all(TRACKING, NO_DWELL, running);
+    configure_all(modes, NO_DWELL, running);
     start_all(running);
     words = '{header(OP_WRITE, other, 0, VALID_THR, 1), 32'd77};
     expect_error(words, 3);
@@ -2190,25 +2518,26 @@ module montijo_orx_tb;
       fail($sformatf("channel %0d: chan_idle %b, clock on %b before its clock returned", other, chan_idle[other],
                      adc_on[other]));
 
-    // clock back, with the READ on the port from before
+    // clock back, with a READ at the first cycle out of RESTARTING or the one
+    // before, whichever the restart above did not have
     valid_in_reset[other] = 1;
     origin_countdown[other] = 19;
     forced_pairs[other] = 40;
     fork
       begin
         #(200.0 + 0.001 * $urandom_range(300000));
-        adc_phase[other] = 0.001 * $urandom_range(8000);
+        adc_phase[other] = clear_return_phase(other);
         adc_on[other] = 1;
       end
     join_none
-    read_held(other, CTRL, 9, takes, take_edges);
+    access_at_restart(other, !served, -1, CTRL, 9, outcome);
     expected.delete();
     for (int address = 0; address < 9; address++)
       expected.push_back(shadow[other][address]);
-    check_held_read(other, takes, take_edges, expected, "rst_n with the clock stopped");
+    check_restart_access(other, !served, outcome, CTRL, expected, "rst_n with the clock stopped");
     while (valid_in_reset[other])
       @(posedge clk_core);
-    configure_channel(other, 3, 0);
+    configure_channel(other, modes[other], 0);
     load_code(other);
     starts = started_events[other];
     start_channel(other, 200);
@@ -2218,6 +2547,13 @@ module montijo_orx_tb;
     for (int index = 0; index < 4; index++)
       if (running[index])
         wait_dumps(index, dumps_since_resume[index] + 1);
+
+    // stops aimed at the retention edge: one integration changes
+    // stat_int_toggle one clk_adc edge after it and must not be dumped, the
+    // other at it and must be
+    aim_stop(0, 1);
+    aim_stop(third, 0);
+    $display("%0d STOPs held exactly to their retention edge", exact_stops);
   endtask
 
   // TEST MODE
