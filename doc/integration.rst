@@ -287,9 +287,11 @@ runs.
 * clk_core leaves reset at its second edge after ``rst_n`` rises, and
   ``s_axis_cmd_tready`` rises after the third, so the first command word moves
   at the fourth edge at the earliest.
-* Each channel leaves reset at the 18th edge of its clk_adcN and shows RUN in
-  ``CHAN_STATE`` a few core cycles after its ``stat_running`` rises. Until
-  then register accesses to it get error 3.
+* Each channel leaves reset at the 18th edge of its clk_adcN, raises
+  ``stat_running`` at the 19th and shows RUN in ``CHAN_STATE`` from the third
+  clk_core edge after that clk_adcN edge. A register access whose header is
+  taken at that third edge still gets error 3, and one taken at the fourth
+  or later is served (:doc:`interface`, Resets).
 
 A channel's own reset comes only from the stop and restart sequence and
 touches no other channel or the top. What each reset does alone, and which

@@ -1021,7 +1021,9 @@ monitor checks in every run that ``s_axis_cmd_tready`` and
      - ``test=stop_restart`` restarts every channel twice and presents a
        READ of CTRL to CODE_AID at the first cycle out of RESTARTING in one
        restart and at the cycle before in the other. ``test=reset_alone``
-       does one of the two, drawn at random, in its restart.
+       does one of the two, drawn at random, in its restart, and ends by
+       restarting every channel at once after a STOP, with a READ of
+       CODE_AID, until each channel has had both.
        ``test=reset_channel`` retries a READ until the
        channel takes it and checks that this is not before 16 cycles of the
        returned clock. Each retry waits for its error record, so the READ

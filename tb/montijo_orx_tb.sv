@@ -2211,6 +2211,31 @@ module montijo_orx_tb;
                      last_handshake_edge - first + 1, target - first + 1));
   endtask
 
+  // Stop (unless stopped), restart at once and READ CODE_AID at the first
+  // cycle out of RESTARTING (served) or at the cycle before
+  task automatic restart_with_access(int chan, bit served);
+    int        stops;
+    int        starts;
+    int        falls;
+    orx_expect outcome;
+    bit [31:0] expected [$];
+    if (chan_idle[chan] !== 1'b1) begin
+      stops = stopped_events[chan];
+      stop_channel(chan);
+      wait_stopped(chan, stops + 1);
+    end
+    starts = started_events[chan];
+    falls = idle_falls[chan];
+    start_channel(chan, 100);
+    access_at_restart(chan, served, falls, CODE_AID, 1, outcome);
+    wait_started(chan, starts + 1);
+    while (!resumed[chan])
+      @(posedge clk_core);
+    drive_valid[chan] = 0;
+    expected.push_back({17'd0, code_aid[chan]});
+    check_restart_access(chan, served, outcome, CODE_AID, expected, "restart");
+  endtask
+
   task automatic restart_access_lock();
     while (restart_access_busy)
       @(posedge clk_core);
@@ -2553,6 +2578,19 @@ module montijo_orx_tb;
     // other at it and must be
     aim_stop(0, 1);
     aim_stop(third, 0);
+
+    // every channel restarts through the run bit with a READ at the first
+    // cycle out of RESTARTING and at the cycle before, where the restarts
+    // above have not had it. The valid pairs stop here and the signals start
+    // again near chip 0, so that none runs past the code loaded.
+    seq_return_delay[other] = 100.0 + 0.001 * $urandom_range(900000);
+    for (int index = 0; index < 4; index++)
+      drive_valid[index] = 0;
+    rebase_signals();
+    for (int index = 0; index < 4; index++)
+      for (int variant = 0; variant < 2; variant++)
+        if (!((index == chan && variant == int'(served)) || (index == other && variant == int'(!served))))
+          restart_with_access(index, variant == 1);
     $display("%0d STOPs held exactly to their retention edge", exact_stops);
   endtask
 
