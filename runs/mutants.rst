@@ -237,3 +237,64 @@ sign-off's design check refuses a bench that names anything inside the
 design (``bench/inside``), partition ports included. The mutant's extra dump
 never reaches a record (the stop marker goes first and the FIFO reset drops
 the late dump), so from the block's ports it stays invisible, as argued above.
+
+
+Stop latency held at the top
+----------------------------
+
+The interface note now fixes the cycle in which a STOP reaches the channel
+(Stop latency). A STOP taken at clk_core edge k toggles the stop request at
+edge k+2, ``start_stop`` is high from the third clk_adcN edge after that, and
+the fourth ends the retention. The top testbench holds every STOP to a
+started channel to that edge, and ``test=reset_alone`` ends with a STOP aimed
+at channel 0, searching with its loop open, so that an integration changes
+``stat_int_toggle`` one clk_adc0 edge after the retention edge.
+
+With ``~stopped`` stuck at 1 in ``orx_ch_dump.sv:48`` that integration is
+retained. Its end starts the bin update, which holds the integration RAM
+busy, so the stop marker waits and the late dump goes out ahead of it. In
+track mode the marker goes first and the FIFO reset drops the late dump,
+which is why the mutant stayed invisible in the runs above. In the first
+draw below it is mutant 33, caught by ``test=reset_alone``::
+
+    ERROR 263108.662 ns: channel 0: integration with tag 6911 dumped after the STOP, its stat_int_toggle changing 1 clk_adc edges after the retention edge
+    BENCH FAIL (1 errors, 0 of them in dump records)
+
+The main bench alone, with the copy of ``signoff/orx_channel.toml`` without
+``[[extra_bench]]`` (``name = "orx_channel"`` added, kept outside the
+repository), at 87b021b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Survivors
+   * - current
+     - 27 of 30 (90%)
+     - 19 of 20 (95%)
+     - ``orx_ch_integ.sv:225``, ``orx_ch_cfg.sv:109``,
+       ``orx_ch_loop_filter.sv:66``; control ``orx_ch_cfg.sv:169``
+   * - ``--seed 2``
+     - 26 of 30 (86.7%)
+     - 19 of 20 (95%)
+     - ``orx_ch_prefix_adder.sv:27``, ``orx_ch_integ.sv:160``,
+       ``orx_ch_loop_filter.sv:128``, ``orx_ch_dump.sv:172``; control
+       ``orx_ch_dump.sv:96``
+
+The first row's survivors are the ones listed for 1768d08 less
+``orx_ch_dump.sv:48``. The second draw does not hold that mutant, and its
+survivors are the five that the second draw at e7223ec left: a carry of the
+bin adder and bit 24 of the RAM write data (bin sums above 2^24), the
+increment picked at the integrator's upper limit, the dump output register
+without a reset and the search flag loaded outside a shadow load. Both draws
+clear 85% and 70%. The figures come from::
+
+    signoff run orx_channel_main.toml --only bench,mutants -j 2
+    signoff run orx_channel_main.toml --only bench,mutants --seed 2 -j 2
+
+with ``orx_channel_main.toml`` the copy described above. Measured one after
+the other on the shared machine, the twelve runs took 9.7 to 9.8 s of RTL
+simulation at 8bfa950 and 9.8 to 12.4 s at 87b021b, for 2,268 and 2,345 us
+of simulated time, against the 40 s that sign-off allows.

@@ -87,12 +87,12 @@ partition's Liberty views, the hand-off views and the reset tests of each
 domain alone. Since e1fac45 the partition's LEF also carries the antenna
 areas of its pins, so sign-off's antenna check sees the gates and diodes
 behind them (`runs/signoff-7.rst`); that change is not in a release yet.
-Open (`signoff/pending`): the exact first cycle of a channel access after a
-restart, which the specification bounds only to a few core cycles, and a
-`tool:` row for the partition's own wire behind each pin, which sign-off's
-antenna check cannot see through the LEF (the strict deck on the flat GDS
-stands in). The partition's release mutant count meets its bar with one
-mutant to spare.
+Open (`signoff/pending`): a `tool:` row for the partition's own wire behind
+each pin, which sign-off's antenna check cannot see through the LEF (the
+strict deck on the flat GDS stands in). The first cycle of a channel access
+after a restart and the stop latency are now fixed in the interface note and
+held by the top testbench, whose main bench alone catches 90% and 86.7% of
+the partition's mutants on two draws (`runs/mutants.rst`, at 87b021b).
 
 ## Using it
 
