@@ -298,3 +298,11 @@ with ``orx_channel_main.toml`` the copy described above. Measured one after
 the other on the shared machine, the twelve runs took 9.7 to 9.8 s of RTL
 simulation at 8bfa950 and 9.8 to 12.4 s at 87b021b, for 2,268 and 2,345 us
 of simulated time, against the 40 s that sign-off allows.
+
+The top's own draw at 87b021b (``signoff run signoff/montijo_orx.toml --only
+bench,mutants -j 2``) is unchanged: 28 of 30 (93.3%) and 17 of 20 (85%), with
+the five survivors of the fourth top run that are listed above as equivalent
+(``orx_sync.sv:13``, ``orx_reset_sync.sv:12``, ``orx_chan_ctrl.sv:199``,
+``orx_ch_cfg.sv:149`` and ``orx_ch_cfg.sv:84``). The exact restart edge does
+not reach ``orx_chan_ctrl.sv:199``, because ``running_dropped`` is set again
+long before any restart that the bench makes.
