@@ -501,6 +501,25 @@ write applies from there on.
    * - CODE_AID
      - at the start, six ``clk_adc`` cycles after ``start_go``
 
+At the top ports the cycle in which a write lands follows from the core edge
+that takes its data word. A WRITE or WRITE_FIXED data word taken at core edge
+X, while the channel's configuration handshake is idle (no access or aid
+write in progress or still releasing), raises the request at core edge X+1,
+and the write lands at the fifth rising ``clk_adcN`` edge after X+1: the
+request synchronizer takes it at the first and second, ``cfg_en`` is high
+after the third, the partition's port register takes the access at the
+fourth, and the register and ``cfg_ack`` change at the fifth, edge E. A
+``clk_adcN`` edge that coincides with X+1 lies inside the synchronizer's
+aperture and may count or not. Pair E, the pair captured at edge E, is the
+first pair in whose port register cycle the new value is held, and with the
+stages of :doc:`specification` the fields taken every cycle apply as follows:
+
+* ``loop_en`` and NCO_INC from the increment of pair E, which is formed in
+  cycle E;
+* MU_RECIP from the fraction of pair E-2, which is formed in cycle E;
+* LOOP_GAIN from the error of pair E-4, which is formed in cycle E and
+  reaches the NCO step of pair E+1.
+
 Top registers
 -------------
 
@@ -663,7 +682,13 @@ A dump becomes, in this order, one measurement record, one time record,
 search record. Other bits are 0.
 
 The started event carries the time base of the cycle in which the start pulse
-leaves the controller (``t0`` unless a LOAD_TIME came in between). The
+leaves the controller (``t0`` unless a LOAD_TIME came in between). A START
+to a channel in RUN whose last word is taken at core edge X, with the
+channel's configuration handshake idle, the shared calculator free and no
+record waiting in the controller, takes ``T`` in the cycle after edge X+3:
+the controller is in STARTING from edge X+1, owns the handshake from X+2 and
+asks the calculator in the cycle after X+3. The start pulse then leaves in
+the cycle after edge X+67, whatever LOAD_TIME comes in between. The
 stopped event carries the time base of the cycle in which the formatter takes
 the stop marker, two less than in the first cycle with ``chan_idle`` high, or
 of the cycle that takes a STOP that cancels a restart. Error 4 comes from the
