@@ -974,7 +974,9 @@ monitor checks in every run that ``s_axis_cmd_tready`` and
    * - Channel reset through the run bit
      - ``test=stop_restart``, ``test=reset_channel``, ``test=stop_cases``,
        ``test=restart_late`` and ``test=clock_cut``, with the other channels
-       dumping. ``test=reset_alone`` keeps the clock running with valid
+       dumping. ``test=cmd_errors`` restarts a channel three times with a
+       START whose ``Ts`` is out of range, which leaves it in RUN.
+       ``test=reset_alone`` keeps the clock running with valid
        pairs while ``chan_idle`` is high.
      - ``test=reset_alone`` holds a READ of CTRL to CODE_AID on the port
        through the restart. ``test=reset_channel`` retries a READ until the
@@ -1017,15 +1019,58 @@ The partition's own testbench (``tb/unit/orx_channel_tb.sv``, not a
 ``cfg_en`` inside the reset, and a short channel reset in test mode on an
 integration end.
 
-Other behaviour that no run exercises:
+Requests that meet the stop and restart sequence have steps of their own, each
+checked against the model and the records on ``m_axis_meas``:
 
-#. A STOP in STARTING, which must wait with ``s_axis_cmd_tready`` low.
-#. A second START in RESTART_WAIT or RESTARTING, which replaces the first
-   one's time, phase and rate.
-#. A START with ``Ts`` out of range sent to a stopped channel (error 4 after
-   the restart, channel left in RUN).
-#. A LOAD_TIME between a START and its started event.
-#. A MIN_IDLE write while a channel is stopped.
-#. Channel register writes while the channel tracks, compared with the model
-   at the cycle they land. The partition's own testbench writes registers
-   only while no pair is valid.
+#. A STOP in STARTING: ``test=cmd_errors``, step "STOP in STARTING" on
+   channel 1. A STOP follows a START from RUN at once. The next header must
+   not be taken before the second core edge after the cycle in which the
+   start pulse leaves (``s_axis_cmd_tready`` low throughout), the started
+   event and then the stopped event must come with no error record, and the
+   channel must be in STOPPED with ``chan_idle`` high. Step "STOP in STARTING
+   ended by error 4" sends the STOP behind a START whose ``Ts`` is out of
+   range: ``tready`` must stay low until the calculation is over (21 core
+   edges after the START's last word at least), error 4 must come, and the
+   stop then applies from RUN.
+#. A second START in RESTART_WAIT: ``test=reset_channel``, step "second START
+   in RESTART_WAIT". In RESTARTING: ``test=restart_late``, where the first
+   START moves the channel to RESTARTING with its clock stopped for 20 us and
+   the second follows. CHAN_STATE is read after each START. The first START's
+   ``Ts``, ``phi_s`` and ``R`` all differ from the second's, by enough that an
+   aid made with any of them, alone or mixed with the second's, lies 16
+   half-chips or more from the second's aid. CODE_AID must read the second's
+   aid, and the dumps that follow must match the model started with it.
+#. A START with ``Ts`` out of range to a stopped channel: ``test=cmd_errors``,
+   step "START out of range to a stopped channel" (three times on channel 1,
+   with the other channels dumping). Error 4 must come
+   only after the channel's clock has returned and the channel has left
+   reset, CHAN_STATE must then read RUN and STATUS running and not started,
+   and no started event may come. The steps after it start the channel from
+   RUN.
+#. A LOAD_TIME between a START and its started event: ``test=cmd_errors``,
+   step "LOAD_TIME in the start sequence", with the other channels stopped so
+   that no time tag spans the load. A LOAD_TIME that moves the time base back
+   by 1,000,000 is taken 24 core edges after the START's last word, after
+   ``T``. The started event must carry the loaded time base of the cycle
+   after edge 67 (the pulse has not moved), CODE_AID must read the aid of the
+   old ``t0``, and two dumps must match the model.
+#. A MIN_IDLE write while a channel is stopped: ``test=reset_channel``, step
+   "MIN_IDLE written while stopped". MIN_IDLE goes from 300 to 600 while the
+   channel is in STOPPED, the two STARTs above follow at once, and
+   ``chan_idle`` must stay high exactly 300 core cycles. At the channel's next
+   stop, with a START sent at once, it must stay high exactly 600.
+#. Channel register writes while the channel tracks: ``test=search``, step
+   "writes while tracking", beside the run's search steps. Single-word WRITEs
+   to channel 2 while it tracks change NCO_INC, MU_RECIP, CTRL (``loop_en``
+   off) and LOOP_GAIN in turn and set each back, each placed so that core
+   edge X+1 lies 0.5 ns or more from every ``clk_adc2`` edge. The model takes
+   each value from the pair that first sees it (under Channel registers), and
+   every record of the dumps that follow, three at least after the last
+   write, must match it. For each write the bench also steps one copy of the
+   model through the pair before that one with the new value and another
+   through that pair with the old value; a register's change and undo are
+   repeated until a write of it has left each copy in a state that differs
+   from the model's, so that a write landing one pair early or late shows in
+   the dumps. With ``+landing_skew=1`` or ``-1`` the model takes every value
+   one pair late or early, and the run fails. The partition's own testbench
+   writes registers only while no pair is valid.

@@ -1493,6 +1493,9 @@ module montijo_orx_tb;
     wait_dumps(chan, 2);
     for (int other = 0; other < 4; other++)
       wait_dumps(other, 2);
+
+    // MIN_IDLE written while stopped, and a second START in RESTART_WAIT
+    reset_channel_requests(chan);
   endtask
 
   task automatic run_search();
@@ -1503,6 +1506,12 @@ module montijo_orx_tb;
     aid_offset = '{-70, -40, 0, 0};
     bring_up('{32'd7, 32'd7, 32'd3, 32'd3}, '{1, 3, 0, 0});
     start_all(4'hF);
+
+    // channel register writes while channel 2 tracks, beside the search steps
+    tracking_writes_done = 0;
+    fork
+      write_while_tracking(2);
+    join_none
 
     // dwell peak registers right after a search record
     for (int chan = 0; chan < 2; chan++) begin
@@ -1527,6 +1536,7 @@ module montijo_orx_tb;
     end
     for (int chan = 0; chan < 4; chan++)
       wait_dumps(chan, 3);
+    wait (tracking_writes_done);
   endtask
 
   task automatic run_backpressure();
@@ -1657,6 +1667,9 @@ module montijo_orx_tb;
     wait_dumps(0, 3);
     wait_dumps(2, 2);
     wait_dumps(3, 2);
+
+    // requests that meet a restart or a start sequence, on channel 1
+    cmd_errors_requests();
   endtask
 
   task automatic run_stop_cases();
@@ -1759,13 +1772,21 @@ module montijo_orx_tb;
     wait_stopped(chan, stops + 1);
     #(real'(MIN_IDLE) * core_period);
 
-    // Ts lies 2 us after the START, 18 us before the clock returns
+    // Ts lies 2 us after the START, 18 us before the clock returns. A first
+    // START, whose time, phase and rate the second one replaces, has moved
+    // the channel to RESTARTING.
     starts = started_events[chan];
+    start_decoy(chan);
+    wait_idle_low(chan, 1000.0);
+    check_state(chan, ST_RESTARTING, "first START, clock still stopped");
     start_channel(chan, 200);
+    restarting[chan] = 1;
+    check_state(chan, ST_RESTARTING, "second START in RESTARTING");
     wait_started(chan, starts + 1);
     if (started_t0[chan] - start_ts[chan] < 1000)
       fail($sformatf("channel %0d started at %0d for Ts %0d", chan, started_t0[chan], start_ts[chan]));
     wait_dumps(chan, 2);
+    check_replaced(chan, "second START in RESTARTING");
     for (int index = 0; index < 4; index++)
       wait_dumps(index, 2);
   endtask
@@ -2311,6 +2332,505 @@ module montijo_orx_tb;
     check_status_reset("after the restart left waiting in test mode");
   endtask
 
+  // REQUESTS THAT MEET THE STOP AND RESTART SEQUENCE
+  // Steps of test=cmd_errors, test=reset_channel, test=restart_late and
+  // test=search for the requests of doc/interface.rst that meet a stop, a
+  // restart or a start sequence.
+  localparam int START_PULSE_EDGES = 67;  // START's last word to the start pulse, nothing waiting
+
+  longint    decoy_ts [4];
+  bit [30:0] decoy_phi [4];
+  bit [31:0] decoy_rate [4];
+
+  // Core edge that takes a word presented now, once s_axis_cmd_tready is high
+  task automatic wait_ready_edge(output longint edge_index);
+    int waited;
+    waited = 0;
+    forever begin
+      @(negedge clk_core);
+      if (cmd_tready === 1'b1 || cmd_abort)
+        break;
+      waited++;
+      if (waited == 20000) begin
+        fail("s_axis_cmd_tready low for 20000 core cycles");
+        break;
+      end
+    end
+    edge_index = edge_at_or_before($realtime) + 1;
+  endtask
+
+  // Core edge in which the start pulse left the controller, from the time
+  // base that the started event carries
+  function automatic longint started_edge(int chan);
+    return load_edge + (started_t0[chan] - load_value);
+  endfunction
+
+  function automatic bit [14:0] aid_of(longint t0, longint ts, bit [30:0] phi, bit [31:0] rate);
+    longint delta;
+    longint phase;
+    delta = t0 - ts;
+    phase = longint'(phi) + ((delta * longint'(rate)) >>> 8);
+    return phase[30:16];
+  endfunction
+
+  // Distance of a time from the nearest clk_adcN edge of the running clock
+  function automatic real adc_edge_distance(int chan, real time_ns);
+    real offset;
+    offset = time_ns - adc_edge_time[chan];
+    offset = offset - adc_period[chan] * $floor(offset / adc_period[chan]);
+    return (offset < adc_period[chan] - offset) ? offset : adc_period[chan] - offset;
+  endfunction
+
+  task automatic send_start(int chan, longint ts, bit [30:0] phi, bit [31:0] rate, orx_expect outcome = null);
+    bit [31:0] words [$];
+    restart_sent[chan] = restart_sent[chan] || chan_idle[chan];
+    words.push_back(header(OP_START, chan, 0, 0, 1));
+    words.push_back(ts[31:0]);
+    words.push_back({16'd0, ts[47:32]});
+    words.push_back({1'b0, phi});
+    words.push_back(rate);
+    send_packet(words, outcome);
+  endtask
+
+  // A START with Ts out of range to a stopped channel restarts it. Error 4
+  // comes only once the channel is out of reset and its calculation has run,
+  // and the channel is then in RUN without a start.
+  task automatic start_out_of_range(int chan, string context_text);
+    bit [31:0] words [$];
+    bit [31:0] data [$];
+    orx_expect outcome;
+    longint    ts;
+    int        starts;
+
+    starts = started_events[chan];
+    if (chan_idle[chan] !== 1'b1)
+      fail($sformatf("%s: channel %0d not stopped before the START", context_text, chan));
+    ts = time_base_now() + 64'h100_0000 + 64'd100000;
+    words = '{header(OP_START, chan, 0, 0, 1)};
+    outcome = new(words[0], 0, 4);
+    send_start(chan, ts, 31'h1234_5678, signals[chan].rate_word(core_period), outcome);
+    await(outcome);
+    $display("%s: channel %0d error %0d %.1f ns after its clock returned", context_text, chan, outcome.got_error,
+             $realtime - adc_return_time[chan]);
+    if (chan_idle[chan] !== 1'b0 || !adc_on[chan]
+        || $realtime < adc_return_time[chan] + 19.0 * adc_period[chan])
+      fail($sformatf("%s: channel %0d error %0d before the channel was out of reset", context_text, chan,
+                     outcome.got_error));
+    check_state(chan, ST_RUN, context_text);
+    read_regs(chan, 0, STATUS, 1, 0, data);
+    if ((read_word(data, 0) & 3) != 1)
+      fail($sformatf("%s: channel %0d STATUS reads %h, expected running and not started", context_text, chan,
+                     read_word(data, 0)));
+    if (started_events[chan] != starts || chan_idle[chan] !== 1'b0)
+      fail($sformatf("%s: channel %0d %0d started events, chan_idle %b", context_text, chan,
+                     started_events[chan] - starts, chan_idle[chan]));
+  endtask
+
+  // STOP right behind a START from RUN. It waits in the parser, with
+  // s_axis_cmd_tready low, until the start sequence has ended, then applies.
+  task automatic stop_in_starting(int chan);
+    longint taken;
+    longint stop_edge;
+    longint ready;
+    longint pulse;
+    int     starts;
+    int     stops;
+
+    starts = started_events[chan];
+    stops = stopped_events[chan];
+    start_channel(chan, 200);
+    taken = start_edge[chan];
+    stop_channel(chan);
+    stop_edge = last_handshake_edge;
+    wait_ready_edge(ready);
+    wait_started(chan, starts + 1);
+    pulse = started_edge(chan);
+    wait_stopped(chan, stops + 1);
+    // The resume 8 clk_adc cycles after the started event can come after
+    // chan_idle rose, so the valid is held low again for the next start.
+    drive_valid[chan] = 0;
+    $display("STOP in STARTING: channel %0d STOP taken %0d core edges after the START, start pulse at %0d, %s %0d",
+             chan, stop_edge - taken, pulse - taken, "s_axis_cmd_tready high again for the edge", ready - taken);
+    if (stop_edge >= pulse)
+      fail($sformatf("STOP in STARTING: channel %0d STOP taken at core edge %0d after the START, not before the %s",
+                     chan, stop_edge - taken, $sformatf("start pulse at %0d", pulse - taken)));
+    if (ready < pulse + 2)
+      fail($sformatf("STOP in STARTING: s_axis_cmd_tready high for core edge %0d after the START, %s %0d", ready - taken,
+                     "before the start sequence had ended with the pulse at", pulse - taken));
+    check_state(chan, ST_STOPPED, "STOP in STARTING");
+    if (chan_idle[chan] !== 1'b1)
+      fail($sformatf("STOP in STARTING: chan_idle[%0d] low after the stop", chan));
+  endtask
+
+  // STOP behind a START from RUN whose Ts is out of range: it waits until
+  // the calculation has given error 4 and the channel is back in RUN.
+  task automatic stop_behind_error_4(int chan);
+    bit [31:0] words [$];
+    orx_expect outcome;
+    longint    ts;
+    longint    taken;
+    longint    stop_edge;
+    longint    ready;
+    int        stops;
+
+    stops = stopped_events[chan];
+    ts = time_base_now() - 64'h100_0000 - 64'd100000;
+    words = '{header(OP_START, chan, 0, 0, 1)};
+    outcome = new(words[0], 0, 4);
+    send_start(chan, ts, 31'h0765_4321, signals[chan].rate_word(core_period), outcome);
+    taken = last_handshake_edge;
+    stop_channel(chan);
+    stop_edge = last_handshake_edge;
+    wait_ready_edge(ready);
+    await(outcome);
+    wait_stopped(chan, stops + 1);
+    $display("STOP in STARTING ended by error 4: channel %0d STOP taken %0d core edges after the START, %s %0d", chan,
+             stop_edge - taken, "s_axis_cmd_tready high again for the edge", ready - taken);
+    if (stop_edge - taken > 18)
+      fail($sformatf("STOP behind error 4: channel %0d STOP taken %0d core edges after the START", chan,
+                     stop_edge - taken));
+    if (ready - taken < START_PULSE_EDGES - 64 + 18)
+      fail($sformatf("STOP behind error 4: s_axis_cmd_tready high for core edge %0d after the START, %s", ready - taken,
+                     "before its calculation had ended"));
+    check_state(chan, ST_STOPPED, "STOP behind error 4");
+  endtask
+
+  // LOAD_TIME inside the 64 cycles between T and the start pulse. The pulse
+  // does not move, the started event carries the loaded time base and the
+  // aid is that of the old one.
+  task automatic load_time_in_start(int chan);
+    bit [31:0] data [$];
+    longint    old_edge;
+    longint    old_value;
+    longint    taken;
+    longint    pulse;
+    int        starts;
+
+    starts = started_events[chan];
+    start_channel(chan, -1000);
+    taken = start_edge[chan];
+    repeat (20)
+      @(posedge clk_core);
+    old_edge = load_edge;
+    old_value = load_value;
+    load_time(time_base_now() - 64'd1000000);
+    // Ts in the loaded time base, so that the model's aid uses the old t0
+    start_ts[chan] += load_value - (old_value + (load_edge - old_edge));
+    wait_started(chan, starts + 1);
+    pulse = started_edge(chan);
+    $display("LOAD_TIME in the start sequence: channel %0d, LOAD_TIME at core edge %0d, pulse at %0d after the START",
+             chan, load_edge - taken, pulse - taken);
+    if (load_edge <= taken + 3 || load_edge >= taken + START_PULSE_EDGES)
+      fail($sformatf("LOAD_TIME in the start sequence: loaded at core edge %0d after the START, outside 4 to %0d",
+                     load_edge - taken, START_PULSE_EDGES - 1));
+    if (pulse != taken + START_PULSE_EDGES)
+      fail($sformatf("LOAD_TIME in the start sequence: channel %0d started event %0d, %s %0d core edges after %s %0d",
+                     chan, started_t0[chan], "the loaded time base of the pulse", pulse - taken,
+                     "the START, expected", START_PULSE_EDGES));
+    wait_dumps(chan, 2);
+    read_regs(chan, 0, CODE_AID, 1, 0, data);
+    if (read_word(data, 0) != {17'd0, code_aid[chan]})
+      fail($sformatf("LOAD_TIME in the start sequence: channel %0d CODE_AID reads %h, expected %h", chan,
+                     read_word(data, 0), code_aid[chan]));
+  endtask
+
+  // Steps of test=cmd_errors on channel 1, which the run leaves stopped
+  task automatic cmd_errors_requests();
+    int stops [4];
+
+    // START out of range to a stopped channel
+    start_out_of_range(1, "START out of range to a stopped channel");
+
+    // STOP in STARTING, the sequence ending in RUN after error 4
+    stop_behind_error_4(1);
+
+    // STOP in STARTING, the sequence ending in STARTED
+    start_out_of_range(1, "START out of range to a stopped channel, again");
+    stop_in_starting(1);
+
+    // LOAD_TIME between a START and its started event, with the other
+    // channels stopped so that no time tag of theirs spans the load
+    start_out_of_range(1, "START out of range to a stopped channel, a third time");
+    for (int chan = 0; chan < 4; chan++)
+      if (chan != 1) begin
+        stops[chan] = stopped_events[chan];
+        stop_channel(chan);
+      end
+    for (int chan = 0; chan < 4; chan++)
+      if (chan != 1)
+        wait_stopped(chan, stops[chan] + 1);
+    load_time_in_start(1);
+  endtask
+
+  // First START of two to a stopped or restarting channel. Its time, phase
+  // and rate all differ from the second one's, by enough that an aid made
+  // with any of them shows.
+  task automatic start_decoy(int chan);
+    longint ts;
+    ts = time_base_now() + 4000;
+    decoy_ts[chan] = ts;
+    decoy_phi[chan] = 31'(longint'(start_phi[chan]) + 64'h1000_0000 + 64'($urandom_range(65535)));
+    decoy_rate[chan] = signals[chan].rate_word(core_period) + (signals[chan].rate_word(core_period) >> 2);
+    send_start(chan, ts, decoy_phi[chan], decoy_rate[chan]);
+  endtask
+
+  // The second START's aid in CODE_AID and in the dumps, which the model
+  // checks with that aid
+  task automatic check_replaced(int chan, string context_text);
+    bit [31:0] data [$];
+    longint    ts;
+    bit [30:0] phi;
+    bit [31:0] rate;
+    bit [14:0] aid;
+    int        distance;
+
+    wait_dumps(chan, 2);
+    read_regs(chan, 0, CODE_AID, 1, 0, data);
+    if (read_word(data, 0) != {17'd0, code_aid[chan]})
+      fail($sformatf("%s: channel %0d CODE_AID reads %h, the second START gives %h", context_text, chan,
+                     read_word(data, 0), code_aid[chan]));
+    for (int mask = 1; mask < 8; mask++) begin
+      ts = mask[0] ? decoy_ts[chan] : start_ts[chan];
+      phi = mask[1] ? decoy_phi[chan] : start_phi[chan];
+      rate = mask[2] ? decoy_rate[chan] : start_rate[chan];
+      aid = aid_of(started_t0[chan], ts, phi, rate);
+      distance = phase_distance(int'(aid), int'(code_aid[chan]));
+      if (distance < 16 && distance > -16)
+        fail($sformatf("%s: channel %0d aid %h with the first START's fields %b, too near the second's %h",
+                       context_text, chan, aid, 3'(mask), code_aid[chan]));
+    end
+    $display("%s: channel %0d aid %h from the second START", context_text, chan, code_aid[chan]);
+  endtask
+
+  // chan_idle high for exactly this many core cycles from its rise, with a
+  // START waiting in RESTART_WAIT
+  task automatic check_idle_cycles(int chan, int cycles, string context_text);
+    longint rise;
+    longint fall;
+    int     waited;
+    rise = edge_at_or_before(idle_rise_time[chan]);
+    if (chan_idle[chan] !== 1'b1)
+      fail($sformatf("%s: chan_idle[%0d] low before the check", context_text, chan));
+    waited = 0;
+    while (chan_idle[chan] !== 1'b0 && waited < 4 * cycles + 1000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    fall = edge_at_or_before($realtime);
+    $display("%s: chan_idle[%0d] high for %0d core cycles", context_text, chan, fall - rise);
+    if (fall - rise != cycles)
+      fail($sformatf("%s: chan_idle[%0d] high for %0d core cycles, expected %0d", context_text, chan, fall - rise,
+                     cycles));
+  endtask
+
+  // Steps of test=reset_channel: MIN_IDLE written while a channel is
+  // stopped, and a second START in RESTART_WAIT
+  task automatic reset_channel_requests(int chan);
+    int stops;
+    int starts;
+
+    stops = stopped_events[chan];
+    stop_mid_dump(chan);
+    wait_stopped(chan, stops + 1);
+    write_reg(0, 1, TOP_MIN_IDLE, 2 * MIN_IDLE);
+    starts = started_events[chan];
+    start_decoy(chan);
+    check_state(chan, ST_RESTART_WAIT, "first START in RESTART_WAIT");
+    start_channel(chan, -1000);
+    check_state(chan, ST_RESTART_WAIT, "second START in RESTART_WAIT");
+    check_idle_cycles(chan, MIN_IDLE, "MIN_IDLE written while stopped");
+    wait_started(chan, starts + 1);
+    check_replaced(chan, "second START in RESTART_WAIT");
+
+    // the next stop takes the value written
+    stops = stopped_events[chan];
+    stop_channel(chan);
+    wait_stopped(chan, stops + 1);
+    starts = started_events[chan];
+    start_channel(chan, 100);
+    check_idle_cycles(chan, 2 * MIN_IDLE, "stop after the MIN_IDLE write");
+    write_reg(0, 1, TOP_MIN_IDLE, MIN_IDLE);
+    wait_started(chan, starts + 1);
+    wait_dumps(chan, 1);
+  endtask
+
+  // CHANNEL REGISTER WRITES WHILE THE CHANNEL TRACKS
+  // A write's data word taken at core edge X raises the request at X+1, and
+  // the write lands at the fifth clk_adcN edge after it. The bench places the
+  // word so that edge X+1 lies at least 0.5 ns from every clk_adcN edge, and
+  // the model takes the new value from the first pair that sees it.
+  localparam int LANDING_EDGE = 5;
+  int landing_skew;  // +landing_skew=N moves each write in the model by N pairs, to show the check sees one
+  bit tracking_writes_done;
+  int landing_seen_early [4];  // writes per register whose model copy differs when taken one pair early
+  int landing_seen_late [4];   // and one pair late
+
+
+  // Pair that first sees a write landing at edge E, less E
+  function automatic int first_pair_offset(bit [7:0] address);
+    case (address)
+      MU_RECIP:  return -2;  // fraction of pair c in cycle c+2
+      LOOP_GAIN: return 1;   // error of pair c formed in cycle c+4, taken by the model with pair c+5
+      default:   return 0;   // CTRL loop_en and NCO_INC in the increment of pair c in cycle c
+    endcase
+  endfunction
+
+  task automatic write_landing(int chan, bit [7:0] address, bit [31:0] value);
+    bit [31:0] words [$];
+    bit        ready;
+    longint    taken;
+    real       request;
+    longint    first;
+    longint    landing;
+    longint    pair;
+    real       apply_at;
+
+    // The bench holds the port and presents the header after an edge P that
+    // follows a cycle with tready high, so that the parser takes it at P+1,
+    // the data word at P+2, and the request rises at P+3 clear of the edges.
+    while (cmd_busy)
+      @(posedge clk_core);
+    cmd_busy = 1;
+    for (int attempt = 0; attempt < 100000; attempt++) begin
+      @(negedge clk_core);
+      ready = cmd_tready;
+      @(posedge clk_core);
+      if (ready && adc_edge_distance(chan, edge_time(edge_at_or_before($realtime) + 3)) >= 0.5)
+        break;
+    end
+    #1;
+    words = '{header(OP_WRITE, chan, 0, address, 1), value};
+    foreach (words[index]) begin
+      cmd_tdata = words[index];
+      cmd_tlast = (index == words.size() - 1);
+      cmd_tvalid = 1;
+      for (int waited = 0; waited < 200000; waited++) begin
+        @(negedge clk_core);
+        if (cmd_tready || cmd_abort)
+          break;
+      end
+      taken = edge_at_or_before($realtime) + 1;
+      if (verbose)
+        $display("%.3f cmd %h%s", $realtime, words[index], index == words.size() - 1 ? " last" : "");
+      @(posedge clk_core);
+      #1;
+    end
+    cmd_tvalid = 0;
+    cmd_tlast = 0;
+    cmd_busy = 0;
+    last_handshake_edge = taken;
+    shadow[chan][address] = value;
+    request = edge_time(taken + 1);
+    if (!adc_on[chan] || adc_edge_distance(chan, request) < 0.3) begin
+      fail($sformatf("register write: request edge %.3f ns from a clk_adc%0d edge, clock on %b", adc_edge_distance(
+                     chan, request), chan, adc_on[chan]));
+      models[chan].regs[address] = value;
+      return;
+    end
+    first = adc_cycles[chan] + longint'($floor((request - adc_edge_time[chan]) / adc_period[chan])) + 1;
+    landing = first + LANDING_EDGE - 1;
+    pair = landing + first_pair_offset(address) + landing_skew;
+    apply_at = adc_edge_time[chan] + (real'(pair - adc_cycles[chan]) - 0.5) * adc_period[chan];
+    if (verbose)
+      $display("%.3f register %h of channel %0d = %h lands at clk_adc edge %0d, model from pair %0d", $realtime,
+               address, chan, value, landing, pair);
+    if (apply_at - adc_period[chan] <= $realtime) begin
+      fail($sformatf("register write: pair %0d already stepped", pair));
+      models[chan].regs[address] = value;
+      return;
+    end
+    fork
+      automatic int        model_chan = chan;
+      automatic bit [7:0]  model_address = address;
+      automatic bit [31:0] model_value = value;
+      automatic real       delay = apply_at - $realtime;
+      automatic orx_channel_model copy = null;
+      begin
+        // A copy of the model steps the pair before the first pair with the
+        // new value, and another steps the first pair with the old one. A
+        // copy whose state then differs from the model's shows that the
+        // write, taken one pair early or late, would change the dumps.
+        #(delay - adc_period[model_chan]);
+        copy = new models[model_chan];
+        copy.regs[model_address] = model_value;
+        copy.step(adc_valid[model_chan], adc_data[model_chan][9:0], adc_data[model_chan][19:10]);
+        #(adc_period[model_chan]);
+        if (models_differ(copy, models[model_chan]))
+          landing_seen_early[model_address]++;
+        copy = new models[model_chan];
+        copy.step(adc_valid[model_chan], adc_data[model_chan][9:0], adc_data[model_chan][19:10]);
+        models[model_chan].regs[model_address] = model_value;
+        #(adc_period[model_chan]);
+        if (models_differ(copy, models[model_chan]))
+          landing_seen_late[model_address]++;
+      end
+    join_none
+  endtask
+
+  function automatic bit models_differ(orx_channel_model a, orx_channel_model b);
+    if (a.cycle != b.cycle)
+      fail($sformatf("model copy at step %0d, the model at %0d", a.cycle, b.cycle));
+    if (a.phase != b.phase || a.increment != b.increment || a.integrator != b.integrator
+        || a.half_value != b.half_value || a.ontime_value != b.ontime_value || a.previous_sample != b.previous_sample
+        || a.replica_index != b.replica_index || a.accumulated != b.accumulated || a.gain != b.gain)
+      return 1;
+    foreach (a.error_value[slot])
+      if (a.error_pending[slot] != b.error_pending[slot] || a.error_value[slot] != b.error_value[slot])
+        return 1;
+    foreach (a.corr[j])
+      if (a.corr[j] != b.corr[j])
+        return 1;
+    return 0;
+  endfunction
+
+  // Step of test=search: writes to a tracking channel, each compared with the
+  // model from the pair that first sees it, in the dumps that follow
+  task automatic write_while_tracking(int chan);
+    bit [7:0]  fields [4];
+    bit [31:0] changed [4];
+    bit [31:0] written;
+    bit [31:0] data [$];
+    int        dumps;
+    int        writes;
+    int        total;
+
+    wait_integration_end(chan);
+    dumps = dumps_since_resume[chan];
+    fields = '{NCO_INC, MU_RECIP, CTRL, LOOP_GAIN};
+    changed = '{NCO_INC_VALUE + 32'h0020_0000, 32'd700, 32'd2, 32'h0000_050E};
+    total = 0;
+    foreach (fields[index]) begin
+      // the change and its undo, until one write has been seen each way
+      landing_seen_early[fields[index]] = 0;
+      landing_seen_late[fields[index]] = 0;
+      written = shadow[chan][fields[index]];
+      writes = 0;
+      while (writes % 2 == 1 || writes < 2
+             || (landing_seen_early[fields[index]] == 0 || landing_seen_late[fields[index]] == 0) && writes < 24) begin
+        write_landing(chan, fields[index], (writes % 2 == 0) ? changed[index] : written);
+        #(300.0 + 0.001 * $urandom_range(500000));
+        writes++;
+      end
+      total += writes;
+      $display("writes while tracking: channel %0d register %0d written %0d times, %0d and %0d %s", chan,
+               fields[index], writes, landing_seen_early[fields[index]], landing_seen_late[fields[index]],
+               "of them would show one pair early and late");
+      if (landing_seen_early[fields[index]] == 0 || landing_seen_late[fields[index]] == 0)
+        fail($sformatf("writes while tracking: no write of register %0d of %0d would show one pair %s", fields[index],
+                       writes, landing_seen_early[fields[index]] == 0 ? "early" : "late"));
+    end
+
+    wait_dumps(chan, dumps_since_resume[chan] + 3);
+    read_regs(chan, 0, CTRL, 4, 0, data);
+    for (int address = 0; address < 4; address++)
+      if (read_word(data, address) != shadow[chan][address])
+        fail($sformatf("channel %0d register %0d reads %h after the writes while tracking, written %h", chan, address,
+                       read_word(data, address), shadow[chan][address]));
+    $display("writes while tracking: channel %0d, %0d writes, %0d dumps checked against the model since the first",
+             chan, total, dumps_since_resume[chan] - dumps);
+    tracking_writes_done = 1;
+  endtask
+
   // OUTPUT READY
   always @(posedge clk_core) begin
     #1;
@@ -2328,6 +2848,8 @@ module montijo_orx_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("landing_skew=%d", landing_skew))
+      landing_skew = 0;
     void'($urandom(seed));
     core_period = 10.0;
     if ($value$plusargs("period_ns=%f", period_ns) && period_ns > 9.9 && period_ns < 10.1)
