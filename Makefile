@@ -75,7 +75,7 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash
 	$(call STAGE_ENV,$(1)) $(call openroad_level,$(1)) -log $(BUILD)/$(1)/cts.log flow/lib/cts.tcl
 	$(if $(4),$(call STAGE_ENV,$(1)) $(call openroad_level,$(1)) -log $(BUILD)/$(1)/cts_hold_mode.log flow/lib/hold_mode.tcl)
 
-$(BUILD)/$(1)/grt.hash: $(BUILD)/$(1)/cts.odb flow/lib/load.tcl flow/$(1)/setup.tcl flow/lib/grt.tcl flow/lib/block_diodes.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
+$(BUILD)/$(1)/grt.hash: $(BUILD)/$(1)/cts.odb flow/lib/load.tcl flow/$(1)/setup.tcl flow/lib/grt.tcl flow/lib/block_diodes.tcl flow/lib/macro_diodes.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
 	$$(hash_inputs)
 
 $(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/grt.hash

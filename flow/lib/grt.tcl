@@ -30,10 +30,14 @@ repair_timing -hold -hold_margin 0.05
 if {[info exists block_diode_master]} {
   source flow/lib/block_diodes.tcl
 }
+source flow/lib/macro_diodes.tcl
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
 
+# The margin tightens only the via layers' partial ratio. The metal layers'
+# rule is the cumulative ratio, which it leaves at 200: at a margin of 50 the
+# repair found nothing on a routed net at 164.8.
 repair_antennas -ratio_margin 20
 check_antennas
 
