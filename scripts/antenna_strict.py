@@ -304,7 +304,7 @@ def main():
     parser.add_argument("--out-dir", required=True)
     parser.add_argument("--name", default="antenna_strict")
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
-    parser.add_argument("--allowed", type=float, default=220.0, help="metal ratio that may stand")
+    parser.add_argument("--allowed", type=float, default=200.0, help="metal ratio that may stand")
     parser.add_argument("--timeout", type=int, default=10800, help="seconds")
     parser.add_argument("--report", help="parse this report, without a KLayout run")
     args = parser.parse_args()

@@ -29,15 +29,16 @@ scan-shift-bad: $(BUILD)/$(PARTITION)/place.odb
 
 # STRICT ANTENNA CHECK
 # The kit's antenna deck, edited so that a diffusion counts only on the layers
-# at and above the one that joins it, run on the top's GDS. A top wire into a
-# partition gate, or a partition output into a top gate, shows up here and
-# nowhere else, because the partition's abstract carries no antenna data.
+# at and above the one that joins it, run on the top's GDS. It counts the wire
+# that OpenROAD's antenna check leaves out: the partition's own wire behind
+# each of its pins, and a RAM's wire behind each of its inputs. Every net is
+# held to the kit's cumulative ratio of 200.
 BUILD ?= build
 PYTHON_EXE ?= python3
 ANTENNA_GDS ?= $(BUILD)/montijo_orx/final.gds
 ANTENNA_TOP_CELL ?= montijo_orx
 ANTENNA_NAME ?= antenna_strict
-ANTENNA_ALLOWED ?= 220
+ANTENNA_ALLOWED ?= 200
 ANTENNA_TIMEOUT ?= 10800
 
 .PHONY: check-antenna-strict check-antenna-strict-bad
@@ -53,11 +54,11 @@ check-antenna-strict-bad:
 	@mkdir -p $(BUILD)/checks
 	$(PYTHON_EXE) tests/cases/antenna_long_wire.py $(BUILD)/checks/antenna_long_wire.gds
 	! $(CHECK_ENV) python3 scripts/antenna_strict.py --gds $(BUILD)/checks/antenna_long_wire.gds \
-	  --top antenna_long_wire --out-dir $(BUILD)/checks --name antenna_strict_bad --timeout 600
-	grep -q "^FAIL Ant.b_Metal1 ratio 616.4 > 220.0 at 0.40,0.25 in antenna_long_wire" \
+	  --top antenna_long_wire --out-dir $(BUILD)/checks --name antenna_strict_bad --allowed $(ANTENNA_ALLOWED) --timeout 600
+	grep -q "^FAIL Ant.b_Metal1 ratio 616.4 > 200.0 at 0.40,0.25 in antenna_long_wire" \
 	  $(BUILD)/checks/antenna_strict_bad.txt
 	$(PYTHON_EXE) tests/cases/antenna_long_wire.py --metal2-driver $(BUILD)/checks/antenna_metal2_driver.gds
 	! $(CHECK_ENV) python3 scripts/antenna_strict.py --gds $(BUILD)/checks/antenna_metal2_driver.gds \
-	  --top antenna_long_wire --out-dir $(BUILD)/checks --name antenna_strict_bad_driver --timeout 600
-	grep -q "^FAIL Ant.b_Metal1 ratio 616.4 > 220.0 at 0.40,0.25 in antenna_long_wire" \
+	  --top antenna_long_wire --out-dir $(BUILD)/checks --name antenna_strict_bad_driver --allowed $(ANTENNA_ALLOWED) --timeout 600
+	grep -q "^FAIL Ant.b_Metal1 ratio 616.4 > 200.0 at 0.40,0.25 in antenna_long_wire" \
 	  $(BUILD)/checks/antenna_strict_bad_driver.txt
