@@ -571,7 +571,11 @@ leaves out. These points are not covered by sign-off:
   (``flow/lib/abstract_antenna.tcl``), so the top's antenna repair and
   sign-off's antenna check count a partition's gates and diodes on every top
   net. They do not see the partition's own wire from the pin to those
-  cells, nor on which layer it joins them. The partition therefore carries
+  cells, nor on which layer it joins them. LEF could carry that wire
+  (``ANTENNAPARTIALMETALAREA``, ``ANTENNAMAXAREACAR``), but sign-off's check
+  counts neither: with both on the pins, three of them inflated far past
+  the rule, it still passed (the run record *Partition antenna view in the
+  top's sign-off*). The partition therefore carries
   an antenna diode (``sg13g2_antennanp``) on the net of every input pin,
   fixed in the row beside the pin at placement (``make check-diodes``
   checks each within 25 um of its pin), and the top puts a diode beside
@@ -603,7 +607,8 @@ Two items stand in ``signoff/pending``:
   gives the delay from ``stat_running`` to the state change only as a few
   core cycles.
 * Antennas across the partition edge, in the part that sign-off cannot see
-  through the LEF (above). The diodes and the strict deck stand in.
+  through the LEF, as the trial with the wire areas in the LEF showed
+  (above). The diodes and the strict deck stand in.
 
 The partition's mutants meet the release bar with one to spare: the main
 bench alone catches 26 of 30 (86.7%) on the draw of 1768d08, so a later draw

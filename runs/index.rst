@@ -403,6 +403,17 @@ measurement buffer over the east region).
      - 0 (router), 0 (deck)
      -
      -
+   * - :doc:`antenna-view` (1 thread, build cache)
+     - e1fac45
+     - montijo_orx
+     - sign-off's antenna check alone, on a copy of the top's final database whose partition pins carry their wire areas, three of them inflated (passed)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Areas include the RAMs; the top's area column is left empty because its
 design area counts the partitions. Hold is before any hold repair, which runs

@@ -90,8 +90,10 @@ behind them (`runs/signoff-7.rst`); that change is not in a release yet.
 Open (`signoff/pending`): the exact first cycle of a channel access after a
 restart, which the specification bounds only to a few core cycles, and a
 `tool:` row for the partition's own wire behind each pin, which sign-off's
-antenna check cannot see through the LEF (the strict deck on the flat GDS
-stands in). The partition's release mutant count meets its bar with one
+antenna check cannot see through the LEF: a trial that wrote the wire areas
+into the LEF, three pins inflated far past the rule, still passed it (run
+record *Partition antenna view in the top's sign-off*). The strict deck on
+the flat GDS stands in. The partition's release mutant count meets its bar with one
 mutant to spare.
 
 ## Using it
