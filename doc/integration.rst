@@ -582,8 +582,15 @@ leaves out. These points are not covered by sign-off:
   every top gate that a partition output drives, before global routing
   (``flow/lib/block_diodes.tcl``). The kit's antenna deck, made strict so
   that it counts only diffusion on the layer already built, runs on the
-  flat GDS of the top (``make check-antenna-strict``, worst net 204.8
-  against 220 in ``signoff-7``, inside a partition).
+  flat GDS of the top and holds every net to the kit's ratio of 200
+  (``make check-antenna-strict``).
+* Antennas on RAM inputs. The RAM's LEF gives the wire behind each input
+  inside the RAM, up to a ratio of 70 on Metal2, and OpenROAD's antenna
+  check and repair leave it out. In ``signoff-7`` the strict deck's worst
+  net, at 204.8 inside the partition, was a RAM address net that OpenROAD
+  read at 164.8. Global routing therefore puts a diode beside every RAM
+  input that logic drives (``flow/lib/macro_diodes.tcl``), and the strict
+  deck checks the result.
 * Crossings that the configuration lists as "static" or "other" (``test_mode``,
   the configuration access data held across the handshake, the raw resets
   into the partitions, ``rst_n`` in shift) are taken on their stated reason.

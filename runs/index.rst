@@ -414,6 +414,17 @@ measurement buffer over the east region).
      -
      -
      -
+   * - :doc:`antenna-ram`, RAM input diodes (build cache copy)
+     - a8eaf9a
+     - orx_channel
+     - global route to GDS on the clock tree of ``signoff-7``, strict deck on the partition's GDS (no net at 200 or over, worst 185.4)
+     - +0.351 (own)
+     - 0.000
+     - +0.041 (own)
+     - 0
+     - 0 (router), 0 (deck)
+     - 650,208
+     - 57% (final report)
 
 Areas include the RAMs; the top's area column is left empty because its
 design area counts the partitions. Hold is before any hold repair, which runs

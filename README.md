@@ -69,7 +69,7 @@ OCV and the specification's uncertainty, hold at the fast corner (1.32 V,
 | Top utilization, east region | 54% starting | 54.1% at placement, 69.4% final | `place-top`, 7067513; `make utilization` on `release-1.1`, 489206b |
 | Plain channel between partitions | 30 um at most | 22.68 um | `make utilization` on `release-1.1`, 489206b |
 | Antenna diode on every partition input | every input | 75 of 75 | `make check-diodes` on `release-1.1`, 489206b |
-| Antennas by the kit deck made strict, top GDS | 200 (220 may stand) | 204.8, one net inside the partition, none across its edge | `make check-antenna-strict` on `release-1.1`, 489206b |
+| Antennas by the kit deck made strict | 200 | partition GDS: no net at 200 or over, worst 185.4 (`release-1.1`: 204.8 on a RAM address net inside the partition, none across its edge) | `make check-antenna-strict`, partition rerun from global route in run record *RAM input diodes*, a8eaf9a |
 | Partition Liberty against its own timing | 30 ps | within 30 ps at every corner | `make check-liberty` on `release-1.1`, 489206b |
 | Scan shift through every chain, four-state check | pass | pass (25 chains) | `make scan-shift xcheck` on `release-1.1`, 489206b |
 | DRC, LVS, both levels | clean | clean | `release-1.1`, 489206b |
@@ -86,7 +86,11 @@ utilization and channels, the partition-edge diodes and strict antennas, the
 partition's Liberty views, the hand-off views and the reset tests of each
 domain alone. Since e1fac45 the partition's LEF also carries the antenna
 areas of its pins, so sign-off's antenna check sees the gates and diodes
-behind them (`runs/signoff-7.rst`); that change is not in a release yet.
+behind them (`runs/signoff-7.rst`). Since a8eaf9a global routing puts a diode
+beside every RAM input that logic drives, because OpenROAD's antenna check
+leaves out the RAM's own wire behind its pins, and the strict deck is held
+to the kit's 200 (release-1.1 read 204.8 on a RAM address net under the
+former allowance of 220). These changes are not in a release yet.
 Open (`signoff/pending`): the exact first cycle of a channel access after a
 restart, which the specification bounds only to a few core cycles, and a
 `tool:` row for the partition's own wire behind each pin, which sign-off's
@@ -113,7 +117,7 @@ and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make flat-timing` | timing across the hierarchy on the final netlists and SPEF, with the reset timing reports |
 | `make utilization ir-levels` | utilization by region and channel widths; IR drop per rail summed over the levels |
 | `make check-diodes check-liberty` | an antenna diode beside every partition input pin; the partition's Liberty views against its own timing at every corner |
-| `make check-antenna-strict` | the kit's antenna deck made strict at run time (a driver joined only on a higher metal counts for nothing) on the top's GDS, which also sees the partition's own wire behind each pin that the abstract leaves out; about 15 minutes |
+| `make check-antenna-strict` | the kit's antenna deck made strict at run time (a driver joined only on a higher metal counts for nothing) on the top's GDS, held to the kit's ratio of 200; it also sees the wire that OpenROAD's check leaves out, the partition's own behind each pin and a RAM's behind each input; about 15 minutes |
 | `make reset-timing RUN=... COMMIT=...` | regenerates `runs/reset-timing.rst` from the last flat timing |
 | `make pictures` | the layout pictures in `doc/images` |
 
