@@ -14,8 +14,8 @@ antenna repair and check had passed both:
 Cause
 -----
 
-Each marker is a pair of gate shapes of 0.2008 um2 inside a RAM, 27 um and
-33 um behind its pin edge. They are the input gates of ``A_ADDR[1]`` of the
+Each marker is a pair of gate shapes inside a RAM, 0.2008 um2 together, 27 um
+and 33 um behind the RAM's pin edge. They are the input gates of ``A_ADDR[1]`` of the
 partition's integration RAM (net ``u_integ.ram_address[1]``) and of
 ``A_ADDR[0]`` of the top's measurement buffer (net ``net8481``). We compared
 ``check_antennas -verbose`` on the routed databases with the deck, layer by
@@ -62,9 +62,12 @@ logic drives, just outside the RAM edge that carries the pin, before the
 detailed placement and the incremental global route
 (``flow/lib/macro_diodes.tcl``). Inputs tied off are left alone, because the
 tie cell joins them on Metal1. This places 122 diodes in the partition (440
-RAM inputs, 318 tied) and 76 in the top (284 inputs, 208 tied). The
-diode's diffusion joins the net next to the pin, so the RAM's own wire and
-everything above it are no longer a bare antenna.
+RAM inputs, 318 tied) and 76 in the top (284 inputs, 208 tied). The router
+joins each diode near the pin, on Metal3 for most nets by OpenROAD's check,
+so only the Metal1 and Metal2 below that still count. Added up from OpenROAD's
+routed wire and the RAM's LEF, with the layers from the diode's up left out,
+the RAM nets now reach at most 78.3 in the partition (``A_ADDR[4]``) and
+120.6 in the routed top (``A_DIN[1]``).
 
 Partition
 ---------
@@ -117,12 +120,65 @@ nets from 150 in each. The RAM net at 204.8 is gone, and the worst net after
 the fix is one of standard cells at 185.4 (M1 0.7, M2 1.1, M3 177.2, M4 6.4),
 the second worst before it.
 
+Top
+---
+
+The top was rerun from global route through detailed routing at a8eaf9a, on
+the clock-tree database of the build cache, at 4 threads (the cache's top
+ran at 8). The stage scripts were run by hand, because a make target at 4
+threads would have rebuilt the top from synthesis. Global routing placed 888
+block diodes and 76 RAM diodes, its antenna repair found 52 and 34
+violations and placed 50 diodes, and detailed routing ended with no marker
+after one antenna round (10 nets, 10 diodes). The ECO rounds and the final
+stage were not rerun. A GDS was streamed from the routed database with the
+partitions drawn from their GDS, without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strict deck, top GDS
+     - Worst top net
+     - Worst partition net
+     - Nets over 200
+   * - build cache (``signoff-7`` partition, top with antenna areas), final
+     - 212.6 (Metal4, RAM ``A_ADDR[0]``)
+     - 204.8
+     - 2
+   * - routed top of a8eaf9a, build cache partition
+     - 197.5 (Metal3, survey)
+     - 204.8
+     - 1, in the partition
+   * - routed top of a8eaf9a, rerun partition
+     - under 200 (same routing as above)
+     - under 200
+     - 0 (no marker)
+
+The top's RAM net is gone, and the partition of the build cache still
+carries its own RAM net at 204.8, which the rerun partition does not. The
+last row merges the rerun partition's GDS into the routed top, whose routing
+was made against the build cache's abstract (the rerun partition has the
+same pins and outline, and its abstract was not rebuilt). The deck took
+677 s and 670 s on the two top GDS files::
+
+    klayout finished in 670 s, report .../antenna_strict_top_new_partition.lyrdb
+    markers 0 on 0 gate shapes
+    PASSED
+
+The same survey copy of the deck lists 62 top nets from 150. They crowd just
+under the limit (197.5, 197.4, 197.1, 194.8), and each has 0.5 to 2.8 of
+its ratio on Metal1, which is the cells' own Metal1, since the top routes
+from Metal2 up.
+
 Not checked
 -----------
 
 * The partition's abstract, Liberty views and sign-off run were not rebuilt
   for this build, and flat timing was not run.
-* Nets without a RAM pin were not compared layer by layer, since none of
-  them reached 200 in the deck. A cell's own Metal1 behind its input pin,
-  which the deck counts, is not in OpenROAD's figure either; on the two RAM
-  nets that was about 1.
+* The top's ECO rounds and final stage, and its sign-off run, were not
+  rerun with the RAM diodes.
+* Nets without a RAM pin were not compared layer by layer, so whether
+  OpenROAD's figure holds the cells' own Metal1 (0.5 to 2.8 in the deck on
+  the top's nets near the limit) is not known. OpenROAD's repair keeps no
+  margin on the cumulative ratio, so a net that it passes just under 200
+  can reach the deck over 200 by that much. No such net was seen, but the
+  top's worst stand at 197.5.

@@ -425,6 +425,17 @@ measurement buffer over the east region).
      - 0 (router), 0 (deck)
      - 650,208
      - 57% (final report)
+   * - :doc:`antenna-ram`, RAM input diodes (build cache copy, stage scripts by hand)
+     - a8eaf9a
+     - montijo_orx
+     - global route and detailed routing on the clock tree of the build cache's top, GDS from the routed database; strict deck with the rerun partition's GDS: no net at 200 or over (ECO and final not rerun)
+     -
+     -
+     -
+     - 0
+     - 0 (router), 0 (deck)
+     -
+     -
 
 Areas include the RAMs; the top's area column is left empty because its
 design area counts the partitions. Hold is before any hold repair, which runs

@@ -69,7 +69,7 @@ OCV and the specification's uncertainty, hold at the fast corner (1.32 V,
 | Top utilization, east region | 54% starting | 54.1% at placement, 69.4% final | `place-top`, 7067513; `make utilization` on `release-1.1`, 489206b |
 | Plain channel between partitions | 30 um at most | 22.68 um | `make utilization` on `release-1.1`, 489206b |
 | Antenna diode on every partition input | every input | 75 of 75 | `make check-diodes` on `release-1.1`, 489206b |
-| Antennas by the kit deck made strict | 200 | partition GDS: no net at 200 or over, worst 185.4 (`release-1.1`: 204.8 on a RAM address net inside the partition, none across its edge) | `make check-antenna-strict`, partition rerun from global route in run record *RAM input diodes*, a8eaf9a |
+| Antennas by the kit deck made strict | 200 | no net at 200 or over on the partition GDS (worst 185.4) and on the routed top with it, before the top's ECO (`release-1.1`: 204.8 on a RAM address net inside the partition) | `make check-antenna-strict`, reruns from global route in run record *RAM input diodes*, a8eaf9a |
 | Partition Liberty against its own timing | 30 ps | within 30 ps at every corner | `make check-liberty` on `release-1.1`, 489206b |
 | Scan shift through every chain, four-state check | pass | pass (25 chains) | `make scan-shift xcheck` on `release-1.1`, 489206b |
 | DRC, LVS, both levels | clean | clean | `release-1.1`, 489206b |
