@@ -403,6 +403,39 @@ measurement buffer over the east region).
      - 0 (router), 0 (deck)
      -
      -
+   * - :doc:`antenna-view` (1 thread, build cache)
+     - e1fac45
+     - montijo_orx
+     - sign-off's antenna check alone, on a copy of the top's final database whose partition pins carry their wire areas, three of them inflated (passed)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`antenna-ram`, RAM input diodes (build cache copy)
+     - a8eaf9a
+     - orx_channel
+     - global route to GDS on the clock tree of ``signoff-7``, strict deck on the partition's GDS (no net at 200 or over, worst 185.4)
+     - +0.351 (own)
+     - 0.000
+     - +0.041 (own)
+     - 0
+     - 0 (router), 0 (deck)
+     - 650,208
+     - 57% (final report)
+   * - :doc:`antenna-ram`, RAM input diodes (build cache copy, stage scripts by hand)
+     - a8eaf9a
+     - montijo_orx
+     - global route and detailed routing on the clock tree of the build cache's top, GDS from the routed database; strict deck with the rerun partition's GDS: no net at 200 or over (ECO and final not rerun)
+     -
+     -
+     -
+     - 0
+     - 0 (router), 0 (deck)
+     -
+     -
 
 Areas include the RAMs; the top's area column is left empty because its
 design area counts the partitions. Hold is before any hold repair, which runs
