@@ -163,9 +163,102 @@ proc delay_pin {inst pin measure target tolerance prefix} {
     $delayed setSigType CLOCK
     [$cell findITerm X] connect $delayed
     [$inst findITerm $pin] connect $delayed
-    lappend cells [$cell getName]
     update_timing
+    set last $offset
     set offset [expr {[{*}$measure] - $target}]
+
+    # A cell that overshoots by more than it corrected goes again: one fine
+    # cell for a slice's ungated registers 0.09 ns early left them 0.18 ns
+    # late in release-1.1
+    if {abs($offset) > abs($last)} {
+      [$inst findITerm $pin] disconnect
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $delayed
+      $net setDoNotTouch 0
+      [$inst findITerm $pin] connect $net
+      $net setDoNotTouch $kept
+      update_timing
+      break
+    }
+    lappend cells [$cell getName]
   }
+  return $cells
+}
+
+# Leaves whose registers arrive early get a cell in front of the leaf
+# buffer, a small buffer or a delay cell by how early they are, in rounds of
+# one cell per leaf. Early is more than WINDOW before the middle of the clock
+# mux's registers, or more than SPAN before the latest of them. REFRESH
+# estimates the placement parasitics after each round; a routed database read
+# with its extraction leaves it at 0, so that only the new short nets go
+# unextracted. The new cells are returned.
+proc trim_early_leaves {mux window span prefix refresh} {
+  set block [ord::get_db_block]
+  set small [[ord::get_db] findMaster sg13g2_buf_2]
+  set delay [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+  set registers [domain_registers $mux]
+  set times [lsort -real [lmap register $registers {arrival $register CLK}]]
+  set middle [lindex $times [expr {[llength $times] / 2}]]
+  set earliest [expr {max($middle - $window, [lindex $times end] - $span)}]
+  set leaves {}
+  foreach register $registers {
+    set driver [[[$register findITerm CLK] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+      dict lappend leaves [[$driver getInst] getName] $register
+    }
+  }
+  # Only buffers that drive registers alone (and the tree builder's dummy
+  # loads), so that no gated branch moves
+  dict for {name loads} $leaves {
+    foreach iterm [[output_net [$block findInst $name]] getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && ![is_register $load] && ![string match clkload* [$load getName]]} {
+        dict unset leaves $name
+        break
+      }
+    }
+  }
+  set cells {}
+  for {set round 1} {$round <= 3} {incr round} {
+    set added 0
+    dict for {name loads} $leaves {
+      set offset [expr {[mean_arrival $loads] - $earliest}]
+      if {$offset >= 0} {
+        continue
+      }
+      set leaf [$block findInst $name]
+      lassign [$leaf getLocation] x y
+      set cell [odb::dbInst_create $block [expr {$offset < -0.2 ? $delay : $small}] $prefix[llength $cells]]
+      $cell setLocation [expr {$x - 4000}] $y
+      $cell setPlacementStatus PLACED
+      # The leaf and its net may be dont_touch, and the cell takes the mark
+      set net [[$leaf findITerm A] getNet]
+      set kept [$net isDoNotTouch]
+      set leaf_kept [$leaf isDoNotTouch]
+      $net setDoNotTouch 0
+      $leaf setDoNotTouch 0
+      [$leaf findITerm A] disconnect
+      [$cell findITerm A] connect $net
+      $net setDoNotTouch $kept
+      set delayed [odb::dbNet_create $block [$cell getName]_out]
+      $delayed setSigType CLOCK
+      [$cell findITerm X] connect $delayed
+      [$leaf findITerm A] connect $delayed
+      $leaf setDoNotTouch $leaf_kept
+      $cell setDoNotTouch $leaf_kept
+      $delayed setDoNotTouch $kept
+      lappend cells [$cell getName]
+      incr added
+    }
+    if {$refresh} {
+      update_timing
+    }
+    puts [format "clock: %s round %d, %d leaves delayed to %.3f ns" [$mux getName] $round $added $earliest]
+    if {!$added} {
+      break
+    }
+  }
+  set times [lsort -real [lmap register $registers {arrival $register CLK}]]
+  puts [format "clock: %s registers %.3f to %.3f ns after the early leaves" [$mux getName] [lindex $times 0] [lindex $times end]]
   return $cells
 }

@@ -46,6 +46,7 @@ set group_span [expr {100 * $micron}]
 set repeat_distance [expr {300 * $micron}]
 set leaf_reach [expr {150 * $micron}]
 set spread_count 0
+set spread_groups {}
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
@@ -113,13 +114,16 @@ foreach net [$block getNets] {
     lassign $centre x y
     set feed $net
     set name clock_spread[incr spread_count]
+    set first $name
     if {$distance > $repeat_distance} {
       set repeater [place_cell [$leaf getMaster] ${name}_repeater [expr {($leaf_x + $x) / 2}] [expr {($leaf_y + $y) / 2}]]
       set feed [drive_from $repeater $feed ${name}_repeater_out]
       lappend balance_cells [$repeater getName]
+      set first ${name}_repeater
     }
     set buffer [place_cell [$leaf getMaster] $name $x $y]
     set group_net [drive_from $buffer $feed ${name}_out]
+    lappend spread_groups [list $first $name]
     foreach iterm $group {
       $iterm disconnect
       $iterm connect $group_net
@@ -130,6 +134,114 @@ foreach net [$block getNets] {
 }
 puts "clock: $spread_count spread leaf groups given buffers of their own"
 update_timing
+
+# SPREAD GROUP FEEDS
+# A spread group hangs one or two buffers below its leaf, so its registers
+# came last in their gated branch: the request registers of one controller
+# arrived from 2.09 to 2.70 ns at the slow corner in release-1.1 (0.61 ns of
+# skew on clk_core and clk_scan, against 0.6). Each group's feed climbs the
+# branch, one buffer at a time, while that brings its registers nearer to the
+# mean of the branch's registers on plain leaves.
+proc spread_group_registers {buffer} {
+  set registers {}
+  foreach iterm [[output_net $buffer] getITerms] {
+    if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+      lappend registers [$iterm getInst]
+    }
+  }
+  return $registers
+}
+
+# Groups and the mean arrival of the plain leaves of their branch
+set spread_buffers [lmap group $spread_groups {lindex $group 1}]
+set group_sources {}
+set plain_registers {}
+foreach group $spread_groups {
+  lassign $group first name
+  set registers [spread_group_registers [$block findInst $name]]
+  if {![llength $registers]} {
+    continue
+  }
+  set source [clock_source [[lindex $registers 0] findITerm CLK]]
+  if {$source eq ""} {
+    continue
+  }
+  if {![dict exists $plain_registers [$source getName]]} {
+    set plain {}
+    foreach register [lindex [loads_below [output_net $source]] 0] {
+      set driver [[[$register findITerm CLK] getNet] getFirstOutput]
+      if {[lsearch -exact $spread_buffers [[$driver getInst] getName]] < 0} {
+        lappend plain $register
+      }
+    }
+    if {![llength $plain]} {
+      continue
+    }
+    dict set plain_registers [$source getName] $plain
+  }
+  dict set group_sources $name [list $first [$source getName] $registers]
+}
+
+# One step up for every group still late, then new parasitics, six rounds
+# at most; a step is taken only where it brings the group nearer
+dict for {name entry} $group_sources {
+  dict set group_before $name [mean_arrival [lindex $entry 2]]
+}
+for {set round 1} {$round <= 6} {incr round} {
+  set moved 0
+  set targets {}
+  dict for {source plain} $plain_registers {
+    dict set targets $source [mean_arrival $plain]
+  }
+  dict for {name entry} $group_sources {
+    lassign $entry first source registers
+    set offset [expr {[mean_arrival $registers] - [dict get $targets $source]}]
+    if {$offset <= $balance_tolerance} {
+      continue
+    }
+    set feed [$block findInst $first]
+    set feed_net [[$feed findITerm A] getNet]
+    set driver [[$feed_net getFirstOutput] getInst]
+    if {![is_buffer $driver]} {
+      continue
+    }
+    set upper_net [input_net $driver]
+    set upper_loads 0
+    foreach iterm [$upper_net getITerms] {
+      incr upper_loads [$iterm isInputSignal]
+    }
+    set gain [expr {[arrival $driver X] - [arrival $driver A]}]
+    if {$upper_loads >= 8 || abs($offset - $gain) >= $offset} {
+      continue
+    }
+    [$feed findITerm A] disconnect
+    [$feed findITerm A] connect $upper_net
+    incr moved
+    # A leaf left without loads goes
+    set left 0
+    foreach iterm [$feed_net getITerms] {
+      incr left [$iterm isInputSignal]
+    }
+    if {!$left} {
+      odb::dbNet_destroy $feed_net
+      odb::dbInst_destroy $driver
+    }
+  }
+  update_timing
+  puts "clock: round $round moved $moved spread group feeds one buffer up"
+  if {!$moved} {
+    break
+  }
+}
+dict for {name entry} $group_sources {
+  lassign $entry first source registers
+  set before [dict get $group_before $name]
+  set after [mean_arrival $registers]
+  if {abs($after - $before) > 0.001} {
+    puts [format "clock: %-24s %3d registers %.3f -> %.3f ns, plain leaves %.3f ns" $name \
+      [llength $registers] $before $after [mean_arrival [dict get $plain_registers $source]]]
+  }
+}
 
 # Ungated registers and tree buffers of each clock mux
 set mux_registers {}

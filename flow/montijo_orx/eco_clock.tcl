@@ -79,6 +79,20 @@ foreach inst [$block getInsts] {
 }
 
 if {$mode eq "func"} {
+  # EARLY LEAVES
+  # The leaves of a gated branch that spans the east region spread about
+  # the branch's mean, and routing spreads them further: in release-1.1
+  # clk_core spread 0.44 ns at the tree, 0.54 ns at global route and 0.61 ns
+  # at sign-off (direct leaves of one request gate at 2.09 ns, its farthest
+  # groups at 2.70 ns). On the extraction, every leaf more than 0.12 ns before
+  # the middle of its clock mux's registers, or 0.4 ns before the latest,
+  # gets a cell in front of it.
+  foreach mux [$block getInsts] {
+    if {[[$mux getMaster] getName] eq "sg13g2_mux2_2" && ![string match clk_adc*_partition_mux [$mux getName]]} {
+      trim_early_leaves $mux 0.12 0.4 eco_clock_trim[$mux getId]_ 0
+    }
+  }
+
   # Each partition's registers to the middle of its slice's range
   foreach channel {0 1 2 3} {
     set slice_mux [$block findInst "g_slice\\\[$channel\\\].u_adc_clk_mux.u_mux"]
