@@ -319,6 +319,13 @@ Clock trees
   repeater halfway when it lies more than 300 um away. In ``release-1.0``
   the nearest group of some request leaves lay 450 um away (221 ps again);
   with the 150 um reach every clock pin met 150 ps in ``signoff-7``.
+* Those groups hang one or two buffers below their leaf, so in
+  ``release-1.1`` they came last in their branch and the registers on the
+  leaves themselves first: one request gate's registers spread from 2.09 to
+  2.70 ns, the whole of clk_core's 0.606 ns at sign-off. Each group's feed
+  therefore climbs its branch one buffer at a time, in rounds with new
+  parasitics, while that brings the group nearer to the mean of the
+  branch's registers on plain leaves.
 * The tree builder makes every clock gate's branch a tree of its own and
   never weighs it against the ungated registers of its mux. After the tree,
   ``flow/montijo_orx/clock_gates.tcl`` measures the arrivals (slow corner,
@@ -333,7 +340,15 @@ Clock trees
   partition's functional clock gets delay cells in front of its mux, so
   that the middle of its registers (the view's ``max_clock_tree_path`` less
   0.15 ns) meets the middle of its slice's range. The partition pin is
-  reached 1.1 to 1.5 ns before the slice mux, at the end of the line.
+  reached 1.1 to 1.5 ns before the slice mux, at the end of the line. A
+  delay cell that overshoots by more than it corrected is taken out again.
+* Routing spreads the leaves further (clk_core 0.435 ns at the tree, 0.542 ns
+  at global route and 0.606 ns at sign-off in ``release-1.1``). In the ECO's
+  first round, on the extraction, every leaf buffer that drives only
+  registers and whose registers arrive more than 0.12 ns before the middle
+  of their mux's registers, or 0.4 ns before the latest, gets a small buffer
+  or a delay cell in front of it (run record *Clock skew of the top's
+  request registers*).
 * clk_scan enters on the east edge. A trunk runs north along the east edge
   to channel 2, and from there one branch each runs along channels 1 and 3
   to the port strip, where it splits to the partition muxes on either side.
@@ -788,5 +803,22 @@ Open points
 The floorplan and clock plan have no open item in ``signoff/pending`` since
 ``signoff-7``. The east region ends at 69.4% after the hold repairs of both
 modes, against 54% planned and 61.8% at placement in ``release-1.1``
-(East region by stage), and clk_core's flat skew (0.564 ns) is the
-domain nearest its limit, held by the spread of the request gates' leaves.
+(East region by stage).
+
+Skew figures
+------------
+
+Two skew figures are kept for each domain, and both must stay within the
+specification's 0.6 ns.
+
+* Sign-off's clock check lists each register's sink arrival at the top: the
+  late arrival at the slow corner with the 5% OCV derate, from the block
+  pin. Its spread covers the top's own registers only, since a partition is
+  a macro there.
+* The project's flat timing (``make flat-timing``) reads both levels'
+  netlists and SPEF and takes each register's arrival as the midpoint of
+  early and late, so the derate falls out. It covers the partitions'
+  registers as well, which makes it the only figure for a clk_adcN domain
+  as a whole.
+
+In ``release-1.1`` clk_core read 0.606 ns at sign-off and 0.564 ns flat.
