@@ -1,8 +1,8 @@
 name,figure,value
 montijo_orx,bench_correlations_per_dump,24
-montijo_orx,bench_restart_integrations,1.318
+montijo_orx,bench_restart_integrations,1.439
 montijo_orx,bench_samples_per_cycle,2
-montijo_orx,bench_stop_restart_cycles,19716
+montijo_orx,bench_stop_restart_cycles,23951
 montijo_orx,cell_area_um2,667191
 montijo_orx,core_area_um2,6.01191e+06
 montijo_orx,die_area_um2,6.04177e+06
@@ -17,9 +17,9 @@ montijo_orx,synth_cells,23778
 montijo_orx,timed_endpoints,27827
 montijo_orx,wire_length_um,2.18788e+06
 orx_channel,bench_correlations_per_dump,24
-orx_channel,bench_restart_integrations,1.318
+orx_channel,bench_restart_integrations,1.439
 orx_channel,bench_samples_per_cycle,2
-orx_channel,bench_stop_restart_cycles,19716
+orx_channel,bench_stop_restart_cycles,23951
 orx_channel,cell_area_um2,419723
 orx_channel,core_area_um2,1.13393e+06
 orx_channel,die_area_um2,1.15056e+06
