@@ -436,6 +436,17 @@ measurement buffer over the east region).
      - 0 (router), 0 (deck)
      -
      -
+   * - :doc:`clock-skew`, spread group feeds and early leaves (build cache placement, 8 threads, stage scripts by hand)
+     - ca75758 less the overshoot removal
+     - montijo_orx
+     - clock tree to final, then ``signoff run --only clocks``: clk_core 0.430 ns and clk_scan 0.520 ns of sink spread (0.606 and 0.606 in ``release-1.1``)
+     - +0.093 (flow, before the ECO)
+     -
+     - +0.031 (flow, after the ECO's clock step)
+     - 0
+     -
+     -
+     -
 
 Areas include the RAMs; the top's area column is left empty because its
 design area counts the partitions. Hold is before any hold repair, which runs
