@@ -443,8 +443,9 @@ RESTARTING before that (code 6 with the run bit set and ``chan_idle`` low).
   error 5 and change nothing.
 * A STOP in STARTING waits, with ``s_axis_cmd_tready`` low, until the start
   sequence ends, and then applies.
-* A START in RESTART_WAIT or RESTARTING replaces the aid of the START that is
-  waiting, without an error.
+* A START in RESTART_WAIT or RESTARTING replaces the time ``Ts``, the phase
+  ``phi_s`` and the rate ``R`` of the START that is waiting, without an
+  error.
 
 Start sequence
 ~~~~~~~~~~~~~~
