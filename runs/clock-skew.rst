@@ -43,27 +43,32 @@ global route clk_core then spread 0.520 ns, against 0.494 ns without it.
 Trial
 -----
 
-The trial ran on a copy of the build cache's top placement (the partition of
-``signoff-7`` with its antenna areas), at 8 threads, through the tree, global
-route, detailed route, both ECO rounds and the final stage, and then
-``signoff run --only clocks`` on it. It had the first two parts of the fix;
-the third came after it and is in the release build only.
+Two trials ran on a copy of the build cache's top placement (the partition
+of ``signoff-7`` with its antenna areas), at 8 threads, through the tree,
+global route, detailed route, both ECO rounds and the final stage, and then
+``signoff run --only clocks`` on each. The first had the first two parts of
+the fix, the second all three (commit ca75758, without the RAM input diodes
+of a8eaf9a).
 
 .. list-table:: Spread of sink arrivals at the top's registers, slow corner (ns)
    :header-rows: 1
 
    * - Clock
      - Release 1.1 (sign-off)
-     - Trial (sign-off, ``--only clocks``)
+     - First trial
+     - Second trial
    * - clk_core, func
      - 0.606
+     - 0.430
      - 0.430
    * - clk_scan, shift
      - 0.606
      - 0.520
+     - 0.443
    * - clk_adc0 to clk_adc3, func (slice registers)
      - 0.318, 0.314, 0.381, 0.272
      - 0.208, 0.451, 0.293, 0.134
+     - 0.223, 0.189, 0.289, 0.139
 
 .. list-table:: clk_core spread in the flow's own view (ns)
    :header-rows: 1
@@ -78,10 +83,12 @@ the third came after it and is in the release build only.
      - 0.542
      - 0.494
 
-In the trial clk_scan's ends are channel 1's slice registers: its gated FIFO
-words at 3.46 ns against its ungated synchronizers at 3.98 ns, which is the
-overshoot that the third part of the fix removes. The trial's clock slew at
+In the first trial clk_scan's ends were channel 1's slice registers: its
+gated FIFO words at 3.46 ns against its ungated synchronizers at 3.98 ns,
+the overshoot that the third part of the fix removes. In the second, the
+ends are one of those FIFO words (3.358 ns) and a start calculation register
+on a far leaf group (3.801 ns). The first trial's clock slew at
 the typical corner was 89.7 ps (limit 150) and its port skew 0.154 ns on
 clk_core and 0.360 ns on clk_scan. Its ECO rounds added 270 (func) and 62
 (shift) cells, against 75 and 61 in release 1.1. Setup, hold and the other
-sign-off checks were not run on the trial.
+sign-off checks were not run on either trial.

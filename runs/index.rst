@@ -447,6 +447,17 @@ measurement buffer over the east region).
      -
      -
      -
+   * - :doc:`clock-skew`, second trial with the overshoot removal (build cache placement, 8 threads, stage scripts by hand)
+     - ca75758
+     - montijo_orx
+     - clock tree to final, then ``signoff run --only clocks``: clk_core 0.430 ns and clk_scan 0.443 ns of sink spread
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Areas include the RAMs; the top's area column is left empty because its
 design area counts the partitions. Hold is before any hold repair, which runs
