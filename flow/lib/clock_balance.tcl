@@ -231,7 +231,9 @@ proc trim_early_leaves {mux window span prefix refresh} {
       set cell [odb::dbInst_create $block [expr {$offset < -0.2 ? $delay : $small}] $prefix[llength $cells]]
       $cell setLocation [expr {$x - 4000}] $y
       $cell setPlacementStatus PLACED
-      # The leaf and its net may be dont_touch, and the cell takes the mark
+      # The leaf and its net may be dont_touch. The new cell and net are not:
+      # marked, the cells were skipped by global_connect and their nets left
+      # open by the ECO's router (release-1.2 attempt, 103 nets)
       set net [[$leaf findITerm A] getNet]
       set kept [$net isDoNotTouch]
       set leaf_kept [$leaf isDoNotTouch]
@@ -245,8 +247,6 @@ proc trim_early_leaves {mux window span prefix refresh} {
       [$cell findITerm X] connect $delayed
       [$leaf findITerm A] connect $delayed
       $leaf setDoNotTouch $leaf_kept
-      $cell setDoNotTouch $leaf_kept
-      $delayed setDoNotTouch $kept
       lappend cells [$cell getName]
       incr added
     }
