@@ -458,6 +458,17 @@ measurement buffer over the east region).
      -
      -
      -
+   * - :doc:`signoff-8` (clean clone, make -j 3 signoff, partition 4 threads, top 8)
+     - a66ebfd
+     - both
+     - GDS and sign-off: SIGNOFF PASS orx_channel (30), SIGNOFF FAIL montijo_orx (grid, routing, ir, lvs, parasitics, slack, record); strict deck no net at 200
+     - +0.206 / -0.235 (top)
+     -
+     - +0.059 / +0.068
+     - 0
+     - clean; top LVS 103 opens
+     -
+     - 57.3% / east region not measured
 
 Areas include the RAMs; the top's area column is left empty because its
 design area counts the partitions. Hold is before any hold repair, which runs

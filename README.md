@@ -20,11 +20,19 @@ shows its clock nets alone.
 
 ## Status
 
-The design is **signed off**. In the release build `release-1.1`
-(`make -j 3 signoff` on a clean clone of commit 489206b) both levels give
+Release 1.1 (commit 489206b) is **signed off**. In its release build
+`release-1.1` (`make -j 3 signoff` on a clean clone) both levels give
 **SIGNOFF PASS** (`orx_channel` 30 checks, `montijo_orx` 31), every project
 check passes, flat timing across the hierarchy included, and
 `signoff run --release` passes at both levels.
+
+The current commit is **not signed off**. Its clean build `signoff-8` (at
+a66ebfd, `runs/signoff-8.rst`) gives SIGNOFF PASS for `orx_channel` and
+SIGNOFF FAIL for `montijo_orx`: the ECO's early-leaf clock cells of the skew
+fix were left unpowered with 103 open nets (fixed in 3fd57aa, not rebuilt
+yet), and setup misses by 0.235 ns at the slow corner on paths from a spread
+leaf group into the start calculation (not traced yet). Every miss stands in
+`signoff/pending`.
 
 | Level | Die (um) | Core (um) |
 |---|---|---|
@@ -90,8 +98,12 @@ behind them (`runs/signoff-7.rst`). Since a8eaf9a global routing puts a diode
 beside every RAM input that logic drives, because OpenROAD's antenna check
 leaves out the RAM's own wire behind its pins, and the strict deck is held
 to the kit's 200 (release-1.1 read 204.8 on a RAM address net under the
-former allowance of 220). These changes are not in a release yet.
-Open (`signoff/pending`): a `tool:` row for the partition's own wire behind
+former allowance of 220); in `signoff-8` the strict deck found no net at
+200 or over on the top. These changes are not in a release yet.
+Open (`signoff/pending`): the top's failures in `signoff-8` listed above,
+the clock skew fix that causes them (`runs/clock-skew.rst`: a routed trial
+read 0.430 ns on clk_core and 0.443 ns on clk_scan at sign-off, against
+0.606 ns in `release-1.1`), and a `tool:` row for the partition's own wire behind
 each pin, which sign-off's antenna check cannot see through the LEF: a trial
 that wrote the wire areas into the LEF, three pins inflated far past the
 rule, still passed it (run record *Partition antenna view in the top's
