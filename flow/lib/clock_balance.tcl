@@ -137,11 +137,52 @@ proc partition_register_latency {view_file} {
   return [expr {$latest - 0.15}]
 }
 
+# A cell of MASTER named NAME at X Y (database units) in front of PIN of
+# INST. The pin's net and INST keep a dont_touch mark, which is lifted only
+# while they are reconnected; the new cell and net take none, because
+# global_connect skips a marked cell and the ECO's router left the nets of
+# marked cells open (signoff-8, 103 nets).
+proc insert_in_front {inst pin master name x y} {
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block $master $name]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  set net [[$inst findITerm $pin] getNet]
+  set net_kept [$net isDoNotTouch]
+  set inst_kept [$inst isDoNotTouch]
+  $net setDoNotTouch 0
+  $inst setDoNotTouch 0
+  [$inst findITerm $pin] disconnect
+  [$cell findITerm A] connect $net
+  set delayed [odb::dbNet_create $block ${name}_out]
+  $delayed setSigType CLOCK
+  [$cell findITerm X] connect $delayed
+  [$inst findITerm $pin] connect $delayed
+  $net setDoNotTouch $net_kept
+  $inst setDoNotTouch $inst_kept
+  return $cell
+}
+
+# The cell in front of PIN of INST taken out again
+proc remove_in_front {inst pin cell} {
+  set net [[$cell findITerm A] getNet]
+  set net_kept [$net isDoNotTouch]
+  set inst_kept [$inst isDoNotTouch]
+  $net setDoNotTouch 0
+  $inst setDoNotTouch 0
+  [$inst findITerm $pin] disconnect
+  set delayed [[$cell findITerm X] getNet]
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $delayed
+  [$inst findITerm $pin] connect $net
+  $net setDoNotTouch $net_kept
+  $inst setDoNotTouch $inst_kept
+}
+
 # Delay cells in front of PIN of INST, one at a time, until the arrival that
 # the command MEASURE returns is within TOLERANCE of TARGET; the new cells
 # are returned
 proc delay_pin {inst pin measure target tolerance prefix} {
-  set block [ord::get_db_block]
   set coarse [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
   set fine [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
   lassign [$inst getLocation] x y
@@ -149,20 +190,7 @@ proc delay_pin {inst pin measure target tolerance prefix} {
   set offset [expr {[{*}$measure] - $target}]
   while {$offset < -$tolerance && [llength $cells] < 12} {
     set master [expr {$offset < -0.6 ? $coarse : $fine}]
-    set cell [odb::dbInst_create $block $master $prefix[llength $cells]]
-    $cell setLocation [expr {$x - ([llength $cells] + 1) * 4000}] $y
-    $cell setPlacementStatus PLACED
-    # A dont_touch net keeps the mark once it ends on the cell
-    set net [[$inst findITerm $pin] getNet]
-    set kept [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    [$inst findITerm $pin] disconnect
-    [$cell findITerm A] connect $net
-    $net setDoNotTouch $kept
-    set delayed [odb::dbNet_create $block [$cell getName]_out]
-    $delayed setSigType CLOCK
-    [$cell findITerm X] connect $delayed
-    [$inst findITerm $pin] connect $delayed
+    set cell [insert_in_front $inst $pin $master $prefix[llength $cells] [expr {$x - ([llength $cells] + 1) * 4000}] $y]
     update_timing
     set last $offset
     set offset [expr {[{*}$measure] - $target}]
@@ -171,12 +199,7 @@ proc delay_pin {inst pin measure target tolerance prefix} {
     # cell for a slice's ungated registers 0.09 ns early left them 0.18 ns
     # late in release-1.1
     if {abs($offset) > abs($last)} {
-      [$inst findITerm $pin] disconnect
-      odb::dbInst_destroy $cell
-      odb::dbNet_destroy $delayed
-      $net setDoNotTouch 0
-      [$inst findITerm $pin] connect $net
-      $net setDoNotTouch $kept
+      remove_in_front $inst $pin $cell
       update_timing
       break
     }
@@ -228,25 +251,8 @@ proc trim_early_leaves {mux window span prefix refresh} {
       }
       set leaf [$block findInst $name]
       lassign [$leaf getLocation] x y
-      set cell [odb::dbInst_create $block [expr {$offset < -0.2 ? $delay : $small}] $prefix[llength $cells]]
-      $cell setLocation [expr {$x - 4000}] $y
-      $cell setPlacementStatus PLACED
-      # The leaf and its net may be dont_touch. The new cell and net are not:
-      # marked, the cells were skipped by global_connect and their nets left
-      # open by the ECO's router (release-1.2 attempt, 103 nets)
-      set net [[$leaf findITerm A] getNet]
-      set kept [$net isDoNotTouch]
-      set leaf_kept [$leaf isDoNotTouch]
-      $net setDoNotTouch 0
-      $leaf setDoNotTouch 0
-      [$leaf findITerm A] disconnect
-      [$cell findITerm A] connect $net
-      $net setDoNotTouch $kept
-      set delayed [odb::dbNet_create $block [$cell getName]_out]
-      $delayed setSigType CLOCK
-      [$cell findITerm X] connect $delayed
-      [$leaf findITerm A] connect $delayed
-      $leaf setDoNotTouch $leaf_kept
+      set master [expr {$offset < -0.2 ? $delay : $small}]
+      set cell [insert_in_front $leaf A $master $prefix[llength $cells] [expr {$x - 4000}] $y]
       lappend cells [$cell getName]
       incr added
     }

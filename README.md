@@ -52,8 +52,8 @@ OCV and the specification's uncertainty, hold at the fast corner (1.32 V,
 |---|---|---|---|
 | Samples accepted per sample cycle | 2.0 | 2.0 | `release-1.1`, 489206b |
 | Correlations per integration dump | 24 to 40 | 24 | `release-1.1`, 489206b |
-| Restart to first valid measurement | 2 integrations | 1.327 (RTL), 1.327 to 1.375 at gate level | `release-1.1`, 489206b |
-| Stop/restart run length | under 100,000 cycles | 19,887 (RTL), up to 20,301 at gate level | `release-1.1`, 489206b |
+| Restart to first valid measurement | 2 integrations | 1.327 (RTL), 1.327 to 1.375 at gate level; 1.439 (RTL) with the longer runs of the current bench | `release-1.1`, 489206b; `signoff-8`, a66ebfd |
+| Stop/restart run length | under 100,000 cycles | 19,887 (RTL), up to 20,301 at gate level; 23,951 (RTL) with the current bench | `release-1.1`, 489206b; `signoff-8`, a66ebfd |
 | Line and branch coverage, partition | 90% each | 98.4% / 97.6% | `release-1.1`, 489206b |
 | Line and branch coverage, top | 90% each | 96.3% / 92.5% | `release-1.1`, 489206b |
 | Mutants caught, all / control | 85% / 70% | 96.7% / 95% (partition, both benches), 93.3% / 85% (top) | `release-1.1`, 489206b |
@@ -67,7 +67,7 @@ OCV and the specification's uncertainty, hold at the fast corner (1.32 V,
 | Reset release within one cycle (slow), removal (fast), every tree | >= 0 | +2.975 / +0.273 ns | `runs/reset-timing.rst`, flat on `release-1.1`, 489206b |
 | Insertion from block pin to flop | 4.6 ns | 2.79 ns (func), 3.84 ns (clk_scan, shift) | flat on `release-1.1`, 489206b |
 | Insertion delay inside the partition | 2.7 ns | 1.81 ns (sign-off), 1.85 ns (flat) | `release-1.1`, 489206b |
-| Skew per domain | 0.6 ns | 0.367 to 0.393 ns (clk_adcN), 0.564 ns (clk_core), 0.564 ns (clk_scan) | flat on `release-1.1`, 489206b |
+| Skew per domain | 0.6 ns | 0.367 to 0.393 ns (clk_adcN), 0.564 ns (clk_core), 0.564 ns (clk_scan) flat; 0.606 ns on clk_core and clk_scan in sign-off's late sink arrivals (`doc/floorplan.rst`, Skew figures) | flat and sign-off on `release-1.1`, 489206b |
 | Skew inside the partition | 0.35 ns planned | 0.29 ns | `release-1.1`, 489206b |
 | Port skew at port registers (sign-off) | sign-off's bar | met (0.361 ns worst at the top) | `release-1.1`, 489206b |
 | Clock slew at registers (sign-off), typical | 150 ps | within 150 ps at both levels | `release-1.1`, 489206b |
@@ -77,7 +77,7 @@ OCV and the specification's uncertainty, hold at the fast corner (1.32 V,
 | Top utilization, east region | 54% starting | 54.1% at placement (61.8% in the release build), 69.4% final | `place-top`, 7067513; `make utilization` and `make cell-classes` on `release-1.1`, 489206b |
 | Plain channel between partitions | 30 um at most | 22.68 um | `make utilization` on `release-1.1`, 489206b |
 | Antenna diode on every partition input | every input | 75 of 75 | `make check-diodes` on `release-1.1`, 489206b |
-| Antennas by the kit deck made strict | 200 | no net at 200 or over on the partition GDS (worst 185.4) and on the routed top with it, before the top's ECO (`release-1.1`: 204.8 on a RAM address net inside the partition) | `make check-antenna-strict`, reruns from global route in run record *RAM input diodes*, a8eaf9a |
+| Antennas by the kit deck made strict | 200 | no net at 200 or over on the top's GDS (`release-1.1`: 204.8 on a RAM address net inside the partition, under the former allowance of 220) | `make check-antenna-strict` in `signoff-8`, a66ebfd |
 | Partition Liberty against its own timing | 30 ps | within 30 ps at every corner | `make check-liberty` on `release-1.1`, 489206b |
 | Scan shift through every chain, four-state check | pass | pass (25 chains) | `make scan-shift xcheck` on `release-1.1`, 489206b |
 | DRC, LVS, both levels | clean | clean | `release-1.1`, 489206b |
@@ -86,7 +86,7 @@ OCV and the specification's uncertainty, hold at the fast corner (1.32 V,
 The top's flat and sign-off figures rest on the partition's abstract and its
 final SPEF, not on a typical-only model.
 
-Closed: throughput, stop/restart, coverage and mutants, both levels'
+Closed in release 1.1: throughput, stop/restart, coverage and mutants, both levels'
 sign-off checks, setup, hold, recovery and removal across the hierarchy in
 both modes, skew, insertion and clock slew in every domain, port skew, reset
 release and removal, DRC, LVS, grid, IR drop, gate-level simulation,
