@@ -40,8 +40,10 @@ if {![info exists ::env(MODE)]} {
 
   # INPUTS OF EACH LEVEL
   # A netlist and a SPEF per corner. Without settings, the flow's final views
-  # are taken, then the sign-off tool's own. A SPEF name may hold %s for the
-  # corner, and "none" times the level without wires.
+  # are taken (final_CORNER.spef, the extraction with the capacitance scaled
+  # for the corner as sign-off scales it), then the sign-off tool's own. A
+  # SPEF name may hold %s for the corner, and "none" times the level without
+  # wires.
   set inputs {}
   foreach {level role} [list $partition PARTITION $top TOP] {
     set netlist [expr {[info exists ::env(${role}_NETLIST)] ? $::env(${role}_NETLIST) : ""}]
@@ -56,8 +58,6 @@ if {![info exists ::env(MODE)]} {
     if {$spef eq ""} {
       if {[string match $build/signoff/* $netlist]} {
         set spef $build/signoff/$level/parasitics/%s.spef
-      } elseif {[file exists $build/$level/final.spef] && ![file exists $build/$level/final_slow.spef]} {
-        set spef $build/$level/final.spef
       } else {
         set spef $build/$level/final_%s.spef
       }

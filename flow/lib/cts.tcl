@@ -12,6 +12,7 @@ check_constraints
 
 # TIMING REPAIR AT BOTH CORNERS
 estimate_parasitics -placement
+limit_repair_transition
 repair_design -slew_margin 15 -cap_margin 15 -max_wire_length $max_wire_um
 # No rebuffering: on the partition it strung 45 one-input buffers in series
 # on the loop filter's increment path (-0.904 ns after the tree).

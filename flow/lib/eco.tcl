@@ -27,17 +27,8 @@ read_constraints $mode_sdc_files
 set_propagated_clock [all_clocks]
 
 # Each corner reads the extraction with its capacitance scaled as sign-off
-# scales it for the kit (1.12 at the slow corner, 0.88 at the fast one)
-set handle [open $build/$input_stage.spef]
-set spef [read $handle]
-close $handle
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  set handle [open $build/${input_stage}_$corner.spef w]
-  puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
-  close $handle
-  read_spef -corner $corner $build/${input_stage}_$corner.spef
-}
-unset spef
+# scales it for the kit
+read_corner_spefs $build/$input_stage.spef $build/$input_stage
 
 proc report_slack {label} {
   set setup [expr {[sta::worst_slack_cmd max] * 1e9}]

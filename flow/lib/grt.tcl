@@ -17,6 +17,7 @@ foreach {layer adjustment} $grt_adjustments {
 global_route -congestion_iterations 50 -verbose
 
 estimate_parasitics -global_routing
+limit_repair_transition
 # Wires are longer than placement estimated: the first routed top had 25 pins
 # over the 300 fF limit after detailed routing, and the partition's third
 # sign-off run two RAM address pins at 0.63 ns against their 0.595 ns, so the

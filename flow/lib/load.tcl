@@ -95,6 +95,35 @@ proc set_layer_parasitics {} {
   }
 }
 
+# Sign-off extracts each corner with the kit's capacitance factor, 1.12 at
+# the slow corner and 0.88 at the fast one. The nominal extraction FILE is
+# written again for each loaded corner as PREFIX_CORNER.spef with its
+# *C_UNIT scaled, and read for that corner.
+proc read_corner_spefs {file prefix} {
+  set handle [open $file]
+  set spef [read $handle]
+  close $handle
+  foreach corner $::corner_names {
+    set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+    if {![regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF" scaled]} {
+      error "parasitics: no *C_UNIT 1 PF line in $file"
+    }
+    set handle [open ${prefix}_$corner.spef w]
+    puts -nonewline $handle $scaled
+    close $handle
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}
+
+# A level may hold every net to a transition below the kit's 2.5 ns in the
+# repairs after the tree (repair_max_transition in its setup). The limit
+# is the flow's own and is not in the constraints that sign-off reads.
+proc limit_repair_transition {} {
+  if {[info exists ::repair_max_transition]} {
+    set_max_transition $::repair_max_transition [current_design]
+  }
+}
+
 proc open_stage {stage} {
   read_db $::build/$stage.odb
   set_layer_parasitics

@@ -32,6 +32,15 @@ set supply_pin_layer TopMetal2
 # flow's final report, and sign-off -0.048 ns on the formatter's read path.
 set capacitance_scale {slow 1.12 fast 0.88}
 
+# The kit's cells allow 2.5 ns of transition, and many gates come in one
+# size only. In signoff-8 the worst path (chan_state[6] to
+# u_start_calc.delta_high[46], -0.235 ns at sign-off) crossed a nand3_1
+# that drove 86 fF of routed wire with 1.17 ns of transition (0.99 ns of
+# delay); placement had estimated 44 fF, and the repairs at global route
+# could neither size the gate nor buffer the net. The repairs after the tree
+# hold every net to 1.0 ns (0.7 ns at global route with its slew margin).
+set repair_max_transition 1.0
+
 # ABSTRACT (hand-off views)
 set async_ports {rst_n}
 
