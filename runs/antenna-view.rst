@@ -96,3 +96,13 @@ the flat GDS at the kit's ratio of 200, stand in for it.
 
 Not run: the trial covered the antenna check alone, on one build of the top.
 No full sign-off run was made on the trial database.
+
+Second trial
+------------
+
+The same trial database and configuration were run again with sign-off
+version 1.6d (``--only antenna``). The inflated pins still passed::
+
+    PASS  antenna      1 of 1 items passed, 26 s
+
+The row stays as it is.
