@@ -104,5 +104,6 @@ The same trial database and configuration were run again with sign-off
 version 1.6d (``--only antenna``). The inflated pins still passed::
 
     PASS  antenna      1 of 1 items passed, 26 s
+    [INFO ANT-0002] Found 0 net violations.
 
 The row stays as it is.
