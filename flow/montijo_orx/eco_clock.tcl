@@ -120,3 +120,52 @@ if {$mode eq "func"} {
 
 # The derate of the stage's constraints back
 read_constraints constraints/orx_electrical.sdc
+
+# LATE CAPTURE
+# The longest clk_core path (channel pick, start time select and the 48-bit
+# subtraction into u_start_calc.delta_high) missed setup by 0.235 ns in
+# signoff-8, where the flow's repairs had found no move left. The offset
+# registers feed only the range check of the next cycle, so their clock can
+# come later. Every register that misses setup by less than the margin
+# below, and whose own paths keep the spare slack, gets delay cells in front
+# of its clock pin, one at a time while the slack improves, three at most.
+if {$mode eq "func"} {
+  set capture_margin 0.25
+  set capture_spare 1.0
+  set capture_cells {}
+  # Names first, because the paths go stale once the netlist changes
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $capture_margin] {
+    set endpoint [get_property $path endpoint]
+    if {[get_property $endpoint lib_pin_name] eq "D"} {
+      lappend endpoints [get_full_name $endpoint]
+    }
+  }
+  foreach endpoint_name $endpoints {
+    set endpoint [sta::find_pin $endpoint_name]
+    set sta_inst [$endpoint instance]
+    set inst [sta::sta_to_db_inst $sta_inst]
+    if {![is_register $inst] || [[$inst findITerm CLK] getNet] eq "NULL"} {
+      continue
+    }
+    set output [get_pins -of_objects $sta_inst -filter "direction == output"]
+    lassign [$inst getLocation] x y
+    for {set count 0} {$count < 3} {incr count} {
+      set slack [get_property $endpoint slack_max]
+      set spare [tcl::mathfunc::min {*}[lmap pin $output {get_property $pin slack_max}]]
+      if {$slack >= $capture_margin || $spare < $capture_spare + $capture_margin - $slack} {
+        break
+      }
+      set master [expr {$capture_margin - $slack > 0.2 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+      set name eco_clock_capture[llength $capture_cells]
+      set cell [insert_in_front $inst CLK [[ord::get_db] findMaster $master] $name [expr {$x - ($count + 1) * 4000}] $y]
+      if {[get_property $endpoint slack_max] <= $slack} {
+        remove_in_front $inst CLK $cell
+        break
+      }
+      lappend capture_cells $name
+    }
+    puts [format "eco clock: %-44s setup %+.3f ns, %d cells in front" $endpoint_name [get_property $endpoint slack_max] $count]
+  }
+  puts "eco clock: [llength $capture_cells] late capture cells"
+}
