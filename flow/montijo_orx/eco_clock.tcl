@@ -126,9 +126,9 @@ read_constraints constraints/orx_electrical.sdc
 # subtraction into u_start_calc.delta_high) missed setup by 0.235 ns in
 # signoff-8, where the flow's repairs had found no move left. The offset
 # registers feed only the range check of the next cycle, so their clock can
-# come later. Every register that misses setup by less than the margin
-# below, and whose own paths keep the spare slack, gets delay cells in front
-# of its clock pin, one at a time while the slack improves, three at most.
+# come later. Every register whose setup slack is under the margin below,
+# and whose own paths keep the spare slack, gets delay cells in front of its
+# clock pin, one at a time while the slack improves, three at most.
 if {$mode eq "func"} {
   set capture_margin 0.25
   set capture_spare 1.0
