@@ -48,13 +48,18 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# The incremental router routes only the nets that change after it starts,
+# so it starts ahead of the clock step. Started after it, it left 95 of the
+# clock step's new nets open in the trial after signoff-8, those whose cells
+# the legalizer did not move.
+global_route -start_incremental
+
 # A level may size its clock delays on the extraction first
 if {[file exists flow/$level/eco_clock.tcl]} {
   source flow/$level/eco_clock.tcl
   report_slack "after the clock delays"
 }
 
-global_route -start_incremental
 if {$mode eq "func"} {
   # A buffer that the repair inserts for wire length is not checked for
   # fanout: in release-1.0 three of them drove 16 FIFO registers and their
