@@ -145,4 +145,18 @@ if {[llength $changed]} {
 }
 global_connect
 
+# OPENS
+set open_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend open_nets [$net getName]
+  }
+}
+if {[llength $open_nets]} {
+  error "eco $mode: [llength $open_nets] nets left without wires: [lrange $open_nets 0 9]"
+}
+
 save $output_stage
