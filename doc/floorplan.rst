@@ -365,6 +365,16 @@ Clock trees
   three ``sg13g2_dlygate4sd`` cells, which all fit the placed site, and keeps
   the one that moves the chain's output by the measured offset. The
   functional round does the partition delays and the shift round the taps.
+* The offset registers of the start calculation close the longest clk_core
+  path (channel pick, start time select and the 48-bit subtraction, 9.2 to
+  9.4 ns of logic and wire at the slow corner). They feed only the range
+  check of the next cycle, so their clock may come late. In the ECO's first
+  round, after the clock delays, every register whose setup slack on the
+  extraction is under 0.25 ns, and whose own paths keep 1.0 ns more than the
+  move takes, gets up to three cells (``sg13g2_buf_2`` or
+  ``sg13g2_dlygate4sd1_1``) in front of its clock pin, one at a time while
+  its slack improves (run record *Setup into the start calculation after
+  signoff-8*). These registers stay inside the domain's range of arrivals.
 * RAM clocks are not tapped early. Clock to output is 6.4 to 6.6 ns at the
   slow corner, which leaves about 1.1 ns (estimate) for the wire and the setup
   of the register at the macro pins.
@@ -511,7 +521,8 @@ safe side.
 
 The routed top then gets a scripted ECO (``flow/lib/eco.tcl``). The
 database is extracted in a session of its own, and each corner reads the
-result with its capacitance scaled. Electrical repair, setup repair by
+result with its capacitance scaled, as the final stage's reports and the
+flat timing also do. Electrical repair, setup repair by
 sizing and hold repair follow, with every cell that they leave alone locked
 while the new and resized cells are legalized. Only the nets of changed
 cells are routed again.

@@ -1,0 +1,87 @@
+Setup into the start calculation after signoff-8
+================================================
+
+In ``signoff-8`` the top missed setup by 0.235 ns at the slow corner on eight
+paths from ``chan_state[6]`` to ``u_start_calc.delta_high``. Each crosses the
+channel pick, the start time select and the 48-bit subtraction, about 55
+gates, in one clk_core cycle. Release-1.1 met the same paths with +0.330 ns,
+so the loss came from the new placement and clock tree, not from the RTL.
+
+Reading the path
+----------------
+
+From sign-off's report (func, slow)::
+
+    2.7381 ^ chan_state[6]$_DFF_PN0_/CLK        through clock_spread21 (2.7378)
+    85.88 fF  1.1716  0.9891  4.3950 v _23703_/Y (sg13g2_nand3_1)
+    82.43 fF  0.1627  0.5121  4.9071 v wire8527/X (sg13g2_buf_4)
+    ...       55 gates
+    12.4243 ^ u_start_calc.delta_high[46]$_DFFE_PN0P_/CLK
+    -0.2354   slack (VIOLATED)
+
+We found three causes.
+
+- The launching register hangs below a spread leaf group of its own, so it
+  is clocked 0.31 ns after the capturing register (2.74 against 2.42 ns).
+- A ``nand3_1``, which the kit has in one size only, drives 86 fF of routed
+  wire with 1.17 ns of transition. Placement had estimated 44 fF, so the
+  repair after the tree left it, and the repair at global route could
+  neither size the gate nor buffer the net for setup.
+- The flow's final report read the extraction at nominal capacitance at both
+  corners, while sign-off scales it by 1.12 at the slow corner. The flow
+  read -0.022 ns on the same database, and the flat timing, which took the
+  same SPEF, read -0.022 ns too. Summed along the path, the scaling accounts
+  for the whole 0.213 ns between the two readings.
+
+Fixes
+-----
+
+- The final stage writes the extraction once for each corner with its
+  capacitance scaled as sign-off scales it (``final_slow.spef``,
+  ``final_fast.spef``) and reports on those. The flat timing takes them by
+  default.
+- The top's repairs after the tree hold every net to 1.0 ns of transition
+  (``repair_max_transition``, 0.7 ns at global route with its slew margin).
+  The limit is the flow's own and is not in the constraints.
+- The ECO's clock step gives each register whose setup slack is under
+  0.25 ns, and whose own paths keep 1.0 ns more than it takes, delay cells in
+  front of its clock pin, one at a time while its slack improves, three at
+  most. The offset registers feed only the range check of the next cycle,
+  which has several nanoseconds to spare.
+
+Trial
+-----
+
+The trial rebuilt the top from the clock tree on ``signoff-8``'s placement
+(the partition unchanged), at 8 threads, with the stage scripts run by hand
+at aa2a7e5. The clean build of 7bdfb66 placed the top to the same database
+(equal MD5 sums of ``place.odb``, and of the partition's ``final.odb`` and
+views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step, clk_core setup at the slow corner
+     - ``signoff-8``
+     - Trial
+   * - after the tree's repair (placement parasitics)
+     - +0.347
+     - +0.303
+   * - after the repair at global route
+     - -0.123
+     - -0.141
+   * - ECO, on the extraction, before its changes
+     - -0.070
+     - -0.138
+   * - ECO, after its clock step
+     - -0.070
+     - +0.245
+
+With the transition limit the tree's repair found 86 slew violations, and
+the repair at global route 141 (one in ``signoff-8``), where it inserted 427
+buffers against 359. On the worst path it
+cut the ``nand3_1`` net to 57 fF and 0.80 ns of transition (0.70 ns of delay
+against 0.99), but the path took another branch through the subtraction and
+its slack at global route did not improve. The late capture step then put 22
+cells in front of the clock pins of 12 offset registers and two time base
+registers of controller 0.
