@@ -85,3 +85,34 @@ against 0.99), but the path took another branch through the subtraction and
 its slack at global route did not improve. The late capture step then put 22
 cells in front of the clock pins of 12 offset registers and two time base
 registers of controller 0.
+
+Sign-off of the trial (``signoff run`` on the trial's databases at 7bdfb66)::
+
+    SIGNOFF FAIL montijo_orx (not signed off): 28 passed; failed: routing, lvs, parasitics
+    setup/func/slow_1p08V_125C 0.46295 ns (at least 0), chan_state[6]$_DFF_PN0_/Q to u_start_calc.delta_high[41]$_DFFE_PN0P_/D
+    hold/func/fast_1p32V_m40C 0.064295 ns (at least 0)
+    fail opens: 98 of 38571 signal nets open: eco_clock_trim23401_9_out ...
+
+Setup now passes with +0.463 ns. The flow's final report, on the scaled
+extraction, read +0.211 ns on the same database (``delta_high[45]``), so it
+now errs on the safe side. Clocks, DRC, IR, power (81.02 mW), the record
+and every other check passed.
+
+The three failures had one cause. 95 of the 343 early-leaf cells' nets and
+3 of the 22 late capture nets had no wires, although 3fd57aa had lifted the
+``dont_touch`` marks. The ECO started the incremental global router after
+its clock step, and the router routes only the nets that change after it
+starts. The nets of clock step cells that the legalizer later moved were
+routed; the others were not. The router now starts ahead of the clock step,
+and the ECO stops when any net with two or more pins has no wires. That
+test finds exactly sign-off's 98 nets on the trial's final database and none
+on the partition's.
+
+The ECO was then run again on the trial's routed database with both
+changes (a3158a7). No net was left open, the final report read +0.226 ns
+on clk_core, and sign-off's routing, parasitics, LVS, slack and clock
+checks gave:
+
+    (pending)
+
+Not run on the second trial: the checks other than those five.

@@ -128,26 +128,42 @@ read_constraints constraints/orx_electrical.sdc
 # registers feed only the range check of the next cycle, so their clock can
 # come later. Every register whose setup slack is under the margin below,
 # and whose own paths keep the spare slack, gets delay cells in front of its
-# clock pin, one at a time while the slack improves, three at most.
+# clock pin, one at a time while the slack improves, three at most. A cell
+# that takes the register past the latest register of its clock goes again:
+# unbounded, the moves took clk_core's flat skew to 0.787 ns in a trial.
 if {$mode eq "func"} {
   set capture_margin 0.25
   set capture_spare 1.0
   set capture_cells {}
+
   # Names first, because the paths go stale once the netlist changes
   set endpoints {}
   foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $capture_margin] {
     set endpoint [get_property $path endpoint]
     if {[get_property $endpoint lib_pin_name] eq "D"} {
-      lappend endpoints [get_full_name $endpoint]
+      lappend endpoints [list [get_full_name $endpoint] [get_name [get_property $path endpoint_clock]]]
     }
   }
-  foreach endpoint_name $endpoints {
+  set latest {}
+  foreach entry $endpoints {
+    lassign $entry endpoint_name clock_name
+    if {![dict exists $latest $clock_name]} {
+      set times {}
+      foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+        set time [get_property $pin arrival_max_rise]
+        if {[string is double -strict $time]} {
+          lappend times $time
+        }
+      }
+      dict set latest $clock_name [tcl::mathfunc::max {*}$times]
+    }
     set endpoint [sta::find_pin $endpoint_name]
     set sta_inst [$endpoint instance]
     set inst [sta::sta_to_db_inst $sta_inst]
     if {![is_register $inst] || [[$inst findITerm CLK] getNet] eq "NULL"} {
       continue
     }
+    set clock_pin [sta::find_pin "[get_full_name $sta_inst]/CLK"]
     set output [get_pins -of_objects $sta_inst -filter "direction == output"]
     lassign [$inst getLocation] x y
     for {set count 0} {$count < 3} {incr count} {
@@ -159,13 +175,100 @@ if {$mode eq "func"} {
       set master [expr {$capture_margin - $slack > 0.2 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
       set name eco_clock_capture[llength $capture_cells]
       set cell [insert_in_front $inst CLK [[ord::get_db] findMaster $master] $name [expr {$x - ($count + 1) * 4000}] $y]
-      if {[get_property $endpoint slack_max] <= $slack} {
+      if {[get_property $endpoint slack_max] <= $slack || [get_property $clock_pin arrival_max_rise] > [dict get $latest $clock_name]} {
         remove_in_front $inst CLK $cell
         break
       }
       lappend capture_cells $name
     }
-    puts [format "eco clock: %-44s setup %+.3f ns, %d cells in front" $endpoint_name [get_property $endpoint slack_max] $count]
+    puts [format "eco clock: %-44s setup %+.3f ns, clock %.3f ns (latest %.3f), %d cells in front" $endpoint_name \
+      [get_property $endpoint slack_max] [get_property $clock_pin arrival_max_rise] [dict get $latest $clock_name] $count]
   }
   puts "eco clock: [llength $capture_cells] late capture cells"
+
+  # EARLY LAUNCH
+  # The same paths start at a register that a spread group buffer clocks
+  # 0.19 ns after its leaf (chan_state[6] in signoff-8). Such a group's
+  # buffer takes its clock one tree buffer higher when every register of the
+  # group keeps the spare slack at its own input, the upper net stays under
+  # 8 loads, and no register of the group comes before the earliest
+  # register of its clock. Otherwise the move is undone.
+  set starts {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $capture_margin] {
+    set startpoint [get_property $path startpoint]
+    if {[$startpoint is_top_level_port]} {
+      continue
+    }
+    dict set starts [get_full_name [$startpoint instance]] [get_name [get_property $path startpoint_clock]]
+  }
+  set earliest {}
+  set moved {}
+  dict for {start_name clock_name} $starts {
+    set start_inst [sta::sta_to_db_inst [sta::find_instance $start_name]]
+    if {![is_register $start_inst]} {
+      continue
+    }
+    set group [[[[$start_inst findITerm CLK] getNet] getFirstOutput] getInst]
+    if {![string match clock_spread* [$group getName]] || [$group getName] in $moved} {
+      continue
+    }
+    lappend moved [$group getName]
+    if {![dict exists $earliest $clock_name]} {
+      set times {}
+      foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+        set time [get_property $pin arrival_max_rise]
+        if {[string is double -strict $time]} {
+          lappend times $time
+        }
+      }
+      dict set earliest $clock_name [tcl::mathfunc::min {*}$times]
+    }
+
+    # The group's first cell is its repeater where it has one
+    set first $group
+    set leaf [[[[$first findITerm A] getNet] getFirstOutput] getInst]
+    if {[string match clock_spread* [$leaf getName]]} {
+      set first $leaf
+      set leaf [[[[$first findITerm A] getNet] getFirstOutput] getInst]
+    }
+    if {![is_buffer $leaf]} {
+      continue
+    }
+    set upper [input_net $leaf]
+    set upper_loads 0
+    foreach iterm [$upper getITerms] {
+      incr upper_loads [$iterm isInputSignal]
+    }
+    if {$upper_loads >= 8} {
+      continue
+    }
+    set registers {}
+    foreach iterm [[output_net $group] getITerms] {
+      if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+        lappend registers [$iterm getInst]
+      }
+    }
+    set lower [[$first findITerm A] getNet]
+    # Marked cells and nets cannot be reconnected, and the marks stay off as
+    # on the other cells of this step
+    foreach object [list $first $upper $lower] {
+      $object setDoNotTouch 0
+    }
+    [$first findITerm A] disconnect
+    [$first findITerm A] connect $upper
+    set keep 1
+    foreach register $registers {
+      set data_pin [sta::find_pin "[$register getName]/D"]
+      set clock_pin [sta::find_pin "[$register getName]/CLK"]
+      if {[get_property $data_pin slack_max] < $capture_spare || [get_property $clock_pin arrival_max_rise] < [dict get $earliest $clock_name]} {
+        set keep 0
+      }
+    }
+    if {!$keep} {
+      [$first findITerm A] disconnect
+      [$first findITerm A] connect $lower
+    }
+    puts [format "eco clock: %-24s %d registers, clock taken %s" [$group getName] [llength $registers] \
+      [expr {$keep ? "one buffer higher" : "where it was"}]]
+  }
 }
