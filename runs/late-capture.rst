@@ -109,10 +109,48 @@ test finds exactly sign-off's 98 nets on the trial's final database and none
 on the partition's.
 
 The ECO was then run again on the trial's routed database with both
-changes (a3158a7). No net was left open, the final report read +0.226 ns
-on clk_core, and sign-off's routing, parasitics, LVS, slack and clock
-checks gave:
+changes (a3158a7). No net was left open, and sign-off's routing,
+parasitics, slack and clock checks passed on the result (``--only``). Its
+LVS check passed 11 of 12 items; the twelfth asked for the partition's own
+sign-off report, which the scratch build folder did not hold.
 
-    (pending)
+Flat timing and the cell library
+--------------------------------
 
-Not run on the second trial: the checks other than those five.
+``make flat-timing`` on the second trial failed::
+
+    func   slow   setup slack                                  0.101     0.000  pass
+    func   slow   skew clk_core (3064 registers)               0.787     0.600  FAIL
+    shift  slow   skew clk_scan (16804 registers)              0.787     0.600  FAIL
+
+The late capture cells had taken six offset registers to 2.81 to 3.02 ns,
+past the 2.71 ns of the latest other clk_core register. The step now undoes
+a cell that takes a register past the latest register of its clock.
+
+The flat timing also read setup 0.37 ns below sign-off on the same layout.
+Most of that comes from the cell library. Sign-off reads the flow
+platform's Liberty copies (``sg13g2_stdcell`` revision 0.1.3), while the
+flow and the flat timing read the kit's ``libs.ref`` views (revision 0.1.4,
+whose pin capacitances are ranges). The same database, SPEF and constraints
+in one OpenSTA session read, on ``delta_high[41]``::
+
+    platform copies (0.1.3)   11.893   11.418    0.475 (MET)
+    kit views (0.1.4)         11.895   11.670    0.226 (MET)
+
+The first equals sign-off's figure. The kit's views are the ones that the
+project builds and checks with, so sign-off's slack on this path is 0.25 ns
+more hopeful than the kit's. ``signoff/pending`` lists this as a ``tool:``
+row, with the flat timing on the kit's views standing in.
+
+With the capture bounded, the margin on the kit's views had to come from
+the launching side too. Where a path under the margin starts at a register
+of a spread leaf group, the ECO now feeds the group's buffer from one tree
+buffer higher, if every register of the group keeps 1 ns at its input, the
+upper net stays under 8 loads, and no register comes before the earliest
+register of its clock. On the trial's routed database the ECO's view
+(kit's views, scaled extraction) read::
+
+    eco func: before setup -0.138 ns, hold 0.035 ns
+    eco clock: 13 late capture cells
+    eco clock: clock_spread21           1 registers, clock taken one buffer higher
+    eco func: after the clock delays setup 0.216 ns, hold 0.032 ns
