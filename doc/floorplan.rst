@@ -373,8 +373,12 @@ Clock trees
   extraction is under 0.25 ns, and whose own paths keep 1.0 ns more than the
   move takes, gets up to three cells (``sg13g2_buf_2`` or
   ``sg13g2_dlygate4sd1_1``) in front of its clock pin, one at a time while
-  its slack improves (run record *Setup into the start calculation after
-  signoff-8*). These registers stay inside the domain's range of arrivals.
+  its slack improves and while it stays before the latest register of its
+  clock. Where such a path starts at a register of a spread leaf group, the
+  group's buffer is fed from one tree buffer higher, if the group's
+  registers keep 1.0 ns at their inputs and stay after the earliest register
+  of their clock. Both moves therefore leave the domain's range of arrivals
+  as it was (run record *Setup into the start calculation after signoff-8*).
 * RAM clocks are not tapped early. Clock to output is 6.4 to 6.6 ns at the
   slow corner, which leaves about 1.1 ns (estimate) for the wire and the setup
   of the register at the macro pins.
