@@ -469,6 +469,28 @@ measurement buffer over the east region).
      - clean; top LVS 103 opens
      -
      - 57.3% / east region not measured
+   * - :doc:`late-capture`, trial (signoff-8 placement, 8 threads, stage scripts by hand)
+     - aa2a7e5
+     - montijo_orx
+     - clock tree to final, then full sign-off: SIGNOFF FAIL (routing, lvs, parasitics: 98 open clock step nets), setup +0.463 at sign-off; flat skew 0.787 on clk_core after the ECO was run again at a3158a7
+     - -0.141 (global route), +0.463 (sign-off)
+     -
+     - +0.064
+     - 0
+     - clean; 98 opens
+     -
+     -
+   * - :doc:`release-1.2` (clean clone, make -j 3 signoff, partition 4 threads, top 8)
+     - 502d635
+     - both
+     - GDS and sign-off: SIGNOFF PASS at both levels (30, 31), every project check passes, --release passes at both levels
+     - +0.206 / +0.383 (top)
+     -
+     - +0.059 / +0.062
+     - 0
+     - clean
+     -
+     - 57.3% / 69.8% east region
 
 Areas include the RAMs; the top's area column is left empty because its
 design area counts the partitions. Hold is before any hold repair, which runs

@@ -154,3 +154,36 @@ register of its clock. On the trial's routed database the ECO's view
     eco clock: 13 late capture cells
     eco clock: clock_spread21           1 registers, clock taken one buffer higher
     eco func: after the clock delays setup 0.216 ns, hold 0.032 ns
+
+The release build ``release-1.2`` (502d635) repeated this ECO exactly and
+closed the top with sign-off setup +0.383 ns (``chan_state[7]`` to
+``delta_high[46]``), the flow's final report at +0.137 ns and the flat
+timing at +0.101 ns on the kit's views. Skew stayed at 0.480 ns on clk_core
+in sign-off's late sink arrivals and 0.480 ns in the flat timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_core, slow corner
+     - ``signoff-8``
+     - ``release-1.2``
+   * - setup, sign-off
+     - -0.235
+     - +0.383
+   * - setup, flat timing
+     - -0.022 (nominal capacitance)
+     - +0.101 (scaled)
+   * - sink spread, sign-off
+     - 0.562
+     - 0.480
+   * - skew, flat timing
+     - 0.533
+     - 0.480
+   * - nets left open by the ECO
+     - 103
+     - 0
+
+Not done: the transition limit was not tried apart from the other changes,
+so its own effect on the final slack is not known. The ECO's two new loops
+share the scan over a clock's register arrivals (listed by the project's
+duplicate check); it was left as built.

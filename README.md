@@ -13,26 +13,26 @@ channel and the top's measurement buffer.
 
 <img src="doc/images/montijo_orx_final.png" alt="montijo_orx routed" width="300">
 
-The routed top of the release build `release-1.1` (drawn by
+The routed top of the release build `release-1.2` (drawn by
 `scripts/layout_picture.tcl`): four partition strips on the west and the east
 region with the measurement buffer. `doc/images/montijo_orx_final_clocks.png`
 shows its clock nets alone.
 
 ## Status
 
-Release 1.1 (commit 489206b) is **signed off**. In its release build
-`release-1.1` (`make -j 3 signoff` on a clean clone) both levels give
-**SIGNOFF PASS** (`orx_channel` 30 checks, `montijo_orx` 31), every project
-check passes, flat timing across the hierarchy included, and
-`signoff run --release` passes at both levels.
+Release 1.2 (commit 502d635) is **signed off**. In its release build
+`release-1.2` (`make -j 3 signoff` on a clean clone, `runs/release-1.2.rst`)
+both levels give **SIGNOFF PASS** (`orx_channel` 30 checks, `montijo_orx`
+31), every project check passes, flat timing across the hierarchy included,
+and `signoff run --release` passes at both levels. Release 1.1 (489206b)
+stays buildable as it is.
 
-The current commit is **not signed off**. Its clean build `signoff-8` (at
-a66ebfd, `runs/signoff-8.rst`) gives SIGNOFF PASS for `orx_channel` and
-SIGNOFF FAIL for `montijo_orx`: the ECO's early-leaf clock cells of the skew
-fix were left unpowered with 103 open nets (fixed in 3fd57aa, not rebuilt
-yet), and setup misses by 0.235 ns at the slow corner on paths from a spread
-leaf group into the start calculation (not traced yet). Every miss stands in
-`signoff/pending`.
+Two items stay open in `signoff/pending`, both `tool:` rows on what sign-off
+cannot see. Its antenna check does not count a partition's own wire behind
+each pin, so the strict antenna deck on the flat GDS stands in. It times
+with the flow platform's older Liberty copies, which read the worst top path
+0.25 ns more hopeful than the kit's views, so the flat timing on the kit's
+views stands in.
 
 | Level | Die (um) | Core (um) |
 |---|---|---|
@@ -41,77 +41,74 @@ leaf group into the start calculation (not traced yet). Every miss stands in
 
 ## Targets and results
 
-Figures come from the release build `release-1.1` at commit 489206b unless
-the row says otherwise (`runs/index.rst` has the table of runs and a record of each run
-that decided something). Slack is at the slow corner (1.08 V, 125 C) with 5%
-OCV and the specification's uncertainty, hold at the fast corner (1.32 V,
--40 C). Sign-off figures are the `signoff` command's own. Flat figures are
-`make flat-timing`'s, on both levels' final netlists with the flow's SPEF.
+Figures come from the release build `release-1.2` at commit 502d635 unless
+the row says otherwise (`runs/index.rst` has the table of runs and a record
+of each run that decided something). Slack is at the slow corner (1.08 V,
+125 C) with 5% OCV and the specification's uncertainty, hold at the fast
+corner (1.32 V, -40 C). Sign-off figures are the `signoff` command's own,
+on the flow platform's Liberty copies. Flat figures are `make
+flat-timing`'s, on both levels' final netlists with the flow's SPEF scaled
+per corner and the kit's Liberty views.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Samples accepted per sample cycle | 2.0 | 2.0 | `release-1.1`, 489206b |
-| Correlations per integration dump | 24 to 40 | 24 | `release-1.1`, 489206b |
-| Restart to first valid measurement | 2 integrations | 1.327 (RTL), 1.327 to 1.375 at gate level; 1.439 (RTL) with the longer runs of the current bench | `release-1.1`, 489206b; `signoff-8`, a66ebfd |
-| Stop/restart run length | under 100,000 cycles | 19,887 (RTL), up to 20,301 at gate level; 23,951 (RTL) with the current bench | `release-1.1`, 489206b; `signoff-8`, a66ebfd |
-| Line and branch coverage, partition | 90% each | 98.4% / 97.6% | `release-1.1`, 489206b |
-| Line and branch coverage, top | 90% each | 96.3% / 92.5% | `release-1.1`, 489206b |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 95% (partition, both benches), 93.3% / 85% (top) | `release-1.1`, 489206b |
-| Mutants caught by the main bench alone (the release count), partition | 85% / 70% | 86.7% / 95% | `signoff run --release`, `release-1.1`, 489206b |
-| Partition setup, hold | >= 0 | +0.266 / +0.056 ns | `release-1.1`, 489206b |
-| Top setup, slow | >= 0 | +0.330 ns | `release-1.1`, 489206b |
-| Top hold, both modes | >= 0 | +0.068 ns (fast) | `release-1.1`, 489206b |
-| Setup, hold across the hierarchy, func | >= 0 | +0.374 / +0.045 ns | flat on `release-1.1`, 489206b |
-| Hold across the hierarchy, shift | >= 0 | +0.185 (slow) / +0.045 ns (fast) | flat on `release-1.1`, 489206b |
-| Recovery, removal across the hierarchy | >= 0 | +1.660 / +0.273 ns | flat on `release-1.1`, 489206b |
-| Reset release within one cycle (slow), removal (fast), every tree | >= 0 | +2.975 / +0.273 ns | `runs/reset-timing.rst`, flat on `release-1.1`, 489206b |
-| Insertion from block pin to flop | 4.6 ns | 2.79 ns (func), 3.84 ns (clk_scan, shift) | flat on `release-1.1`, 489206b |
-| Insertion delay inside the partition | 2.7 ns | 1.81 ns (sign-off), 1.85 ns (flat) | `release-1.1`, 489206b |
-| Skew per domain | 0.6 ns | 0.367 to 0.393 ns (clk_adcN), 0.564 ns (clk_core), 0.564 ns (clk_scan) flat; 0.606 ns on clk_core and clk_scan in sign-off's late sink arrivals (`doc/floorplan.rst`, Skew figures) | flat and sign-off on `release-1.1`, 489206b |
-| Skew inside the partition | 0.35 ns planned | 0.29 ns | `release-1.1`, 489206b |
-| Port skew at port registers (sign-off) | sign-off's bar | met (0.361 ns worst at the top) | `release-1.1`, 489206b |
-| Clock slew at registers (sign-off), typical | 150 ps | within 150 ps at both levels | `release-1.1`, 489206b |
-| Fanout (sign-off) | 8 | within 8 at both levels | `release-1.1`, 489206b |
-| Static IR drop per rail, summed over the levels | 2.5% | 0.316% (VDD), 0.178% (VSS) | `make ir-levels` on `release-1.1`, 489206b |
-| Partition utilization | 53% starting | 53.1% at placement, 57.3% final | placement at fca2616 (runs table); `release-1.1`, 489206b |
-| Top utilization, east region | 54% starting | 54.1% at placement (61.8% in the release build), 69.4% final | `place-top`, 7067513; `make utilization` and `make cell-classes` on `release-1.1`, 489206b |
-| Plain channel between partitions | 30 um at most | 22.68 um | `make utilization` on `release-1.1`, 489206b |
-| Antenna diode on every partition input | every input | 75 of 75 | `make check-diodes` on `release-1.1`, 489206b |
-| Antennas by the kit deck made strict | 200 | no net at 200 or over on the top's GDS (`release-1.1`: 204.8 on a RAM address net inside the partition, under the former allowance of 220) | `make check-antenna-strict` in `signoff-8`, a66ebfd |
-| Partition Liberty against its own timing | 30 ps | within 30 ps at every corner | `make check-liberty` on `release-1.1`, 489206b |
-| Scan shift through every chain, four-state check | pass | pass (25 chains) | `make scan-shift xcheck` on `release-1.1`, 489206b |
-| DRC, LVS, both levels | clean | clean | `release-1.1`, 489206b |
-| Power, `test=workload`, typical | | 14.65 mW a partition, 80.73 mW the top with four | `release-1.1`, 489206b |
+| Samples accepted per sample cycle | 2.0 | 2.0 | `release-1.2`, 502d635 |
+| Correlations per integration dump | 24 to 40 | 24 | `release-1.2`, 502d635 |
+| Restart to first valid measurement | 2 integrations | 1.439 (RTL); 1.327 to 1.375 at gate level with the shorter runs of the release-1.1 bench | `release-1.2`, 502d635; `release-1.1`, 489206b |
+| Stop/restart run length | under 100,000 cycles | 23,951 (RTL) | `release-1.2`, 502d635 |
+| Line and branch coverage, partition | 90% each | 98.4% / 97.6% | `release-1.2`, 502d635 |
+| Line and branch coverage, top | 90% each | 96.3% / 92.6% | `release-1.2`, 502d635 |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 95% (partition, both benches), 93.3% / 85% (top) | `release-1.2`, 502d635 |
+| Mutants caught by the main bench alone (the release count), partition | 85% / 70% | 90% / 95% | `signoff run --release`, `release-1.2`, 502d635 |
+| Partition setup, hold | >= 0 | +0.206 / +0.059 ns | `release-1.2`, 502d635 |
+| Top setup, slow | >= 0 | +0.383 ns (sign-off), +0.137 ns (flow, kit's views) | `release-1.2`, 502d635 |
+| Top hold, both modes | >= 0 | +0.062 ns (fast) | `release-1.2`, 502d635 |
+| Setup, hold across the hierarchy, func | >= 0 | +0.101 / +0.042 ns | flat on `release-1.2`, 502d635 |
+| Hold across the hierarchy, shift | >= 0 | +0.175 (slow) / +0.045 ns (fast) | flat on `release-1.2`, 502d635 |
+| Recovery, removal across the hierarchy | >= 0 | +1.397 / +0.199 ns | flat on `release-1.2`, 502d635 |
+| Reset release within one cycle (slow), removal (fast), every tree | >= 0 | +2.821 / +0.199 ns | `runs/reset-timing.rst`, flat on `release-1.2`, 502d635 |
+| Insertion from block pin to flop | 4.6 ns | 2.85 ns (func), 3.88 ns (clk_scan, shift) | flat on `release-1.2`, 502d635 |
+| Insertion delay inside the partition | 2.7 ns | 1.81 ns (sign-off), 1.89 ns (flat) | `release-1.2`, 502d635 |
+| Skew per domain | 0.6 ns | 0.300 to 0.343 ns (clk_adcN), 0.480 ns (clk_core), 0.481 ns (clk_scan) flat; 0.480 ns on clk_core and clk_scan in sign-off's late sink arrivals (`doc/floorplan.rst`, Skew figures) | flat and sign-off on `release-1.2`, 502d635 |
+| Skew inside the partition | 0.35 ns planned | 0.29 ns | `release-1.2`, 502d635 |
+| Port skew at port registers (sign-off) | sign-off's bar | met (0.277 ns worst at the top) | `release-1.2`, 502d635 |
+| Clock slew at registers (sign-off), typical | 150 ps | within 150 ps at both levels | `release-1.2`, 502d635 |
+| Fanout (sign-off) | 8 | within 8 at both levels | `release-1.2`, 502d635 |
+| Static IR drop per rail, summed over the levels | 2.5% | 0.315% (VDD), 0.175% (VSS) | `make ir-levels` on `release-1.2`, 502d635 |
+| Partition utilization | 53% starting | 53.1% at placement, 57.3% final | placement at fca2616 (runs table); `release-1.2`, 502d635 |
+| Top utilization, east region | 54% starting | 54.1% at placement (61.8% in `release-1.1`), 69.8% final | `place-top`, 7067513; `make cell-classes` on `release-1.1`, 489206b; `make utilization` on `release-1.2`, 502d635 |
+| Plain channel between partitions | 30 um at most | 22.68 um | `make utilization` on `release-1.2`, 502d635 |
+| Antenna diode on every partition input | every input | 75 of 75 | `make check-diodes` on `release-1.2`, 502d635 |
+| Antennas by the kit deck made strict | 200 | no marker on the top's GDS at 200 | `make check-antenna-strict` on `release-1.2`, 502d635 |
+| Partition Liberty against its own timing | 30 ps | within 30 ps at every corner | `make check-liberty` on `release-1.2`, 502d635 |
+| Scan shift through every chain, four-state check | pass | pass (25 chains) | `make scan-shift xcheck` on `release-1.2`, 502d635 |
+| DRC, LVS, both levels | clean | clean | `release-1.2`, 502d635 |
+| Power, `test=workload`, typical | | 14.65 mW a partition, 81.00 mW the top with four | `release-1.2`, 502d635 |
 
 The top's flat and sign-off figures rest on the partition's abstract and its
 final SPEF, not on a typical-only model.
 
-Closed in release 1.1: throughput, stop/restart, coverage and mutants, both levels'
-sign-off checks, setup, hold, recovery and removal across the hierarchy in
-both modes, skew, insertion and clock slew in every domain, port skew, reset
-release and removal, DRC, LVS, grid, IR drop, gate-level simulation,
-utilization and channels, the partition-edge diodes and strict antennas, the
-partition's Liberty views, the hand-off views and the reset tests of each
-domain alone. Since e1fac45 the partition's LEF also carries the antenna
-areas of its pins, so sign-off's antenna check sees the gates and diodes
-behind them (`runs/signoff-7.rst`). Since a8eaf9a global routing puts a diode
-beside every RAM input that logic drives, because OpenROAD's antenna check
-leaves out the RAM's own wire behind its pins, and the strict deck is held
-to the kit's 200 (release-1.1 read 204.8 on a RAM address net under the
-former allowance of 220); in `signoff-8` the strict deck found no net at
-200 or over on the top. These changes are not in a release yet.
-Open (`signoff/pending`): the top's failures in `signoff-8` listed above,
-the clock skew fix that causes them (`runs/clock-skew.rst`: a routed trial
-read 0.430 ns on clk_core and 0.443 ns on clk_scan at sign-off, against
-0.606 ns in `release-1.1`), and a `tool:` row for the partition's own wire behind
-each pin, which sign-off's antenna check cannot see through the LEF: a trial
-that wrote the wire areas into the LEF, three pins inflated far past the
-rule, still passed it (run record *Partition antenna view in the top's
-sign-off*). The strict deck on the flat GDS stands in. The first cycle of a
-channel access after a restart and the stop latency are now fixed in the
-interface note and held by the top testbench, whose main bench alone catches
-90% and 86.7% of the partition's mutants on two draws (`runs/mutants.rst`, at
-87b021b).
+Closed in release 1.2, on top of release 1.1's list: the first channel access
+after a restart and the stop latency fixed in the interface note and held
+by the top testbench at RTL and gate level; every stop and restart request
+tested at the ports; GDS streams without date stamps; the antenna areas of
+the partition's pins in its LEF; a diode beside every RAM input that logic
+drives, with the strict deck held to the kit's 200; and the top's skew,
+0.480 ns on clk_core and clk_scan at sign-off against 0.606 ns in
+`release-1.1`. The top's setup after the new clock tree is closed in the
+ECO by late capture of the start calculation's offset registers and an
+earlier clock for the register that launches into them (run record *Setup
+into the start calculation after signoff-8*).
+
+Open (`signoff/pending`): two `tool:` rows. Sign-off's antenna check cannot
+see the partition's own wire behind each pin through the LEF: a trial that
+wrote the wire areas into the LEF, three pins inflated far past the rule,
+still passed it with sign-off 1.6d (run record *Partition antenna view in
+the top's sign-off*), and the strict deck on the flat GDS stands in.
+Sign-off times with the flow platform's Liberty copies (`sg13g2_stdcell`
+revision 0.1.3) instead of the kit's views (revision 0.1.4); on the worst
+top path they read +0.475 against +0.226 ns on one database, and the flat
+timing on the kit's views stands in (+0.101 ns in `release-1.2`).
 
 ## Using it
 
@@ -162,6 +159,27 @@ GDS repeats byte for byte as well (`runs/release-1.1.rst`).
 | `doc/` | specification, interface, floorplan, integration notes, design review |
 | `runs/` | table of runs, a record of each run that decided something, sign-off figures, reset timing excerpts |
 | `tests/` | inputs that the project's own checks are tested on |
+
+## Release 1.2
+
+Release 1.2 is commit 502d635, built by `make -j 3 signoff` on a clean clone
+with an empty build folder and an empty HOME, then judged by `signoff run
+--release` at each level (`runs/release-1.2.rst`). The clone was made at
+a3158a7 and moved to d5415d1 before the top's ECO stage and to 502d635 before
+the top's sign-off run. These commits differ only in the ECO's clock script,
+documents and `signoff/pending`, so every stage ran on the inputs of
+502d635, as the stage hashes show.
+
+| Run | Verdict |
+|---|---|
+| `make -j 3 signoff`, `orx_channel` | SIGNOFF PASS, 30 checks |
+| `make -j 3 signoff`, `montijo_orx` | SIGNOFF PASS, 31 checks |
+| `make -j 3 signoff`, project checks | every check passes |
+| `signoff run --release`, `orx_channel` | SIGNOFF PASS, 30 checks (main bench alone: 90% / 95% of mutants) |
+| `signoff run --release`, `montijo_orx` | TOP_RELEASE |
+
+The hand-off views of both levels were built from the release databases by
+`make handoff HANDOFF_AS_BUILT=1` in the release clone.
 
 ## Release 1.1
 
