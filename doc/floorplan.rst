@@ -836,4 +836,6 @@ specification's 0.6 ns.
   registers as well, which makes it the only figure for a clk_adcN domain
   as a whole.
 
-In ``release-1.1`` clk_core read 0.606 ns at sign-off and 0.564 ns flat.
+In ``release-1.1`` clk_core read 0.606 ns at sign-off and 0.564 ns flat. In
+``release-1.2`` it reads 0.480 ns on both, and clk_scan 0.480 ns at sign-off
+and 0.481 ns flat.
