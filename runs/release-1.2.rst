@@ -104,7 +104,7 @@ Release runs
 ::
 
     signoff run signoff/orx_channel.toml --release: SIGNOFF PASS orx_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    signoff run signoff/montijo_orx.toml --release: TOP_RELEASE_LINE
+    signoff run signoff/montijo_orx.toml --release: SIGNOFF PASS montijo_orx: 31 passed; not applicable: frozen, rebuilt, faults
 
 At the release bars only the main bench counts. It caught 27 of 30 of the
 partition's mutants (90%, bar 85%) and 19 of 20 in control logic.

@@ -176,7 +176,7 @@ documents and `signoff/pending`, so every stage ran on the inputs of
 | `make -j 3 signoff`, `montijo_orx` | SIGNOFF PASS, 31 checks |
 | `make -j 3 signoff`, project checks | every check passes |
 | `signoff run --release`, `orx_channel` | SIGNOFF PASS, 30 checks (main bench alone: 90% / 95% of mutants) |
-| `signoff run --release`, `montijo_orx` | TOP_RELEASE |
+| `signoff run --release`, `montijo_orx` | SIGNOFF PASS, 31 checks |
 
 The hand-off views of both levels were built from the release databases by
 `make handoff HANDOFF_AS_BUILT=1` in the release clone.
