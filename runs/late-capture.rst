@@ -184,6 +184,10 @@ in sign-off's late sink arrivals and 0.480 ns in the flat timing.
      - 0
 
 Not done: the transition limit was not tried apart from the other changes,
-so its own effect on the final slack is not known. The ECO's two new loops
-share the scan over a clock's register arrivals (listed by the project's
-duplicate check); it was left as built.
+so its own effect on the final slack is not known.
+
+After the release, the scan over a clock's register arrivals, which both
+new steps had written out, became one proc (``register_arrivals``). The
+ECO's first round run again with it on the release build's routed database
+(8 threads) wrote an ``eco_func.odb`` with the same MD5 sum as the release's
+(b71dded9...).

@@ -147,6 +147,11 @@ timing by ``make reset-timing``.
 The hand-off views of both levels were built from this build's databases
 with ``make handoff HANDOFF_AS_BUILT=1`` in the release clone.
 
+After the release, ``flow/montijo_orx/eco_clock.tcl`` was changed only by
+moving a repeated loop into a proc. The ECO's first round on this build's
+routed database gave a byte-identical ``eco_func.odb`` with it (run record
+*Setup into the start calculation after signoff-8*).
+
 What was not done: the gate-level restart figures were not extracted again
 from this build's gate-level runs (gatesim passed 24 of 24 at the top), and
 the figures in ``runs/signoff.csv`` were not recorded again, because the

@@ -131,6 +131,18 @@ read_constraints constraints/orx_electrical.sdc
 # clock pin, one at a time while the slack improves, three at most. A cell
 # that takes the register past the latest register of its clock goes again:
 # unbounded, the moves took clk_core's flat skew to 0.787 ns in a trial.
+# Late clock arrivals at the registers of a clock
+proc register_arrivals {clock_name} {
+  set times {}
+  foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+    set time [get_property $pin arrival_max_rise]
+    if {[string is double -strict $time]} {
+      lappend times $time
+    }
+  }
+  return $times
+}
+
 if {$mode eq "func"} {
   set capture_margin 0.25
   set capture_spare 1.0
@@ -148,14 +160,7 @@ if {$mode eq "func"} {
   foreach entry $endpoints {
     lassign $entry endpoint_name clock_name
     if {![dict exists $latest $clock_name]} {
-      set times {}
-      foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
-        set time [get_property $pin arrival_max_rise]
-        if {[string is double -strict $time]} {
-          lappend times $time
-        }
-      }
-      dict set latest $clock_name [tcl::mathfunc::max {*}$times]
+      dict set latest $clock_name [tcl::mathfunc::max {*}[register_arrivals $clock_name]]
     }
     set endpoint [sta::find_pin $endpoint_name]
     set sta_inst [$endpoint instance]
@@ -214,14 +219,7 @@ if {$mode eq "func"} {
     }
     lappend moved [$group getName]
     if {![dict exists $earliest $clock_name]} {
-      set times {}
-      foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
-        set time [get_property $pin arrival_max_rise]
-        if {[string is double -strict $time]} {
-          lappend times $time
-        }
-      }
-      dict set earliest $clock_name [tcl::mathfunc::min {*}$times]
+      dict set earliest $clock_name [tcl::mathfunc::min {*}[register_arrivals $clock_name]]
     }
 
     # The group's first cell is its repeater where it has one
