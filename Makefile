@@ -31,7 +31,7 @@ level_threads = $(or $(THREADS_$(1)),$(THREADS))
 STAGE_ENV = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(call level_threads,$(1))
 openroad_level = openroad -exit -no_init -threads $(call level_threads,$(1))
 
-.PHONY: all synth place cts route final abstract handoff signoff-scripts ir-levels ir-levels-bad cell-classes power-groups test ci ci-flow early lock pictures \
+.PHONY: all synth place cts route final abstract handoff signoff-scripts ir-levels ir-levels-bad cell-classes power-groups load-share power-record test ci ci-flow early lock pictures \
         check-floorplan check-floorplan-bad check-diodes check-diodes-bad utilization utilization-bad exceptions signoff clean FORCE
 .SECONDARY:
 
@@ -225,6 +225,22 @@ power-groups:
 	@mkdir -p $(BUILD)/checks
 	$(foreach level,$(LEVELS),env SIGNOFF_RUN=$(POWER_FROM)/$(level) OUT=$(BUILD)/checks/power_groups_$(level).txt \
 	  openroad -exit -no_init -threads 1 scripts/power_groups.tcl &&) true
+
+# Share of the workload's clock edges in which each register loads a new
+# value, from the RTL under the testbench's workload run
+load-share:
+	python3 scripts/load_share.py
+
+# Workload power by group, unit, register group and clock class, from each
+# level's sign-off power run in POWER_FROM, with the load shares if made
+power-record:
+	@mkdir -p $(BUILD)/checks
+	$(foreach level,$(LEVELS),env DB=$(POWER_FROM)/$(level)/layout/final.odb OUT=$(BUILD)/checks/clock_cells_$(level).tsv \
+	  openroad -exit -no_init -threads 1 scripts/clock_cells.tcl && \
+	  python3 scripts/power_record.py --instances $(POWER_FROM)/$(level)/power/instances.tsv \
+	  --clock-cells $(BUILD)/checks/clock_cells_$(level).tsv \
+	  $(if $(wildcard $(BUILD)/load_share/load_share.tsv),--load-share $(BUILD)/load_share/load_share.tsv) \
+	  $(if $(filter $(PARTITION),$(level)),--prefix u_chan0) --out $(BUILD)/checks/power_record_$(level).txt &&) true
 
 # LAYOUT PICTURES
 # Drawn by the OpenROAD viewer off screen into doc/images, where they are kept
