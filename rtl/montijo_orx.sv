@@ -179,6 +179,7 @@ module montijo_orx (
   orx_cmd_parser u_cmd_parser (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .s_axis_cmd_tdata  (s_axis_cmd_tdata),
     .s_axis_cmd_tvalid (s_axis_cmd_tvalid),
     .s_axis_cmd_tready (s_axis_cmd_tready),
@@ -212,6 +213,7 @@ module montijo_orx (
   orx_start_calc u_start_calc (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .request     (calc_request),
     .start_time  (request_time),
     .start_phase (request_phase),
@@ -226,6 +228,7 @@ module montijo_orx (
   orx_meas_fmt u_meas_fmt (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .word_valid      (word_valid),
     .word_data       (word_data),
     .word_last       (word_last),
@@ -261,6 +264,7 @@ module montijo_orx (
   orx_out_stream u_out_stream (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .record_valid       (stream_valid),
     .record_data        (stream_record),
     .record_pop         (stream_pop),
@@ -348,6 +352,7 @@ module montijo_orx (
       .core_rst_n      (core_rst_n),
       .adc_clk         (adc_clk[channel]),
       .adc_rst_n       (adc_rst_n[channel]),
+      .scan_en         (scan_en),
       .parser_valid    (access_valid[channel]),
       .parser_write    (access_write),
       .parser_address  (access_address),
@@ -406,6 +411,7 @@ module montijo_orx (
       .clk       (core_clk),
       .rst_n     (core_rst_n),
       .clear     (clear[channel]),
+      .scan_en   (scan_en),
       .in_valid  (fifo_valid),
       .in_data   (fifo_data),
       .in_last   (fifo_last),

@@ -4,6 +4,7 @@ module orx_cfg_cdc (
   input  logic        core_rst_n,
   input  logic        adc_clk,
   input  logic        adc_rst_n,
+  input  logic        scan_en,
 
   // parser access, held until done
   input  logic        parser_valid,
@@ -56,11 +57,14 @@ module orx_cfg_cdc (
   logic        acknowledge_sync;
   logic        start_parser;
   logic        start_control;
+  logic        access_clk;
 
   adc_phase_t  adc_phase;
   logic        request_sync;
   logic        acknowledge;
   logic [31:0] adc_rdata;
+  logic        rdata_clk;
+  logic        rdata_load;
 
   // CORE SIDE
   assign start_parser = owner == OWNER_NONE && core_phase == CORE_IDLE && parser_valid && !control_claim;
@@ -103,13 +107,33 @@ module orx_cfg_cdc (
 
   // The access fields stay registered here from the request until the
   // release, so the partition samples them as stable data.
+  orx_clk_gate u_access_gate (
+    .clk     (core_clk),
+    .enable  (start_parser | start_control),
+    .scan_en (scan_en),
+    .gclk    (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cfg_we <= 1'b0;
+      cfg_addr <= '0;
+      cfg_wdata <= '0;
+    end else if (start_parser) begin
+      cfg_we <= parser_write;
+      cfg_addr <= parser_address;
+      cfg_wdata <= parser_wdata;
+    end else if (start_control) begin
+      cfg_we <= 1'b1;
+      cfg_addr <= control_address;
+      cfg_wdata <= control_wdata;
+    end
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_phase <= CORE_IDLE;
       request <= 1'b0;
-      cfg_we <= 1'b0;
-      cfg_addr <= '0;
-      cfg_wdata <= '0;
       parser_done <= 1'b0;
       control_done <= 1'b0;
     end else begin
@@ -117,16 +141,7 @@ module orx_cfg_cdc (
       control_done <= 1'b0;
       case (core_phase)
         CORE_IDLE: begin
-          if (start_parser) begin
-            cfg_we <= parser_write;
-            cfg_addr <= parser_address;
-            cfg_wdata <= parser_wdata;
-            request <= 1'b1;
-            core_phase <= CORE_WAIT_ACK;
-          end else if (start_control) begin
-            cfg_we <= 1'b1;
-            cfg_addr <= control_address;
-            cfg_wdata <= control_wdata;
+          if (start_parser || start_control) begin
             request <= 1'b1;
             core_phase <= CORE_WAIT_ACK;
           end
@@ -160,12 +175,28 @@ module orx_cfg_cdc (
     .q     (request_sync)
   );
 
+  assign rdata_load = adc_phase == ADC_ACCESS && cfg_ack;
+
+  orx_clk_gate u_rdata_gate (
+    .clk     (adc_clk),
+    .enable  (rdata_load),
+    .scan_en (scan_en),
+    .gclk    (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge adc_rst_n) begin
+    if (!adc_rst_n) begin
+      adc_rdata <= '0;
+    end else begin
+      adc_rdata <= cfg_rdata;
+    end
+  end
+
   always_ff @(posedge adc_clk or negedge adc_rst_n) begin
     if (!adc_rst_n) begin
       adc_phase <= ADC_IDLE;
       cfg_en <= 1'b0;
       acknowledge <= 1'b0;
-      adc_rdata <= '0;
     end else begin
       cfg_en <= 1'b0;
       case (adc_phase)
@@ -177,7 +208,6 @@ module orx_cfg_cdc (
         end
         ADC_ACCESS: begin
           if (cfg_ack) begin
-            adc_rdata <= cfg_rdata;
             acknowledge <= 1'b1;
             adc_phase <= ADC_HOLD;
           end

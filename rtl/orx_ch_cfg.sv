@@ -72,20 +72,32 @@ module orx_ch_cfg #(
   // registered copies stay valid for the whole access.
   logic       access_en;
   logic [7:0] access_addr;
+  logic       access_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_en <= 1'b0;
+    end else begin
+      access_en <= cfg_en;
+    end
+  end
+
+  orx_clk_gate u_access_gate (
+    .clk(clk),
+    .enable(cfg_en),
+    .scan_en(scan_en),
+    .gclk(access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
       access_we <= 1'b0;
       access_addr <= '0;
       access_wdata <= '0;
     end else begin
-      access_en <= cfg_en;
-      if (cfg_en) begin
-        access_we <= cfg_we;
-        access_addr <= cfg_addr;
-        access_wdata <= cfg_wdata;
-      end
+      access_we <= cfg_we;
+      access_addr <= cfg_addr;
+      access_wdata <= cfg_wdata;
     end
   end
 
@@ -99,12 +111,15 @@ module orx_ch_cfg #(
   logic bin_busy;
   logic code_step;
   logic bin_step;
+  logic abort;
+  logic rdata_clk;
   logic [31:0] read_value;
 
   assign code_access = access_en & (access_addr == ADDR_CODE_DATA) & stat_running;
   assign bin_access = access_en & (access_addr == ADDR_BIN_DATA) & ~access_we & stat_running;
   assign code_step = (code_grant & access_we) | code_rdone;
   assign bin_step = bin_done;
+  assign abort = (code_busy | bin_busy) & ~stat_running;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -113,7 +128,6 @@ module orx_ch_cfg #(
       bin_request <= 1'b0;
       bin_busy <= 1'b0;
       cfg_ack <= 1'b0;
-      cfg_rdata <= '0;
     end else begin
       cfg_ack <= 1'b0;
 
@@ -125,7 +139,6 @@ module orx_ch_cfg #(
         bin_busy <= 1'b1;
       end else if (access_en) begin
         cfg_ack <= 1'b1;
-        cfg_rdata <= access_we ? '0 : read_value;
       end
 
       if (code_grant) begin
@@ -138,20 +151,46 @@ module orx_ch_cfg #(
       if (code_step) begin
         code_busy <= 1'b0;
         cfg_ack <= 1'b1;
-        cfg_rdata <= access_we ? '0 : code_rdata;
       end
       if (bin_step) begin
         bin_busy <= 1'b0;
         cfg_ack <= 1'b1;
-        cfg_rdata <= bin_rdata;
       end
 
-      if ((code_busy || bin_busy) && !stat_running) begin
+      if (abort) begin
         code_request <= 1'b0;
         code_busy <= 1'b0;
         bin_request <= 1'b0;
         bin_busy <= 1'b0;
         cfg_ack <= 1'b1;
+      end
+    end
+  end
+
+  // READ DATA
+  orx_clk_gate u_rdata_gate (
+    .clk(clk),
+    .enable(access_en | code_step | bin_step | abort),
+    .scan_en(scan_en),
+    .gclk(rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_rdata <= '0;
+    end else begin
+      if (access_en && !code_access && !bin_access) begin
+        cfg_rdata <= access_we ? '0 : read_value;
+      end
+
+      if (code_step) begin
+        cfg_rdata <= access_we ? '0 : code_rdata;
+      end
+      if (bin_step) begin
+        cfg_rdata <= bin_rdata;
+      end
+
+      if (abort) begin
         cfg_rdata <= '0;
       end
     end

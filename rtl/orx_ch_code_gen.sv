@@ -4,6 +4,7 @@ module orx_ch_code_gen #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              test_mode,
   input  logic [14:0]       code_aid,
   input  logic [15:0]       int_len,
@@ -149,9 +150,25 @@ module orx_ch_code_gen #(
   end
 
   // INTEGRATION END
+  logic end_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       int_end <= 1'b0;
+    end else begin
+      int_end <= closing;
+    end
+  end
+
+  orx_clk_gate u_end_gate (
+    .clk(clk),
+    .enable(closing),
+    .scan_en(scan_en),
+    .gclk(end_clk)
+  );
+
+  always_ff @(posedge end_clk or negedge rst_n) begin
+    if (!rst_n) begin
       end_index <= '0;
       end_tag <= '0;
       end_fraction <= '0;
@@ -160,16 +177,13 @@ module orx_ch_code_gen #(
       end_dwell_end <= 1'b0;
       end_first <= 1'b0;
     end else begin
-      int_end <= closing;
-      if (closing) begin
-        end_index <= index_now;
-        end_tag <= interp_tag;
-        end_fraction <= interp_f;
-        end_search <= search;
-        end_dwell_first <= (dwell_count == '0);
-        end_dwell_end <= dwell_ending;
-        end_first <= first_integration;
-      end
+      end_index <= index_now;
+      end_tag <= interp_tag;
+      end_fraction <= interp_f;
+      end_search <= search;
+      end_dwell_first <= (dwell_count == '0);
+      end_dwell_end <= dwell_ending;
+      end_first <= first_integration;
     end
   end
 
@@ -188,6 +202,7 @@ module orx_ch_code_gen #(
   logic        ram_read;
   logic [8:0]  ram_address;
   logic [31:0] ram_wdata;
+  logic        wdata_clk;
   logic [31:0] ram_dout;
   logic [31:0] ram_dout_reg;
   logic [2:0]  load_a_pipe;
@@ -205,7 +220,6 @@ module orx_ch_code_gen #(
       ram_write <= 1'b0;
       ram_read <= 1'b0;
       ram_address <= '0;
-      ram_wdata <= '0;
       load_a_pipe <= '0;
       load_b_pipe <= '0;
       fill_pipe <= '0;
@@ -216,7 +230,6 @@ module orx_ch_code_gen #(
       ram_read <= ~(code_grant & code_write);
       if (code_grant) begin
         ram_address <= code_address;
-        ram_wdata <= code_wdata;
       end else if (issue_a) begin
         ram_address <= word_index;
       end else begin
@@ -226,6 +239,21 @@ module orx_ch_code_gen #(
       load_b_pipe <= {load_b_pipe[1:0], issue_b};
       fill_pipe <= {fill_pipe[1:0], issue_b & filling};
       cfg_pipe <= {cfg_pipe[1:0], code_grant & ~code_write};
+    end
+  end
+
+  orx_clk_gate u_wdata_gate (
+    .clk(clk),
+    .enable(code_grant),
+    .scan_en(scan_en),
+    .gclk(wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_wdata <= '0;
+    end else begin
+      ram_wdata <= code_wdata;
     end
   end
 
@@ -240,8 +268,18 @@ module orx_ch_code_gen #(
   );
 
   // The macro output lands in this register with no logic in front, because
-  // clock to output leaves about 1.1 ns of the period.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // clock to output leaves about 1.1 ns of the period. It loads only at the
+  // edge after a read, and each user reads it one cycle later.
+  logic dout_clk;
+
+  orx_clk_gate u_dout_gate (
+    .clk(clk),
+    .enable(load_a_pipe[1] | load_b_pipe[1] | cfg_pipe[1]),
+    .scan_en(scan_en),
+    .gclk(dout_clk)
+  );
+
+  always_ff @(posedge dout_clk or negedge rst_n) begin
     if (!rst_n) begin
       ram_dout_reg <= '0;
     end else begin
@@ -275,10 +313,44 @@ module orx_ch_code_gen #(
   assign chip_after = stream_chip + 6'(chip_step);
   assign word_shift = ~filling & chip_after[5];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic        word_a_clk;
+  logic        word_b_clk;
+
+  orx_clk_gate u_word_a_gate (
+    .clk(clk),
+    .enable(word_shift | load_a_pipe[2]),
+    .scan_en(scan_en),
+    .gclk(word_a_clk)
+  );
+
+  orx_clk_gate u_word_b_gate (
+    .clk(clk),
+    .enable(load_b_pipe[2]),
+    .scan_en(scan_en),
+    .gclk(word_b_clk)
+  );
+
+  // A word fetched in the cycle of a shift takes precedence
+  always_ff @(posedge word_a_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_a <= '0;
+    end else if (load_a_pipe[2]) begin
+      word_a <= ram_dout_reg;
+    end else begin
+      word_a <= word_b;
+    end
+  end
+
+  always_ff @(posedge word_b_clk or negedge rst_n) begin
+    if (!rst_n) begin
       word_b <= '0;
+    end else begin
+      word_b <= ram_dout_reg;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       word_index <= '0;
       stream_chip <= '0;
       stream_half <= 1'b0;
@@ -300,7 +372,6 @@ module orx_ch_code_gen #(
         stream_half <= ~stream_half;
       end
       if (word_shift) begin
-        word_a <= word_b;
         word_index <= word_index + 9'd1;
         stream_chip <= {1'b0, chip_after[4:0]};
         need_b <= 1'b1;
@@ -308,12 +379,6 @@ module orx_ch_code_gen #(
         stream_chip <= chip_after;
       end
 
-      if (load_a_pipe[2]) begin
-        word_a <= ram_dout_reg;
-      end
-      if (load_b_pipe[2]) begin
-        word_b <= ram_dout_reg;
-      end
       aligning <= fill_pipe[2];
       if (aligning) begin
         filling <= 1'b0;

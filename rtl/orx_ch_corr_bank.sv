@@ -77,10 +77,19 @@ module orx_ch_corr_bank #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic sweep_clk;
+
+  orx_clk_gate u_sweep_gate (
+    .clk(clk),
+    .enable(sweep_active),
+    .scan_en(scan_en),
+    .gclk(sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_value <= '0;
-    end else if (sweep_active) begin
+    end else begin
       sweep_value <= padded[sweep_index];
     end
   end

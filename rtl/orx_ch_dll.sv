@@ -5,6 +5,7 @@ module orx_ch_dll #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   int_end,
   input  logic [14:0]            end_index,
   input  logic                   end_search,
@@ -54,50 +55,72 @@ module orx_ch_dll #(
   logic signed [23:0]     best_value;
   logic [INDEX_WIDTH-1:0] best_index;
   logic                   deciding;
+  logic                   best_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  orx_clk_gate u_best_gate (
+    .clk(clk),
+    .enable(value_valid),
+    .scan_en(scan_en),
+    .gclk(best_clk)
+  );
+
+  always_ff @(posedge best_clk or negedge rst_n) begin
     if (!rst_n) begin
       best_value <= '0;
       best_index <= '0;
+    end else if (value_index == '0 || sweep_value > best_value) begin
+      best_value <= sweep_value;
+      best_index <= value_index;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       deciding <= 1'b0;
     end else begin
-      if (value_valid) begin
-        if (value_index == '0 || sweep_value > best_value) begin
-          best_value <= sweep_value;
-          best_index <= value_index;
-        end
-      end
       deciding <= value_valid & (value_index == LAST);
     end
   end
 
   // MEASUREMENT AND SLIP
   logic signed [7:0] offset;
+  logic              peak_clk;
 
   assign offset = 8'(best_index) - 8'(HALF);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_done <= 1'b0;
-      peak_index <= '0;
-      peak_valid <= 1'b0;
-      peak_phase <= '0;
       slip_valid <= 1'b0;
-      slip <= '0;
     end else begin
       peak_done <= deciding;
       slip_valid <= deciding;
-      if (deciding) begin
-        peak_index <= best_index;
-        peak_valid <= (best_value >= $signed(valid_threshold));
-        peak_phase <= end_index + 15'(offset);
-        if (!end_search) begin
-          slip <= offset;
-        end else if (end_dwell_end) begin
-          slip <= 8'(N_CORR);
-        end else begin
-          slip <= '0;
-        end
+    end
+  end
+
+  orx_clk_gate u_peak_gate (
+    .clk(clk),
+    .enable(deciding),
+    .scan_en(scan_en),
+    .gclk(peak_clk)
+  );
+
+  always_ff @(posedge peak_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak_index <= '0;
+      peak_valid <= 1'b0;
+      peak_phase <= '0;
+      slip <= '0;
+    end else begin
+      peak_index <= best_index;
+      peak_valid <= (best_value >= $signed(valid_threshold));
+      peak_phase <= end_index + 15'(offset);
+      if (!end_search) begin
+        slip <= offset;
+      end else if (end_dwell_end) begin
+        slip <= 8'(N_CORR);
+      end else begin
+        slip <= '0;
       end
     end
   end

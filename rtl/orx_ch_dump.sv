@@ -5,6 +5,7 @@ module orx_ch_dump #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   start_stop,
   input  logic                   int_end,
   input  logic [31:0]            end_tag,
@@ -51,6 +52,8 @@ module orx_ch_dump #(
   // MEASUREMENT
   logic                   need_peak;
   logic                   need_bins;
+  logic                   peak_load;
+  logic                   bin_load;
   logic [31:0]            meas_tag;
   logic [4:0]             meas_fraction;
   logic                   meas_search;
@@ -64,21 +67,13 @@ module orx_ch_dump #(
   logic [31:0]            meas_bin_value;
   logic                   overrun_pending;
 
+  assign peak_load = peak_done & need_peak;
+  assign bin_load = search_done & need_bins;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       need_peak <= 1'b0;
       need_bins <= 1'b0;
-      meas_tag <= '0;
-      meas_fraction <= '0;
-      meas_search <= 1'b0;
-      meas_dwell_end <= 1'b0;
-      meas_first <= 1'b0;
-      meas_overrun <= 1'b0;
-      meas_valid <= 1'b0;
-      meas_peak <= '0;
-      meas_phase <= '0;
-      meas_bin <= '0;
-      meas_bin_value <= '0;
       overrun_pending <= 1'b0;
       overrun_count <= '0;
       integration_count <= '0;
@@ -97,14 +92,6 @@ module orx_ch_dump #(
         stat_int_toggle <= ~stat_int_toggle;
         need_peak <= 1'b1;
         need_bins <= end_search & end_dwell_end;
-        meas_tag <= end_tag;
-        meas_fraction <= end_fraction;
-        meas_search <= end_search;
-        meas_dwell_end <= end_search & end_dwell_end;
-        meas_first <= end_first;
-        meas_overrun <= overrun_pending;
-        meas_bin <= '0;
-        meas_bin_value <= '0;
         overrun_pending <= 1'b0;
       end
 
@@ -115,18 +102,86 @@ module orx_ch_dump #(
         end
       end
 
-      if (peak_done && need_peak) begin
+      if (peak_load) begin
         need_peak <= 1'b0;
-        meas_valid <= peak_valid;
-        meas_peak <= peak_index;
-        meas_phase <= peak_phase;
       end
 
-      if (search_done && need_bins) begin
+      if (bin_load) begin
         need_bins <= 1'b0;
-        meas_bin <= search_bin;
-        meas_bin_value <= search_value;
       end
+    end
+  end
+
+  // END FIELDS
+  logic shadow_clk;
+
+  orx_clk_gate u_shadow_gate (
+    .clk(clk),
+    .enable(shadow_load),
+    .scan_en(scan_en),
+    .gclk(shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meas_tag <= '0;
+      meas_fraction <= '0;
+      meas_search <= 1'b0;
+      meas_dwell_end <= 1'b0;
+      meas_first <= 1'b0;
+      meas_overrun <= 1'b0;
+    end else begin
+      meas_tag <= end_tag;
+      meas_fraction <= end_fraction;
+      meas_search <= end_search;
+      meas_dwell_end <= end_search & end_dwell_end;
+      meas_first <= end_first;
+      meas_overrun <= overrun_pending;
+    end
+  end
+
+  // PEAK FIELDS
+  logic peak_clk;
+
+  orx_clk_gate u_peak_gate (
+    .clk(clk),
+    .enable(peak_load),
+    .scan_en(scan_en),
+    .gclk(peak_clk)
+  );
+
+  always_ff @(posedge peak_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meas_valid <= 1'b0;
+      meas_peak <= '0;
+      meas_phase <= '0;
+    end else begin
+      meas_valid <= peak_valid;
+      meas_peak <= peak_index;
+      meas_phase <= peak_phase;
+    end
+  end
+
+  // BIN FIELDS
+  logic bin_clk;
+
+  orx_clk_gate u_bin_gate (
+    .clk(clk),
+    .enable(shadow_load | bin_load),
+    .scan_en(scan_en),
+    .gclk(bin_clk)
+  );
+
+  always_ff @(posedge bin_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meas_bin <= '0;
+      meas_bin_value <= '0;
+    end else if (bin_load) begin
+      meas_bin <= search_bin;
+      meas_bin_value <= search_value;
+    end else if (shadow_load) begin
+      meas_bin <= '0;
+      meas_bin_value <= '0;
     end
   end
 
@@ -165,9 +220,15 @@ module orx_ch_dump #(
   logic load;
   logic complete;
   logic marker_sent;
+  logic send_word;
+  logic send_marker;
+  logic output_load;
+  logic output_clk;
 
   assign load = ~dump_valid | dump_ready;
   assign complete = ~need_peak & ~need_bins;
+  assign send_word = sending | (queued & complete);
+  assign send_marker = stopped & ~queued & integ_idle & ~marker_sent;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -177,40 +238,60 @@ module orx_ch_dump #(
       corr_index <= '0;
       marker_sent <= 1'b0;
       dump_valid <= 1'b0;
-      dump_data <= '0;
-      dump_last <= 1'b0;
     end else begin
       if (shadow_load) begin
         queued <= 1'b1;
       end
 
       if (load) begin
-        if (sending || (queued && complete)) begin
+        if (send_word) begin
           dump_valid <= 1'b1;
-          dump_data <= word;
           queued <= 1'b0;
           if (word_index == LAST_WORD) begin
-            dump_last <= 1'b1;
             sending <= 1'b0;
             word_index <= '0;
             corr_index <= '0;
           end else begin
-            dump_last <= 1'b0;
             sending <= 1'b1;
             word_index <= word_index + 1'b1;
             if (word_index >= WORD_WIDTH'(5)) begin
               corr_index <= corr_index + 1'b1;
             end
           end
-        end else if (stopped && !queued && integ_idle && !marker_sent) begin
+        end else if (send_marker) begin
           dump_valid <= 1'b1;
-          dump_data <= 32'h2000_0000;
-          dump_last <= 1'b1;
           marker_sent <= 1'b1;
         end else begin
           dump_valid <= 1'b0;
-          dump_last <= 1'b0;
         end
+      end
+    end
+  end
+
+  // A load that sends nothing only has to clear dump_last, so the gate
+  // opens for it only while dump_last is set.
+  assign output_load = load & (send_word | send_marker | dump_last);
+
+  orx_clk_gate u_output_gate (
+    .clk(clk),
+    .enable(output_load),
+    .scan_en(scan_en),
+    .gclk(output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_data <= '0;
+      dump_last <= 1'b0;
+    end else if (load) begin
+      if (send_word) begin
+        dump_data <= word;
+        dump_last <= (word_index == LAST_WORD);
+      end else if (send_marker) begin
+        dump_data <= 32'h2000_0000;
+        dump_last <= 1'b1;
+      end else begin
+        dump_last <= 1'b0;
       end
     end
   end

@@ -244,7 +244,29 @@ module orx_ch_integ #(
     .dout(ram_dout)
   );
 
+  // RAM OUTPUT REGISTER
+  // The register loads only at the edge after a read. Its users, the bin
+  // adders at write_issue and bin_rdata at bin_done, take it in the cycle
+  // after that load.
+  logic read_done;
+  logic dout_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= ram_enable & ~ram_write & ~test_mode;
+    end
+  end
+
+  orx_clk_gate u_dout_gate (
+    .clk(clk),
+    .enable(read_done),
+    .scan_en(scan_en),
+    .gclk(dout_clk)
+  );
+
+  always_ff @(posedge dout_clk or negedge rst_n) begin
     if (!rst_n) begin
       ram_dout_reg <= '0;
     end else begin

@@ -87,6 +87,9 @@ module orx_chan_ctrl #(
   logic        start_pending;
   logic        stop_sent;
   logic [23:0] idle_remaining;
+  logic        idle_clk;
+  logic        idle_load;
+  logic        idle_decrement;
 
   logic        request_clk;
   logic [31:0] request_header;
@@ -95,6 +98,9 @@ module orx_chan_ctrl #(
   logic        calc_begun_seen;
   logic        start_reached;
 
+  logic        record_clk;
+  logic        record_started;
+  logic        record_stopped;
   logic        record_error;
   logic [3:0]  record_event;
   logic [47:0] record_time;
@@ -182,21 +188,34 @@ module orx_chan_ctrl #(
   // IDLE TIME AND RESTART
   // The idle count is loaded with MIN_IDLE in the first idle cycle and the
   // restart may leave in the cycle where it reads 1 or 0.
+  assign idle_load = state_next == STOPPED && state != STOPPED && state != RESTART_WAIT;
+  assign idle_decrement = (state == STOPPED || state == RESTART_WAIT) && idle_remaining != '0;
+
+  orx_clk_gate u_idle_gate (
+    .clk     (clk),
+    .enable  (idle_load | idle_decrement),
+    .scan_en (scan_en),
+    .gclk    (idle_clk)
+  );
+
+  always_ff @(posedge idle_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_remaining <= '0;
+    end else if (idle_load) begin
+      idle_remaining <= min_idle;
+    end else if (idle_decrement) begin
+      idle_remaining <= idle_remaining - 24'd1;
+    end
+  end
+
   // stat_running is taken only after it has been seen low since the stop,
   // because its synchronizer can still hold the value from before the reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      idle_remaining <= '0;
       running_dropped <= 1'b1;
       start_pending <= 1'b0;
     end else begin
-      if (state_next == STOPPED && state != STOPPED && state != RESTART_WAIT) begin
-        idle_remaining <= min_idle;
-      end else if ((state == STOPPED || state == RESTART_WAIT) && idle_remaining != '0) begin
-        idle_remaining <= idle_remaining - 24'd1;
-      end
-
-      if (state_next == STOPPED && state != STOPPED && state != RESTART_WAIT) begin
+      if (idle_load) begin
         running_dropped <= 1'b0;
       end else if (clear && !running_sync) begin
         running_dropped <= 1'b1;
@@ -311,27 +330,41 @@ module orx_chan_ctrl #(
   end
 
   // RECORDS
+  assign record_started = state == STARTING && step == STEP_SCHEDULE && start_reached;
+  assign record_stopped = command_stop && (state == RESTART_WAIT || state == RESTARTING);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_valid <= 1'b0;
+    end else if (start_failed || record_started || record_stopped) begin
+      record_valid <= 1'b1;
+    end else if (record_ready) begin
+      record_valid <= 1'b0;
+    end
+  end
+
+  orx_clk_gate u_record_gate (
+    .clk     (clk),
+    .enable  (start_failed | record_started | record_stopped),
+    .scan_en (scan_en),
+    .gclk    (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
       record_error <= 1'b0;
       record_event <= '0;
       record_time <= '0;
     end else if (start_failed) begin
-      record_valid <= 1'b1;
       record_error <= 1'b1;
-    end else if (state == STARTING && step == STEP_SCHEDULE && start_reached) begin
-      record_valid <= 1'b1;
+    end else if (record_started) begin
       record_error <= 1'b0;
       record_event <= EVENT_STARTED;
       record_time <= time_base;
-    end else if (command_stop && (state == RESTART_WAIT || state == RESTARTING)) begin
-      record_valid <= 1'b1;
+    end else if (record_stopped) begin
       record_error <= 1'b0;
       record_event <= EVENT_STOPPED;
       record_time <= time_base;
-    end else if (record_ready) begin
-      record_valid <= 1'b0;
     end
   end
 

@@ -250,6 +250,7 @@ module orx_channel #(
   ) u_code_gen (
     .clk(clk_adc),
     .rst_n(channel_rst_n),
+    .scan_en(scan_en),
     .test_mode(test_mode),
     .code_aid(code_aid),
     .int_len(int_len),
@@ -320,6 +321,7 @@ module orx_channel #(
   ) u_dll (
     .clk(clk_adc),
     .rst_n(channel_rst_n),
+    .scan_en(scan_en),
     .int_end(int_end),
     .end_index(end_index),
     .end_search(end_search),
@@ -373,6 +375,7 @@ module orx_channel #(
   ) u_dump (
     .clk(clk_adc),
     .rst_n(channel_rst_n),
+    .scan_en(scan_en),
     .start_stop(start_stop),
     .int_end(int_end),
     .end_tag(end_tag),

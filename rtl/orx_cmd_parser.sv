@@ -2,6 +2,7 @@
 module orx_cmd_parser (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic [31:0]            s_axis_cmd_tdata,
   input  logic                   s_axis_cmd_tvalid,
@@ -101,6 +102,22 @@ module orx_cmd_parser (
   logic        address_step;
   logic        is_read;
 
+  logic        header_take;
+  logic        data_take;
+  logic        access_end;
+  logic        response_load;
+  logic        error_load;
+  logic        start_take;
+  logic        time_take;
+  logic        advance;
+  logic        header_clk;
+  logic        count_clk;
+  logic        write_data_clk;
+  logic        read_value_clk;
+  logic        start_clk;
+  logic        time_clk;
+  logic        record_clk;
+
   assign accept = s_axis_cmd_tvalid && s_axis_cmd_tready;
   assign opcode = header[31:28];
   assign channel = header[27:26];
@@ -164,20 +181,10 @@ module orx_cmd_parser (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= HEADER;
-      header <= '0;
-      address <= '0;
-      time_low <= '0;
       packet_last <= 1'b0;
-      remaining <= '0;
       word_index <= '0;
-      read_value <= '0;
       error_code <= '0;
-      write_data <= '0;
-      start_time <= '0;
-      start_phase <= '0;
-      start_rate <= '0;
       record_valid <= 1'b0;
-      record_data <= '0;
     end else begin
       if (record_ready) begin
         record_valid <= 1'b0;
@@ -186,10 +193,7 @@ module orx_cmd_parser (
       case (phase)
         HEADER: begin
           if (accept) begin
-            header <= s_axis_cmd_tdata;
-            address <= s_axis_cmd_tdata[23:16];
             packet_last <= s_axis_cmd_tlast;
-            remaining <= header_count[10:0];
             word_index <= '0;
             error_code <= '0;
             case (header_opcode)
@@ -230,7 +234,6 @@ module orx_cmd_parser (
 
         DATA: begin
           if (accept) begin
-            write_data <= s_axis_cmd_tdata;
             packet_last <= s_axis_cmd_tlast;
             phase <= ACCESS;
           end
@@ -238,14 +241,9 @@ module orx_cmd_parser (
 
         ACCESS: begin
           if (top || access_done[channel]) begin
-            read_value <= top ? register_rdata : access_rdata[channel];
             if (is_read) begin
               phase <= RESPOND;
             end else begin
-              remaining <= remaining - 11'd1;
-              if (address_step) begin
-                address <= address + 8'd1;
-              end
               if (remaining == 11'd1) begin
                 if (packet_last) begin
                   phase <= HEADER;
@@ -266,11 +264,6 @@ module orx_cmd_parser (
         RESPOND: begin
           if (!record_valid) begin
             record_valid <= 1'b1;
-            record_data <= {4'd5, channel, top, 1'b0, address, 16'd0, read_value};
-            remaining <= remaining - 11'd1;
-            if (address_step) begin
-              address <= address + 8'd1;
-            end
             if (remaining != 11'd1) begin
               phase <= ACCESS;
             end else if (packet_last) begin
@@ -285,12 +278,6 @@ module orx_cmd_parser (
         START_WORDS: begin
           if (accept) begin
             word_index <= word_index + 2'd1;
-            case (word_index)
-              2'd0: start_time[31:0] <= s_axis_cmd_tdata;
-              2'd1: start_time[47:32] <= s_axis_cmd_tdata[15:0];
-              2'd2: start_phase <= s_axis_cmd_tdata[30:0];
-              default: start_rate <= s_axis_cmd_tdata;
-            endcase
             if (word_index == 2'd3) begin
               packet_last <= s_axis_cmd_tlast;
               phase <= START_ISSUE;
@@ -338,7 +325,6 @@ module orx_cmd_parser (
           if (accept) begin
             word_index <= word_index + 2'd1;
             if (word_index == 2'd0) begin
-              time_low <= s_axis_cmd_tdata;
               if (s_axis_cmd_tlast) begin
                 error_code <= ERROR_LENGTH;
                 phase <= ERROR;
@@ -361,7 +347,6 @@ module orx_cmd_parser (
         default: begin
           if (!record_valid) begin
             record_valid <= 1'b1;
-            record_data <= {4'd6, channel, 6'd0, error_code, 16'd0, header};
             phase <= HEADER;
           end
         end
@@ -369,5 +354,136 @@ module orx_cmd_parser (
     end
   end
 
+  // PACKET FIELDS
+  assign header_take = phase == HEADER && accept;
+  assign data_take = phase == DATA && accept;
+  assign access_end = phase == ACCESS && (top || access_done[channel]);
+  assign response_load = phase == RESPOND && !record_valid;
+  assign error_load = phase == ERROR && !record_valid;
+  assign start_take = phase == START_WORDS && accept;
+  assign time_take = phase == TIME_WORDS && accept && word_index == 2'd0;
+  assign advance = (access_end && !is_read) || response_load;
+
+  orx_clk_gate u_header_gate (
+    .clk     (clk),
+    .enable  (header_take),
+    .scan_en (scan_en),
+    .gclk    (header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header <= '0;
+    end else begin
+      header <= s_axis_cmd_tdata;
+    end
+  end
+
+  orx_clk_gate u_count_gate (
+    .clk     (clk),
+    .enable  (header_take | advance),
+    .scan_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address <= '0;
+      remaining <= '0;
+    end else if (header_take) begin
+      address <= s_axis_cmd_tdata[23:16];
+      remaining <= header_count[10:0];
+    end else if (advance) begin
+      remaining <= remaining - 11'd1;
+      if (address_step) begin
+        address <= address + 8'd1;
+      end
+    end
+  end
+
+  orx_clk_gate u_write_data_gate (
+    .clk     (clk),
+    .enable  (data_take),
+    .scan_en (scan_en),
+    .gclk    (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_data <= '0;
+    end else begin
+      write_data <= s_axis_cmd_tdata;
+    end
+  end
+
+  orx_clk_gate u_read_value_gate (
+    .clk     (clk),
+    .enable  (access_end),
+    .scan_en (scan_en),
+    .gclk    (read_value_clk)
+  );
+
+  always_ff @(posedge read_value_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_value <= '0;
+    end else begin
+      read_value <= top ? register_rdata : access_rdata[channel];
+    end
+  end
+
+  orx_clk_gate u_start_gate (
+    .clk     (clk),
+    .enable  (start_take),
+    .scan_en (scan_en),
+    .gclk    (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_time <= '0;
+      start_phase <= '0;
+      start_rate <= '0;
+    end else begin
+      case (word_index)
+        2'd0: start_time[31:0] <= s_axis_cmd_tdata;
+        2'd1: start_time[47:32] <= s_axis_cmd_tdata[15:0];
+        2'd2: start_phase <= s_axis_cmd_tdata[30:0];
+        default: start_rate <= s_axis_cmd_tdata;
+      endcase
+    end
+  end
+
+  orx_clk_gate u_time_gate (
+    .clk     (clk),
+    .enable  (time_take),
+    .scan_en (scan_en),
+    .gclk    (time_clk)
+  );
+
+  always_ff @(posedge time_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_low <= '0;
+    end else begin
+      time_low <= s_axis_cmd_tdata;
+    end
+  end
+
+  // RECORD
+  orx_clk_gate u_record_gate (
+    .clk     (clk),
+    .enable  (response_load | error_load),
+    .scan_en (scan_en),
+    .gclk    (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_data <= '0;
+    end else if (response_load) begin
+      record_data <= {4'd5, channel, top, 1'b0, address, 16'd0, read_value};
+    end else if (error_load) begin
+      record_data <= {4'd6, channel, 6'd0, error_code, 16'd0, header};
+    end
+  end
 
 endmodule

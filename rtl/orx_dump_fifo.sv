@@ -34,6 +34,7 @@ module orx_dump_fifo (
   logic [4:0]  write_gray_sync;
   logic        empty;
   logic        load;
+  logic        output_clk;
 
   // POINTER SYNCHRONIZERS
   for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : g_sync
@@ -130,10 +131,15 @@ module orx_dump_fifo (
     end
   end
 
-  always_ff @(posedge read_clk) begin
-    if (load) begin
-      {word_last, word_data} <= storage[read_binary[3:0]];
-    end
+  orx_clk_gate u_output_gate (
+    .clk     (read_clk),
+    .enable  (load),
+    .scan_en (scan_en),
+    .gclk    (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    {word_last, word_data} <= storage[read_binary[3:0]];
   end
 
 endmodule

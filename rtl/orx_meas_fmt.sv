@@ -2,6 +2,7 @@
 module orx_meas_fmt (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // dump FIFOs and time tags
   input  logic [3:0]           word_valid,
@@ -69,6 +70,12 @@ module orx_meas_fmt (
   logic [31:0] dwell_value;
   logic [23:0] correlation_low;
   logic [5:0]  correlation_index;
+  logic        flags_clk;
+  logic        sample_tag_clk;
+  logic        dwell_bin_clk;
+  logic        dwell_value_clk;
+  logic        correlation_clk;
+  logic        record_clk;
 
   logic        response_pending;
   logic        response_take;
@@ -197,17 +204,12 @@ module orx_meas_fmt (
     end
   end
 
+  // STEP SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= SELECT;
       source <= '0;
       last_source <= QUEUE_SOURCE;
-      flags <= '0;
-      peak <= '0;
-      sample_tag <= '0;
-      dwell_bin <= '0;
-      dwell_value <= '0;
-      correlation_low <= '0;
       correlation_index <= '0;
     end else begin
       case (step)
@@ -222,14 +224,11 @@ module orx_meas_fmt (
         end
         HEADER: begin
           if (pop) begin
-            flags <= current_word[27:23];
-            peak <= current_word[21:16];
             step <= step_t'(marker || current_last ? SELECT : TAG);
           end
         end
         TAG: begin
           if (pop) begin
-            sample_tag <= current_word;
             step <= step_t'(current_last ? SELECT : PHASE);
           end
         end
@@ -245,20 +244,17 @@ module orx_meas_fmt (
         end
         BIN: begin
           if (pop) begin
-            dwell_bin <= current_word[9:0];
             step <= step_t'(current_last ? SELECT : VALUE);
           end
         end
         VALUE: begin
           if (pop) begin
-            dwell_value <= current_word;
             correlation_index <= '0;
             step <= step_t'(current_last ? SELECT : CORR_LOW);
           end
         end
         CORR_LOW: begin
           if (pop) begin
-            correlation_low <= current_word[23:0];
             step <= step_t'(current_last ? SELECT : CORR_HIGH);
           end
         end
@@ -281,16 +277,107 @@ module orx_meas_fmt (
     end
   end
 
+  // RECORD FIELDS
+  orx_clk_gate u_flags_gate (
+    .clk     (clk),
+    .enable  (step == HEADER && pop),
+    .scan_en (scan_en),
+    .gclk    (flags_clk)
+  );
+
+  always_ff @(posedge flags_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flags <= '0;
+      peak <= '0;
+    end else begin
+      flags <= current_word[27:23];
+      peak <= current_word[21:16];
+    end
+  end
+
+  orx_clk_gate u_sample_tag_gate (
+    .clk     (clk),
+    .enable  (step == TAG && pop),
+    .scan_en (scan_en),
+    .gclk    (sample_tag_clk)
+  );
+
+  always_ff @(posedge sample_tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_tag <= '0;
+    end else begin
+      sample_tag <= current_word;
+    end
+  end
+
+  orx_clk_gate u_dwell_bin_gate (
+    .clk     (clk),
+    .enable  (step == BIN && pop),
+    .scan_en (scan_en),
+    .gclk    (dwell_bin_clk)
+  );
+
+  always_ff @(posedge dwell_bin_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dwell_bin <= '0;
+    end else begin
+      dwell_bin <= current_word[9:0];
+    end
+  end
+
+  orx_clk_gate u_dwell_value_gate (
+    .clk     (clk),
+    .enable  (step == VALUE && pop),
+    .scan_en (scan_en),
+    .gclk    (dwell_value_clk)
+  );
+
+  always_ff @(posedge dwell_value_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dwell_value <= '0;
+    end else begin
+      dwell_value <= current_word;
+    end
+  end
+
+  orx_clk_gate u_correlation_gate (
+    .clk     (clk),
+    .enable  (step == CORR_LOW && pop),
+    .scan_en (scan_en),
+    .gclk    (correlation_clk)
+  );
+
+  always_ff @(posedge correlation_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      correlation_low <= '0;
+    end else begin
+      correlation_low <= current_word[23:0];
+    end
+  end
+
   // OUTPUT REGISTER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_valid <= 1'b0;
-      record_data <= '0;
     end else if (emit) begin
       record_valid <= 1'b1;
-      record_data <= emit_data;
     end else if (record_ready) begin
       record_valid <= 1'b0;
+    end
+  end
+
+  orx_clk_gate u_record_gate (
+    .clk     (clk),
+    .enable  (emit),
+    .scan_en (scan_en),
+    .gclk    (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_data <= '0;
+    end else begin
+      record_data <= emit_data;
     end
   end
 

@@ -2,6 +2,7 @@
 module orx_start_calc (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [3:0]       request,
   input  logic [3:0][47:0] start_time,
   input  logic [3:0][30:0] start_phase,
@@ -30,6 +31,7 @@ module orx_start_calc (
   logic [31:0] rate;
   logic [38:0] product;
   logic [3:0]  multiply_count;
+  logic        calc_clk;
 
   // CHANNEL SELECT
   always_comb begin
@@ -57,20 +59,53 @@ module orx_start_calc (
                           || ({delta_high, multiplicand[24]} == '1 && multiplicand[23:0] != '0);
   assign multiplicand_wide = {{14{multiplicand[24]}}, multiplicand};
 
+  // STEP AND DONE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= IDLE;
+      done <= '0;
+    end else begin
+      done <= '0;
+      case (step)
+        IDLE: begin
+          if (|request) begin
+            step <= MULTIPLY;
+          end
+        end
+        MULTIPLY: begin
+          if (multiply_count == 4'd15) begin
+            step <= PHASE;
+          end
+        end
+        default: begin
+          done[owner] <= 1'b1;
+          step <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // CALCULATION
+  // The gate opens for the whole calculation. The IDLE load keeps its
+  // condition inside, so the offset path to delta_high keeps its depth.
+  orx_clk_gate u_calc_gate (
+    .clk     (clk),
+    .enable  (step != IDLE || (|request)),
+    .scan_en (scan_en),
+    .gclk    (calc_clk)
+  );
+
+  always_ff @(posedge calc_clk or negedge rst_n) begin
+    if (!rst_n) begin
       owner <= '0;
       multiplicand <= '0;
       delta_high <= '0;
       rate <= '0;
       product <= '0;
       multiply_count <= '0;
-      done <= '0;
       in_range <= 1'b0;
       code_aid <= '0;
     end else begin
-      done <= '0;
       case (step)
         IDLE: begin
           if (|request) begin
@@ -80,7 +115,6 @@ module orx_start_calc (
             rate <= start_rate[pick];
             product <= '0;
             multiply_count <= '0;
-            step <= MULTIPLY;
           end
         end
 
@@ -94,15 +128,10 @@ module orx_start_calc (
                      + (rate[30] ? multiplicand_wide : '0);
           rate <= {rate[29:0], 2'b00};
           multiply_count <= multiply_count + 4'd1;
-          if (multiply_count == 4'd15) begin
-            step <= PHASE;
-          end
         end
 
         default: begin
           code_aid <= 15'((start_phase[owner] + product[38:8]) >> 16);
-          done[owner] <= 1'b1;
-          step <= IDLE;
         end
       endcase
     end

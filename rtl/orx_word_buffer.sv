@@ -3,6 +3,7 @@ module orx_word_buffer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,                // channel stopped or restarting
+  input  logic        scan_en,
 
   // dump FIFO side
   input  logic        in_valid,
@@ -31,11 +32,24 @@ module orx_word_buffer (
   assign pop = out_pop && out_valid;
 
   for (genvar index = 0; index < 2; index++) begin : g_entry
-    always_ff @(posedge clk) begin
-      if (take && (head ^ count[0]) == index) begin
-        entry[index] <= {in_last, in_data};
-      end
+    logic        entry_clk;
+    logic [32:0] entry_q;
+    logic        entry_enable;
+
+    assign entry_enable = take && (head ^ count[0]) == index;
+
+    orx_clk_gate u_gate (
+      .clk     (clk),
+      .enable  (entry_enable),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= {in_last, in_data};
     end
+
+    assign entry[index] = entry_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
