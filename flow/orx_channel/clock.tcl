@@ -45,8 +45,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The kit's fanout limit of 8 binds the tree too
-clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+# The kit's fanout limit of 8 binds the tree too. A leaf of eight registers
+# within 60 um loads its buffer with about 42 fF, where a buf_2 gives about
+# 95 ps of transition at the typical corner (doc/floorplan.rst, Clock
+# buffer sizes). The branches keep buf_8: with buf_4 there the registers'
+# arrivals spread 0.29 ns and a gate's clock pin reached 217 ps. Dummy loads
+# did not narrow the spread and are left out. Buffers 200 um apart in place
+# of 100 take 78 branch buffers out, and the spread fell from 0.24 to 0.21 ns
+# at the tree stage.
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100
+  -sink_clustering_buffer sg13g2_buf_2 -dont_use_dummy_load -distance_between_buffers 200
 detailed_placement
