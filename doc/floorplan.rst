@@ -305,10 +305,10 @@ Clock trees
   tree; left unbuffered, that 2 mm net had 1.2 ns of slew.
 * clk_core enters at the middle of the east edge and its tree stays in the
   east region.
-* Every leaf buffer of the top's trees is an ``sg13g2_buf_8`` over a cluster
-  of 8 sinks at most and 50 um across, to keep clock slew under 150 ps at
-  the typical corner. A clock buffer left with more than 8 loads is split in
-  two along x after the tree.
+* Every leaf buffer of the top's trees is an ``sg13g2_buf_2`` over a cluster
+  of 8 sinks at most and 50 um across, and the root an ``sg13g2_buf_8``
+  (Clock buffer sizes below). A clock buffer left with more than 8 loads is
+  split in two along x after the tree.
 * The request registers of each controller feed the shared start
   calculation and spread over up to 700 um of the east region, and the tree
   builder still gave each leaf of a request gate 5 of them (221 ps of slew
@@ -383,8 +383,65 @@ Clock trees
   slow corner, which leaves about 1.1 ns (estimate) for the wire and the setup
   of the register at the macro pins.
 * Clock gates (``orx_clk_gate``, ``sg13g2_slgcp_1``, test enable on
-  ``scan_en``) cover the shadow registers, the configuration registers and
-  the integration engine.
+  ``scan_en``) cover every register group of 8 flops or more whose load
+  condition is true in under a quarter of the workload's cycles
+  (specification, Clock gating). Each gate is a sink of its domain's tree
+  and roots a tree of its own, so the buffers behind a closed gate stop
+  with its registers.
+
+Clock buffer sizes
+~~~~~~~~~~~~~~~~~~
+
+A buffer's transition at the typical corner grows almost linearly with its
+load. From the kit's typical tables at 0.1 ns of input transition, each size
+stays within 100 ps up to the load below, which leaves 50 ps of the 150 ps
+clock slew limit to the wire's resistance and to extraction. A leaf of 8
+sinks (3.2 fF each) within a 60 um cluster carries about 25 fF of pins and
+17 fF of wire, about 42 fF in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Load for 100 ps
+     - Input
+     - Energy per clock cycle
+   * - ``sg13g2_buf_2``
+     - 44 fF
+     - 2.8 fF
+     - 0.019 pJ
+   * - ``sg13g2_buf_4``
+     - 87 fF
+     - 4.0 fF
+     - 0.036 pJ
+   * - ``sg13g2_buf_8``
+     - 178 fF
+     - 9.3 fF
+     - 0.073 pJ
+   * - ``sg13g2_buf_16``
+     - 356 fF
+     - 18.5 fF
+     - 0.146 pJ
+
+* Leaves are therefore ``sg13g2_buf_2`` at both levels. The tree stage
+  estimated 95 ps at a leaf of the integration engine (39 to 43 fF).
+* Branch buffers stay ``sg13g2_buf_8``. They drive up to 8 leaf inputs and
+  100 to 200 um of wire, which a buf_4 would carry by the table, but with
+  buf_4 branches the tree builder's balance failed: the partition's
+  registers spread over 0.29 to 0.34 ns at the tree stage against 0.22 ns,
+  and a gate's clock pin reached 217 ps.
+* The root is an ``sg13g2_buf_8``, and the tree builder adds no dummy loads,
+  which did not narrow the spread.
+* In the partition the branch buffers stand 200 um apart. The top keeps
+  100 um, because at 200 um clk_core's registers spread over 0.50 ns at the
+  tree stage against 0.43 ns.
+* Sizing each buffer to its load after the tree was tried first and spread
+  the partition's registers over 0.48 ns, because the tree had been
+  balanced with the builder's sizes.
+
+At the tree stage of the release-1.2 placement the partition's clock
+network fell from 5.99 to 3.75 mW (report_power, typical corner) and the
+top's from 7.42 to 5.13 mW (run record *Power recovery on the workload*).
 
 Crossings
 ~~~~~~~~~

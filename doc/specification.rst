@@ -530,6 +530,39 @@ stopped clock needs no timing mode of its own.
 Reset holds every RAM enable low, so a runt pulse of a stopping clock writes
 nothing.
 
+Clock gating
+------------
+
+A register group of 8 flops or more whose load condition is true in under a
+quarter of the workload's cycles sits behind a clock gate (``orx_clk_gate``).
+The gate's enable is the condition that loads the group, formed in the same
+cycle from registers of the same clock, so a gated register loads at the same
+edge as an ungated one would. Where one gate serves registers with different
+conditions, its enable is their OR and each register keeps its own
+condition. The function at every port is the same cycle for cycle as without
+the gates. A register that loads in every cycle, such as a RAM address, is
+never gated on a narrower condition.
+
+* The RAM output registers load only at the edge after a read, and every
+  user of theirs reads them one cycle later. The code RAM's register takes
+  its enable from the read pipeline's second stage, and the integration
+  RAM's from a flag set at the edge where the RAM takes a read.
+* The stream's output record loads only when a record is taken. While none
+  waits, the measurement buffer's output still holds the record just taken,
+  so ``m_axis_meas_tdata`` is the same in every cycle as before.
+* Synchronizer flops are never gated. Gated registers keep their
+  asynchronous resets, so a reset needs no clock edge through a gate.
+* The configuration port registers and ``cfg_rdata`` of a partition, and
+  ``adc_rdata`` in the top's slice, are on the global reset only. Their
+  enables are low while the channel is stopped, because a stop waits for an
+  idle configuration handshake and later accesses are refused, and a gate
+  with a low enable passes no runt pulse of the stopping clock.
+* ``scan_en`` opens every gate, so every register shifts in scan shift.
+  Capture in test mode uses the functional enables.
+* The sample-rate pipeline (pair number, DC removal, quantizer, interpolator
+  and their time tags, NCO, loop filter) loads on nearly every cycle and is
+  not gated.
+
 Typical settings
 ----------------
 

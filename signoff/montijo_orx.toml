@@ -6,6 +6,12 @@ synth = "build/montijo_orx/synth.v"
 odb = "build/montijo_orx/final.odb"
 gds = "build/montijo_orx/final.gds"
 
+# Workload power at the typical corner for the block with its four
+# partitions, a goal of our own set from the 81.00 mW of release 1.2
+[[goal]]
+figure = "power_mw"
+max = 60.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/montijo_orx_func.sdc"]

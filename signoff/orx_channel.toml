@@ -6,6 +6,12 @@ synth = "build/orx_channel/synth.v"
 odb = "build/orx_channel/final.odb"
 gds = "build/orx_channel/final.gds"
 
+# Workload power at the typical corner, a goal of our own set from the
+# 14.65 mW of release 1.2
+[[goal]]
+figure = "power_mw"
+max = 11.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/orx_channel_func.sdc"]
