@@ -253,6 +253,7 @@ module montijo_orx (
   orx_meas_buf u_meas_buf (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .write_valid  (buffer_write_valid),
     .write_data   (buffer_write_data),
     .write_ready  (buffer_write_ready),

@@ -2,6 +2,7 @@
 module orx_meas_buf (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        write_valid,
   input  logic [63:0] write_data,
@@ -21,6 +22,9 @@ module orx_meas_buf (
   logic        capture_valid;
   logic [63:0] capture;
   logic [63:0] ram_dout;
+  logic        capture_clk;
+  logic        output_load;
+  logic        output_clk;
 
   // RAM PORT
   // A write takes the port, so a read never returns a record written in the
@@ -63,32 +67,55 @@ module orx_meas_buf (
 
   // READ CAPTURE
   // The RAM output goes into a register with no logic in front of it. It is
-  // loaded every cycle, which is safe because the RAM holds its output until
+  // loaded at the edge after each read, and the RAM holds its output until
   // the next read.
-  always_ff @(posedge clk) begin
+  orx_clk_gate u_capture_gate (
+    .clk     (clk),
+    .enable  (read_in_flight),
+    .scan_en (scan_en),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     capture <= ram_dout;
   end
+
+  assign output_load = capture_valid && !record_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_in_flight <= 1'b0;
       capture_valid <= 1'b0;
       record_valid <= 1'b0;
-      record_data <= '0;
     end else begin
       read_in_flight <= read;
       if (read_in_flight) begin
         capture_valid <= 1'b1;
-      end else if (capture_valid && !record_valid) begin
+      end else if (output_load) begin
         capture_valid <= 1'b0;
       end
 
-      if (capture_valid && !record_valid) begin
+      if (output_load) begin
         record_valid <= 1'b1;
-        record_data <= capture;
       end else if (record_pop) begin
         record_valid <= 1'b0;
       end
+    end
+  end
+
+  // OUTPUT RECORD
+  orx_clk_gate u_output_gate (
+    .clk     (clk),
+    .enable  (output_load),
+    .scan_en (scan_en),
+    .gclk    (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_data <= '0;
+    end else begin
+      record_data <= capture;
     end
   end
 
