@@ -536,17 +536,23 @@ Clock gating
 A register group of 8 flops or more whose load condition is true in under a
 quarter of the workload's cycles sits behind a clock gate (``orx_clk_gate``).
 The gate's enable is the condition that loads the group, formed in the same
-cycle from registers of the same clock, so a gated register loads at the same
-edge as an ungated one would. Where one gate serves registers with different
+cycle from registers of the same clock and from the handshake inputs that
+the group takes its data from (``s_axis_cmd_tvalid``, a partition's
+``cfg_en``), so a gated register loads at the same edge as an ungated one
+would. The path from such an input to its gate is timed as a clock gating
+check. Where one gate serves registers with different
 conditions, its enable is their OR and each register keeps its own
 condition. The function at every port is the same cycle for cycle as without
 the gates. A register that loads in every cycle, such as a RAM address, is
 never gated on a narrower condition.
 
-* The RAM output registers load only at the edge after a read, and every
-  user of theirs reads them one cycle later. The code RAM's register takes
-  its enable from the read pipeline's second stage, and the integration
-  RAM's from a flag set at the edge where the RAM takes a read.
+* The RAM output registers are the exception to that rule. They loaded in
+  every cycle, but the RAM holds its output until the next read, every read
+  sets exactly one bit of a read pipeline and every user reads the register
+  one stage later. They therefore load only at the edge after a read: the
+  code RAM's register takes its enable from the read pipeline's second
+  stage, the integration RAM's from a flag set at the edge where the RAM
+  takes a read, and the measurement buffer's from its read-in-flight flag.
 * The stream's output record loads only when a record is taken. While none
   waits, the measurement buffer's output still holds the record just taken,
   so ``m_axis_meas_tdata`` is the same in every cycle as before.

@@ -359,7 +359,8 @@ module orx_cmd_parser (
   assign data_take = phase == DATA && accept;
   assign access_end = phase == ACCESS && (top || access_done[channel]);
   assign response_load = phase == RESPOND && !record_valid;
-  assign error_load = phase == ERROR && !record_valid;
+  // The unused phase codes leave through the error record, as ERROR does
+  assign error_load = phase >= ERROR && !record_valid;
   assign start_take = phase == START_WORDS && accept;
   assign time_take = phase == TIME_WORDS && accept && word_index == 2'd0;
   assign advance = (access_end && !is_read) || response_load;
