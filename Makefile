@@ -31,7 +31,7 @@ level_threads = $(or $(THREADS_$(1)),$(THREADS))
 STAGE_ENV = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(call level_threads,$(1))
 openroad_level = openroad -exit -no_init -threads $(call level_threads,$(1))
 
-.PHONY: all synth place cts route final abstract handoff signoff-scripts ir-levels ir-levels-bad cell-classes power-groups load-share power-record test ci ci-flow early lock pictures \
+.PHONY: all synth place cts route final abstract handoff signoff-scripts ir-levels ir-levels-bad cell-classes power-groups load-share power-record stage-power test ci ci-flow early lock pictures \
         check-floorplan check-floorplan-bad check-diodes check-diodes-bad utilization utilization-bad exceptions signoff clean FORCE
 .SECONDARY:
 
@@ -241,6 +241,15 @@ power-record:
 	  --clock-cells $(BUILD)/checks/clock_cells_$(level).tsv \
 	  $(if $(wildcard $(BUILD)/load_share/load_share.tsv),--load-share $(BUILD)/load_share/load_share.tsv) \
 	  $(if $(filter $(PARTITION),$(level)),--prefix u_chan0) --out $(BUILD)/checks/power_record_$(level).txt &&) true
+
+# Workload power of one stage's database at the typical corner, with the
+# activity of a sign-off power run (ACTIVITY_FROM, that run's folder) on the
+# pins whose names match, to judge a change before routing
+STAGE ?= cts
+ACTIVITY_FROM ?= $(BUILD)/signoff
+stage-power:
+	$(foreach level,$(LEVELS),$(call STAGE_ENV,$(level)) CORNERS=typ STAGE=$(STAGE) ACTIVITY=$(ACTIVITY_FROM)/$(level)/activity/activity.tcl \
+	  $(call openroad_level,$(level)) -log $(BUILD)/$(level)/power_$(STAGE).log scripts/stage_power.tcl &&) true
 
 # LAYOUT PICTURES
 # Drawn by the OpenROAD viewer off screen into doc/images, where they are kept
