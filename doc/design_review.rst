@@ -9,7 +9,7 @@ and are fixed in it. Every row names the test or run that covers it.
 Testbench runs are named by their plusarg (``test=stop_restart``).
 
 Status gives the result of the covering run. "Passed (bench, 5b9507a)"
-means that all eleven testbench runs passed in the sign-off tool's bench check
+means that every testbench run passed in the sign-off tool's bench check
 at that commit.
 
 .. list-table::
@@ -204,3 +204,123 @@ at that commit.
        ``t0 = T + 64`` and extrapolates the aid from ``Ts`` to ``t0``.
      - ``test=restart_late``
      - passed (bench, 5b9507a)
+
+Clock gating review
+-------------------
+
+Release 1.3 gates load-enable registers to cut the workload's power, which
+changes the clock structure that the first review covered. The plan of the
+change was reviewed against the specification and the RTL before the RTL was
+written, by working the cases below through it: a load missed because an
+enable comes a cycle late, a gated register read across a crossing, a gate
+during a channel's clock stop and reset, scan shift and capture, and the
+first access after a restart. The plan was fixed as each row says. The
+groups added after GR-02 were reviewed in the same way once written
+(GR-08 and GR-09), by comparing the old and new modules in simulation,
+cycle by cycle, over 2 to 3 million random cycles each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 18 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - GR-01
+     - major
+     - The code RAM's address register loads on every cycle but changes
+       value in only 2% of them. Gated on ``code_grant``, it kept the last
+       CODE_DATA address when the generator started, so the RAM read word
+       511 in place of word W and every replica chip after it was wrong.
+     - A register is gated only where its RTL load condition, not its
+       change of value, is rare. ``ram_address`` stays ungated.
+     - ``test=workload`` (first dump against the model) and every run that
+       starts a channel
+     - passed (bench, 2c1b436)
+   * - GR-02
+     - major
+     - The planned groups hold 274 of the partition's 922 ungated
+       load-enable flops and about 1,480 of the top's 1,968. At about 4.7 uW
+       saved per flop that is 1.6 mW a partition and 5.2 mW at the top, so
+       the block would stay near 69 mW against the goal of 60 mW.
+     - More groups were measured and added (the code generator's word
+       registers, the delay-lock loop's running maximum, the sweep register,
+       the three RAM output registers), and the clock tree's leaf and root
+       buffers were made smaller, each judged at the clock tree stage.
+     - sign-off's power check against the goals in each level's
+       configuration
+     - open: release build
+   * - GR-03
+     - minor
+     - ``interp_tag`` was planned as a rare load, but it loads on a chip
+       crossing, which comes on about 82% of the workload's cycles (an NCO
+       step of 0.833 of a half chip and one idle cycle in 64).
+     - The sample-rate time tags stay ungated.
+     - the load-share measurement (``make load-share``)
+     - fixed in the plan
+   * - GR-04
+     - minor
+     - The plan argued that every gated register of a stopped channel is
+       held in reset. The configuration port registers and ``cfg_rdata``
+       are on the global reset only, and so is the top's ``adc_rdata``.
+     - The argument now rests on their enables, which are low while a
+       channel is stopped, because a stop waits for an idle configuration
+       handshake and later accesses are refused. A latch gate with a low
+       enable passes no runt pulse.
+     - ``test=clock_cut`` and ``test=stop_cases``
+     - passed (bench, 2c1b436)
+   * - GR-05
+     - minor
+     - The plan would have dropped the output register's gate if the
+       interface left ``m_axis_meas_tdata`` defined while ``tvalid`` is low.
+       Worked cycle by cycle, the register today reloads the record that
+       has just been sent while the stream is idle, so the gated register
+       gives the same ``tdata`` in every cycle.
+     - The gate is kept, with that reason.
+     - ``test=backpressure`` and ``test=workload`` (every record compared)
+     - passed (bench, 2c1b436)
+   * - GR-06
+     - minor
+     - The plan named combinational signals (``emit_data``,
+       ``current_word``, ``delta``) as registers, and gave the start
+       calculation an enable wider than each register's own load
+       condition. Written unconditionally, ``multiplicand`` would reload
+       in every cycle of the multiply and give a wrong code aid.
+     - Only flops are gated, and every register whose condition is
+       narrower than its gate's enable keeps its if/else.
+     - ``test=workload`` (CODE_AID read back) and ``test=restart_late``
+     - passed (bench, 2c1b436)
+   * - GR-07
+     - minor
+     - The partition's flow has no step that matches gated branches to the
+       ungated registers, and about ten new small branches were planned.
+     - The branches' arrivals are measured after the tree, and the
+       partition's skew is judged at sign-off and in the flat timing.
+     - sign-off's clock check and ``make flat-timing`` (skew per domain)
+     - open: release build
+   * - GR-08
+     - minor
+     - The parser's record register loaded in every phase that its state
+       machine's default arm covers, the unused codes 10 to 15 included.
+       Gated on ``phase == ERROR`` alone, a phase code left by a scan load
+       without a reset would send the previous record again.
+     - The gate's enable covers every code from ERROR up, as the default
+       arm does.
+     - none of the testbench runs reaches those codes; the random
+       comparison of old and new parser showed it and then passed
+     - fixed (2c1b436)
+   * - GR-09
+     - minor
+     - The specification said every enable comes from registers of the same
+       clock, but the parser's gates use ``s_axis_cmd_tvalid`` and the
+       partition's port registers ``cfg_en``; and it named no condition for
+       gating a RAM output register that loaded in every cycle.
+     - The specification allows the handshake inputs, whose paths to the
+       gates are timed as gating checks, and states the condition for the
+       RAM output registers (one pipeline bit per read, every user one
+       stage later).
+     - sign-off's timing check (gating paths); the text is read, not tested
+     - fixed (2c1b436)

@@ -1,0 +1,237 @@
+Power recovery on the workload
+==============================
+
+Release 1.2 drew 81.00 mW on the workload at the typical corner, 14.65 mW
+in each partition and 22.41 mW in the top's own cells. Release 1.3 sets
+goals of 11.0 mW a partition and 60.0 mW for the block in each level's own
+configuration. This record gives the measurement that each change rests on,
+the changes, and the figures after them.
+
+Measurement
+-----------
+
+We rebuilt release 1.2 (``base``: ``make -j 3 signoff`` on a clean clone of
+6e0f08f, empty build folder and HOME, 2026-12-24 23:23). Its databases and
+streams equal the release build's (top ``eco_func.odb`` b71dded9...,
+``orx_channel`` final.gds 5d880c5b..., ``montijo_orx`` final.gds
+18eaaf16...). The partition gave SIGNOFF PASS; the top's sign-off run lost
+its make in a mistaken ``pkill`` and finished its power check alone, so only
+its power figures are used. The tables come from sign-off's
+``power/instances.tsv`` of each level (``make power-record``), and the load
+shares from the RTL under the locked testbench's workload run (``make
+load-share``: the share of clock edges after the global reset in which a
+register's value changes, 18,702 edges of clk_adc0 and 15,584 of clk_core).
+
+.. list-table:: Power by group, release 1.2 (mW)
+   :header-rows: 1
+
+   * - Group
+     - ``orx_channel``
+     - ``montijo_orx``, own cells
+   * - Sequential
+     - 7.712 (2,835 flops)
+     - 9.437 (5,464 flops)
+   * - Clock network
+     - 5.321 (700 cells)
+     - 12.262 (2,984 cells)
+   * - Combinational
+     - 1.463
+     - 0.621
+   * - RAMs
+     - 0.151
+     - 0.090
+   * - Total
+     - 14.648
+     - 22.410
+
+* In the partition 1,280 flops on the ungated tree took 6.51 mW (5.1 uW
+  each) and the 1,555 behind the six existing gates 1.20 mW. At the top the
+  2,396 ungated flops took 9.30 mW and the 3,068 gated ones 0.14 mW.
+* By unit, the partition's flops outside the correlators cost most: the code
+  generator 1.05 mW, the loop filter 0.64, the dump unit 0.58, DC removal
+  0.56 and the integration engine 0.55 (its RAM output register alone 0.33
+  mW, though the workload never searches). The top's slices took 1.1 to 2.0
+  mW each, the formatter 0.52, the start calculation 0.51 and the
+  measurement buffer 0.43 mW.
+
+.. list-table:: Load shares of the largest ungated groups, release 1.2
+   :header-rows: 1
+
+   * - Register (flops)
+     - Level
+     - Share
+     - Gated in 1.3
+   * - ``u_integ.ram_dout_reg`` (64), ``u_dump.meas_bin_value`` (32)
+     - partition
+     - 0.0000
+     - yes
+   * - ``u_code_gen.end_tag`` (32), ``u_dump.meas_tag`` (32)
+     - partition
+     - 0.0005
+     - yes
+   * - ``u_cfg.cfg_rdata`` (32), ``u_cfg.access_wdata`` (32)
+     - partition
+     - 0.0025, 0.0087
+     - yes
+   * - ``u_code_gen.word_a``, ``word_b``, ``ram_wdata``, ``ram_dout_reg``
+       (32 each)
+     - partition
+     - 0.005 to 0.008
+     - yes
+   * - ``u_dump.dump_data`` (32), ``u_dll.best_value`` (24),
+       ``u_corr_bank.sweep_value`` (24)
+     - partition
+     - 0.015, 0.003, 0.013
+     - yes
+   * - ``u_loop_filter.step_coarse``, ``kick_coarse`` (40 each),
+       ``increment`` (31), ``integrator`` (32)
+     - partition
+     - 0.22, 0.22, 0.22, 0.11
+     - no: loaded in every cycle
+   * - ``pair_tag``, ``dc_tag``, ``quant_tag``, ``cross_tag``, NCO
+       ``phase`` (32 each), ``interp_tag`` (32)
+     - partition
+     - 0.38, 0.32
+     - no: the sample-rate pipeline
+   * - ``u_chan_ctrl.record_time`` (48 x 4), ``idle_remaining`` (24 x 4)
+     - top
+     - 0.0001, 0.0000
+     - yes
+   * - ``u_word_buffer.entry`` (2 x 33 x 4), FIFO ``word_data`` (32 x 4)
+     - top
+     - 0.009, 0.018
+     - yes
+   * - ``u_cfg_cdc.cfg_wdata`` (32 x 4), ``adc_rdata`` (32 x 4)
+     - top
+     - 0.011, 0.002
+     - yes
+   * - parser ``record_data`` (64), ``start_time`` (48), ``header``,
+       ``read_value``, ``write_data``, ``time_low`` (32 each)
+     - top
+     - 0.0001 to 0.041
+     - yes
+   * - formatter ``record_data`` (64), ``sample_tag``, ``dwell_value``
+       (32 each); output ``record`` (64); buffer ``capture`` and
+       ``record_data`` (64 each)
+     - top
+     - 0.000 to 0.048
+     - yes
+   * - start calculation ``product`` (39), ``rate`` (32)
+     - top
+     - 0.003, 0.004
+     - yes
+   * - ``u_timebase.time_base`` (48)
+     - top
+     - 1.00
+     - no
+
+.. list-table:: Clock network by class, release 1.2 (cells, mW)
+   :header-rows: 1
+
+   * - Clock, class
+     - Ungated
+     - Behind a gate
+   * - partition clk_adc, tree builder
+     - 247 cells, 4.258
+     - 365 cells, 0.825
+   * - partition clk_adc, dummy loads
+     - 35, 0.136
+     - 44, 0.000
+   * - partition clk_adc, trunk and gates
+     - 3 + 6, 0.102
+     -
+   * - top clk_core, tree builder
+     - 434, 6.372
+     - 379, 0.001
+   * - top clk_core, leaf groups
+     - 129, 1.152
+     - 187, 0.000
+   * - top clk_core, dummy loads, balance delays, ECO cells
+     - 75 + 18 + 17, 0.406
+     - 278, 0.000
+   * - top clk_adcN, tree builder (each)
+     - 19 to 35, 0.30 to 0.76
+     - 176 to 208, 0.004
+   * - top clk_adcN, lines and leaf groups (each)
+     - 10 to 28, 0.21 to 0.56
+     -
+   * - top clk_scan, lines
+     - 55, 0.239
+     -
+
+The ungated trees cost most: 4.26 of the partition's 5.32 mW and 6.37 of
+the top's clk_core network. The tree builder gave every buffer a buf_8 or a
+buf_16 (544 and 92 in the partition, 1,763 and 510 at the top), where a leaf
+of 8 registers loads it with about 42 fF.
+
+Changes
+-------
+
+In order of the measured share.
+
+#. Clock gates on every register group of 8 flops or more whose load
+   condition is true in under a quarter of the workload's cycles, from the
+   conditions that the RTL already had (specification, Clock gating): 15
+   new gates in each partition (943 ungated flops left of 1,280, then 765
+   with the code words, the peak search and the sweep register), 45 at the
+   top (699 ungated flops left of 2,396). The plan was reviewed before the
+   RTL (design review GR-01 to GR-07) and the added groups after it (GR-08,
+   GR-09). The locked testbench passes with the same figures.
+#. Smaller clock buffers from the leaf's load (floorplan note, Clock buffer
+   sizes), judged at the tree stage of release 1.2's placement with
+   report_power (typical corner; the clock network's activity comes from
+   the clocks):
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Tree
+        - Spread of register arrivals
+        - Worst clock pin slew
+        - Clock network
+      * - partition as in 1.2 (root buf_16, buf_8 leaves)
+        - 0.222 ns
+        - 147 ps
+        - 5.99 mW
+      * - partition, each buffer sized to its load after the tree
+        - 0.477 ns
+        - 114 ps
+        - not taken
+      * - partition, buf_4 branches and leaves
+        - 0.294 ns
+        - 217 ps
+        - 4.37 mW
+      * - partition, root buf_8, buf_2 leaves, no dummy loads
+        - 0.244 ns
+        - 146 ps
+        - 4.08 mW
+      * - the same with branch buffers 200 um apart (taken)
+        - 0.207 ns
+        - 142 ps
+        - 3.75 mW
+      * - top as in 1.2
+        - clk_core 0.420 ns
+        - 307 ps (FIFO gate pin)
+        - 7.42 mW
+      * - top, root buf_8, buf_2 leaves, no dummy loads (taken)
+        - clk_core 0.434 ns
+        - 263 ps (FIFO gate pin)
+        - 5.13 mW
+      * - the same with branch buffers 200 um apart
+        - clk_core 0.503 ns
+        - 263 ps
+        - 4.90 mW, not taken
+
+   The spreads are of flip-flop clock pins at the typical corner on
+   placement parasitics, before the top's branch matching and repairs.
+
+Open in this record
+-------------------
+
+* The figures after the changes come from the candidate build of the
+  release, below.
+* The Q-only scan flop (``sg13g2_sdfrbpq_1``) was not taken: its clock pin
+  draws the same energy as ``sg13g2_sdfrbp_1``'s (0.0107 against 0.0111
+  pJ a rising edge in the kit's typical tables), so only its area and the
+  unused QN's switching would change. The top's tie cells are leakage only
+  and were not measured.
