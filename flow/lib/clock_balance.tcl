@@ -268,3 +268,70 @@ proc trim_early_leaves {mux window span prefix refresh} {
   puts [format "clock: %s registers %.3f to %.3f ns after the early leaves" [$mux getName] [lindex $times 0] [lindex $times end]]
   return $cells
 }
+
+# A clock gate's registers matched to TARGET, the mean arrival of the ungated
+# registers of its clock. A late branch takes its clock from the cell among
+# SOURCES (the clock's root first, then the ungated tree's buffers) whose
+# output comes earlier by the offset, within reach and below the kit's
+# fanout limit; an early one gets delay cells in front of the gate's clock
+# pin, whose names are returned.
+proc match_gated_branch {gate sources target prefix} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set gated [lindex [loads_below [[$gate findITerm GCLK] getNet]] 0]
+  if {![llength $gated]} {
+    return {}
+  }
+  set cells {}
+  set before [mean_arrival $gated]
+  set offset [expr {$before - $target}]
+  lassign [$gate getLocation] gate_x gate_y
+
+  if {$offset > $::balance_tolerance} {
+    set clock_pin [arrival $gate CLK]
+    set best ""
+    set best_error 1e9
+    foreach name $sources {
+      set buffer [$block findInst $name]
+      if {$buffer eq "NULL" || ($name ne [lindex $sources 0] && ![string match sg13g2_buf_* [[$buffer getMaster] getName]])} {
+        continue
+      }
+      set output [output_net $buffer]
+      if {$output eq "NULL" || $output eq [[$gate findITerm CLK] getNet] || [llength [$output getITerms]] > 8} {
+        continue
+      }
+      lassign [$buffer getLocation] x y
+      set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($micron)}]
+      if {$distance > $::balance_reach_um} {
+        continue
+      }
+      # About 1 ps of wire delay per 10 um at the slow corner
+      set error [expr {abs([arrival $buffer X] + $distance * 0.0001 - ($clock_pin - $offset))}]
+      if {$error < $best_error} {
+        set best $buffer
+        set best_error $error
+      }
+    }
+    if {$best ne ""} {
+      set old_net [[$gate findITerm CLK] getNet]
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect [output_net $best]
+      # Buffers left without loads go
+      while {[llength [$old_net getITerms]] == 1} {
+        set driver [[$old_net getFirstOutput] getInst]
+        if {![is_buffer $driver]} {
+          break
+        }
+        set old_net [input_net $driver]
+        odb::dbNet_destroy [output_net $driver]
+        odb::dbInst_destroy $driver
+      }
+      update_timing
+    }
+  } elseif {$offset < -$::balance_tolerance} {
+    set cells [delay_pin $gate CLK [list mean_arrival $gated] $target $::balance_tolerance $prefix]
+  }
+  puts [format "clock: %-48s %4d registers %.3f -> %.3f ns, ungated %.3f ns" [$gate getName] [llength $gated] $before \
+    [mean_arrival $gated] $target]
+  return $cells
+}

@@ -267,64 +267,8 @@ foreach gate [$block getInsts] {
     error "clock: [$gate getName] is not below a clock mux with ungated registers"
   }
   set target [mean_arrival [dict get $mux_registers [$mux getName]]]
-  set gated [lindex [loads_below [[$gate findITerm GCLK] getNet]] 0]
-  if {![llength $gated]} {
-    continue
-  }
-  set before [mean_arrival $gated]
-  set offset [expr {$before - $target}]
-  lassign [$gate getLocation] gate_x gate_y
-
-  if {$offset > $balance_tolerance} {
-    # Late: the ungated tree buffer whose output comes earlier by the offset,
-    # within reach and below the kit's fanout limit
-    set clock_pin [arrival $gate CLK]
-    set best ""
-    set best_error 1e9
-    foreach name [concat [list [$mux getName]] [dict get $mux_buffers [$mux getName]]] {
-      set buffer [$block findInst $name]
-      if {$buffer eq "NULL" || ($buffer ne $mux && ![string match sg13g2_buf_* [[$buffer getMaster] getName]])} {
-        continue
-      }
-      set output [output_net $buffer]
-      if {$output eq "NULL" || $output eq [[$gate findITerm CLK] getNet] || [llength [$output getITerms]] > 8} {
-        continue
-      }
-      lassign [$buffer getLocation] x y
-      set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($micron)}]
-      if {$distance > $balance_reach_um} {
-        continue
-      }
-      # About 1 ps of wire delay per 10 um at the slow corner
-      set error [expr {abs([arrival $buffer X] + $distance * 0.0001 - ($clock_pin - $offset))}]
-      if {$error < $best_error} {
-        set best $buffer
-        set best_error $error
-      }
-    }
-    if {$best ne ""} {
-      set old_net [[$gate findITerm CLK] getNet]
-      [$gate findITerm CLK] disconnect
-      [$gate findITerm CLK] connect [output_net $best]
-      # Buffers left without loads go
-      while {[llength [$old_net getITerms]] == 1} {
-        set driver [[$old_net getFirstOutput] getInst]
-        if {![is_buffer $driver]} {
-          break
-        }
-        set old_net [input_net $driver]
-        odb::dbNet_destroy [output_net $driver]
-        odb::dbInst_destroy $driver
-      }
-      update_timing
-    }
-  } elseif {$offset < -$balance_tolerance} {
-    # Early: delay cells in front of the gate's clock pin
-    lappend balance_cells {*}[delay_pin $gate CLK [list mean_arrival $gated] $target $balance_tolerance \
-      clock_balance_delay[llength $balance_cells]_]
-  }
-  set after [mean_arrival $gated]
-  puts [format "clock: %-48s %4d registers %.3f -> %.3f ns, ungated %.3f ns" [$gate getName] [llength $gated] $before $after $target]
+  set sources [concat [list [$mux getName]] [dict get $mux_buffers [$mux getName]]]
+  lappend balance_cells {*}[match_gated_branch $gate $sources $target clock_balance_delay[llength $balance_cells]_]
   incr gate_count
 }
 puts "clock: $gate_count gated branches matched to their ungated registers"

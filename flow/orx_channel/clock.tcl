@@ -57,3 +57,35 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_8 -buf
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -sink_clustering_buffer sg13g2_buf_2 -dont_use_dummy_load -distance_between_buffers 200
 detailed_placement
+
+# GATED BRANCHES
+# The tree builder balances each gated branch on its own, not against the
+# ungated registers. In the first build with the release 1.3 gates the
+# shadow registers came 0.5 ns and the correlator groups 0.3 ns after the
+# ungated registers at the tree, so each gate is matched here as at the top
+# (flow/lib/clock_balance.tcl).
+set balance_tolerance 0.08
+set balance_reach_um 400.0
+source flow/lib/clock_balance.tcl
+set_propagated_clock [all_clocks]
+clear_derate
+update_timing
+
+lassign [loads_below $net] ungated gates buffers
+set target [mean_arrival $ungated]
+set sources [lmap cell [concat [list [[$net getFirstOutput] getInst]] $buffers] {$cell getName}]
+# A gate moved onto a buffer slows the gates already there, so a second round
+# takes them again
+set balance_cells {}
+foreach round {1 2} {
+  foreach gate $gates {
+    lappend balance_cells {*}[match_gated_branch $gate $sources $target clock_balance_delay[llength $balance_cells]_]
+  }
+  set sources [lmap cell [concat [list [[$net getFirstOutput] getInst]] [lindex [loads_below $net] 2]] {$cell getName}]
+}
+puts "clock: [llength $gates] gated branches matched to [llength $ungated] ungated registers, [llength $balance_cells] delay cells"
+global_connect
+if {[llength $balance_cells]} {
+  set_dont_touch [get_cells $balance_cells]
+}
+detailed_placement
