@@ -156,3 +156,28 @@ What was not done: the gate-level restart figures were not extracted again
 from this build's gate-level runs (gatesim passed 24 of 24 at the top), and
 the figures in ``runs/signoff.csv`` were not recorded again, because the
 record check passed at both levels with the figures already there.
+
+Checksums
+---------
+
+The release build's record gave no checksums of its streams and databases.
+A later clean ``make -j 3 signoff`` of 6e0f08f (whose build inputs equal
+502d635's, ``base`` in *Power recovery on the workload*) produced the
+``eco_func.odb`` named above and the following files; a second clean build
+of 502d635 had given the same sums. Release records give them from 1.3 on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - MD5
+   * - ``orx_channel`` final.gds
+     - 5d880c5be5a1006b4f91fabe6cd64707
+   * - ``orx_channel`` final.odb
+     - 688247c150ae3da258590cbb9a9cc98c
+   * - ``montijo_orx`` final.gds
+     - 18eaaf16408ba5ab02e259aae41010d7
+   * - ``montijo_orx`` final.odb
+     - 8e29d36555e6deb46525cd573b852f19
+   * - ``montijo_orx`` eco_func.odb
+     - b71dded90410fce0cc852f2a35c9d3c5
