@@ -106,6 +106,18 @@ proc clear_derate {} {
   }
 }
 
+# Late clock arrivals at the registers of a clock
+proc register_arrivals {clock_name} {
+  set times {}
+  foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+    set time [get_property $pin arrival_max_rise]
+    if {[string is double -strict $time]} {
+      lappend times $time
+    }
+  }
+  return $times
+}
+
 proc arrival_range {registers} {
   set times [lmap register $registers {arrival $register CLK}]
   return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]

@@ -131,18 +131,6 @@ read_constraints constraints/orx_electrical.sdc
 # clock pin, one at a time while the slack improves, three at most. A cell
 # that takes the register past the latest register of its clock goes again:
 # unbounded, the moves took clk_core's flat skew to 0.787 ns in a trial.
-# Late clock arrivals at the registers of a clock
-proc register_arrivals {clock_name} {
-  set times {}
-  foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
-    set time [get_property $pin arrival_max_rise]
-    if {[string is double -strict $time]} {
-      lappend times $time
-    }
-  }
-  return $times
-}
-
 if {$mode eq "func"} {
   set capture_margin 0.25
   set capture_spare 1.0
