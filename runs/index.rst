@@ -491,6 +491,39 @@ measurement buffer over the east region).
      - clean
      -
      - 57.3% / 69.8% east region
+   * - ``base``, :doc:`power-recovery` (clean clone, make -j 3 signoff)
+     - 6e0f08f
+     - both
+     - GDS and sign-off: SIGNOFF PASS at both levels (the top's run finished after its make was stopped by mistake, so the project checks did not run); databases and GDS equal release-1.2's
+     - +0.206 / +0.383 (top)
+     -
+     - +0.059 / +0.062
+     - 0
+     - clean
+     -
+     -
+   * - ``c13a``, :doc:`power-recovery` (clean clone, make -j 3 signoff)
+     - 2c1b436
+     - orx_channel
+     - GDS and sign-off: SIGNOFF FAIL on slack (setup -0.099) and record; clock skew 0.915 ns passed sign-off's clocks check; power 9.403 mW
+     - -0.465 (flow), -0.099 (sign-off)
+     -
+     - +0.034
+     - 0
+     - clean
+     - 410,360
+     -
+   * - ``p13b``, :doc:`power-recovery` (c13a's placement, tree to final, sign-off slack, clocks, power)
+     - f81ad2e
+     - orx_channel
+     - GDS; slack fails (setup -0.040), clocks pass (skew 0.316 ns), power 9.353 mW
+     - -0.405 (flow), -0.040 (sign-off)
+     -
+     - +0.041
+     - 0
+     - clean
+     -
+     -
 
 Areas include the RAMs; the top's area column is left empty because its
 design area counts the partitions. Hold is before any hold repair, which runs

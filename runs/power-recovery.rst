@@ -14,9 +14,9 @@ We rebuilt release 1.2 (``base``: ``make -j 3 signoff`` on a clean clone of
 6e0f08f, empty build folder and HOME, 2026-12-24 23:23). Its databases and
 streams equal the release build's (top ``eco_func.odb`` b71dded9...,
 ``orx_channel`` final.gds 5d880c5b..., ``montijo_orx`` final.gds
-18eaaf16...). The partition gave SIGNOFF PASS; the top's sign-off run lost
-its make in a mistaken ``pkill`` and finished its power check alone, so only
-its power figures are used. The tables come from sign-off's
+18eaaf16...). Both levels gave SIGNOFF PASS; the top's sign-off run
+finished after its make was stopped by a mistaken ``pkill``, so the
+project's own checks did not run on this build. The tables come from sign-off's
 ``power/instances.tsv`` of each level (``make power-record``), and the load
 shares from the RTL under the locked testbench's workload run (``make
 load-share``: the share of clock edges after the global reset in which a
@@ -224,6 +224,82 @@ In order of the measured share.
 
    The spreads are of flip-flop clock pins at the typical corner on
    placement parasitics, before the top's branch matching and repairs.
+
+Candidate build c13a
+--------------------
+
+``make -j 3 signoff`` on a clean clone of 2c1b436 (empty build folder and
+HOME, partition 4 threads, top 8), from 2026-12-25 01:29.
+
+.. list-table:: ``orx_channel`` at sign-off (mW)
+   :header-rows: 1
+
+   * - Group
+     - release 1.2
+     - c13a
+     - p13b
+   * - Sequential
+     - 7.712
+     - 5.260
+     - 5.275
+   * - Clock network
+     - 5.321
+     - 2.565
+     - 2.551
+   * - Combinational and RAMs
+     - 1.614
+     - 1.578
+     - 1.527
+   * - Total (goal 11.0)
+     - 14.648
+     - 9.403
+     - 9.353
+
+* In c13a 743 flops stayed on the ungated tree (4.03 mW) and 2,093 sat
+  behind 21 gates (1.24 mW). The ungated tree took 148 buffers and 1.82 mW,
+  the gated trees 463 buffers and 0.62 mW.
+* c13a's partition gave SIGNOFF FAIL on two checks. Its clock skew read
+  0.915 ns: the tree builder left the big gated branches late (shadow
+  registers 2.35 to 2.49 ns, correlator groups 2.07 to 2.27 ns, ungated
+  registers 1.52 to 1.89 ns after the ECO). Setup missed by 0.099 ns on the
+  loop filter's stage 5 (``interp_y[1]`` to ``u_loop_filter.step_coarse[35]``,
+  4 endpoints). ``record`` failed on the moved figures, as it must after
+  this change.
+* The skew came from the gates, not from the new buffer sizes: the tree
+  builder with release 1.2's settings on c13a's placement spread the
+  flip-flops from 1.80 to 2.52 ns at the tree stage, and the new settings
+  from 1.66 to 2.56 ns. With each gate matched to the ungated registers as
+  at the top (f81ad2e), the spread was 1.63 to 1.96 ns.
+* p13b rebuilt the partition from c13a's placement with that step:
+  sign-off's clocks check passed with 0.316 ns of skew and 128 ps of slew at
+  the typical corner, and power read 9.353 mW. Setup still missed by
+  0.040 ns on the same path (flow, kit views: -0.405 ns).
+* The loop filter path is slower by netlist, not by clock: at the tree
+  stage its data took 8.09 ns against 7.26 ns in release 1.2, through 46
+  cells instead of 50, with two long-wire buffers placed by the repair. The
+  RTL of the timing error detector and the loop filter did not change;
+  synthesis maps the whole flattened partition, so the gates elsewhere
+  changed its result there. A delay target given to ABC (``-D`` and
+  ``map -D 7400``) left the netlist unchanged, because ABC's own estimate
+  already met it.
+* The partition's ECO now takes the leaf of a register that launches such a
+  path one tree buffer higher where the leaf's registers keep 1 ns at their
+  inputs (d0b0016). On p13b's routed partition it moved ``interp_y``'s
+  leaf 0.17 ns earlier, and the flow read -0.332 ns after the repair
+  against -0.415 ns.
+
+Judging at the tree stage
+-------------------------
+
+``make stage-power`` reads a stage's database with a sign-off run's
+activity. On release 1.2 it read 14.88 mW for the partition at the tree
+stage (sign-off 14.65) and 22.34 mW for the top's own cells (22.41). With
+the gates it overstates: report_power gives a gated clock the activity of
+its clock, and the flops whose names changed with their enables take none
+of the workload's. At c13a's tree stage it read 12.87 mW against sign-off's
+9.40 mW. The clock tree trials above were compared on the clock network
+alone, which the workload does not change; the gates were judged at
+sign-off.
 
 Open in this record
 -------------------
