@@ -524,6 +524,17 @@ measurement buffer over the east region).
      - clean
      -
      -
+   * - ``p13b-eco``, :doc:`power-recovery` (p13b's routed partition, ECO to final, sign-off slack and clocks)
+     - d0b0016
+     - orx_channel
+     - GDS; sign-off slack and clocks pass (setup +0.009, hold +0.041); the flow's final report on the kit's views -0.364
+     - -0.364 (flow), +0.009 (sign-off)
+     -
+     - +0.041
+     - 0
+     - clean
+     -
+     -
 
 Areas include the RAMs; the top's area column is left empty because its
 design area counts the partitions. Hold is before any hold repair, which runs

@@ -286,7 +286,10 @@ HOME, partition 4 threads, top 8), from 2026-12-25 01:29.
   path one tree buffer higher where the leaf's registers keep 1 ns at their
   inputs (d0b0016). On p13b's routed partition it moved ``interp_y``'s
   leaf 0.17 ns earlier, and the flow read -0.332 ns after the repair
-  against -0.415 ns.
+  against -0.415 ns. Through the final stage and sign-off (``p13b-eco``,
+  slack and clocks only), setup read +0.009 ns at sign-off and -0.364 ns in
+  the flow's final report on the kit's views, so the flat timing will still
+  miss on this path.
 
 Judging at the tree stage
 -------------------------
