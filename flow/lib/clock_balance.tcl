@@ -40,6 +40,34 @@ proc arrival {inst pin} {
   return [get_property $sta_pin arrival_max_rise]
 }
 
+# The registers that launch a setup path under MARGIN, each with the name of
+# its clock
+proc launch_registers {margin} {
+  set starts {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    set startpoint [get_property $path startpoint]
+    if {![$startpoint is_top_level_port]} {
+      dict set starts [get_full_name [$startpoint instance]] [get_name [get_property $path startpoint_clock]]
+    }
+  }
+  set registers {}
+  dict for {start_name clock_name} $starts {
+    set inst [sta::sta_to_db_inst [sta::find_instance $start_name]]
+    if {[is_register $inst]} {
+      lappend registers $inst $clock_name
+    }
+  }
+  return $registers
+}
+
+proc input_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    incr count [$iterm isInputSignal]
+  }
+  return $count
+}
+
 # Registers and clock gates below a net, through buffers only
 proc loads_below {net} {
   set registers {}

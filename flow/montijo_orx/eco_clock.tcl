@@ -186,21 +186,9 @@ if {$mode eq "func"} {
   # group keeps the spare slack at its own input, the upper net stays under
   # 8 loads, and no register of the group comes before the earliest
   # register of its clock. Otherwise the move is undone.
-  set starts {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $capture_margin] {
-    set startpoint [get_property $path startpoint]
-    if {[$startpoint is_top_level_port]} {
-      continue
-    }
-    dict set starts [get_full_name [$startpoint instance]] [get_name [get_property $path startpoint_clock]]
-  }
   set earliest {}
   set moved {}
-  dict for {start_name clock_name} $starts {
-    set start_inst [sta::sta_to_db_inst [sta::find_instance $start_name]]
-    if {![is_register $start_inst]} {
-      continue
-    }
+  foreach {start_inst clock_name} [launch_registers $capture_margin] {
     set group [[[[$start_inst findITerm CLK] getNet] getFirstOutput] getInst]
     if {![string match clock_spread* [$group getName]] || [$group getName] in $moved} {
       continue
@@ -221,11 +209,7 @@ if {$mode eq "func"} {
       continue
     }
     set upper [input_net $leaf]
-    set upper_loads 0
-    foreach iterm [$upper getITerms] {
-      incr upper_loads [$iterm isInputSignal]
-    }
-    if {$upper_loads >= 8} {
+    if {[input_loads $upper] >= 8} {
       continue
     }
     set registers {}

@@ -13,39 +13,20 @@ set launch_margin 0.25
 set launch_spare 1.0
 
 if {$mode eq "func"} {
-  set starts {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $launch_margin] {
-    set startpoint [get_property $path startpoint]
-    if {![$startpoint is_top_level_port]} {
-      dict set starts [get_full_name [$startpoint instance]] [get_name [get_property $path startpoint_clock]]
-    }
-  }
   set moved {}
-  dict for {start_name clock_name} $starts {
-    set start_inst [sta::sta_to_db_inst [sta::find_instance $start_name]]
-    if {![is_register $start_inst]} {
-      continue
-    }
+  foreach {start_inst clock_name} [launch_registers $launch_margin] {
     set leaf [[[[$start_inst findITerm CLK] getNet] getFirstOutput] getInst]
     if {![is_buffer $leaf] || [$leaf getName] in $moved} {
       continue
     }
     lappend moved [$leaf getName]
     set branch [[[input_net $leaf] getFirstOutput] getInst]
-    set branch_loads 0
-    foreach iterm [[output_net $branch] getITerms] {
-      incr branch_loads [$iterm isInputSignal]
-    }
     # A branch buffer left without loads would stay behind
-    if {![is_buffer $branch] || $branch_loads < 2} {
+    if {![is_buffer $branch] || [input_loads [output_net $branch]] < 2} {
       continue
     }
     set upper [input_net $branch]
-    set upper_loads 0
-    foreach iterm [$upper getITerms] {
-      incr upper_loads [$iterm isInputSignal]
-    }
-    if {$upper_loads >= 8} {
+    if {[input_loads $upper] >= 8} {
       continue
     }
     set earliest [tcl::mathfunc::min {*}[register_arrivals $clock_name]]
