@@ -252,7 +252,7 @@ cycle by cycle, over 2 to 3 million random cycles each.
        buffers were made smaller, each judged at the clock tree stage.
      - sign-off's power check against the goals in each level's
        configuration
-     - open: release build
+     - partition met in c13a (9.40 mW); block open
    * - GR-03
      - minor
      - ``interp_tag`` was planned as a rare load, but it loads on a chip
@@ -297,10 +297,12 @@ cycle by cycle, over 2 to 3 million random cycles each.
      - minor
      - The partition's flow has no step that matches gated branches to the
        ungated registers, and about ten new small branches were planned.
-     - The branches' arrivals are measured after the tree, and the
-       partition's skew is judged at sign-off and in the flat timing.
+     - The branches' arrivals are measured after the tree. The first build
+       with the gates left them up to 0.7 ns late, so the partition's tree
+       stage now matches each gate to the ungated registers as the top's
+       does.
      - sign-off's clock check and ``make flat-timing`` (skew per domain)
-     - open: release build
+     - c13a failed it (partition skew 0.915 ns); fixed in f81ad2e (p13b: 0.316 ns)
    * - GR-08
      - minor
      - The parser's record register loaded in every phase that its state

@@ -228,6 +228,10 @@ workload's activity on every pin.
   0.870 mW) counts an instance as clock network when one of its outputs
   carries a clock, and differs from OpenSTA's by 0.02 mW.
 * The clock network takes 41% of the block and the registers 50%.
+* The clock gates and smaller clock buffers that came after release 1.2
+  bring a partition to 9.35 mW in the candidate builds of release 1.3 (run
+  record *Power recovery on the workload*). This table is made again from
+  that release's build.
 
 Clocks
 ------

@@ -289,7 +289,29 @@ HOME, partition 4 threads, top 8), from 2026-12-25 01:29.
   against -0.415 ns. Through the final stage and sign-off (``p13b-eco``,
   slack and clocks only), setup read +0.009 ns at sign-off and -0.364 ns in
   the flow's final report on the kit's views, so the flat timing will still
-  miss on this path.
+  miss on this path. On the kit's views the path starts at
+  ``u_ted.ontime_y[1]`` and runs through a carry chain of twelve
+  ``o21ai``/``nand2`` stages (2.9 ns) and three ``xnor2_1`` (0.9 ns) before
+  the gain shift: the timing error's subtraction was mapped as a ripple
+  adder in this netlist.
+
+Top in c13a
+-----------
+
+* At the tree stage the top was as before: clk_core +0.323 ns (release 1.2
+  +0.343 ns), 121 gated branches matched, clk_adcN +2.9 to +3.2 ns.
+* The ECO's first round then added or resized 2,026 cells. Its trim of
+  early leaves, which gives a leaf whose registers arrive early a cell in
+  front of its buffer, put 1,432 cells on clk_core (1,223 of them behind
+  gates) against 235 in release 1.2, and clk_core's registers still spread
+  from 1.94 to 2.80 ns after it. Release 1.2's 18 balance delay cells on
+  clk_core fell to 2, and its 75 ungated dummy loads to none.
+* The final report read clk_core at -1.662 ns (flow, kit views). The worst
+  path is the start calculation's, ``chan_state[6]`` to
+  ``u_start_calc.delta_high[45]``: ``delta_high`` now sits behind the
+  calculation's gate and is clocked 0.33 ns before the launching register,
+  and a ``buf_1`` that the ECO's electrical repair placed on a long wire
+  drives 213 fF with 1.35 ns of transition.
 
 Judging at the tree stage
 -------------------------
