@@ -176,7 +176,15 @@ In order of the measured share.
    with the code words, the peak search and the sweep register), 45 at the
    top (699 ungated flops left of 2,396). The plan was reviewed before the
    RTL (design review GR-01 to GR-07) and the added groups after it (GR-08,
-   GR-09). The locked testbench passes with the same figures.
+   GR-09). The locked testbench passes with the same figures, and at
+   2c1b436 ``make test`` passed at both levels: coverage 98.3% / 96.9%
+   (partition) and 96.5% / 92.2% (top), mutants 90% / 95% and 90% / 85%.
+   None of the mutants that survived that draw lies in the new enables:
+   they stand in conditions that the RTL had before (the idle count's load
+   on a stop in RESTART_WAIT, the dump unit's queued flag, the configuration
+   write decode, the integration RAM enable, the loop filter's increment
+   clamp, the DC estimate's clamp), in reset synchronizers and in the
+   integration engine's base.
 #. Smaller clock buffers from the leaf's load (floorplan note, Clock buffer
    sizes), judged at the tree stage of release 1.2's placement with
    report_power (typical corner; the clock network's activity comes from
@@ -306,6 +314,12 @@ Top in c13a
   gates) against 235 in release 1.2, and clk_core's registers still spread
   from 1.94 to 2.80 ns after it. Release 1.2's 18 balance delay cells on
   clk_core fell to 2, and its 75 ungated dummy loads to none.
+* Power of the top's own cells at sign-off fell from 22.41 to 8.71 mW:
+  clock network 12.26 to 5.31 mW (clk_core's ungated network 423 cells
+  and 2.43 mW, its 2,226 gated cells 0.13 mW), registers 9.44 to 2.82 mW
+  (598 ungated flops 2.44 mW, 4,865 gated 0.38 mW), logic and the RAM 0.71
+  to 0.59 mW. With c13a's partition four times (9.40 mW each) the block
+  comes to 46.3 mW against 81.00 mW (goal 60.0).
 * The final report read clk_core at -1.662 ns (flow, kit views). The worst
   path is the start calculation's, ``chan_state[6]`` to
   ``u_start_calc.delta_high[45]``: ``delta_high`` now sits behind the

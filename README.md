@@ -27,12 +27,30 @@ both levels give **SIGNOFF PASS** (`orx_channel` 30 checks, `montijo_orx`
 and `signoff run --release` passes at both levels. Release 1.1 (489206b)
 stays buildable as it is.
 
-Two items stay open in `signoff/pending`, both `tool:` rows on what sign-off
-cannot see. Its antenna check does not count a partition's own wire behind
-each pin, so the strict antenna deck on the flat GDS stands in. It times
-with the flow platform's older Liberty copies, which read the worst top path
+The commits after it work towards release 1.3, which cuts the workload's
+power, and are **not signed off**. Clock gates now cover every register
+group that loads in few workload cycles, the clock trees use smaller
+buffers, and the partition matches its gated branches to its ungated
+registers (`runs/power-recovery.rst`). In the candidate builds the
+partition draws 9.35 mW against 14.65 mW (goal 11.0), and the top's own
+cells 8.71 mW against 22.41 mW, so the block comes to about 46 mW against
+81.00 mW (goal 60.0). The locked testbench passes with the same figures.
+Two misses are open. The top's ECO does not yet suit the new tree: its trim
+of early leaves added 1,432 cells on clk_core, the core registers still
+spread over 0.86 ns, and the start calculation, now behind its own gate,
+reads -1.66 ns of setup on the kit's views in the candidate build `c13a`.
+The partition's setup on the loop filter's stage 5 reads +0.009 ns at
+sign-off after the ECO's early launch, but -0.364 ns on the kit's views,
+which the flat timing reads (`signoff/pending`, row `loop-filter-setup`).
+No mutant that survived the draw at 2c1b436 lies in the new gate enables.
+
+Two `tool:` rows stay open in `signoff/pending` on what sign-off cannot
+see. Its antenna check does not count a partition's own wire behind each
+pin, so the strict antenna deck on the flat GDS stands in. It times with
+the flow platform's older Liberty copies, which read the worst top path
 0.25 ns more hopeful than the kit's views, so the flat timing on the kit's
-views stands in.
+views stands in. Sign-off is still version 1.6d, and its runs in this work
+still read the platform's copies, so neither row was tried in a new way.
 
 | Level | Die (um) | Core (um) |
 |---|---|---|
@@ -83,7 +101,8 @@ per corner and the kit's Liberty views.
 | Partition Liberty against its own timing | 30 ps | within 30 ps at every corner | `make check-liberty` on `release-1.2`, 502d635 |
 | Scan shift through every chain, four-state check | pass | pass (25 chains) | `make scan-shift xcheck` on `release-1.2`, 502d635 |
 | DRC, LVS, both levels | clean | clean | `release-1.2`, 502d635 |
-| Power, `test=workload`, typical | | 14.65 mW a partition, 81.00 mW the top with four | `release-1.2`, 502d635 |
+| Power, `test=workload`, typical | 11.0 mW a partition, 60.0 mW the block (goals of our own) | 14.65 mW a partition, 81.00 mW the top with four | `release-1.2`, 502d635 |
+| Power after the clock gating, not signed off | 11.0 / 60.0 mW | 9.35 mW a partition (`p13b`), 8.71 mW the top's own cells, about 46 mW the block | `p13b`, f81ad2e; `c13a`, 2c1b436 |
 
 The top's flat and sign-off figures rest on the partition's abstract and its
 final SPEF, not on a typical-only model.
@@ -132,6 +151,9 @@ and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make pictures` | the layout pictures in `doc/images` |
 | `make cell-classes` | the top's cells by class and by the stage that added them, with the east region's utilization after each stage (`build/checks/cell_classes.txt`) |
 | `make power-groups` | power by group (`report_power`) of each level on the inputs of its sign-off power run (`build/checks/power_groups_LEVEL.txt`) |
+| `make load-share` | the share of the workload's clock edges in which each register loads a new value, from the RTL under the testbench (`build/load_share/load_share.tsv`) |
+| `make power-record POWER_FROM=...` | workload power by group, unit, register group and clock class from each level's sign-off power run (`build/checks/power_record_LEVEL.txt`) |
+| `make stage-power STAGE=cts ACTIVITY_FROM=...` | report_power on one stage's database with a sign-off run's workload activity, to judge a change before routing |
 
 Each of the project's checks has a `-bad` twin that runs it on an input it
 must reject (`make flat-timing-bad` and so on). Build output goes to
@@ -155,7 +177,7 @@ GDS repeats byte for byte as well (`runs/release-1.1.rst`).
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Tcl flow library and each level's setup, floorplan, clock and ECO files |
 | `signoff/` | sign-off configuration, locked limits and pending items of each level |
-| `scripts/` | the project's own checks (floorplan, utilization, four-state, scan shift, flat timing, IR over the levels, input diodes, Liberty views, exception endpoints, pictures), the records of cell classes and power by group, and the hand-off rules |
+| `scripts/` | the project's own checks (floorplan, utilization, four-state, scan shift, flat timing, IR over the levels, input diodes, Liberty views, exception endpoints, pictures), the records of cell classes, power by group, load shares and clock cells, and the hand-off rules |
 | `doc/` | specification, interface, floorplan, integration notes, design review |
 | `runs/` | table of runs, a record of each run that decided something, sign-off figures, reset timing excerpts |
 | `tests/` | inputs that the project's own checks are tested on |
