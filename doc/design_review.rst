@@ -252,7 +252,7 @@ cycle by cycle, over 2 to 3 million random cycles each.
        buffers were made smaller, each judged at the clock tree stage.
      - sign-off's power check against the goals in each level's
        configuration
-     - partition met in c13a (9.40 mW); block open
+     - met in c13a at both levels (9.40 and 46.33 mW), timing open
    * - GR-03
      - minor
      - ``interp_tag`` was planned as a rare load, but it loads on a chip

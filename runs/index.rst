@@ -513,6 +513,17 @@ measurement buffer over the east region).
      - clean
      - 410,360
      -
+   * - ``c13a``, :doc:`power-recovery` (the top of the same build)
+     - 2c1b436
+     - montijo_orx
+     - GDS and sign-off: SIGNOFF FAIL on slack (setup -1.372, hold -0.005), clocks (slew 348 ps), electrical (RAM clock pin slew), levels, record; goals pass; power 46.33 mW block, 8.71 mW own cells; skew 0.883
+     - -1.662 (flow), -1.372 (sign-off)
+     -
+     - -0.005
+     - 0
+     - clean
+     -
+     -
    * - ``p13b``, :doc:`power-recovery` (c13a's placement, tree to final, sign-off slack, clocks, power)
      - f81ad2e
      - orx_channel

@@ -318,8 +318,14 @@ Top in c13a
   clock network 12.26 to 5.31 mW (clk_core's ungated network 423 cells
   and 2.43 mW, its 2,226 gated cells 0.13 mW), registers 9.44 to 2.82 mW
   (598 ungated flops 2.44 mW, 4,865 gated 0.38 mW), logic and the RAM 0.71
-  to 0.59 mW. With c13a's partition four times (9.40 mW each) the block
-  comes to 46.3 mW against 81.00 mW (goal 60.0).
+  to 0.59 mW. With c13a's partition four times (9.40 mW each) sign-off
+  puts the block at 46.33 mW against 81.00 mW (goal 60.0, met).
+* The top's sign-off gave SIGNOFF FAIL on slack (setup -1.372 ns on the
+  start calculation, hold -0.005 ns on two scan inputs), clocks (348 ps of
+  slew at two clock pins on a buf_2 leaf), electrical (the measurement
+  buffer RAM's clock pin at 0.632 ns against 0.595 ns, also on a buf_2
+  leaf), levels and record. clk_core's skew read 0.883 ns. The goals
+  check passed.
 * The final report read clk_core at -1.662 ns (flow, kit views). The worst
   path is the start calculation's, ``chan_state[6]`` to
   ``u_start_calc.delta_high[45]``: ``delta_high`` now sits behind the
