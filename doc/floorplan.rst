@@ -438,6 +438,10 @@ sinks (3.2 fF each) within a 60 um cluster carries about 25 fF of pins and
 * Sizing each buffer to its load after the tree was tried first and spread
   the partition's registers over 0.48 ns, because the tree had been
   balanced with the builder's sizes.
+* Open: in the top of ``c13a`` two buf_2 leaves carried more than this
+  budget (348 ps of slew at a time-tag synchronizer's clock pin, and the
+  measurement buffer RAM's clock pin over its Liberty limit), so leaves
+  that hold a RAM or spread sinks need the larger size.
 
 At the tree stage of the release-1.2 placement the partition's clock
 network fell from 5.99 to 3.75 mW (report_power, typical corner) and the
