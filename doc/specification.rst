@@ -550,9 +550,9 @@ never gated on a narrower condition.
   every cycle, but the RAM holds its output until the next read, every read
   sets exactly one bit of a read pipeline and every user reads the register
   one stage later. They therefore load only at the edge after a read: the
-  code RAM's register takes its enable from the read pipeline's second
-  stage, the integration RAM's from a flag set at the edge where the RAM
-  takes a read, and the measurement buffer's from its read-in-flight flag.
+  code RAM's and the integration RAM's registers take their enables from
+  the second stages of their read pipelines, and the measurement buffer's
+  from its read-in-flight flag.
 * The stream's output record loads only when a record is taken. While none
   waits, the measurement buffer's output still holds the record just taken,
   so ``m_axis_meas_tdata`` is the same in every cycle as before.

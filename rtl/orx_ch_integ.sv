@@ -245,23 +245,15 @@ module orx_ch_integ #(
   );
 
   // RAM OUTPUT REGISTER
-  // The register loads only at the edge after a read. Its users, the bin
-  // adders at write_issue and bin_rdata at bin_done, take it in the cycle
-  // after that load.
-  logic read_done;
+  // The register loads only at the edge after a read, which the second
+  // stages of the read and bin pipelines mark. Its users, the bin adders at
+  // write_issue and bin_rdata at bin_done, take it in the cycle after that
+  // load.
   logic dout_clk;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_done <= 1'b0;
-    end else begin
-      read_done <= ram_enable & ~ram_write & ~test_mode;
-    end
-  end
 
   orx_clk_gate u_dout_gate (
     .clk(clk),
-    .enable(read_done),
+    .enable(read_pipe[1] | bin_pipe[1]),
     .scan_en(scan_en),
     .gclk(dout_clk)
   );

@@ -333,6 +333,42 @@ Top in c13a
   and a ``buf_1`` that the ECO's electrical repair placed on a long wire
   drives 213 fF with 1.35 ns of transition.
 
+Report lines
+------------
+
+Sign-off, ``c13a``, ``orx_channel``::
+
+    power_mw  9.4035 (at most 11)
+    setup/func/slow_1p08V_125C  -0.099304 ns (at least 0), interp_y[1]$_DFFE_PN0P_/Q
+      to u_loop_filter.step_coarse[35]$_DFF_PN0_/D; 4 of 5815 endpoints miss
+    port_skew/func/slow_1p08V_125C/clk_adc  0.35367 ns (at most 0.5),
+      shadow[119]$_DFF_PN0_/CLK at 2.285, mean 1.932
+
+Sign-off, ``p13b`` and ``p13b-eco``::
+
+    figures: power_mw=9.3529 period_ns=8.333 setup_slack_ns=-0.039761 hold_slack_ns=0.040872
+    figures: period_ns=8.333 setup_slack_ns=0.008558 hold_slack_ns=0.040872
+
+Partition ECO, ``p13b-eco``::
+
+    eco func: before setup -0.415 ns, hold 0.005 ns
+    eco clock: clkbuf_leaf_98_clk_adc_trunk2_regs   8 registers, clock 1.733 -> 1.562 ns
+      (earliest 1.174), one buffer higher
+    eco func: after repair (new nets estimated) setup -0.332 ns, hold 0.022 ns
+
+Sign-off, ``c13a``, ``montijo_orx``::
+
+    power_mw  46.326 (goal at most 60)
+    setup/func/slow_1p08V_125C  -1.3724 ns (at least 0), chan_state[6]$_DFF_PN0_/Q
+      to u_start_calc.delta_high[45]$_DFFE_PN0P_/D; 27 of 11393 endpoints miss
+    slew/func/typ_1p20V_25C  348.16 ps (at most 150), g_slice[1].u_time_tag.u_sync.meta$_DFF_PN0_/CLK
+
+After these builds the integration RAM's output register takes its enable
+from the second stages of its read and bin pipelines instead of a flag
+register of its own, which held the same value outside test mode (the
+flop is gone). The builds above had the flag; ``make test`` in CI ran on the
+change.
+
 Judging at the tree stage
 -------------------------
 

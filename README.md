@@ -121,11 +121,22 @@ ECO by late capture of the start calculation's offset registers and an
 earlier clock for the register that launches into them (run record *Setup
 into the start calculation after signoff-8*).
 
-Open (`signoff/pending`): two `tool:` rows. Sign-off's antenna check cannot
-see the partition's own wire behind each pin through the LEF: a trial that
-wrote the wire areas into the LEF, three pins inflated far past the rule,
-still passed it with sign-off 1.6d (run record *Partition antenna view in
-the top's sign-off*), and the strict deck on the flat GDS stands in.
+Closed since release 1.2, not yet in a release: the power goals (9.35 mW a
+partition in `p13b`, 46.33 mW the block in `c13a`) and the partition's skew
+with its gated branches matched (0.316 ns in `p13b`).
+
+Open (`signoff/pending`), after release 1.2: the two `tool:` rows below,
+and the misses of the clock gating work, each with its figure from the
+candidate builds. In the partition, the recorded figures moved (`record`)
+and the loop filter's stage 5 reads -0.364 ns on the kit's views
+(`loop-filter-setup`). At the top, setup -1.372 ns and hold -0.005 ns at
+sign-off, clock slew 348 ps at two pins, the measurement buffer RAM's clock
+pin slew 0.632 ns against 0.595 ns, the partition's level, the recorded
+figures, and clk_core's skew 0.883 ns (`top-skew`). Sign-off's antenna check
+cannot see the partition's own wire behind each pin through the LEF: a
+trial that wrote the wire areas into the LEF, three pins inflated far past
+the rule, still passed it with sign-off 1.6d (run record *Partition antenna
+view in the top's sign-off*), and the strict deck on the flat GDS stands in.
 Sign-off times with the flow platform's Liberty copies (`sg13g2_stdcell`
 revision 0.1.3) instead of the kit's views (revision 0.1.4); on the worst
 top path they read +0.475 against +0.226 ns on one database, and the flat
