@@ -423,29 +423,34 @@ sinks (3.2 fF each) within a 60 um cluster carries about 25 fF of pins and
      - 18.5 fF
      - 0.146 pJ
 
-* Leaves are therefore ``sg13g2_buf_2`` at both levels. The tree stage
+* The partition's leaves are therefore ``sg13g2_buf_2``. The tree stage
   estimated 95 ps at a leaf of the integration engine (39 to 43 fF).
+* The top keeps ``sg13g2_buf_8`` leaves and a ``sg13g2_buf_16`` root, as in
+  release 1.2. Its clusters hold RAM clock pins and registers spread over
+  the east region, and with buf_2 leaves in ``c13a`` two leaves carried more
+  than this budget (348 ps of slew at a time-tag synchronizer's clock pin,
+  and the measurement buffer RAM's clock pin over its Liberty limit). The
+  ECO's trim of early leaves, which is tuned to the buf_8 tree, also grew
+  from 235 to 1,432 cells there, and clk_core's registers spread over
+  0.88 ns at sign-off.
 * Branch buffers stay ``sg13g2_buf_8``. They drive up to 8 leaf inputs and
   100 to 200 um of wire, which a buf_4 would carry by the table, but with
   buf_4 branches the tree builder's balance failed: the partition's
   registers spread over 0.29 to 0.34 ns at the tree stage against 0.22 ns,
   and a gate's clock pin reached 217 ps.
-* The root is an ``sg13g2_buf_8``, and the tree builder adds no dummy loads,
-  which did not narrow the spread.
+* The partition's root is an ``sg13g2_buf_8``, and the tree builder adds no
+  dummy loads there, which did not narrow the spread.
 * In the partition the branch buffers stand 200 um apart. The top keeps
   100 um, because at 200 um clk_core's registers spread over 0.50 ns at the
   tree stage against 0.43 ns.
 * Sizing each buffer to its load after the tree was tried first and spread
   the partition's registers over 0.48 ns, because the tree had been
   balanced with the builder's sizes.
-* Open: in the top of ``c13a`` two buf_2 leaves carried more than this
-  budget (348 ps of slew at a time-tag synchronizer's clock pin, and the
-  measurement buffer RAM's clock pin over its Liberty limit), so leaves
-  that hold a RAM or spread sinks need the larger size.
 
 At the tree stage of the release-1.2 placement the partition's clock
-network fell from 5.99 to 3.75 mW (report_power, typical corner) and the
-top's from 7.42 to 5.13 mW (run record *Power recovery on the workload*).
+network fell from 5.99 to 3.75 mW (report_power, typical corner). The top's
+fell from 7.42 to 5.13 mW with buf_2 leaves, a saving that the top gives up
+for the reasons above (run record *Power recovery on the workload*).
 
 Crossings
 ~~~~~~~~~

@@ -568,6 +568,10 @@ never gated on a narrower condition.
 * The sample-rate pipeline (pair number, DC removal, quantizer, interpolator
   and their time tags, NCO, loop filter) loads on nearly every cycle and is
   not gated.
+* The start calculation's offset registers (``multiplicand``,
+  ``delta_high``) load in few cycles but stay on the free clock. Their path
+  is the longest of clk_core and needs a later clock pin of its own, which a
+  branch behind the calculation's gate could not give.
 
 Typical settings
 ----------------
@@ -658,6 +662,21 @@ report, a review or a failing test, and is recorded with it.
        (68 endpoints) from the formatter's source register through the
        marker decode to a controller's idle counter in another slice, with
        about 2.6 ns of wire buffers across the east region.
+   * - ``orx_ch_ted``
+     - The error's product takes the held half-chip interpolant as the
+       operand that the multiplier recodes, and the slope as the one that it
+       selects. The product is the same.
+     - The partition's final report on the kit's views in ``p13b-eco`` read
+       -0.364 ns on the loop filter's stage 5, from ``u_ted.ontime_y``
+       through the slope's subtraction, the recoding and the gain shift to
+       ``step_coarse``. At synthesis the order saves 0.2 ns on that stage.
+   * - ``orx_start_calc``
+     - The offset registers ``multiplicand`` and ``delta_high`` are taken
+       out from behind the calculation's clock gate. They load at the same
+       edge as before.
+     - In ``c13a`` the gate put them on a branch 0.33 ns before their
+       launching register, so the ECO's late capture could not hold the
+       longest clk_core path (-1.372 ns at sign-off).
 
 The outlines are fixed with it, from the starting utilization of 53% in the
 partition and 54% over the top's east region:

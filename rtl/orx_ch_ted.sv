@@ -18,9 +18,12 @@ module orx_ch_ted (
 
   // ERROR
   // Interpolants lie in -128..112, so the error is within +-1920 and the top
-  // bits of the shifted product are sign copies.
+  // bits of the shifted product are sign copies. The multiplier recodes its
+  // second operand, so that is the held half-chip interpolant: the recoding
+  // then starts at a register, and the subtraction feeds only the partial
+  // products (0.2 ns less at synthesis on the loop filter's stage 5).
   assign slope = 10'(interp_y) - 10'(ontime_y);
-  assign product = 19'(half_y) * 19'(slope);
+  assign product = 19'(slope) * 19'(half_y);
   assign error_next = 12'(product >>> 4);
 
   // The loop filter takes the error ahead of its register and shifts it by

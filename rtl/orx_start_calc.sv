@@ -85,9 +85,25 @@ module orx_start_calc (
     end
   end
 
+  // OFFSET
+  // The offset registers stay on the free clock. Their path from a
+  // controller's state through the channel pick and the 48-bit subtraction is
+  // the longest of clk_core and closes only with a later clock pin of their
+  // own (flow/montijo_orx/eco_clock.tcl), which a branch behind the
+  // calculation's gate came 0.33 ns too early to give.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiplicand <= '0;
+      delta_high <= '0;
+    end else if (step == IDLE && (|request)) begin
+      multiplicand <= delta[24:0];
+      delta_high <= delta[47:25];
+    end
+  end
+
   // CALCULATION
-  // The gate opens for the whole calculation. The IDLE load keeps its
-  // condition inside, so the offset path to delta_high keeps its depth.
+  // The gate opens for the whole calculation. The IDLE loads keep their
+  // condition inside.
   orx_clk_gate u_calc_gate (
     .clk     (clk),
     .enable  (step != IDLE || (|request)),
@@ -98,8 +114,6 @@ module orx_start_calc (
   always_ff @(posedge calc_clk or negedge rst_n) begin
     if (!rst_n) begin
       owner <= '0;
-      multiplicand <= '0;
-      delta_high <= '0;
       rate <= '0;
       product <= '0;
       multiply_count <= '0;
@@ -110,8 +124,6 @@ module orx_start_calc (
         IDLE: begin
           if (|request) begin
             owner <= pick;
-            multiplicand <= delta[24:0];
-            delta_high <= delta[47:25];
             rate <= start_rate[pick];
             product <= '0;
             multiply_count <= '0;

@@ -369,6 +369,38 @@ register of its own, which held the same value outside test mode (the
 flop is gone). The builds above had the flag; ``make test`` in CI ran on the
 change.
 
+After c13a
+----------
+
+Three changes answer c13a's misses. Each was tried on its own build folder
+at 4 threads (partition) and 8 threads (top) before the next clean build.
+
+* The top keeps release 1.2's clock tree (``sg13g2_buf_8`` leaves, an
+  ``sg13g2_buf_16`` root, dummy loads allowed). The buf_2 leaves saved
+  2.3 mW of the top's clock network at the tree stage, but in c13a two
+  leaves carried more than a buf_2's budget (348 ps of clock slew, the RAM
+  clock pin at 0.632 ns), and the ECO's trim of early leaves, tuned to the
+  buf_8 tree, grew from 235 to 1,432 cells. The block stays far under its
+  goal without that saving (46.33 mW in c13a against 60.0). The partition
+  keeps its buf_2 leaves.
+* The start calculation's offset registers (``multiplicand``,
+  ``delta_high``, 48 flops) go back to the free clock. Behind the
+  calculation's gate they sat on a branch that the tree put 0.33 ns before
+  their launching register, and the ECO's late capture, which closes that
+  path, could not move them late enough (-1.372 ns). They load in few cycles,
+  so this gives back about 0.2 mW.
+* The partition's error detector and loop filter are mapped apart in
+  synthesis (run record *Loop filter stages mapped apart*). The partition
+  of ``x1`` read +0.186 ns of setup and +0.030 ns of hold on the kit's views
+  in its final report, against -0.364 ns in ``p13b-eco``.
+
+The first top trial (``x2``) stopped in its ECO: ABC had mapped a data
+multiplexer of the start calculation to ``sg13g2_mux2_2``, the cell by which
+the top's clock steps find the clock muxes, and the early-leaf trim found
+no registers behind it (``can't use empty string as operand``). The cell is
+now left to the clock muxes in synthesis, and the top's floorplan stops on
+any other ``sg13g2_mux2_2``.
+
 Judging at the tree stage
 -------------------------
 

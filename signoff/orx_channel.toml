@@ -12,6 +12,22 @@ gds = "build/orx_channel/final.gds"
 figure = "power_mw"
 max = 11.0
 
+# The kit's own standard-cell Liberty (libs.ref), in place of the older
+# copies in the flow platform that sign-off reads by default. The flow's
+# repairs and the flat timing read the same views. The RAM views are the
+# platform's, whose tables equal the kit's.
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/orx_channel_func.sdc"]

@@ -177,6 +177,59 @@ proc partition_register_latency {view_file} {
   return [expr {$latest - 0.15}]
 }
 
+# Clock buffers that drive more than LIMIT inputs get copies of the same
+# size on the same input net, each at the middle of its share of the loads,
+# which are shared out in order along x, LIMIT at most to a buffer. The
+# names of the copies are returned.
+proc split_wide_clock_buffers {limit} {
+  set block [ord::get_db_block]
+  set wide {}
+  foreach inst [$block getInsts] {
+    if {![is_buffer $inst]} {
+      continue
+    }
+    set net [output_net $inst]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [input_loads $net] > $limit} {
+      lappend wide $inst
+    }
+  }
+  set copies {}
+  foreach inst $wide {
+    set net [output_net $inst]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set group 1} {$group < $groups} {incr group} {
+      set share [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set name [$inst getName]_copy$group
+      set copy [odb::dbInst_create $block [$inst getMaster] $name]
+      set x [expr {round([tcl::mathop::+ {*}[lmap load $share {lindex $load 0}]] / double([llength $share]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap load $share {lindex $load 1}]] / double([llength $share]))}]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      [$copy findITerm A] connect [input_net $inst]
+      set copy_net [odb::dbNet_create $block ${name}_out]
+      $copy_net setSigType CLOCK
+      [$copy findITerm X] connect $copy_net
+      foreach load $share {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      lappend copies $name
+    }
+    puts [format "clock: %-48s %d loads over %d buffers" [$inst getName] [llength $loads] $groups]
+  }
+  return $copies
+}
+
 # A cell of MASTER named NAME at X Y (database units) in front of PIN of
 # INST. The pin's net and INST keep a dont_touch mark, which is lifted only
 # while they are reconnected; the new cell and net take none, because

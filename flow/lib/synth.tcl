@@ -8,9 +8,12 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 # Only sg13g2_dfrbp_1 is left for flops, because the floorplan stage swaps
-# each one for its scan twin sg13g2_sdfrbp_1.
+# each one for its scan twin sg13g2_sdfrbp_1. sg13g2_mux2_2 is left to the
+# clock muxes, which the top's flow finds by that cell: in x2 ABC mapped a
+# data multiplexer of the start calculation to it, and the floorplan and
+# clock steps took it for a clock mux.
 set dont_use {}
-foreach cell {sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*} {
+foreach cell {sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_mux2_2} {
   lappend dont_use -dont_use $cell
 }
 
@@ -29,11 +32,18 @@ foreach macro [lsort -unique $block_macros] {
 
 # RTL
 set slang_args [list --top $level -D SYNTHESIS --ignore-assertions]
+if {[llength $mapped_apart]} {
+  lappend slang_args --keep-hierarchy
+}
 foreach block $blocks {
   lappend slang_args --blackboxed-module $block
 }
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $level
+foreach module $mapped_apart {
+  select -assert-mod-count 1 ${module}\$*
+  setattr -mod -set keep_hierarchy 1 ${module}\$*
+}
 
 # GENERIC SYNTHESIS
 # Booth multipliers and carry-save adder trees: the error's product and the
@@ -54,6 +64,8 @@ puts $constraints "set_driving_cell sg13g2_buf_4"
 puts $constraints "set_load 6.0"
 close $constraints
 abc -script flow/lib/abc.script -liberty $cell_lib {*}$dont_use -constr $build/abc.constr -D $clock_period_ps
+setattr -mod -unset keep_hierarchy
+flatten
 
 setundef -zero
 splitnets

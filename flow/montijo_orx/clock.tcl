@@ -60,14 +60,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The kit's fanout limit of 8 binds the tree too. A cluster spans 50 um at
-# most, and its leaf is a buf_2, sized as in the partition (doc/floorplan.rst,
-# Clock buffer sizes). The 186 ps of slew that buf_4 leaves once gave at the
-# typical corner came from request registers spread over the east region,
-# which now get leaf groups of their own (flow/montijo_orx/clock_gates.tcl).
-clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+# The kit's fanout limit of 8 binds the tree too. Every leaf buffer is a
+# buf_8 and a cluster spans 50 um at most: with buf_4 leaves over 60 um, 27
+# clk_core register clock pins had up to 186 ps of slew at the typical
+# corner (limit 150) in the second full sign-off run of the top. The buf_2
+# leaves of the partition were tried here in c13a and left two register
+# clock pins at 348 ps and the measurement buffer's clock pin at 0.632 ns,
+# and the ECO's trim of early leaves grew to 1,432 cells (doc/floorplan.rst,
+# Clock buffer sizes).
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
-  -sink_clustering_buffer sg13g2_buf_2 -dont_use_dummy_load -distance_between_buffers 100
+  -sink_clustering_buffer sg13g2_buf_8 -distance_between_buffers 100
 
 # CLOCK LINES TO THE MUXES
 # The muxes' inputs are laid out as buffer lines once the tree builder has

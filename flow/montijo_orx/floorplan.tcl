@@ -208,7 +208,8 @@ foreach inst [$block getInsts] {
     set x [expr {$core_right - 20.16}]
     set y [expr {$core_bottom + round(($die_height / 2 - $core_bottom) / 3.78) * 3.78}]
   } else {
-    continue
+    # The later clock steps take every sg13g2_mux2_2 for a clock mux
+    error "floorplan: [$inst getName] is an sg13g2_mux2_2 on $source, not a clock mux"
   }
 
   # The row's orientation first, so the cell's rails land on the row's rails

@@ -3,6 +3,7 @@ set clock_period_ps 8333
 set macros {RM_IHPSG13_1P_512x64_c2_bm_bist}
 set block_macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}   ;# inside orx_channel, read for elaboration only
 set blocks {orx_channel}
+set mapped_apart {}
 
 # CONSTRAINTS
 set sdc_files {constraints/montijo_orx_func.sdc}

@@ -58,6 +58,13 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_8 -buf
   -sink_clustering_buffer sg13g2_buf_2 -dont_use_dummy_load -distance_between_buffers 200
 detailed_placement
 
+# The tree builder may branch wider than the fanout limit: in x1 two level-1
+# buffers of a correlator group's gated tree drove 16 buf_8 each, which no
+# later repair mends on a clock net.
+source flow/lib/clock_balance.tcl
+split_wide_clock_buffers 8
+detailed_placement
+
 # GATED BRANCHES
 # The tree builder balances each gated branch on its own, not against the
 # ungated registers. In the first build with the release 1.3 gates the
@@ -66,7 +73,6 @@ detailed_placement
 # (flow/lib/clock_balance.tcl).
 set balance_tolerance 0.08
 set balance_reach_um 400.0
-source flow/lib/clock_balance.tcl
 set_propagated_clock [all_clocks]
 clear_derate
 update_timing

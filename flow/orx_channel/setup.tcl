@@ -3,6 +3,14 @@ set clock_period_ps 8333
 set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
 set block_macros {}
 set blocks {}
+# ABC maps each module against the required time of its own longest path.
+# Mapped with the whole partition, whose longest path in ABC's delay model
+# lies elsewhere, the adders of the error detector and the loop filter came
+# out as ripple chains, and stages 5 and 6 missed by 0.36 and 0.32 ns on
+# the kit's views after routing. Mapped apart, both stages gained 0.7 ns at
+# synthesis. Their registers keep their names, except that the increment
+# register is u_loop_filter.increment.
+set mapped_apart {orx_ch_ted orx_ch_loop_filter}
 
 # CONSTRAINTS
 set sdc_files {constraints/orx_channel_func.sdc}

@@ -46,13 +46,13 @@ sign-off after the ECO's early launch, but -0.364 ns on the kit's views,
 which the flat timing reads (`signoff/pending`, row `loop-filter-setup`).
 No mutant that survived the draw at 2c1b436 lies in the new gate enables.
 
-Two `tool:` rows stay open in `signoff/pending` on what sign-off cannot
-see. Its antenna check does not count a partition's own wire behind each
-pin, so the strict antenna deck on the flat GDS stands in. It times with
-the flow platform's older Liberty copies, which read the worst top path
-0.25 ns more hopeful than the kit's views, so the flat timing on the kit's
-views stands in. Sign-off is still version 1.6d, and its runs in this work
-still read the platform's copies, so neither row was tried in a new way.
+One `tool:` row stays open in `signoff/pending`: sign-off's antenna check
+does not count a partition's own wire behind each pin, so the strict
+antenna deck on the flat GDS stands in. The second, sign-off timing with the
+flow platform's older Liberty copies, is closed: each level's configuration
+now names the kit's own `libs.ref` views for every corner, and on one
+partition database sign-off then read the flow's -0.364 ns to the
+picosecond (run record *Sign-off on the kit's own Liberty*).
 
 | Level | Die (um) | Core (um) |
 |---|---|---|
@@ -66,7 +66,8 @@ the row says otherwise (`runs/index.rst` has the table of runs and a record
 of each run that decided something). Slack is at the slow corner (1.08 V,
 125 C) with 5% OCV and the specification's uncertainty, hold at the fast
 corner (1.32 V, -40 C). Sign-off figures are the `signoff` command's own,
-on the flow platform's Liberty copies. Flat figures are `make
+on the flow platform's Liberty copies up to release 1.2 and on the kit's
+`libs.ref` views after it. Flat figures are `make
 flat-timing`'s, on both levels' final netlists with the flow's SPEF scaled
 per corner and the kit's Liberty views.
 
@@ -125,22 +126,22 @@ Closed since release 1.2, not yet in a release: the power goals (9.35 mW a
 partition in `p13b`, 46.33 mW the block in `c13a`) and the partition's skew
 with its gated branches matched (0.316 ns in `p13b`).
 
-Open (`signoff/pending`), after release 1.2: the two `tool:` rows below,
-and the misses of the clock gating work, each with its figure from the
-candidate builds. In the partition, the recorded figures moved (`record`)
-and the loop filter's stage 5 reads -0.364 ns on the kit's views
-(`loop-filter-setup`). At the top, setup -1.372 ns and hold -0.005 ns at
-sign-off, clock slew 348 ps at two pins, the measurement buffer RAM's clock
-pin slew 0.632 ns against 0.595 ns, the partition's level, the recorded
-figures, and clk_core's skew 0.883 ns (`top-skew`). Sign-off's antenna check
+Open (`signoff/pending`), after release 1.2: the `tool:` row on antennas
+below, the recorded figures of both levels (`record`), which the clock
+gating moved, and the partition's level at the top, which follows the
+partition's run. The misses of the candidate build `c13a` (the partition's
+loop filter at -0.364 ns on the kit's views, the top's setup -1.372 ns,
+hold -0.005 ns, clock slew 348 ps, the measurement buffer RAM's clock pin at
+0.632 ns and clk_core's skew 0.883 ns) have the changes of the run records
+*Loop filter stages mapped apart* and *Power recovery on the workload*,
+and the next clean build shows whether they hold. Sign-off's antenna check
 cannot see the partition's own wire behind each pin through the LEF: a
 trial that wrote the wire areas into the LEF, three pins inflated far past
 the rule, still passed it with sign-off 1.6d (run record *Partition antenna
 view in the top's sign-off*), and the strict deck on the flat GDS stands in.
-Sign-off times with the flow platform's Liberty copies (`sg13g2_stdcell`
-revision 0.1.3) instead of the kit's views (revision 0.1.4); on the worst
-top path they read +0.475 against +0.226 ns on one database, and the flat
-timing on the kit's views stands in (+0.101 ns in `release-1.2`).
+Sign-off timed with the flow platform's Liberty copies (`sg13g2_stdcell`
+revision 0.1.3) instead of the kit's views (revision 0.1.4) up to release
+1.2; the configurations now name the kit's views.
 
 ## Using it
 
