@@ -68,7 +68,7 @@ $(BUILD)/$(1)/place.hash: $(BUILD)/$(1)/floorplan.odb flow/lib/load.tcl flow/$(1
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.hash
 	$(call STAGE_ENV,$(1)) $(call openroad_level,$(1)) -log $(BUILD)/$(1)/place.log flow/lib/place.tcl
 
-$(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/place.odb flow/lib/load.tcl flow/$(1)/setup.tcl flow/lib/cts.tcl flow/$(1)/clock.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) $(4) FORCE
+$(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/place.odb flow/lib/load.tcl flow/$(1)/setup.tcl flow/lib/cts.tcl flow/lib/clock_balance.tcl flow/$(1)/clock.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) $(4) FORCE
 	$$(hash_inputs)
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash

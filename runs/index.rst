@@ -546,6 +546,39 @@ measurement buffer over the east region).
      - clean
      -
      -
+   * - ``p13b-eco`` on the kit's Liberty, :doc:`kit-liberty` (sign-off's timing group alone)
+     - d0b0016
+     - orx_channel
+     - sign-off timing with the kit's ``libs.ref`` views: -0.364, equal to the flow's final report
+     - -0.364 (sign-off)
+     -
+     - +0.020
+     -
+     -
+     -
+     -
+   * - ``x1``, :doc:`loop-filter-mapping` (own build folder, synthesis to final)
+     - d7c9ba0 less the clock buffer split and the mux2_2 rule
+     - orx_channel
+     - GDS; final report on the kit's views
+     - +0.186 (flow)
+     - 0.000
+     - +0.030
+     - 0
+     -
+     -
+     - 57% (the flow's design utilization)
+   * - ``x2``, :doc:`power-recovery` (own build folder, top on p13b's views)
+     - d7c9ba0 before the mux2_2 rule
+     - montijo_orx
+     - stopped in the ECO: a data mux mapped to sg13g2_mux2_2 was taken for a clock mux
+     - -0.995 (flow, routed, before the ECO)
+     -
+     - -0.033
+     -
+     -
+     -
+     -
 
 Areas include the RAMs; the top's area column is left empty because its
 design area counts the partitions. Hold is before any hold repair, which runs

@@ -394,12 +394,34 @@ at 4 threads (partition) and 8 threads (top) before the next clean build.
   of ``x1`` read +0.186 ns of setup and +0.030 ns of hold on the kit's views
   in its final report, against -0.364 ns in ``p13b-eco``.
 
+The top of ``c13b`` (d7c9ba0, a clean build) read -0.019 ns on clk_core in
+its final report, and the top of ``x2`` -0.124 ns, on the command input into
+the parser: the ECO's electrical repair had put 57 ``sg13g2_buf_1`` on long
+routed nets, two of them in series on that path (0.48 and 0.60 ns of slew),
+which its sizing had read as met on estimated wires. clk_core's registers
+spread from 2.152 to 2.798 ns in ``x2``'s final report (0.646 ns), because
+seven registers that level-4 tree buffers clock directly came early, where
+the ECO's trim of early leaves does not reach. The top's ECO now keeps
+buf_1 out of its wire buffers and gives such registers cells of their own.
+On ``x2``'s routed top (the same route, the ECO and final stages run again)
+clk_core read +0.085 ns and its registers spread from 2.274 to 2.800 ns
+(0.527 ns).
+
 The first top trial (``x2``) stopped in its ECO: ABC had mapped a data
 multiplexer of the start calculation to ``sg13g2_mux2_2``, the cell by which
 the top's clock steps find the clock muxes, and the early-leaf trim found
 no registers behind it (``can't use empty string as operand``). The cell is
 now left to the clock muxes in synthesis, and the top's floorplan stops on
-any other ``sg13g2_mux2_2``.
+any other ``sg13g2_mux2_2``. On ``x2``'s netlist with one ``sg13g2_mux2_1``
+swapped for an ``sg13g2_mux2_2`` the floorplan stopped as it should::
+
+    Error: floorplan.tcl, 22 floorplan: _22386_ is an sg13g2_mux2_2 on
+      g_slice\[0\].u_chan_ctrl.start_pending, not a clock mux
+
+In ``x1`` the tree builder gave two level-1 buffers of a correlator group's
+gated tree 16 loads each, over the fanout limit of 8, which no later repair
+mends on a clock net (the ECO's electrical repair left both). The partition's
+tree stage now splits such buffers (``c13b``: 0 fanout violations).
 
 Judging at the tree stage
 -------------------------

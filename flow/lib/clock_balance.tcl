@@ -230,6 +230,42 @@ proc split_wide_clock_buffers {limit} {
   return $copies
 }
 
+# The registers of a clock mux that still come more than TOLERANCE before
+# the threshold of trim_early_leaves (WINDOW before the middle, or SPAN
+# before the latest) get cells in front of their own clock pins, one at a
+# time, three at most, while each cell brings them nearer. These are
+# registers that a branch buffer clocks beside other buffers, which the
+# trim leaves alone. The new cells are returned.
+proc delay_early_registers {mux window span tolerance prefix} {
+  set small [[ord::get_db] findMaster sg13g2_buf_2]
+  set delay [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+  set registers [domain_registers $mux]
+  set times [lsort -real [lmap register $registers {arrival $register CLK}]]
+  set middle [lindex $times [expr {[llength $times] / 2}]]
+  set earliest [expr {max($middle - $window, [lindex $times end] - $span)}]
+  set cells {}
+  foreach register $registers {
+    lassign [$register getLocation] x y
+    for {set count 0} {$count < 3} {incr count} {
+      set offset [expr {[arrival $register CLK] - $earliest}]
+      if {$offset >= -$tolerance} {
+        break
+      }
+      set master [expr {$offset < -0.2 ? $delay : $small}]
+      set cell [insert_in_front $register CLK $master $prefix[llength $cells] [expr {$x - ($count + 1) * 4000}] $y]
+      if {abs([arrival $register CLK] - $earliest) >= abs($offset)} {
+        remove_in_front $register CLK $cell
+        break
+      }
+      lappend cells [$cell getName]
+    }
+  }
+  set times [lsort -real [lmap register $registers {arrival $register CLK}]]
+  puts [format "clock: %s registers %.3f to %.3f ns after %d register cells (threshold %.3f ns)" [$mux getName] \
+    [lindex $times 0] [lindex $times end] [llength $cells] $earliest]
+  return $cells
+}
+
 # A cell of MASTER named NAME at X Y (database units) in front of PIN of
 # INST. The pin's net and INST keep a dont_touch mark, which is lifted only
 # while they are reconnected; the new cell and net take none, because

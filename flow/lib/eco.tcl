@@ -65,6 +65,15 @@ if {$mode eq "func"} {
   # fanout: in release-1.0 three of them drove 16 FIFO registers and their
   # 16 diodes each, against a limit of 8. The repair runs again while any
   # fanout is over.
+  #
+  # At the top the repair's wire buffers are buf_2 at least. In x2 it put 57
+  # buf_1 on long routed nets, two of them in series on the command input
+  # into the parser (0.48 and 0.60 ns of slew, -0.124 ns in the final
+  # report), which the sizing below had read as met on estimated wires.
+  set small_buffers [dict get {orx_channel {} montijo_orx {sg13g2_buf_1}} $level]
+  if {[llength $small_buffers]} {
+    set_dont_use [get_lib_cells $small_buffers]
+  }
   set pass 0
   while {1} {
     repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_um
@@ -75,6 +84,9 @@ if {$mode eq "func"} {
     if {[sta::max_fanout_violation_count] == 0 || $pass == 3} {
       break
     }
+  }
+  if {[llength $small_buffers]} {
+    unset_dont_use [get_lib_cells $small_buffers]
   }
   puts "eco $mode: electrical repair in $pass passes, [sta::max_fanout_violation_count] fanout violations left"
   # Sizing only: buffering for setup on the routed nets fails here (RSZ-0075)

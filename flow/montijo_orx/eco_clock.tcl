@@ -87,9 +87,15 @@ if {$mode eq "func"} {
   # groups at 2.70 ns). On the extraction, every leaf more than 0.12 ns before
   # the middle of its clock mux's registers, or 0.4 ns before the latest,
   # gets a cell in front of it.
+  #
+  # Registers that a branch buffer clocks directly get their cells at their
+  # own clock pins: in x2, seven clk_core registers on level-4 buffers of the
+  # tree came at 2.15 to 2.27 ns, against a median of 2.46 and a latest of
+  # 2.80 ns behind the parser's write data gate (0.646 ns of flat skew).
   foreach mux [$block getInsts] {
     if {[[$mux getMaster] getName] eq "sg13g2_mux2_2" && ![string match clk_adc*_partition_mux [$mux getName]]} {
       trim_early_leaves $mux 0.12 0.4 eco_clock_trim[$mux getId]_ 0
+      delay_early_registers $mux 0.12 0.4 0.05 eco_clock_early[$mux getId]_
     }
   }
 
