@@ -579,6 +579,39 @@ measurement buffer over the east region).
      -
      -
      -
+   * - ``c13b``, :doc:`power-recovery` (clean clone, make -j 3 signoff)
+     - d7c9ba0
+     - orx_channel
+     - GDS and sign-off on the kit's Liberty: SIGNOFF OPEN on record alone (29 passed); power 9.574 mW; skew 0.415 ns
+     - +0.372 (flow), +0.307 (sign-off)
+     - 0.000
+     - +0.028
+     - 0
+     - clean
+     - 405,277
+     - 56.0%
+   * - ``c13b``, :doc:`power-recovery` (the top of the same build)
+     - d7c9ba0
+     - montijo_orx
+     - GDS and sign-off on the kit's Liberty: SIGNOFF OPEN on levels and record (29 passed); power 48.59 mW; flat timing fails on skew (clk_core 0.638 ns, clk_scan in shift 0.660 ns)
+     - -0.019 (flow), +0.121 (sign-off), +0.121 (flat)
+     -
+     - +0.051
+     - 0
+     - clean
+     -
+     -
+   * - ``x2`` ECO, :doc:`power-recovery` (x2's routed top, ECO and final again)
+     - 246cd5d
+     - montijo_orx
+     - GDS; sign-off's timing group: setup and hold pass, no clock or electrical miss; clk_core registers spread 0.527 ns in the final report
+     - +0.085 (flow), +0.255 (sign-off)
+     -
+     - +0.048
+     -
+     -
+     -
+     -
 
 Areas include the RAMs; the top's area column is left empty because its
 design area counts the partitions. Hold is before any hold repair, which runs

@@ -29,22 +29,28 @@ stays buildable as it is.
 
 The commits after it work towards release 1.3, which cuts the workload's
 power, and are **not signed off**. Clock gates now cover every register
-group that loads in few workload cycles, the clock trees use smaller
-buffers, and the partition matches its gated branches to its ungated
-registers (`runs/power-recovery.rst`). In the candidate builds the
-partition draws 9.35 mW against 14.65 mW (goal 11.0), and the top's own
-cells 8.71 mW against 22.41 mW, and sign-off puts the block at 46.33 mW
-against 81.00 mW (goal 60.0, candidate build `c13a`). The locked testbench passes with the same figures.
-Two misses are open. The top's ECO does not yet suit the new tree: its trim
-of early leaves added 1,432 cells on clk_core, the core registers still
-spread over 0.86 ns, and the start calculation, now behind its own gate,
-reads -1.37 ns of setup at sign-off in `c13a`. Some buf_2 leaves also
-carry too much (348 ps of clock slew at two pins, the measurement buffer
-RAM's clock pin over its limit).
-The partition's setup on the loop filter's stage 5 reads +0.009 ns at
-sign-off after the ECO's early launch, but -0.364 ns on the kit's views,
-which the flat timing reads (`signoff/pending`, row `loop-filter-setup`).
-No mutant that survived the draw at 2c1b436 lies in the new gate enables.
+group that loads in few workload cycles, the partition's clock tree uses
+smaller buffers and matches its gated branches to its ungated registers
+(`runs/power-recovery.rst`), and the partition's loop filter and error
+detector are mapped apart in synthesis (`runs/loop-filter-mapping.rst`).
+In the clean build `c13b` (d7c9ba0, `make -j 3 signoff` on a clean clone)
+the partition draws 9.57 mW against 14.65 mW (goal 11.0) and the block
+48.59 mW against 81.00 mW (goal 60.0). Both levels read **SIGNOFF OPEN**
+there, the partition on `record` alone (29 checks passed, setup +0.307 ns
+and hold +0.028 ns on the kit's Liberty) and the top on `record` and
+`levels` (29 passed, setup +0.121 ns, hold +0.051 ns). The project's flat
+timing passed setup and hold but missed skew: clk_core's registers spread
+0.638 ns and clk_scan's 0.660 ns in shift, against 0.6. The top's ECO now
+gives the early registers that a branch buffer clocks directly delay cells
+of their own and keeps buf_1 out of its wire buffers (246cd5d); on the
+routed top of the trial `x2` that took clk_core's spread from 0.646 to
+0.527 ns. The clean build of 246cd5d (`c13c`) is the next run. The locked
+testbench passes with the same figures. Two of the top's mutant survivors
+in `c13b` lie in logic that the gating reshaped, in the idle count's load
+condition (`idle_load`) and in the dump unit's `queued` flag under
+`send_word`; the locked bench does not catch them, the mutants check passes
+at 90% / 85%, and both stand in `signoff/pending` (`mutant-idle-load`,
+`mutant-dump-queued`).
 
 One `tool:` row stays open in `signoff/pending`: sign-off's antenna check
 does not count a partition's own wire behind each pin, so the strict
@@ -105,7 +111,7 @@ per corner and the kit's Liberty views.
 | Scan shift through every chain, four-state check | pass | pass (25 chains) | `make scan-shift xcheck` on `release-1.2`, 502d635 |
 | DRC, LVS, both levels | clean | clean | `release-1.2`, 502d635 |
 | Power, `test=workload`, typical | 11.0 mW a partition, 60.0 mW the block (goals of our own) | 14.65 mW a partition, 81.00 mW the top with four | `release-1.2`, 502d635 |
-| Power after the clock gating, not signed off | 11.0 / 60.0 mW | 9.35 mW a partition (`p13b`), 8.71 mW the top's own cells, 46.33 mW the block (`c13a`) | `p13b`, f81ad2e; `c13a`, 2c1b436 |
+| Power after the clock gating, not signed off | 11.0 / 60.0 mW | 9.57 mW a partition, 48.59 mW the block | `c13b`, d7c9ba0 |
 
 The top's flat and sign-off figures rest on the partition's abstract and its
 final SPEF, not on a typical-only model.
@@ -122,19 +128,18 @@ ECO by late capture of the start calculation's offset registers and an
 earlier clock for the register that launches into them (run record *Setup
 into the start calculation after signoff-8*).
 
-Closed since release 1.2, not yet in a release: the power goals (9.35 mW a
-partition in `p13b`, 46.33 mW the block in `c13a`) and the partition's skew
-with its gated branches matched (0.316 ns in `p13b`).
+Closed since release 1.2, not yet in a release: the power goals (9.57 mW
+a partition, 48.59 mW the block in `c13b`), sign-off on the kit's own
+Liberty, the partition's setup on the kit's views (+0.307 ns at sign-off in
+`c13b`) and the top's setup, hold, clock slew and RAM clock pin slew at
+sign-off (`c13b`).
 
 Open (`signoff/pending`), after release 1.2: the `tool:` row on antennas
 below, the recorded figures of both levels (`record`), which the clock
-gating moved, and the partition's level at the top, which follows the
-partition's run. The misses of the candidate build `c13a` (the partition's
-loop filter at -0.364 ns on the kit's views, the top's setup -1.372 ns,
-hold -0.005 ns, clock slew 348 ps, the measurement buffer RAM's clock pin at
-0.632 ns and clk_core's skew 0.883 ns) have the changes of the run records
-*Loop filter stages mapped apart* and *Power recovery on the workload*,
-and the next clean build shows whether they hold. Sign-off's antenna check
+gating moved and which are recorded again from a clean build, and the
+partition's level at the top, which follows the partition's run. Outside
+sign-off, the flat skew of `c13b` (clk_core 0.638 ns, clk_scan 0.660 ns in
+shift) waits for `c13c`. Sign-off's antenna check
 cannot see the partition's own wire behind each pin through the LEF: a
 trial that wrote the wire areas into the LEF, three pins inflated far past
 the rule, still passed it with sign-off 1.6d (run record *Partition antenna
