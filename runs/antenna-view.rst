@@ -107,3 +107,25 @@ version 1.6d (``--only antenna``). The inflated pins still passed::
     [INFO ANT-0002] Found 0 net violations.
 
 The row stays as it is.
+
+Third trial
+-----------
+
+On the routed top of ``c13b`` (d7c9ba0) the master ``orx_channel`` in a copy
+of ``final.odb`` got ``ANTENNAPARTIALMETALAREA 100000`` on Metal3 at
+``start_go`` and ``cfg_we`` through the database (``dbMTerm
+addPartialMetalAreaEntry``), in place of a LEF edit. Sign-off 1.6d ran
+``--only antenna`` on a copy of the top's configuration pointing at it.
+Its layout export reads that database alone, with no LEF, so the masters
+that its check reads carry the entries::
+
+    PASS  antenna      1 of 1 items passed, 34 s
+
+    Net: net9224
+      Pin:   u_chan0/start_go (orx_channel)
+        Layer: Metal3
+          Partial area ratio:   67.39
+          Cumulative area ratio:   67.39
+          Required ratio: 40308.00 (Cumulative area)
+
+The ratio is again the top's wire alone. The row stays as it is.

@@ -142,8 +142,9 @@ sign-off, the flat skew of `c13b` (clk_core 0.638 ns, clk_scan 0.660 ns in
 shift) waits for `c13c`. Sign-off's antenna check
 cannot see the partition's own wire behind each pin through the LEF: a
 trial that wrote the wire areas into the LEF, three pins inflated far past
-the rule, still passed it with sign-off 1.6d (run record *Partition antenna
-view in the top's sign-off*), and the strict deck on the flat GDS stands in.
+the rule, still passed it with sign-off 1.6d, as did the same areas written into
+the database of `c13b`'s routed top (run record *Partition antenna view in
+the top's sign-off*), and the strict deck on the flat GDS stands in.
 Sign-off timed with the flow platform's Liberty copies (`sg13g2_stdcell`
 revision 0.1.3) instead of the kit's views (revision 0.1.4) up to release
 1.2; the configurations now name the kit's views.
