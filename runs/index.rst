@@ -612,6 +612,28 @@ measurement buffer over the east region).
      -
      -
      -
+   * - ``c13c``, :doc:`power-recovery` (clean clone, make -j 3 signoff)
+     - 246cd5d
+     - orx_channel
+     - GDS and sign-off: SIGNOFF OPEN on record alone; final.gds and final.odb equal c13b's byte for byte; runs/signoff.csv renewed from c13b by signoff --record
+     - +0.372 (flow), +0.307 (sign-off)
+     - 0.000
+     - +0.028
+     - 0
+     - clean
+     - 405,277
+     - 56.0%
+   * - ``c13c``, :doc:`power-recovery` (the top of the same build)
+     - 246cd5d
+     - montijo_orx
+     - GDS and sign-off: SIGNOFF OPEN on levels and record (29 passed); power 48.64 mW; flat timing passes setup (+0.183), hold and clk_core skew (0.500) and misses clk_scan's skew in shift (0.640); runs/signoff.csv renewed by signoff --record on this build
+     - +0.045 (flow), +0.183 (sign-off), +0.183 (flat)
+     -
+     - +0.051
+     - 0
+     - clean
+     -
+     -
 
 Areas include the RAMs; the top's area column is left empty because its
 design area counts the partitions. Hold is before any hold repair, which runs

@@ -423,6 +423,77 @@ gated tree 16 loads each, over the fanout limit of 8, which no later repair
 mends on a clock net (the ECO's electrical repair left both). The partition's
 tree stage now splits such buffers (``c13b``: 0 fanout violations).
 
+Candidate builds c13b and c13c
+------------------------------
+
+``c13b`` (d7c9ba0) and ``c13c`` (246cd5d) are ``make -j 3 signoff`` on clean
+clones with empty build folders and HOME. Their partitions are the same
+files (MD5 of ``final.gds`` 262085f9..., of ``final.odb`` bb6690d6...), and
+the two differ only in the top's ECO. Sign-off reads the kit's Liberty in
+both.
+
+.. list-table:: Workload power at the typical corner, sign-off (mW)
+   :header-rows: 1
+
+   * - Level
+     - release 1.2
+     - ``c13c``
+     - Goal
+   * - ``orx_channel`` (one partition)
+     - 14.65
+     - 9.57
+     - 11.0
+   * - ``montijo_orx`` (the block)
+     - 81.00
+     - 48.64
+     - 60.0
+   * - top's own cells (block less four partitions)
+     - 22.41
+     - 10.34
+     -
+
+.. list-table:: Other figures of ``c13c``
+   :header-rows: 1
+
+   * - Figure
+     - ``orx_channel``
+     - ``montijo_orx``
+   * - setup, slow (sign-off, ns)
+     - +0.307
+     - +0.183
+   * - hold, fast (sign-off, ns)
+     - +0.028
+     - +0.051
+   * - clock skew, insertion (sign-off, ns)
+     - 0.415, 1.695
+     - 0.543, 3.639
+   * - flat timing, func: setup, hold (ns)
+     -
+     - +0.183, +0.028 (fast)
+   * - flat skew, clk_core (func) and clk_scan (shift), slow (ns)
+     -
+     - 0.500, 0.640 (limit 0.6)
+   * - coverage, lines / branches
+     - 98.3% / 96.9%
+     - 96.5% / 92.2%
+   * - mutants, all / control
+     - 96.7% / 95%
+     - 90% / 85%
+   * - IR drop
+     - 0.043%
+     - 0.261%
+
+Sign-off's verdict is SIGNOFF OPEN at both levels, on ``record`` (the
+figures moved from release 1.2's) and, at the top, on ``levels``, which
+follows the partition's run. ``runs/signoff.csv`` was renewed with
+``signoff run --record`` on ``c13b``'s partition and on ``c13c``'s top. The
+flat timing missed one bar: clk_scan's registers spread 0.640 ns in shift at
+the slow corner, from u_chan1's at 3.370 ns to u_chan0's at 4.005 ns and
+slice 0's configuration read gate at 4.010 ns. The shift ECO sizes the east
+region's clk_scan taps to the partitions' mean, but the four partitions'
+clk_scan arrivals stand 0.22 ns apart. That row stands in
+``signoff/pending`` (``shift-skew``).
+
 Judging at the tree stage
 -------------------------
 
@@ -439,8 +510,9 @@ sign-off.
 Open in this record
 -------------------
 
-* The figures after the changes come from the candidate build of the
-  release, below.
+* The figures after the changes come from the candidate build ``c13c``
+  above. No release build was made from it, because the flat skew in
+  shift is still over its bar.
 * The Q-only scan flop (``sg13g2_sdfrbpq_1``) was not taken: its clock pin
   draws the same energy as ``sg13g2_sdfrbp_1``'s (0.0107 against 0.0111
   pJ a rising edge in the kit's typical tables), so only its area and the

@@ -3,19 +3,19 @@ montijo_orx,bench_correlations_per_dump,24
 montijo_orx,bench_restart_integrations,1.439
 montijo_orx,bench_samples_per_cycle,2
 montijo_orx,bench_stop_restart_cycles,23951
-montijo_orx,cell_area_um2,667191
+montijo_orx,cell_area_um2,681026
 montijo_orx,core_area_um2,6.01191e+06
 montijo_orx,die_area_um2,6.04177e+06
 montijo_orx,excepted_endpoints,1054
 montijo_orx,exceptions,10
-montijo_orx,hold_slack_ns,0.06945
+montijo_orx,hold_slack_ns,0.050711
 montijo_orx,max_delays_ns,7
 montijo_orx,period_ns,8.333
-montijo_orx,power_mw,80.5392
-montijo_orx,setup_slack_ns,0.355235
-montijo_orx,synth_cells,23778
-montijo_orx,timed_endpoints,27827
-montijo_orx,wire_length_um,2.18788e+06
+montijo_orx,power_mw,48.637
+montijo_orx,setup_slack_ns,0.183493
+montijo_orx,synth_cells,21976
+montijo_orx,timed_endpoints,27935
+montijo_orx,wire_length_um,2.17318e+06
 orx_channel,bench_correlations_per_dump,24
 orx_channel,bench_restart_integrations,1.439
 orx_channel,bench_samples_per_cycle,2

@@ -33,20 +33,21 @@ group that loads in few workload cycles, the partition's clock tree uses
 smaller buffers and matches its gated branches to its ungated registers
 (`runs/power-recovery.rst`), and the partition's loop filter and error
 detector are mapped apart in synthesis (`runs/loop-filter-mapping.rst`).
-In the clean build `c13b` (d7c9ba0, `make -j 3 signoff` on a clean clone)
+In the clean build `c13c` (246cd5d, `make -j 3 signoff` on a clean clone)
 the partition draws 9.57 mW against 14.65 mW (goal 11.0) and the block
-48.59 mW against 81.00 mW (goal 60.0). Both levels read **SIGNOFF OPEN**
-there, the partition on `record` alone (29 checks passed, setup +0.307 ns
-and hold +0.028 ns on the kit's Liberty) and the top on `record` and
-`levels` (29 passed, setup +0.121 ns, hold +0.051 ns). The project's flat
-timing passed setup and hold but missed skew: clk_core's registers spread
-0.638 ns and clk_scan's 0.660 ns in shift, against 0.6. The top's ECO now
-gives the early registers that a branch buffer clocks directly delay cells
-of their own and keeps buf_1 out of its wire buffers (246cd5d); on the
-routed top of the trial `x2` that took clk_core's spread from 0.646 to
-0.527 ns. The clean build of 246cd5d (`c13c`) is the next run. The locked
+48.64 mW against 81.00 mW (goal 60.0). Both levels read **SIGNOFF OPEN**
+there, on `record` alone at the partition (29 checks passed, setup
++0.307 ns and hold +0.028 ns on the kit's Liberty) and on `record` and
+`levels` at the top (29 passed, setup +0.183 ns, hold +0.051 ns).
+`runs/signoff.csv` now holds the figures of that build (renewed with
+`signoff run --record`), so a build of the same inputs passes `record` and
+`levels`. The project's flat timing passes setup (+0.183 ns), hold and
+clk_core's skew (0.500 ns), and misses one bar: clk_scan's registers spread
+0.640 ns in shift against 0.6, because the four partitions' clk_scan
+arrivals stand 0.22 ns apart (`signoff/pending`, row `shift-skew`).
+Release 1.3 waits for that fix and a clean build on one commit. The locked
 testbench passes with the same figures. Two of the top's mutant survivors
-in `c13b` lie in logic that the gating reshaped, in the idle count's load
+in `c13b` and `c13c` lie in logic that the gating reshaped, in the idle count's load
 condition (`idle_load`) and in the dump unit's `queued` flag under
 `send_word`; the locked bench does not catch them, the mutants check passes
 at 90% / 85%, and both stand in `signoff/pending` (`mutant-idle-load`,
@@ -111,7 +112,7 @@ per corner and the kit's Liberty views.
 | Scan shift through every chain, four-state check | pass | pass (25 chains) | `make scan-shift xcheck` on `release-1.2`, 502d635 |
 | DRC, LVS, both levels | clean | clean | `release-1.2`, 502d635 |
 | Power, `test=workload`, typical | 11.0 mW a partition, 60.0 mW the block (goals of our own) | 14.65 mW a partition, 81.00 mW the top with four | `release-1.2`, 502d635 |
-| Power after the clock gating, not signed off | 11.0 / 60.0 mW | 9.57 mW a partition, 48.59 mW the block | `c13b`, d7c9ba0 |
+| Power after the clock gating, not signed off | 11.0 / 60.0 mW | 9.57 mW a partition, 48.64 mW the block | `c13c`, 246cd5d |
 
 The top's flat and sign-off figures rest on the partition's abstract and its
 final SPEF, not on a typical-only model.
@@ -129,17 +130,15 @@ earlier clock for the register that launches into them (run record *Setup
 into the start calculation after signoff-8*).
 
 Closed since release 1.2, not yet in a release: the power goals (9.57 mW
-a partition, 48.59 mW the block in `c13b`), sign-off on the kit's own
+a partition, 48.64 mW the block in `c13c`), sign-off on the kit's own
 Liberty, the partition's setup on the kit's views (+0.307 ns at sign-off in
-`c13b`) and the top's setup, hold, clock slew and RAM clock pin slew at
-sign-off (`c13b`).
+`c13c`), the top's setup, hold, clock slew and RAM clock pin slew at
+sign-off, clk_core's flat skew (0.500 ns), and the recorded figures of both
+levels (`runs/signoff.csv` from `c13c`).
 
 Open (`signoff/pending`), after release 1.2: the `tool:` row on antennas
-below, the recorded figures of both levels (`record`), which the clock
-gating moved and which are recorded again from a clean build, and the
-partition's level at the top, which follows the partition's run. Outside
-sign-off, the flat skew of `c13b` (clk_core 0.638 ns, clk_scan 0.660 ns in
-shift) waits for `c13c`. Sign-off's antenna check
+below, clk_scan's flat skew in shift (0.640 ns in `c13c`, `shift-skew`),
+and the two mutant survivors named above. Sign-off's antenna check
 cannot see the partition's own wire behind each pin through the LEF: a
 trial that wrote the wire areas into the LEF, three pins inflated far past
 the rule, still passed it with sign-off 1.6d, as did the same areas written into
