@@ -634,6 +634,17 @@ measurement buffer over the east region).
      - clean
      -
      -
+   * - ``s1``, :doc:`power-recovery` (c13c's routed top, ECO, final and flat timing again)
+     - c13c with the shift round's partition step
+     - montijo_orx
+     - GDS; flat timing passes setup, hold and clk_core skew and misses clk_scan's skew in shift by 1 ps (0.601 ns)
+     - +0.191 (flat)
+     -
+     - +0.097 (slow), +0.028 (fast)
+     -
+     -
+     -
+     -
 
 Areas include the RAMs; the top's area column is left empty because its
 design area counts the partitions. Hold is before any hold repair, which runs

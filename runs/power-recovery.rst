@@ -494,6 +494,22 @@ region's clk_scan taps to the partitions' mean, but the four partitions'
 clk_scan arrivals stand 0.22 ns apart. That row stands in
 ``signoff/pending`` (``shift-skew``).
 
+The shift round of the top's ECO now gives each earlier partition cells in
+front of its mux's clk_scan input until its clock pin comes with the latest
+partition's. On a copy of ``c13c``'s routed top (trial ``s1``, the ECO,
+final and flat timing run again) the partitions' clk_scan pins came within
+0.04 ns of each other::
+
+    eco clock: u_chan1  clk_scan 1.988 -> 2.175 ns (latest 2.134), 2 cells
+    shift  slow   skew clk_scan (16811 registers)    0.601     0.600  FAIL
+
+The spread fell from 0.640 to 0.601 ns, still 1 ps over. The east region's
+taps are sized to the partitions' mean, which rose with them, and slice 0's
+configuration read gate now comes last (4.119 ns) against slice 2's FIFO word
+branches (3.518 ns). Setup and hold in the flat timing stayed as in ``c13c``
+(+0.191 and +0.097 ns at the slow corner, +0.028 and +0.050 ns at the fast
+one, func and shift).
+
 Judging at the tree stage
 -------------------------
 

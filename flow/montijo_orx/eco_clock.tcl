@@ -112,6 +112,38 @@ if {$mode eq "func"} {
       [expr {($first + $last) / 2 - $partition_registers}]
   }
 } else {
+  # PARTITIONS IN SHIFT
+  # Each partition takes clk_scan at the end of a line of its own, and in
+  # c13c they arrived 0.22 ns apart, so clk_scan spread 0.640 ns in the flat
+  # timing. Each earlier partition gets cells in front of its mux's clk_scan
+  # input until its clock pin comes with the latest one's.
+  set latest_pin [tcl::mathfunc::max {*}[dict values $partition_pins]]
+  dict for {name pin_time} $partition_pins {
+    set partition [$block findInst $name]
+    set mux [$block findInst clk_adc[string index $name end]_partition_mux]
+    if {$mux eq "NULL"} {
+      error "eco clock: no partition clock mux for $name"
+    }
+    lassign [$mux getLocation] x y
+    set count 0
+    while {$count < 4} {
+      set offset [expr {[arrival $partition clk_adc] - $latest_pin}]
+      if {$offset >= -0.05} {
+        break
+      }
+      set master [[ord::get_db] findMaster [expr {$offset < -0.2 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]]
+      set cell [insert_in_front $mux A1 $master eco_clock_scan_${name}_$count [expr {$x - ($count + 1) * 4000}] $y]
+      if {abs([arrival $partition clk_adc] - $latest_pin) >= abs($offset)} {
+        remove_in_front $mux A1 $cell
+        break
+      }
+      incr count
+    }
+    puts [format "eco clock: %-8s clk_scan %.3f -> %.3f ns (latest %.3f), %d cells" $name $pin_time \
+      [arrival $partition clk_adc] $latest_pin $count]
+    dict set partition_pins $name [arrival $partition clk_adc]
+  }
+
   # The east region's registers to the partitions' registers in shift
   set pin_sum [tcl::mathop::+ {*}[dict values $partition_pins]]
   set target [expr {$pin_sum / [dict size $partition_pins] + $partition_middle}]

@@ -44,7 +44,9 @@ there, on `record` alone at the partition (29 checks passed, setup
 `levels`. The project's flat timing passes setup (+0.183 ns), hold and
 clk_core's skew (0.500 ns), and misses one bar: clk_scan's registers spread
 0.640 ns in shift against 0.6, because the four partitions' clk_scan
-arrivals stand 0.22 ns apart (`signoff/pending`, row `shift-skew`).
+arrivals stand 0.22 ns apart (`signoff/pending`, row `shift-skew`). The
+top's ECO now balances them in its shift round, which on a copy of
+`c13c`'s routed top took the spread to 0.601 ns, 1 ps over the bar.
 Release 1.3 waits for that fix and a clean build on one commit. The locked
 testbench passes with the same figures. Two of the top's mutant survivors
 in `c13b` and `c13c` lie in logic that the gating reshaped, in the idle count's load
@@ -137,7 +139,8 @@ sign-off, clk_core's flat skew (0.500 ns), and the recorded figures of both
 levels (`runs/signoff.csv` from `c13c`).
 
 Open (`signoff/pending`), after release 1.2: the `tool:` row on antennas
-below, clk_scan's flat skew in shift (0.640 ns in `c13c`, `shift-skew`),
+below, clk_scan's flat skew in shift (0.640 ns in `c13c`, 0.601 ns in the
+trial `s1`, `shift-skew`),
 and the two mutant survivors named above. Sign-off's antenna check
 cannot see the partition's own wire behind each pin through the LEF: a
 trial that wrote the wire areas into the LEF, three pins inflated far past
