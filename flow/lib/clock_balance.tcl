@@ -230,6 +230,14 @@ proc split_wide_clock_buffers {limit} {
   return $copies
 }
 
+# The arrival before which a register of REGISTERS counts as early: WINDOW
+# before their middle, or SPAN before the latest of them
+proc early_threshold {registers window span} {
+  set times [lsort -real [lmap register $registers {arrival $register CLK}]]
+  set middle [lindex $times [expr {[llength $times] / 2}]]
+  return [expr {max($middle - $window, [lindex $times end] - $span)}]
+}
+
 # The registers of a clock mux that still come more than TOLERANCE before
 # the threshold of trim_early_leaves (WINDOW before the middle, or SPAN
 # before the latest) get cells in front of their own clock pins, one at a
@@ -240,9 +248,7 @@ proc delay_early_registers {mux window span tolerance prefix} {
   set small [[ord::get_db] findMaster sg13g2_buf_2]
   set delay [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
   set registers [domain_registers $mux]
-  set times [lsort -real [lmap register $registers {arrival $register CLK}]]
-  set middle [lindex $times [expr {[llength $times] / 2}]]
-  set earliest [expr {max($middle - $window, [lindex $times end] - $span)}]
+  set earliest [early_threshold $registers $window $span]
   set cells {}
   foreach register $registers {
     lassign [$register getLocation] x y
@@ -349,9 +355,7 @@ proc trim_early_leaves {mux window span prefix refresh} {
   set small [[ord::get_db] findMaster sg13g2_buf_2]
   set delay [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
   set registers [domain_registers $mux]
-  set times [lsort -real [lmap register $registers {arrival $register CLK}]]
-  set middle [lindex $times [expr {[llength $times] / 2}]]
-  set earliest [expr {max($middle - $window, [lindex $times end] - $span)}]
+  set earliest [early_threshold $registers $window $span]
   set leaves {}
   foreach register $registers {
     set driver [[[$register findITerm CLK] getNet] getFirstOutput]

@@ -115,6 +115,9 @@ per corner and the kit's Liberty views.
 | DRC, LVS, both levels | clean | clean | `release-1.2`, 502d635 |
 | Power, `test=workload`, typical | 11.0 mW a partition, 60.0 mW the block (goals of our own) | 14.65 mW a partition, 81.00 mW the top with four | `release-1.2`, 502d635 |
 | Power after the clock gating, not signed off | 11.0 / 60.0 mW | 9.57 mW a partition, 48.64 mW the block | `c13c`, 246cd5d |
+| Setup, hold after the clock gating, not signed off | >= 0 | partition +0.307 / +0.028 ns, top +0.183 / +0.051 ns (sign-off, kit's Liberty); flat +0.183 / +0.028 ns | `c13c`, 246cd5d |
+| Skew per domain after the clock gating, not signed off | 0.6 ns | clk_core 0.500 ns, clk_adcN 0.415 to 0.469 ns, clk_scan in shift 0.640 ns (missed; 0.601 ns in the trial `s1` with e6f33f6's shift round) | flat on `c13c`, 246cd5d; `s1` |
+| East region at the final stage after the clock gating | 69.8% (release 1.2) | 69.4% | `make utilization` on `c13c`, 246cd5d |
 
 The top's flat and sign-off figures rest on the partition's abstract and its
 final SPEF, not on a typical-only model.
