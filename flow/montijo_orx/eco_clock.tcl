@@ -40,18 +40,8 @@ proc combinations {count} {
   return $result
 }
 
-# Sizes CELLS so that the registers behind PIN of INST move by SHIFT ns
-proc size_chain {label inst pin cells shift} {
-  if {![llength $cells]} {
-    puts [format "eco clock: %s has no delay cells, %.3f ns left" $label $shift]
-    return
-  }
-  set before [arrival $inst $pin]
-  set target [expr {$before + $shift}]
-  set sizes_before [lmap cell $cells {[$cell getMaster] getName}]
-  foreach cell $cells {
-    $cell setDoNotTouch 0
-  }
+# The sizes of CELLS that bring PIN of INST nearest to TARGET, with the error
+proc best_sizes {inst pin cells target} {
   set best_error 1e9
   foreach combination [combinations [llength $cells]] {
     foreach cell $cells master $combination {
@@ -65,6 +55,35 @@ proc size_chain {label inst pin cells shift} {
   }
   foreach cell $cells master $best {
     replace_cell [$cell getName] $master
+  }
+  return [list $best $best_error]
+}
+
+# Sizes CELLS so that the registers behind PIN of INST move by SHIFT ns
+proc size_chain {label inst pin cells shift} {
+  if {![llength $cells]} {
+    puts [format "eco clock: %s has no delay cells, %.3f ns left" $label $shift]
+    return
+  }
+  set before [arrival $inst $pin]
+  set target [expr {$before + $shift}]
+  set sizes_before [lmap cell $cells {[$cell getMaster] getName}]
+  foreach cell $cells {
+    $cell setDoNotTouch 0
+  }
+  lassign [best_sizes $inst $pin $cells $target] best best_error
+
+  # The sizes step by 0.1 to 0.3 ns, so a short chain can come out early by
+  # more than its smallest step: in s1 slice 2's two cells moved -0.285 ns
+  # for -0.160 wanted. Such a chain gets one more buffer next to the pin.
+  if {$best_error > 0.05 && [arrival $inst $pin] < $target} {
+    set nearest [lindex $cells 0]
+    lassign [$nearest getLocation] x y
+    set added [insert_in_front $inst $pin [[ord::get_db] findMaster sg13g2_buf_2] [$nearest getName]_added $x $y]
+    set cells [linsert $cells 0 $added]
+    lassign [best_sizes $inst $pin $cells $target] best best_error
+  }
+  foreach cell $cells {
     $cell setDoNotTouch 1
   }
   puts [format "eco clock: %-36s %+.3f ns wanted, %+.3f ns moved, %s -> %s" $label $shift \
@@ -145,14 +164,17 @@ if {$mode eq "func"} {
   }
 
   # The east region's registers to the partitions' registers in shift
+  # Each mux's range of registers is centred on the partitions' middle. On
+  # the mean, in s1, slice 0's late configuration read data (32 registers,
+  # 0.3 ns after the slice's mean) set clk_scan's latest register.
   set pin_sum [tcl::mathop::+ {*}[dict values $partition_pins]]
   set target [expr {$pin_sum / [dict size $partition_pins] + $partition_middle}]
   foreach mux [$block getInsts] {
     if {[[$mux getMaster] getName] ne "sg13g2_mux2_2" || [string match clk_adc*_partition_mux [$mux getName]]} {
       continue
     }
-    set registers [domain_registers $mux]
-    size_chain [$mux getName] $mux A1 [delay_chain $mux A1 clk_scan_tap_delay] [expr {$target - [mean_arrival $registers]}]
+    lassign [arrival_range [domain_registers $mux]] first last
+    size_chain [$mux getName] $mux A1 [delay_chain $mux A1 clk_scan_tap_delay] [expr {$target - ($first + $last) / 2}]
   }
 }
 
