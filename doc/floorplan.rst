@@ -365,6 +365,13 @@ Clock trees
   three ``sg13g2_dlygate4sd`` cells, which all fit the placed site, and keeps
   the one that moves the chain's output by the measured offset. The
   functional round does the partition delays and the shift round the taps.
+* In the shift round each partition's clk_scan input first gets cells until
+  its clock pin comes with the latest partition's. Each tap chain then
+  centres the range of its mux's registers, not their mean, on the middle of
+  the partitions' registers, because a few late registers (slice 0's
+  configuration read data) otherwise set the domain's latest arrival. The
+  cell sizes step by 0.1 to 0.3 ns, so a chain that comes out more than
+  0.05 ns early gets one more ``sg13g2_buf_2`` next to its mux.
 * The offset registers of the start calculation close the longest clk_core
   path (channel pick, start time select and the 48-bit subtraction, 9.2 to
   9.4 ns of logic and wire at the slow corner). They feed only the range

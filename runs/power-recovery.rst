@@ -510,6 +510,48 @@ branches (3.518 ns). Setup and hold in the flat timing stayed as in ``c13c``
 (+0.191 and +0.097 ns at the slow corner, +0.028 and +0.050 ns at the fast
 one, func and shift).
 
+Two faults of the tap step remained, both in ``s1``'s ECO log and branch
+table. The taps were sized to the mean of each mux's registers, so slice 0's
+32 configuration read registers, 0.3 ns after the rest of the slice, came
+last. And slice 2's chain of two cells could not come near its offset,
+because the cell sizes step by 0.1 to 0.3 ns::
+
+    eco clock: g_slice\[2\].u_adc_clk_mux.u_mux     -0.160 ns wanted, -0.285 ns moved
+
+Its FIFO word registers therefore came 0.125 ns early and were the domain's
+earliest. The shift round now centres the range of each mux's registers on
+the partitions' middle, and a chain that its sizes leave more than 0.05 ns
+early gets one more ``sg13g2_buf_2`` next to its mux (f40befd). Trial ``s2``
+took ``s1``'s ``eco_func.odb`` (the same file as ``c13c``'s) and ran the
+shift round, final and flat timing again::
+
+    eco clock: g_slice\[2\].u_adc_clk_mux.u_mux     -0.180 ns wanted, -0.179 ns moved
+    shift  slow   skew clk_scan (16811 registers)              0.532     0.600  pass
+
+.. list-table:: clk_scan in shift, slow corner, flat timing
+   :header-rows: 1
+
+   * - Trial
+     - Earliest (ns)
+     - Latest (ns)
+     - Spread (ns)
+   * - ``c13c``
+     - 3.370 (u_chan1)
+     - 4.010 (slice 0 read data)
+     - 0.640
+   * - ``s1``
+     - 3.518 (slice 2 FIFO words)
+     - 4.119 (slice 0 read data)
+     - 0.601
+   * - ``s2``
+     - 3.473 (slice 0 FIFO words)
+     - 4.005 (u_chan0)
+     - 0.532
+
+Every other bar of the flat timing passed in ``s2``, with setup +0.191 ns,
+hold +0.099 ns (slow) and +0.028 ns (fast) in func and +0.048 ns (fast) in
+shift.
+
 Judging at the tree stage
 -------------------------
 

@@ -75,7 +75,10 @@ proc size_chain {label inst pin cells shift} {
 
   # The sizes step by 0.1 to 0.3 ns, so a short chain can come out early by
   # more than its smallest step: in s1 slice 2's two cells moved -0.285 ns
-  # for -0.160 wanted. Such a chain gets one more buffer next to the pin.
+  # for -0.160 wanted. Such a chain gets one more buffer next to the pin,
+  # without a dont_touch mark, which would keep global_connect off its
+  # supply pins.
+  set marked $cells
   if {$best_error > 0.05 && [arrival $inst $pin] < $target} {
     set nearest [lindex $cells 0]
     lassign [$nearest getLocation] x y
@@ -83,7 +86,7 @@ proc size_chain {label inst pin cells shift} {
     set cells [linsert $cells 0 $added]
     lassign [best_sizes $inst $pin $cells $target] best best_error
   }
-  foreach cell $cells {
+  foreach cell $marked {
     $cell setDoNotTouch 1
   }
   puts [format "eco clock: %-36s %+.3f ns wanted, %+.3f ns moved, %s -> %s" $label $shift \
