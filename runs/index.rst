@@ -645,6 +645,17 @@ measurement buffer over the east region).
      -
      -
      -
+   * - ``s2``, :doc:`power-recovery` (s1's ECO func database, shift round, final and flat timing again)
+     - s1 with 3840398's shift-round taps
+     - montijo_orx
+     - final; flat timing passes every bar, clk_scan's skew in shift 0.532 ns; a sign-off run, stopped in its DRC (the trial wrote no new GDS), passed grid, timing and power (top's own cells 10.345 mW)
+     - +0.191 (flat)
+     -
+     - +0.099 (slow), +0.028 (fast)
+     -
+     -
+     -
+     -
 
 Areas include the RAMs; the top's area column is left empty because its
 design area counts the partitions. Hold is before any hold repair, which runs

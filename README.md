@@ -39,15 +39,17 @@ the partition draws 9.57 mW against 14.65 mW (goal 11.0) and the block
 there, on `record` alone at the partition (29 checks passed, setup
 +0.307 ns and hold +0.028 ns on the kit's Liberty) and on `record` and
 `levels` at the top (29 passed, setup +0.183 ns, hold +0.051 ns).
-`runs/signoff.csv` now holds the figures of that build (renewed with
-`signoff run --record`), so a build of the same inputs passes `record` and
-`levels`. The project's flat timing passes setup (+0.183 ns), hold and
-clk_core's skew (0.500 ns), and misses one bar: clk_scan's registers spread
+The project's flat timing passed setup (+0.183 ns), hold and clk_core's
+skew (0.500 ns) there, and missed one bar: clk_scan's registers spread
 0.640 ns in shift against 0.6, because the four partitions' clk_scan
-arrivals stand 0.22 ns apart (`signoff/pending`, row `shift-skew`). The
-top's ECO now balances them in its shift round, which on a copy of
-`c13c`'s routed top took the spread to 0.601 ns, 1 ps over the bar.
-Release 1.3 waits for that fix and a clean build on one commit. The locked
+arrivals stood 0.22 ns apart. The top's ECO now balances the partitions'
+clk_scan pins in its shift round and centres each tap on them. On `c13c`'s
+routed top (trial `s2`, the shift round, final and flat timing again) the
+spread came to 0.532 ns and every flat bar passed. `runs/signoff.csv`
+holds the figures of `c13c` (renewed with `signoff run --record`); a
+sign-off run on `s2` read the top's own power 0.004 mW and its timing a
+few ps away from them.
+Release 1.3 waits for a clean build on one commit. The locked
 testbench passes with the same figures. Two of the top's mutant survivors
 in `c13b` and `c13c` lie in logic that the gating reshaped, in the idle count's load
 condition (`idle_load`) and in the dump unit's `queued` flag under
@@ -116,7 +118,7 @@ per corner and the kit's Liberty views.
 | Power, `test=workload`, typical | 11.0 mW a partition, 60.0 mW the block (goals of our own) | 14.65 mW a partition, 81.00 mW the top with four | `release-1.2`, 502d635 |
 | Power after the clock gating, not signed off | 11.0 / 60.0 mW | 9.57 mW a partition, 48.64 mW the block | `c13c`, 246cd5d |
 | Setup, hold after the clock gating, not signed off | >= 0 | partition +0.307 / +0.028 ns, top +0.183 / +0.051 ns (sign-off, kit's Liberty); flat +0.183 / +0.028 ns | `c13c`, 246cd5d |
-| Skew per domain after the clock gating, not signed off | 0.6 ns | clk_core 0.500 ns, clk_adcN 0.415 to 0.469 ns, clk_scan in shift 0.640 ns (missed; 0.601 ns in the trial `s1` with e6f33f6's shift round) | flat on `c13c`, 246cd5d; `s1` |
+| Skew per domain after the clock gating, not signed off | 0.6 ns | clk_core 0.500 ns, clk_adcN 0.415 to 0.469 ns, clk_scan in shift 0.640 ns in `c13c` (missed) and 0.532 ns in the trial `s2` with 3840398's shift round | flat on `c13c`, 246cd5d; `s2` |
 | East region at the final stage after the clock gating | 69.8% (release 1.2) | 69.4% | `make utilization` on `c13c`, 246cd5d |
 
 The top's flat and sign-off figures rest on the partition's abstract and its
@@ -142,9 +144,7 @@ sign-off, clk_core's flat skew (0.500 ns), and the recorded figures of both
 levels (`runs/signoff.csv` from `c13c`).
 
 Open (`signoff/pending`), after release 1.2: the `tool:` row on antennas
-below, clk_scan's flat skew in shift (0.640 ns in `c13c`, 0.601 ns in the
-trial `s1`, `shift-skew`),
-and the two mutant survivors named above. Sign-off's antenna check
+below and the two mutant survivors named above. Sign-off's antenna check
 cannot see the partition's own wire behind each pin through the LEF: a
 trial that wrote the wire areas into the LEF, three pins inflated far past
 the rule, still passed it with sign-off 1.6d, as did the same areas written into
