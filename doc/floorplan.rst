@@ -912,3 +912,5 @@ specification's 0.6 ns.
 In ``release-1.1`` clk_core read 0.606 ns at sign-off and 0.564 ns flat. In
 ``release-1.2`` it reads 0.480 ns on both, and clk_scan 0.480 ns at sign-off
 and 0.481 ns flat.
+In ``release-1.3``, with the clock gates, sign-off reads 0.528 ns at the top,
+and flat timing 0.500 ns on clk_core and 0.532 ns on clk_scan in shift.

@@ -228,10 +228,12 @@ workload's activity on every pin.
   0.870 mW) counts an instance as clock network when one of its outputs
   carries a clock, and differs from OpenSTA's by 0.02 mW.
 * The clock network takes 41% of the block and the registers 50%.
-* The clock gates and smaller clock buffers that came after release 1.2
-  bring a partition to 9.35 mW in the candidate builds of release 1.3 (run
-  record *Power recovery on the workload*). This table is made again from
-  that release's build.
+* The clock gates and smaller clock buffers of release 1.3 bring a
+  partition to 9.57 mW and the block to 48.64 mW. Its power by group, from
+  sign-off's instance report, is in the run record *Release 1.3*. With the
+  gates, ``make power-groups`` no longer gives sign-off's totals (9.44 mW
+  for the partition without clocks, 10.59 mW with them, against 9.57 mW on
+  the release build), so this table stays at release 1.1.
 
 Clocks
 ------

@@ -656,6 +656,28 @@ measurement buffer over the east region).
      -
      -
      -
+   * - ``c13d`` (clean clone, make -j 3 signoff)
+     - f40befd, moved to 3840398 during the top's synthesis
+     - both
+     - stopped after 20 minutes, before either level reached GDS, because the release build was to run on a commit of its own
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`release-1.3` (clean clone, make -j 3 signoff, partition 4 threads, top 8)
+     - 511c6bc
+     - both
+     - GDS and sign-off: SIGNOFF PASS at both levels (30, 31), every project check passes, --release passes at both levels; power 9.57 mW a partition, 48.64 mW the block; flat skew 0.532 ns on clk_scan in shift
+     - +0.307 / +0.191 (top); +0.191 (flat)
+     -
+     - +0.028 / +0.048
+     - 0
+     - clean
+     -
+     - 56.0% / 69.4% east region
 
 Areas include the RAMs; the top's area column is left empty because its
 design area counts the partitions. Hold is before any hold repair, which runs

@@ -569,8 +569,9 @@ Open in this record
 -------------------
 
 * The figures after the changes come from the candidate build ``c13c``
-  above. No release build was made from it, because the flat skew in
-  shift is still over its bar.
+  above and from the trial ``s2``. The release build of 1.3 (run record
+  *Release 1.3*) gave the same partition files as ``c13c`` and the same top
+  database as ``s2``, and its figures are that record's.
 * The Q-only scan flop (``sg13g2_sdfrbpq_1``) was not taken: its clock pin
   draws the same energy as ``sg13g2_sdfrbp_1``'s (0.0107 against 0.0111
   pJ a rising edge in the kit's typical tables), so only its area and the

@@ -13,57 +13,42 @@ channel and the top's measurement buffer.
 
 <img src="doc/images/montijo_orx_final.png" alt="montijo_orx routed" width="300">
 
-The routed top of the release build `release-1.2` (drawn by
+The routed top of the release build `release-1.3` (drawn by
 `scripts/layout_picture.tcl`): four partition strips on the west and the east
 region with the measurement buffer. `doc/images/montijo_orx_final_clocks.png`
 shows its clock nets alone.
 
 ## Status
 
-Release 1.2 (commit 502d635) is **signed off**. In its release build
-`release-1.2` (`make -j 3 signoff` on a clean clone, `runs/release-1.2.rst`)
-both levels give **SIGNOFF PASS** (`orx_channel` 30 checks, `montijo_orx`
-31), every project check passes, flat timing across the hierarchy included,
-and `signoff run --release` passes at both levels. Release 1.1 (489206b)
-stays buildable as it is.
-
-The commits after it work towards release 1.3, which cuts the workload's
-power, and are **not signed off**. Clock gates now cover every register
-group that loads in few workload cycles, the partition's clock tree uses
-smaller buffers and matches its gated branches to its ungated registers
+Release 1.3 (commit 511c6bc) is **signed off**. In its release build
+`release-1.3` (`make -j 3 signoff` on a clean clone that stayed at that
+commit, empty build folder and HOME, `runs/release-1.3.rst`) both levels
+give **SIGNOFF PASS** (`orx_channel` 30 checks, `montijo_orx` 31), every
+project check passes, flat timing across the hierarchy included, and
+`signoff run --release` passes at both levels. Release 1.3 cuts the
+workload's power to 9.57 mW a partition (14.65 mW in release 1.2, goal 11.0)
+and 48.64 mW for the block (81.00 mW, goal 60.0). Clock gates cover every
+register group that loads in few workload cycles, the partition's clock tree
+uses smaller buffers and matches its gated branches to its ungated registers
 (`runs/power-recovery.rst`), and the partition's loop filter and error
 detector are mapped apart in synthesis (`runs/loop-filter-mapping.rst`).
-In the clean build `c13c` (246cd5d, `make -j 3 signoff` on a clean clone)
-the partition draws 9.57 mW against 14.65 mW (goal 11.0) and the block
-48.64 mW against 81.00 mW (goal 60.0). Both levels read **SIGNOFF OPEN**
-there, on `record` alone at the partition (29 checks passed, setup
-+0.307 ns and hold +0.028 ns on the kit's Liberty) and on `record` and
-`levels` at the top (29 passed, setup +0.183 ns, hold +0.051 ns).
-The project's flat timing passed setup (+0.183 ns), hold and clk_core's
-skew (0.500 ns) there, and missed one bar: clk_scan's registers spread
-0.640 ns in shift against 0.6, because the four partitions' clk_scan
-arrivals stood 0.22 ns apart. The top's ECO now balances the partitions'
-clk_scan pins in its shift round and centres each tap on them. On `c13c`'s
-routed top (trial `s2`, the shift round, final and flat timing again) the
-spread came to 0.532 ns and every flat bar passed. `runs/signoff.csv`
-holds the figures of `c13c` (renewed with `signoff run --record`); a
-sign-off run on `s2` read the top's own power 0.004 mW and its timing a
-few ps away from them.
-Release 1.3 waits for a clean build on one commit. The locked
-testbench passes with the same figures. Two of the top's mutant survivors
-in `c13b` and `c13c` lie in logic that the gating reshaped, in the idle count's load
-condition (`idle_load`) and in the dump unit's `queued` flag under
-`send_word`; the locked bench does not catch them, the mutants check passes
-at 90% / 85%, and both stand in `signoff/pending` (`mutant-idle-load`,
-`mutant-dump-queued`).
+Sign-off now times both levels on the kit's own `libs.ref` Liberty views.
+Releases 1.1 (489206b) and 1.2 (502d635) stay buildable as they are.
 
-One `tool:` row stays open in `signoff/pending`: sign-off's antenna check
-does not count a partition's own wire behind each pin, so the strict
-antenna deck on the flat GDS stands in. The second, sign-off timing with the
-flow platform's older Liberty copies, is closed: each level's configuration
-now names the kit's own `libs.ref` views for every corner, and on one
-partition database sign-off then read the flow's -0.364 ns to the
-picosecond (run record *Sign-off on the kit's own Liberty*).
+Open (`signoff/pending`):
+
+* `antenna-partition-edge`, a `tool:` row. Sign-off's antenna check does not
+  count a partition's own wire behind each pin. A trial that wrote the wire
+  areas into the LEF, three pins inflated far past the rule, still passed it
+  with sign-off 1.6d, as did the same areas written into the database of
+  `c13b`'s routed top (run record *Partition antenna view in the top's
+  sign-off*). The strict antenna deck on the flat GDS stands in
+  (`make check-antenna-strict`, no marker in `release-1.3`).
+* `mutant-idle-load` and `mutant-dump-queued`. Two of the top's mutant
+  survivors lie in logic that the gating reshaped, the idle count's load
+  condition (`idle_load`) and the dump unit's `queued` flag under
+  `send_word`. The locked testbench does not catch them, and the top's
+  mutants check passes at 90% / 85%.
 
 | Level | Die (um) | Core (um) |
 |---|---|---|
@@ -72,57 +57,61 @@ picosecond (run record *Sign-off on the kit's own Liberty*).
 
 ## Targets and results
 
-Figures come from the release build `release-1.2` at commit 502d635 unless
+Figures come from the release build `release-1.3` at commit 511c6bc unless
 the row says otherwise (`runs/index.rst` has the table of runs and a record
 of each run that decided something). Slack is at the slow corner (1.08 V,
 125 C) with 5% OCV and the specification's uncertainty, hold at the fast
-corner (1.32 V, -40 C). Sign-off figures are the `signoff` command's own,
-on the flow platform's Liberty copies up to release 1.2 and on the kit's
-`libs.ref` views after it. Flat figures are `make
-flat-timing`'s, on both levels' final netlists with the flow's SPEF scaled
-per corner and the kit's Liberty views.
+corner (1.32 V, -40 C). Sign-off figures are the `signoff` command's own, on
+the kit's `libs.ref` Liberty views (release 1.2 and earlier used the flow
+platform's copies). Flat figures are `make flat-timing`'s, on both levels'
+final netlists with the flow's SPEF scaled per corner and the kit's Liberty
+views.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Samples accepted per sample cycle | 2.0 | 2.0 | `release-1.2`, 502d635 |
-| Correlations per integration dump | 24 to 40 | 24 | `release-1.2`, 502d635 |
-| Restart to first valid measurement | 2 integrations | 1.439 (RTL); 1.327 to 1.375 at gate level with the shorter runs of the release-1.1 bench | `release-1.2`, 502d635; `release-1.1`, 489206b |
-| Stop/restart run length | under 100,000 cycles | 23,951 (RTL) | `release-1.2`, 502d635 |
-| Line and branch coverage, partition | 90% each | 98.4% / 97.6% | `release-1.2`, 502d635 |
-| Line and branch coverage, top | 90% each | 96.3% / 92.6% | `release-1.2`, 502d635 |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 95% (partition, both benches), 93.3% / 85% (top) | `release-1.2`, 502d635 |
-| Mutants caught by the main bench alone (the release count), partition | 85% / 70% | 90% / 95% | `signoff run --release`, `release-1.2`, 502d635 |
-| Partition setup, hold | >= 0 | +0.206 / +0.059 ns | `release-1.2`, 502d635 |
-| Top setup, slow | >= 0 | +0.383 ns (sign-off), +0.137 ns (flow, kit's views) | `release-1.2`, 502d635 |
-| Top hold, both modes | >= 0 | +0.062 ns (fast) | `release-1.2`, 502d635 |
-| Setup, hold across the hierarchy, func | >= 0 | +0.101 / +0.042 ns | flat on `release-1.2`, 502d635 |
-| Hold across the hierarchy, shift | >= 0 | +0.175 (slow) / +0.045 ns (fast) | flat on `release-1.2`, 502d635 |
-| Recovery, removal across the hierarchy | >= 0 | +1.397 / +0.199 ns | flat on `release-1.2`, 502d635 |
-| Reset release within one cycle (slow), removal (fast), every tree | >= 0 | +2.821 / +0.199 ns | `runs/reset-timing.rst`, flat on `release-1.2`, 502d635 |
-| Insertion from block pin to flop | 4.6 ns | 2.85 ns (func), 3.88 ns (clk_scan, shift) | flat on `release-1.2`, 502d635 |
-| Insertion delay inside the partition | 2.7 ns | 1.81 ns (sign-off), 1.89 ns (flat) | `release-1.2`, 502d635 |
-| Skew per domain | 0.6 ns | 0.300 to 0.343 ns (clk_adcN), 0.480 ns (clk_core), 0.481 ns (clk_scan) flat; 0.480 ns on clk_core and clk_scan in sign-off's late sink arrivals (`doc/floorplan.rst`, Skew figures) | flat and sign-off on `release-1.2`, 502d635 |
-| Skew inside the partition | 0.35 ns planned | 0.29 ns | `release-1.2`, 502d635 |
-| Port skew at port registers (sign-off) | sign-off's bar | met (0.277 ns worst at the top) | `release-1.2`, 502d635 |
-| Clock slew at registers (sign-off), typical | 150 ps | within 150 ps at both levels | `release-1.2`, 502d635 |
-| Fanout (sign-off) | 8 | within 8 at both levels | `release-1.2`, 502d635 |
-| Static IR drop per rail, summed over the levels | 2.5% | 0.315% (VDD), 0.175% (VSS) | `make ir-levels` on `release-1.2`, 502d635 |
-| Partition utilization | 53% starting | 53.1% at placement, 57.3% final | placement at fca2616 (runs table); `release-1.2`, 502d635 |
-| Top utilization, east region | 54% starting | 54.1% at placement (61.8% in `release-1.1`), 69.8% final | `place-top`, 7067513; `make cell-classes` on `release-1.1`, 489206b; `make utilization` on `release-1.2`, 502d635 |
-| Plain channel between partitions | 30 um at most | 22.68 um | `make utilization` on `release-1.2`, 502d635 |
-| Antenna diode on every partition input | every input | 75 of 75 | `make check-diodes` on `release-1.2`, 502d635 |
-| Antennas by the kit deck made strict | 200 | no marker on the top's GDS at 200 | `make check-antenna-strict` on `release-1.2`, 502d635 |
-| Partition Liberty against its own timing | 30 ps | within 30 ps at every corner | `make check-liberty` on `release-1.2`, 502d635 |
-| Scan shift through every chain, four-state check | pass | pass (25 chains) | `make scan-shift xcheck` on `release-1.2`, 502d635 |
-| DRC, LVS, both levels | clean | clean | `release-1.2`, 502d635 |
-| Power, `test=workload`, typical | 11.0 mW a partition, 60.0 mW the block (goals of our own) | 14.65 mW a partition, 81.00 mW the top with four | `release-1.2`, 502d635 |
-| Power after the clock gating, not signed off | 11.0 / 60.0 mW | 9.57 mW a partition, 48.64 mW the block | `c13c`, 246cd5d |
-| Setup, hold after the clock gating, not signed off | >= 0 | partition +0.307 / +0.028 ns, top +0.183 / +0.051 ns (sign-off, kit's Liberty); flat +0.183 / +0.028 ns | `c13c`, 246cd5d |
-| Skew per domain after the clock gating, not signed off | 0.6 ns | clk_core 0.500 ns, clk_adcN 0.415 to 0.469 ns, clk_scan in shift 0.640 ns in `c13c` (missed) and 0.532 ns in the trial `s2` with 3840398's shift round | flat on `c13c`, 246cd5d; `s2` |
-| East region at the final stage after the clock gating | 69.8% (release 1.2) | 69.4% | `make utilization` on `c13c`, 246cd5d |
+| Samples accepted per sample cycle | 2.0 | 2.0 | `release-1.3`, 511c6bc |
+| Correlations per integration dump | 24 to 40 | 24 | `release-1.3`, 511c6bc |
+| Restart to first valid measurement | 2 integrations | 1.439 (RTL); 1.327 to 1.375 at gate level with the shorter runs of the release-1.1 bench | `release-1.3`, 511c6bc; `release-1.1`, 489206b |
+| Stop/restart run length | under 100,000 cycles | 23,951 (RTL) | `release-1.3`, 511c6bc |
+| Line and branch coverage, partition | 90% each | 98.3% / 96.9% | `release-1.3`, 511c6bc |
+| Line and branch coverage, top | 90% each | 96.5% / 92.2% | `release-1.3`, 511c6bc |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 95% (partition, both benches), 90% / 85% (top) | `release-1.3`, 511c6bc |
+| Mutants caught by the main bench alone (the release count), partition | 85% / 70% | 90% / 90% | `signoff run --release`, `release-1.3`, 511c6bc |
+| Partition setup, hold | >= 0 | +0.307 / +0.028 ns | `release-1.3`, 511c6bc |
+| Top setup, slow | >= 0 | +0.191 ns (sign-off), +0.047 ns (flow) | `release-1.3`, 511c6bc |
+| Top hold, both modes | >= 0 | +0.048 ns (fast) | `release-1.3`, 511c6bc |
+| Setup, hold across the hierarchy, func | >= 0 | +0.191 / +0.028 ns | flat on `release-1.3`, 511c6bc |
+| Hold across the hierarchy, shift | >= 0 | +0.099 (slow) / +0.048 ns (fast) | flat on `release-1.3`, 511c6bc |
+| Recovery, removal across the hierarchy | >= 0 | +1.557 / +0.263 ns (func), removal +0.152 ns (shift) | flat on `release-1.3`, 511c6bc |
+| Reset release within one cycle (slow), removal (fast), every tree | >= 0 | +1.621 / +0.263 ns | `runs/reset-timing.rst`, flat on `release-1.3`, 511c6bc |
+| Insertion from block pin to flop | 4.6 ns | 3.24 ns (func), 4.01 ns (clk_scan, shift) | flat on `release-1.3`, 511c6bc |
+| Insertion delay inside the partition | 2.7 ns | 1.70 ns (sign-off), 1.89 ns (flat) | `release-1.3`, 511c6bc |
+| Skew per domain | 0.6 ns | 0.415 to 0.469 ns (clk_adcN), 0.500 ns (clk_core), 0.532 ns (clk_scan, shift) flat; 0.528 ns at the top in sign-off | flat and sign-off on `release-1.3`, 511c6bc |
+| Skew inside the partition | 0.35 ns planned | 0.415 ns (0.29 ns in `release-1.2`), over the plan's share since the clock gating; the domains' flat skew stays within 0.6 ns, and the reset release keeps +1.621 / +0.263 ns | `release-1.3`, 511c6bc |
+| Port skew at port registers (sign-off) | sign-off's bar | met (0.323 ns worst at the top) | `release-1.3`, 511c6bc |
+| Clock slew at registers (sign-off), typical | 150 ps | 135 ps (partition), 120 ps (top) | `release-1.3`, 511c6bc |
+| Fanout (sign-off) | 8 | within 8 at both levels | `release-1.3`, 511c6bc |
+| Static IR drop per rail, summed over the levels | 2.5% | 0.304% (VDD), 0.087% (VSS) | `make ir-levels` on `release-1.3`, 511c6bc |
+| Partition utilization | 53% starting | 53.1% at placement, 56.0% final | placement at fca2616 (runs table); `release-1.3`, 511c6bc |
+| Top utilization, east region | 54% starting | 54.1% at placement (61.8% in `release-1.1`), 69.4% final (69.8% in `release-1.2`) | `place-top`, 7067513; `make cell-classes` on `release-1.1`, 489206b; `make utilization` on `release-1.3`, 511c6bc |
+| Plain channel between partitions | 30 um at most | 22.68 um | `make utilization` on `release-1.3`, 511c6bc |
+| Antenna diode on every partition input | every input | 75 of 75 | `make check-diodes` on `release-1.3`, 511c6bc |
+| Antennas by the kit deck made strict | 200 | no marker on the top's GDS at 200 | `make check-antenna-strict` on `release-1.3`, 511c6bc |
+| Partition Liberty against its own timing | 30 ps | within 30 ps at every corner | `make check-liberty` on `release-1.3`, 511c6bc |
+| Scan shift through every chain, four-state check | pass | pass (25 chains) | `make scan-shift xcheck` on `release-1.3`, 511c6bc |
+| DRC, LVS, both levels | clean | clean | `release-1.3`, 511c6bc |
+| Power, `test=workload`, typical | 11.0 mW a partition, 60.0 mW the block (goals of our own) | 9.57 mW a partition, 48.64 mW the block (14.65 and 81.00 mW in `release-1.2`) | `release-1.3`, 511c6bc |
 
 The top's flat and sign-off figures rest on the partition's abstract and its
 final SPEF, not on a typical-only model.
+
+Closed in release 1.3, on top of release 1.2's list: the power goals, by
+clock gates from the RTL's load conditions and smaller clock trees; sign-off
+on the kit's own Liberty at both levels; the partition's setup on the kit's
+views, by mapping its loop filter and error detector apart in synthesis; and
+clk_scan's skew in shift with the gated top, by balancing the partitions'
+clk_scan pins and centring the east region's taps in the ECO's shift round
+(0.532 ns, from 0.640 ns in `c13c`).
 
 Closed in release 1.2, on top of release 1.1's list: the first channel access
 after a restart and the stop latency fixed in the interface note and held
@@ -135,24 +124,6 @@ drives, with the strict deck held to the kit's 200; and the top's skew,
 ECO by late capture of the start calculation's offset registers and an
 earlier clock for the register that launches into them (run record *Setup
 into the start calculation after signoff-8*).
-
-Closed since release 1.2, not yet in a release: the power goals (9.57 mW
-a partition, 48.64 mW the block in `c13c`), sign-off on the kit's own
-Liberty, the partition's setup on the kit's views (+0.307 ns at sign-off in
-`c13c`), the top's setup, hold, clock slew and RAM clock pin slew at
-sign-off, clk_core's flat skew (0.500 ns), and the recorded figures of both
-levels (`runs/signoff.csv` from `c13c`).
-
-Open (`signoff/pending`), after release 1.2: the `tool:` row on antennas
-below and the two mutant survivors named above. Sign-off's antenna check
-cannot see the partition's own wire behind each pin through the LEF: a
-trial that wrote the wire areas into the LEF, three pins inflated far past
-the rule, still passed it with sign-off 1.6d, as did the same areas written into
-the database of `c13b`'s routed top (run record *Partition antenna view in
-the top's sign-off*), and the strict deck on the flat GDS stands in.
-Sign-off timed with the flow platform's Liberty copies (`sg13g2_stdcell`
-revision 0.1.3) instead of the kit's views (revision 0.1.4) up to release
-1.2; the configurations now name the kit's views.
 
 ## Using it
 
@@ -206,6 +177,36 @@ GDS repeats byte for byte as well (`runs/release-1.1.rst`).
 | `doc/` | specification, interface, floorplan, integration notes, design review |
 | `runs/` | table of runs, a record of each run that decided something, sign-off figures, reset timing excerpts |
 | `tests/` | inputs that the project's own checks are tested on |
+
+## Release 1.3
+
+Release 1.3 is commit 511c6bc, built by `make -j 3 signoff` on a clean clone
+with an empty build folder and an empty HOME, which stayed at that commit
+from start to end, then judged by `signoff run --release` at each level
+(`runs/release-1.3.rst`, with the MD5 sums of both levels' `final.gds` and
+`final.odb`).
+
+| Run | Verdict |
+|---|---|
+| `make -j 3 signoff`, `orx_channel` | SIGNOFF PASS, 30 checks |
+| `make -j 3 signoff`, `montijo_orx` | SIGNOFF PASS, 31 checks |
+| `make -j 3 signoff`, project checks | every check passes |
+| `signoff run --release`, `orx_channel` | SIGNOFF PASS, 30 checks (main bench alone: 90% / 90% of mutants) |
+| `signoff run --release`, `montijo_orx` | SIGNOFF PASS, 31 checks (main bench alone: 90% / 85% of mutants) |
+
+Workload power at the typical corner from sign-off's power check, before
+and after (mW):
+
+| Level | Release 1.2 | Release 1.3 | Goal |
+|---|---|---|---|
+| `orx_channel`, one partition | 14.65 | 9.57 | 11.0 |
+| `orx_channel`, sequential / clock network | 7.71 / 5.32 | 5.30 / 2.60 | |
+| `montijo_orx`, the block | 81.00 | 48.64 | 60.0 |
+| `montijo_orx`, own cells | 22.41 | 10.35 | |
+| `montijo_orx`, own sequential / clock network | 9.44 / 12.26 | 3.04 / 6.63 | |
+
+The hand-off views of both levels were built from the release databases by
+`make handoff HANDOFF_AS_BUILT=1` in the release clone.
 
 ## Release 1.2
 
