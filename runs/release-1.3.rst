@@ -182,6 +182,15 @@ Project checks
 
 ``make -j 3 signoff`` exited 0 at 17:47.
 
+``runs/reset-timing.rst`` could not be written from the build's own flat
+timing run. Its generator compares each tree's slack in the table with the
+slack line of the path report below it, and one of them read 7.487 ns in the
+table and 7.486 ns in the report, two roundings of the same value. The flat
+timing script now takes the table's slack from the report's own line. It was
+run again on this build's final netlists and SPEF after the release, with
+every figure of ``flat_timing.txt`` unchanged, and the record was written
+from that run.
+
 Hand-off
 --------
 
@@ -219,8 +228,9 @@ Open after the release
   reshaped (``mutant-idle-load``, ``mutant-dump-queued``). The locked bench
   does not catch them, and the top's mutants check passes at 90% / 85%.
 
-* The partition's clock skew at sign-off is 0.415 ns, over the 0.35 ns
-  share that the plan gives the partition (0.29 ns in release 1.2). The
+* ``partition-skew-share`` (listed after the release): the partition's
+  clock skew at sign-off is 0.415 ns, over the 0.35 ns share that the plan
+  gives the partition (0.29 ns in release 1.2). The
   specification's 0.6 ns per domain holds in both readings, and the reset
   trees keep +1.621 ns of recovery and +0.263 ns of removal.
 

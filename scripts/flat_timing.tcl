@@ -472,7 +472,6 @@ foreach corner $corners {
         continue
       }
       set value [get_property [lindex $ends 0] slack]
-      lappend slack [format %.3f $value]
       if {$value < [dict get $limits ${check}_ns]} {
         fail "$mode $corner: $check on $label [format %.3f $value]"
       }
@@ -482,7 +481,17 @@ foreach corner $corners {
       sta::redirect_string_begin
       report_checks -to $pins -path_delay $side -corner $corner -group_path_count 1 -format full_clock_expanded \
         -digits 3 -fields {fanout cap slew}
-      lappend paths "\n$check, $label\n[sta::redirect_string_end]"
+      set report [sta::redirect_string_end]
+      lappend paths "\n$check, $label\n$report"
+
+      # The table takes the slack as the report prints it: format %.3f of
+      # the same value rounded the other way in release-1.3 (7.487 against
+      # the report's 7.486)
+      if {![regexp {(-?[0-9]+\.[0-9]+)\s+slack \((MET|VIOLATED)\)} $report -> printed]} {
+        fail "$mode $corner: no slack line in the $check report of $label"
+        set printed -
+      }
+      lappend slack $printed
     }
 
     # Insertion

@@ -178,10 +178,7 @@ def parse_report(path, errors):
             parsed = parse_path(path, where, sections[(check, tree)], errors)
             if parsed is None:
                 continue
-            # Both are printed to 1 ps by different routines, so a slack
-            # on a half picosecond reads one apart (7.486 and 7.487 in
-            # release-1.3)
-            if abs(parsed["slack"] - row[check]) > 0.0011:
+            if abs(parsed["slack"] - row[check]) > 0.0005:
                 errors.append(f"{path}: {where} has slack {parsed['slack']:.3f}, its table row {row[check]:.3f}")
             if parsed["clock"] != row["clock"] and check == "recovery":
                 errors.append(f"{path}: {where} is checked on {parsed['clock']}, its table row on {row['clock']}")

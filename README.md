@@ -49,6 +49,10 @@ Open (`signoff/pending`):
   condition (`idle_load`) and the dump unit's `queued` flag under
   `send_word`. The locked testbench does not catch them, and the top's
   mutants check passes at 90% / 85%.
+* `partition-skew-share`. The partition's clock skew at sign-off is
+  0.415 ns, over the plan's 0.35 ns share inside a partition (0.29 ns in
+  release 1.2). The specification's 0.6 ns per domain holds in both
+  readings.
 
 | Level | Die (um) | Core (um) |
 |---|---|---|
