@@ -221,7 +221,10 @@ partition on the channel reset (either reset):
   captures nothing, so samples are dropped, and ``dump_valid`` and both RAM
   enables are low. A register access still completes. A CODE_DATA or
   BIN_DATA access completes at once, reads 0, writes nothing and leaves the
-  address register as it was.
+  address register as it was. The code RAM enable is already low from
+  ``start_stop`` on, so a CODE_DATA access made from then until the channel
+  reset completes in the same way, and one still waiting for the RAM when
+  ``start_stop`` comes completes in the cycle after it.
 * After ``chan_rst_n`` (or ``rst_n``) rises, the channel synchronizer
   releases at the second ``clk_adc`` edge and the hold counts 16 more. The
   channel leaves reset at the 18th edge, and ``stat_running`` rises at the

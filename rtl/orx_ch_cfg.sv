@@ -30,6 +30,7 @@ module orx_ch_cfg #(
   output logic        code_request,
   output logic [8:0]  code_address,
   input  logic        code_grant,
+  input  logic        code_closed,
   input  logic        code_rdone,
   input  logic [31:0] code_rdata,
   output logic        bin_request,
@@ -102,9 +103,10 @@ module orx_ch_cfg #(
   end
 
   // ACCESS HANDSHAKE
-  // RAM accesses wait for a free cycle of their RAM. A channel in reset
-  // has its RAM enables held low, so the access then completes at once
-  // and reads 0.
+  // RAM accesses wait for a free cycle of their RAM. A channel in reset has
+  // its RAM enables held low, and so has the code RAM from start_stop on, so
+  // an access to a disabled RAM completes at once and reads 0, and a code RAM
+  // request still waiting when it closes is aborted alike.
   logic code_access;
   logic bin_access;
   logic code_busy;
@@ -115,11 +117,11 @@ module orx_ch_cfg #(
   logic rdata_clk;
   logic [31:0] read_value;
 
-  assign code_access = access_en & (access_addr == ADDR_CODE_DATA) & stat_running;
+  assign code_access = access_en & (access_addr == ADDR_CODE_DATA) & stat_running & ~code_closed;
   assign bin_access = access_en & (access_addr == ADDR_BIN_DATA) & ~access_we & stat_running;
   assign code_step = (code_grant & access_we) | code_rdone;
   assign bin_step = bin_done;
-  assign abort = (code_busy | bin_busy) & ~stat_running;
+  assign abort = ((code_busy | bin_busy) & ~stat_running) | (code_request & code_closed);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -22,6 +22,7 @@ module orx_ch_code_gen #(
   input  logic [8:0]        code_address,
   input  logic [31:0]       code_wdata,
   output logic              code_grant,
+  output logic              code_closed,     // from start_stop until the channel reset
   output logic              code_rdone,
   output logic [31:0]       code_rdata,
   output logic              accumulate,
@@ -188,9 +189,10 @@ module orx_ch_code_gen #(
   end
 
   // CODE RAM PORT
-  // The sequencer reads first and CODE_DATA takes a free cycle. The enable
-  // drops in the cycle after start_stop, so the channel reset that follows
-  // never meets an enabled RAM cycle.
+  // The sequencer reads first and CODE_DATA takes a free cycle. From
+  // start_stop on the RAM stays disabled and CODE_DATA gets no grant, so the
+  // channel reset that follows never meets an enabled RAM cycle and no access
+  // is acknowledged without its RAM cycle.
   logic        need_a;
   logic        need_b;
   logic        filling;
@@ -212,7 +214,8 @@ module orx_ch_code_gen #(
 
   assign issue_a = need_a;
   assign issue_b = ~need_a & need_b;
-  assign code_grant = ~need_a & ~need_b & code_request;
+  assign code_closed = start_stop | stopped;
+  assign code_grant = ~need_a & ~need_b & code_request & ~code_closed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -225,7 +228,7 @@ module orx_ch_code_gen #(
       fill_pipe <= '0;
       cfg_pipe <= '0;
     end else begin
-      ram_enable <= (issue_a | issue_b | code_grant) & ~start_stop & ~stopped;
+      ram_enable <= (issue_a | issue_b | code_grant) & ~code_closed;
       ram_write <= code_grant & code_write;
       ram_read <= ~(code_grant & code_write);
       if (code_grant) begin

@@ -65,6 +65,7 @@ module orx_channel #(
   logic        code_request;
   logic [8:0]  code_address;
   logic        code_grant;
+  logic        code_closed;
   logic        code_rdone;
   logic [31:0] code_rdata;
   logic        bin_request;
@@ -112,6 +113,7 @@ module orx_channel #(
     .code_request(code_request),
     .code_address(code_address),
     .code_grant(code_grant),
+    .code_closed(code_closed),
     .code_rdone(code_rdone),
     .code_rdata(code_rdata),
     .bin_request(bin_request),
@@ -268,6 +270,7 @@ module orx_channel #(
     .code_address(code_address),
     .code_wdata(access_wdata),
     .code_grant(code_grant),
+    .code_closed(code_closed),
     .code_rdone(code_rdone),
     .code_rdata(code_rdata),
     .accumulate(accumulate),

@@ -72,6 +72,7 @@ module orx_channel_tb;
   bit               quiet = 1'b1;
   bit [31:0]        received [$];
   bit [31:0]        code_words [512];
+  int               ack_delay;          // cfg_en to cfg_ack of the last access, cycles
 
   task automatic fail(string text);
     errors++;
@@ -186,6 +187,7 @@ module orx_channel_tb;
     if (wait_cycles > 64) begin
       fail($sformatf("access to %h took %0d cycles", address, wait_cycles));
     end
+    ack_delay = wait_cycles;
     result = cfg_rdata;
   endtask
 
@@ -207,6 +209,50 @@ module orx_channel_tb;
     read_register(address, value);
     if (value !== expected) begin
       fail($sformatf("register %h reads %h, expected %h", address, value, expected));
+    end
+  endtask
+
+  // A CODE_DATA access to a closed code RAM completes as a register access.
+  task automatic expect_code_closed(bit write, bit [31:0] data);
+    bit [31:0] value;
+    cfg_access(write, 8'h0B, data, value);
+    if (ack_delay != 2) begin
+      fail($sformatf("closed CODE_DATA %0s acknowledged at c+%0d, expected c+2", write ? "write" : "read",
+                     ack_delay));
+    end
+    if (value !== '0) begin
+      fail($sformatf("closed CODE_DATA %0s returns %h, expected 0", write ? "write" : "read", value));
+    end
+  endtask
+
+  // cfg_en of a CODE_DATA access is high in cycle 0 and start_stop in cycle
+  // stop_cycle. Returns the cycle of cfg_ack and its read data.
+  task automatic code_access_at_stop(input bit write, input bit [31:0] data, input int stop_cycle,
+                                     output int ack_cycle, output bit [31:0] result);
+    @(negedge clk_adc);
+    cfg_en <= 1'b1;
+    cfg_we <= write;
+    cfg_addr <= 8'h0B;
+    cfg_wdata <= data;
+    ack_cycle = 0;
+    result = '0;
+    for (int cycle = 1; cycle <= 64; cycle++) begin
+      @(negedge clk_adc);
+      cfg_en <= 1'b0;
+      start_stop <= (cycle == stop_cycle);
+      if (cycle == stop_cycle) begin
+        model.stop();
+      end
+      if (cfg_ack && ack_cycle == 0) begin
+        ack_cycle = cycle;
+        result = cfg_rdata;
+      end
+      if (ack_cycle != 0 && cycle > stop_cycle) begin
+        break;
+      end
+    end
+    if (ack_cycle == 0) begin
+      fail("CODE_DATA access at a stop never acknowledged");
     end
   endtask
 
@@ -243,16 +289,24 @@ module orx_channel_tb;
   // never later. After the marker the channel keeps its pairs for the given
   // number of cycles and must send nothing.
   task automatic stop_channel(int linger = 0);
-    int wait_cycles;
     int marker_count;
-    bit toggle;
     marker_count = markers;
     @(negedge clk_adc);
     start_stop <= 1'b1;
     model.stop();
     @(negedge clk_adc);
     start_stop <= 1'b0;
-    toggle = stat_int_toggle;
+    wait_stop_marker(marker_count, stat_int_toggle, linger);
+  endtask
+
+  // Takes the markers counted and stat_int_toggle as they were just after
+  // start_stop.
+  task automatic wait_stop_marker(int marker_count, bit toggle, int linger = 0);
+    int wait_cycles;
+    if (stat_int_toggle != toggle) begin
+      fail("stat_int_toggle changed after the stop");
+      toggle = stat_int_toggle;
+    end
     wait_cycles = 0;
     while (markers == marker_count && wait_cycles < 2000) begin
       @(negedge clk_adc);
@@ -305,8 +359,15 @@ module orx_channel_tb;
   endtask
 
   bit [31:0] value;
+  bit [31:0] word;
+  bit [31:0] address;
   bit        toggle;
   int        first_bin;
+  int        marker_count;
+  int        ack_cycle;
+  int        waits;
+  bit        granted;
+  bit        closed;
 
   initial begin
     model = new(N_CORR);
@@ -476,6 +537,84 @@ module orx_channel_tb;
     end
     test_mode <= 1'b0;
     restart_channel();
+
+    // CODE_DATA between start_stop and the channel reset
+    // dump_ready falls with start_stop and holds the marker back until the
+    // accesses are done.
+    start_channel();
+    wait_integrations(2);
+    marker_count = markers;
+    @(negedge clk_adc);
+    start_stop <= 1'b1;
+    dump_ready <= 1'b0;
+    model.stop();
+    @(negedge clk_adc);
+    start_stop <= 1'b0;
+    toggle = stat_int_toggle;
+    repeat (2) @(negedge clk_adc);
+    write_register(8'h0A, 32'd509);
+    expect_code_closed(1'b0, '0);
+    expect_register(8'h0A, 32'd509);
+    write_register(8'h0C, 32'd5);
+    expect_register(8'h0D, model.bin_values[5]);
+    if (ack_delay != 6) begin
+      fail($sformatf("BIN_DATA read after start_stop acknowledged at c+%0d, expected c+6", ack_delay));
+    end
+    write_register(8'h0A, 32'd509);
+    expect_code_closed(1'b1, 32'h3510_bcc8);
+    expect_register(8'h0A, 32'd509);
+    dump_ready <= 1'b1;
+    wait_stop_marker(marker_count, toggle);
+    restart_channel();
+    write_register(8'h0A, 32'd509);
+    expect_register(8'h0B, code_words[509]);
+    expect_register(8'h0A, 32'd510);
+
+    // start_stop on a CODE_DATA access that waits for the window fill
+    // cfg_en comes five cycles after start_go, so that the request meets the
+    // reads of the first window, and start_stop follows it by 1 to 5 cycles.
+    // Each access must either complete normally or be closed in the cycle
+    // after start_stop. A closed one with start_stop at c+3 or later had
+    // missed its free RAM cycle, so it was waiting, and at least one must be.
+    // Word 510 is read first, so that a read of word 511 that gets no RAM
+    // cycle cannot pick up a matching word left on the RAM output.
+    waits = 0;
+    for (int write = 0; write < 2; write++) begin
+      for (int offset = 1; offset <= 5; offset++) begin
+        restart_channel();
+        write_register(8'h0A, 32'd510);
+        expect_register(8'h0B, code_words[510]);
+        start_channel();
+        repeat (3) @(negedge clk_adc);
+        marker_count = markers;
+        code_access_at_stop(write[0], 32'h3510_bcc8, offset, ack_cycle, value);
+        wait_stop_marker(marker_count, stat_int_toggle);
+        restart_channel();
+        read_register(8'h0A, address);
+        write_register(8'h0A, 32'd511);
+        read_register(8'h0B, word);
+        if (write) begin
+          granted = address == 0 && value == 0 && word == 32'h3510_bcc8;
+        end else begin
+          granted = address == 0 && value == code_words[511] && word == code_words[511];
+        end
+        closed = address == 511 && value == 0 && word == code_words[511] && ack_cycle == offset + 1;
+        if (!granted && !closed) begin
+          fail($sformatf("CODE_DATA %0s with start_stop at c+%0d: ack c+%0d, data %h, CODE_ADDR %0d, word %h",
+                         write ? "write" : "read", offset, ack_cycle, value, address, word));
+        end
+        if (closed && offset >= 3) begin
+          waits++;
+        end
+        if (write) begin
+          write_register(8'h0A, 32'd511);
+          write_register(8'h0B, code_words[511]);
+        end
+      end
+    end
+    if (waits == 0) begin
+      fail("no CODE_DATA access was waiting for the RAM at start_stop");
+    end
 
     // global reset in the cycle of an ack, then a request inside the reset
     stepping = 1'b0;
