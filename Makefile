@@ -32,7 +32,7 @@ STAGE_ENV = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(call level_threads,
 openroad_level = openroad -exit -no_init -threads $(call level_threads,$(1))
 
 .PHONY: all synth place cts route final abstract handoff signoff-scripts ir-levels ir-levels-bad cell-classes power-groups load-share power-record stage-power test ci ci-flow early lock pictures \
-        check-floorplan check-floorplan-bad check-diodes check-diodes-bad utilization utilization-bad exceptions signoff clean FORCE
+        check-floorplan check-floorplan-bad check-diodes check-diodes-bad utilization utilization-bad exceptions exceptions-bad signoff clean FORCE
 .SECONDARY:
 
 all: final handoff
@@ -191,9 +191,19 @@ utilization-bad: $(BUILD)/$(TOP)/$(UTILIZATION_STAGE).odb
 	  > $(BUILD)/checks/utilization_bad.log 2>&1
 	grep -q "^FAIL .*channel north of u_chan0 " $(BUILD)/checks/utilization_bad.log
 
-exceptions:
-	$(foreach level,$(LEVELS),$(if $(wildcard $(BUILD)/$(level)/place.odb), \
-	  $(call STAGE_ENV,$(level)) STAGE=place $(OPENROAD) scripts/exception_endpoints.tcl &&)) true
+# Endpoints matched by each timing exception, by mode, from each level's final
+# database into runs/ (EXCEPTIONS_STAGE=place for an early look)
+EXCEPTIONS_STAGE ?= final
+exceptions: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(EXCEPTIONS_STAGE).odb)
+	$(foreach level,$(LEVELS),$(foreach mode,func shift,$(call STAGE_ENV,$(level)) STAGE=$(EXCEPTIONS_STAGE) MODE=$(mode) \
+	  $(OPENROAD) scripts/exception_endpoints.tcl &&)) true
+
+# The lists must stop on an exception option that they do not trace
+exceptions-bad: $(BUILD)/$(PARTITION)/$(EXCEPTIONS_STAGE).odb
+	@mkdir -p $(BUILD)/checks
+	! $(call STAGE_ENV,$(PARTITION)) STAGE=$(EXCEPTIONS_STAGE) MODE=func SDC=tests/cases/exceptions_rise_to.sdc \
+	  OUT=$(BUILD)/checks/exceptions_bad.txt $(OPENROAD) scripts/exception_endpoints.tcl > $(BUILD)/checks/exceptions_bad.log 2>&1
+	grep -q "set_false_path option '-rise_to' is not handled" $(BUILD)/checks/exceptions_bad.log
 
 # IR DROP SUMMED OVER THE LEVELS
 # From each level's full sign-off run
@@ -289,7 +299,7 @@ signoff: $(foreach level,$(LEVELS),$(call signoff_status,$(level)))
 
 signoff-scripts: flat-timing flat-timing-bad utilization utilization-bad ir-levels ir-levels-bad \
   xcheck xcheck-bad scan-shift scan-shift-bad check-diodes check-diodes-bad check-liberty check-liberty-bad \
-  handoff-manifest-bad reset-timing-bad check-antenna-strict check-antenna-strict-bad
+  handoff-manifest-bad reset-timing-bad check-antenna-strict check-antenna-strict-bad exceptions exceptions-bad
 
 # TESTS AND CI
 test: $(foreach level,$(LEVELS),test-$(level)) test-unit

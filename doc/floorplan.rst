@@ -466,17 +466,30 @@ The five functional clocks are asynchronous. The SDC does not use
 ``set_clock_groups``, because that would also remove the bound on the
 crossings. Instead each clk_adcN gets ``set_max_delay 7.0
 -ignore_clock_latency`` and ``set_false_path -hold`` to clk_core and from
-clk_core. Each exception names its launch and capture clocks, and its
-expanded endpoint list is kept under ``runs/``, as "False Path vs Multicycle
-Path: Prove the Exception Before Adding It" asks in its section "Prove the
-exception survived the implementation".
+clk_core. Each exception names its launch and capture clocks. Its expanded
+endpoint list is kept under ``runs/`` (``LEVEL_func_exceptions.txt``), as
+"False Path vs Multicycle Path: Prove the Exception Before Adding It" asks in
+its section "Prove the exception survived the implementation". ``make
+signoff`` writes the lists from each level's final database and extraction
+(``make exceptions``), and those in the tree come from the release build
+``release-1.4``. Each launch and capture object of an exception is traced on
+its own, so an endpoint that several exceptions reach is listed under every
+one, with its launch and capture clocks. A false path is traced with itself
+unset, so its list holds the hold paths that it removes.
+
+The lists show two things that the SDC alone does not. The bound from the
+raw resets also ends at the test-mode reset multiplexers, whose reset input
+case analysis switches off, and at the input diodes. The hold false path from
+the raw resets matches no path, because the reset ports carry no input delay
+and no hold check starts at them. It stays, so that an input delay added
+later cannot bring in a hold check on an asynchronous input.
 
 The clk_adcN pairs get no exception. A channel's data reaches the other
 channels only through clk_core (dump FIFO, configuration crossing, start and
 stop), so no path joins two channel domains. OpenSTA on the final netlist of
 ``release-1.1`` (slow corner, the partitions as Liberty views) finds no setup
 or hold path from any clk_adcN to another, while it finds the 73 endpoints
-from clk_adc0 to clk_core that the exception list holds. A path between two
+from clk_adc0 to clk_core that the exception lists hold. A path between two
 channels that a later change adds is then timed as a single-cycle path
 between two 8.333 ns clocks and shows up as a timing failure, instead of
 passing under a bound that was meant for the FIFOs.

@@ -147,6 +147,7 @@ and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make utilization ir-levels` | utilization by region and channel widths; IR drop per rail summed over the levels |
 | `make check-diodes check-liberty` | an antenna diode beside every partition input pin; the partition's Liberty views against its own timing at every corner |
 | `make check-antenna-strict` | the kit's antenna deck made strict at run time (a driver joined only on a higher metal counts for nothing) on the top's GDS, held to the kit's ratio of 200; it also sees the wire that OpenROAD's check leaves out, the partition's own behind each pin and a RAM's behind each input; about 15 minutes |
+| `make exceptions` | the endpoints that each timing exception matches, by level and mode, from the final databases into `runs/LEVEL_MODE_exceptions.txt` (part of `make signoff`) |
 | `make reset-timing RUN=... COMMIT=...` | regenerates `runs/reset-timing.rst` from the last flat timing |
 | `make pictures` | the layout pictures in `doc/images` |
 | `make cell-classes` | the top's cells by class and by the stage that added them, with the east region's utilization after each stage (`build/checks/cell_classes.txt`) |
