@@ -332,8 +332,12 @@ Clock trees
   placement parasitics, without the OCV derate, as flat timing compares
   them) and matches them in three steps. A gate whose registers are late
   takes its clock from the ungated tree buffer (or the mux) whose output
-  comes earlier by the difference, within 400 um and below 8 loads; a gate
-  whose registers are early gets delay cells in front of its clock pin.
+  comes earlier by the difference, within 400 um and below 8 loads, and
+  goes back when the move leaves its registers farther from the target (the
+  choice leaves out the gate's own load on the new buffer, and in ``c14a``
+  the partition's read-data gate moved from 1.807 to 2.011 ns against
+  1.711 ns); a gate whose registers are early gets delay cells in front of
+  its clock pin.
   Where a slice's FIFO gates stay late even from the mux (the gate and its
   tree add more than the 72-register ungated tree), the buffer that feeds
   only the ungated registers gets delay cells instead. Last, each
@@ -431,7 +435,12 @@ sinks (3.2 fF each) within a 60 um cluster carries about 25 fF of pins and
      - 0.146 pJ
 
 * The partition's leaves are therefore ``sg13g2_buf_2``. The tree stage
-  estimated 95 ps at a leaf of the integration engine (39 to 43 fF).
+  estimated 95 ps at a leaf of the integration engine (39 to 43 fF). The
+  builder does not hold its 60 um cluster diameter, and in ``c14a`` a leaf
+  of eight registers over 262 um (74 fF at the slow corner with placement
+  parasitics) gave 172 ps at sign-off. The tree stage therefore gives a
+  ``sg13g2_buf_4`` to every leaf estimated over 60 fF, about 131 ps on the
+  line through those two points.
 * The top keeps ``sg13g2_buf_8`` leaves and a ``sg13g2_buf_16`` root, as in
   release 1.2. Its clusters hold RAM clock pins and registers spread over
   the east region, and with buf_2 leaves in ``c13a`` two leaves carried more

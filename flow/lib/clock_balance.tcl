@@ -230,6 +230,42 @@ proc split_wide_clock_buffers {limit} {
   return $copies
 }
 
+# Leaf buffers of size FROM whose net loads them over LIMIT_FF, at the slow
+# corner with placement parasitics, take size TO. The builder can cluster
+# sinks far wider than its diameter setting asks.
+proc size_loaded_leaves {from to limit_ff} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $to]
+  set scene [sta::find_scene slow]
+  update_timing
+  set sized {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $from} {
+      continue
+    }
+    set net [output_net $inst]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "" || $sta_net eq "NULL"} {
+      error "clock: no timing net [$net getName]"
+    }
+    set load [expr {[$sta_net capacitance $scene max] * 1e15}]
+    if {$load > $limit_ff} {
+      lappend sized [format "%s %.1f" [$inst getName] $load]
+    }
+  }
+  foreach entry $sized {
+    [$block findInst [lindex $entry 0]] swapMaster $master
+  }
+  puts "clock: [llength $sized] leaves over $limit_ff fF from $from to $to"
+  foreach entry $sized {
+    puts [format "clock:   %-48s %s fF" {*}$entry]
+  }
+  update_timing
+}
+
 # The arrival before which a register of REGISTERS counts as early: WINDOW
 # before their middle, or SPAN before the latest of them
 proc early_threshold {registers window span} {
@@ -449,8 +485,16 @@ proc match_gated_branch {gate sources target prefix} {
       set old_net [[$gate findITerm CLK] getNet]
       [$gate findITerm CLK] disconnect
       [$gate findITerm CLK] connect [output_net $best]
+      update_timing
+      # The estimate leaves out the gate's load on its new buffer, so a move
+      # that ends farther from the target is taken back
+      if {abs([mean_arrival $gated] - $target) >= abs($offset)} {
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $old_net
+        set old_net ""
+      }
       # Buffers left without loads go
-      while {[llength [$old_net getITerms]] == 1} {
+      while {$old_net ne "" && [llength [$old_net getITerms]] == 1} {
         set driver [[$old_net getFirstOutput] getInst]
         if {![is_buffer $driver]} {
           break

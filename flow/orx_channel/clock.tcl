@@ -65,6 +65,14 @@ source flow/lib/clock_balance.tcl
 split_wide_clock_buffers 8
 detailed_placement
 
+# The builder does not hold the 60 um diameter. A leaf of eight registers
+# spread over 262 um was estimated at 74 fF and gave 172 ps of clock slew at
+# sign-off's typical corner, where a leaf of about 47 fF gives 95 ps. On that
+# line 60 fF comes to about 131 ps, so a leaf estimated over 60 fF takes a
+# buf_4 (doc/floorplan.rst, Clock buffer sizes).
+size_loaded_leaves sg13g2_buf_2 sg13g2_buf_4 60.0
+detailed_placement
+
 # GATED BRANCHES
 # The tree builder balances each gated branch on its own, not against the
 # ungated registers. In the first build with the release 1.3 gates the
