@@ -7,9 +7,10 @@ sample clock, and the block tells the ADC sequencer through ``chan_idle`` when
 that clock may stop. The ports and registers are given in :doc:`interface`,
 and the layout in :doc:`floorplan`.
 
-Figures below name the run they come from (records in ``runs/``). The block
-is signed off since release 1.1 (run ``release-1.1``, SIGNOFF PASS at both
-levels), and the items that stay open are listed at the end.
+The measured figures of the released build, each with its run, are in the
+README's table of targets, and these notes do not repeat them. Other figures
+here name the run they come from (records in ``runs/``). The items that stay
+open are listed at the end.
 
 Outline and placement
 ---------------------
@@ -137,35 +138,9 @@ current passes through the top's TopMetal2 before it reaches the partition's
 grid, so the two drops add. The partition is given 1.5% (18 mV), counted from
 its TopMetal1 pins, and the top 1.0% (12 mV), counted from its TopMetal2 pins
 to the partition pins and its own cells. Each share is a limit of that
-level's sign-off, and the sum is checked by ``make ir-levels``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Limit
-     - VDD
-     - VSS
-     - Run
-   * - Partition
-     - 1.5%
-     - 0.068%
-     - 0.058%
-     - ``signoff-partition-4``
-   * - Top, its own drop
-     - 1.0%
-     - 0.248%
-     - not in the run record
-     - ``signoff-top-4``
-   * - Sum over the levels
-     - 2.5%
-     - 0.316%
-     - 0.151%
-     - ``make ir-levels`` on the builds of ``signoff-partition-4`` and
-       ``signoff-top-4``
-
-These are static figures at the power of ``test=workload`` (typical corner,
-14.65 mW a partition and 77.05 mW the block with its four partitions).
+level's sign-off, and the sum is checked by ``make ir-levels``. The sum is
+in the README's table of targets, as a static figure at the power of
+``test=workload`` at the typical corner.
 
 Power by group
 ~~~~~~~~~~~~~~
@@ -274,43 +249,8 @@ clock-to-output and setup figures at each port, with the block's insertion
 included. The planned limits are 4.6 ns of insertion from a block pin to a
 register and 0.6 ns of skew per domain. The sign-off figures of the top count
 only the top's own registers, so the figures across the hierarchy come from
-the project's flat timing of the final netlists.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure (slow corner)
-     - Limit
-     - Measured
-     - Run
-   * - Insertion, block pin to register, func
-     - 4.6 ns
-     - 2.50 to 2.79 ns (clk_adcN), 2.60 ns (clk_core)
-     - flat timing of ``signoff-7``
-   * - Insertion inside a partition
-     - 2.7 ns
-     - 1.81 ns (1.85 ns flat)
-     - ``signoff-7``
-   * - Skew inside a partition
-     - 0.35 ns
-     - 0.29 ns
-     - ``signoff-7``
-   * - Skew per domain, clk_adcN
-     - 0.6 ns
-     - 0.367 to 0.393 ns
-     - flat timing of ``signoff-7``
-   * - Skew per domain, clk_core
-     - 0.6 ns
-     - 0.564 ns
-     - flat timing of ``signoff-7``
-   * - clk_scan, insertion and skew in shift
-     - 4.6 ns, 0.6 ns
-     - 3.839 ns, 0.564 ns
-     - flat timing of ``signoff-7``
-
-At the fast corner skew is 0.15 to 0.27 ns in func and 0.28 ns on clk_scan,
-and insertion 1.15 ns on clk_core and 1.72 ns on clk_scan (flat timing of
-``signoff-7``).
+the project's flat timing of the final netlists. Both are in the README's
+table of targets.
 
 ADC clock stop and return
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -366,9 +306,8 @@ A channel's own reset comes only from the stop and restart sequence and
 touches no other channel or the top. What each reset does alone, and which
 testbench runs exercise it, is in :doc:`interface` (Resets, Reset tests).
 
-Recovery and removal are met across the hierarchy at +1.066 ns and +0.071 ns
-(flat timing of ``signoff-top-4``), and ``runs/reset-timing.rst`` lists each
-reset tree.
+Recovery and removal across the hierarchy are in the README's table of
+targets, and ``runs/reset-timing.rst`` lists each reset tree.
 
 Port budgets
 ------------
@@ -588,8 +527,8 @@ pattern that captures across a domain boundary, or from a RAM output, should
 be masked. The scan shift check (``tests/scan``, ``make scan-shift``)
 simulates the placed netlist without delays, with the functional clocks low,
 ``rst_n`` high and clk_scan at 40 ns. Shift timing rests on the shift-mode
-constraints, under which hold is met across the hierarchy at +0.185 ns (slow)
-and +0.045 ns (fast) in the flat timing of ``release-1.1``.
+constraints, and its hold across the hierarchy is in the README's table of
+targets.
 
 Hand-off views
 --------------
@@ -612,19 +551,23 @@ Hand-off views
    * - Liberty
      - level and corner (slow 1.08 V 125 C, typical 1.2 V 25 C, fast
        1.32 V -40 C)
-     - port timing, with the level's insertion delay
+     - port timing in func mode, with the level's insertion delay
    * - Netlist
      - level
      - final Verilog netlist
    * - SPEF
-     - level
-     - the flow's one extraction with nominal capacitance
+     - level and corner
+     - the flow's extraction, with ``*C_UNIT`` set to the corner's
+       capacitance factor (1.12 slow, 1 typical, 0.88 fast)
    * - SDC
      - level and mode (func, shift), with ``orx_electrical.sdc``
      - clocks, case analysis, port budgets and crossing bounds
 
-Sign-off scales the extracted capacitance by 1.12 at the slow corner and 0.88
-at the fast corner, and the hand-off SPEF does not. The SDC files source the
+Each corner's SPEF carries sign-off's capacitance factor in its ``*C_UNIT``
+line, so it must not be scaled again. The Liberty views are written from the
+func SDC with ``test_mode`` at 0, so clk_scan has no arc in them. Scan shift
+at the chip is timed flat, from the netlists and SPEF with the shift SDC. The
+SDC files source the
 sign-off tool's ``sdc.tcl`` for the mean clock arrival, which is not part of
 the hand-off, so a chip flow without that tool must replace those lines.
 
@@ -637,7 +580,7 @@ leaves out. These points are not covered by sign-off:
 * Timing across the hierarchy. The top is timed with the partition's
   Liberty view, so paths inside the partition, skew across the two levels
   and the match of the partition's budgets with the top's are not judged.
-  The project's flat timing covers them, and passed in ``signoff-7``.
+  The project's flat timing covers them (README, table of targets).
 * Antennas across the partition edge, in part. The partition's LEF gives
   each pin the gate and diffusion areas that its net reaches inside
   (``flow/lib/abstract_antenna.tcl``), so the top's antenna repair and
@@ -679,16 +622,15 @@ leaves out. These points are not covered by sign-off:
 Open items
 ----------
 
-Two items stand in ``signoff/pending``:
+Four items stand in ``signoff/pending``:
 
-* A channel access exactly in the first cycle out of RESTARTING is bounded
-  to 8 core edges and not held to one cycle, because the specification
-  gives the delay from ``stat_running`` to the state change only as a few
-  core cycles.
-* Antennas across the partition edge, in the part that sign-off cannot see
-  through the LEF, as the trial with the wire areas in the LEF showed
-  (above). The diodes and the strict deck stand in.
-
-The partition's mutants meet the release bar with one to spare: the main
-bench alone catches 26 of 30 (86.7%) on the draw of 1768d08, so a later draw
-can fall below 85%.
+* ``antenna-partition-edge``: antennas across the partition edge, in the
+  part that sign-off cannot see through the LEF, as the trial with the wire
+  areas in the LEF showed (above). The diodes and the strict deck stand in.
+* ``mutant-idle-load`` and ``mutant-dump-queued``: two surviving mutants of
+  the top's draw, in the idle count's load condition and in the dump's send
+  condition, which the main testbench does not catch. The top's mutant check
+  passes.
+* ``partition-skew-share``: the partition's clock skew is over the plan's
+  0.35 ns share inside a partition. The specification's 0.6 ns per domain
+  holds across the hierarchy.

@@ -209,7 +209,8 @@ registers in the cycle after ``cfg_en``, so they must hold until ``cfg_ack``.
 With ``cfg_en`` high in cycle c, ``cfg_ack`` is high in cycle c+2 for a
 register, c+3 for a CODE_DATA write and c+6 for a CODE_DATA or BIN_DATA read,
 when the RAM is free. A dump word moves when ``dump_valid`` and
-``dump_ready`` are both high.
+``dump_ready`` are both high, and ``dump_valid``, ``dump_data`` and
+``dump_last`` hold while ``dump_ready`` is low.
 
 The configuration port is on the global reset alone, and the rest of the
 partition on the channel reset (either reset):
@@ -220,11 +221,15 @@ partition on the channel reset (either reset):
 * While the channel reset holds (``stat_running`` low), the port register
   captures nothing, so samples are dropped, and ``dump_valid`` and both RAM
   enables are low. A register access still completes. A CODE_DATA or
-  BIN_DATA access completes at once, reads 0, writes nothing and leaves the
-  address register as it was. The code RAM enable is already low from
-  ``start_stop`` on, so a CODE_DATA access made from then until the channel
-  reset completes in the same way, and one still waiting for the RAM when
-  ``start_stop`` comes completes in the cycle after it.
+  BIN_DATA access completes at once (``cfg_ack`` in cycle c+2, as for a
+  register), reads 0, writes nothing and leaves the address register as it
+  was. The code RAM enable is already low from ``start_stop`` on, so a
+  CODE_DATA access made from then until the channel reset completes in the
+  same way, and one still waiting for the RAM when ``start_stop`` comes
+  completes in the cycle after it. An access in flight when the channel reset
+  asserts completes at once and reads 0. Whether a CODE_DATA write in flight
+  then is done, and whether CODE_ADDR steps, is free. The top never has one
+  in flight there, because a stop waits for an idle handshake.
 * After ``chan_rst_n`` (or ``rst_n``) rises, the channel synchronizer
   releases at the second ``clk_adc`` edge and the hold counts 16 more. The
   channel leaves reset at the 18th edge, and ``stat_running`` rises at the
@@ -316,7 +321,9 @@ Later in the packet, ``tlast`` that comes early or late gets error 2:
 * Words before an early ``tlast`` are written. A START or LOAD_TIME cut short
   does nothing.
 * Words past the expected end are dropped up to ``tlast``. A START, STOP or
-  LOAD_TIME with extra words still acts, and a READ still answers.
+  LOAD_TIME with extra words still acts, and a READ still answers, with its
+  responses ahead of its error record. A START or STOP with extra words that
+  its channel's state refuses gets error 5.
 
 .. list-table:: Error codes
    :header-rows: 1
@@ -488,7 +495,8 @@ write applies from there on.
    * - ``agc_en``, AGC_GAIN
      - every cycle (the gain follows AGC_GAIN while ``agc_en`` is low)
    * - AGC_LEVEL
-     - at the end of each 256-pair window
+     - at the end of each 256-pair window, in cycle c+2 of the pair c that
+       completes it
    * - NCO_INC
      - every cycle, in the stage-6 increment
    * - MU_RECIP
@@ -496,13 +504,20 @@ write applies from there on.
    * - LOOP_GAIN
      - as each error is formed (stage 5)
    * - INT_LEN
-     - at the first interpolant of each integration
+     - at the first interpolant of each integration, in the cycle in which
+       it is in stage 4
    * - ``search``, DWELL
-     - at the last accumulated interpolant of each integration
+     - at the last accumulated interpolant of each integration, in cycle c+4
+       of its tagged pair c
    * - VALID_THR
-     - at the peak search after each integration end
+     - at the peak search after each integration end, in cycle c + ``N_CORR``
+       + 7 of the tagged pair c
    * - CODE_AID
      - at the start, six ``clk_adc`` cycles after ``start_go``
+
+The reference model reads AGC_LEVEL, INT_LEN, ``search``, DWELL and
+VALID_THR when it steps the pair named, a few cycles before the channel takes
+them, so a write that lands in between is outside what the model predicts.
 
 At the top ports the cycle in which a write lands follows from the core edge
 that takes its data word. A WRITE or WRITE_FIXED data word taken at core edge
@@ -519,6 +534,8 @@ stages of :doc:`specification` the fields taken every cycle apply as follows:
 
 * ``loop_en`` and NCO_INC from the increment of pair E, which is formed in
   cycle E;
+* ``agc_en`` and AGC_GAIN from the quantized samples of pair E-1, which are
+  formed in cycle E;
 * MU_RECIP from the fraction of pair E-2, which is formed in cycle E;
 * LOOP_GAIN from the error of pair E-4, which is formed in cycle E and
   reaches the NCO step of pair E+1.
@@ -685,25 +702,30 @@ A dump becomes, in this order, one measurement record, one time record,
 search record. Other bits are 0.
 
 The started event carries the time base of the cycle in which the start pulse
-leaves the controller (``t0`` unless a LOAD_TIME came in between). A START
-to a channel in RUN whose last word is taken at core edge X, with the
-channel's configuration handshake idle, the shared calculator free and no
-record waiting in the controller, takes ``T`` in the cycle after edge X+3:
-the controller is in STARTING from edge X+1, owns the handshake from X+2 and
-asks the calculator in the cycle after X+3. The start pulse then leaves in
-the cycle after edge X+67, whatever LOAD_TIME comes in between. The
-stopped event carries the time base of the cycle in which the formatter takes
-the stop marker, two less than in the first cycle with ``chan_idle`` high, or
-of the cycle that takes a STOP that cancels a restart. Error 4 comes from the
+leaves the controller (``t0`` unless a LOAD_TIME came in between). A START to
+a channel in RUN whose last word is taken at core edge X, with the channel's
+configuration handshake idle, the shared calculator free and no record waiting
+in the controller, takes ``T`` in the cycle after edge X+3: the controller is
+in STARTING from edge X+1, owns the handshake from X+2 and asks the calculator
+in the cycle after X+3. The start pulse then leaves in the cycle after edge
+X+67, whatever LOAD_TIME comes in between. The controller toggles the start
+request into clk_adcN at edge X+68, and the slice raises ``start_go`` at the
+third clk_adcN edge after it, as for a stop. The stopped event carries the
+time base of the cycle in which the formatter takes the stop marker, two less
+than in the first cycle with ``chan_idle`` high, or of the cycle after the
+edge that takes a STOP that cancels a restart. Error 4 comes from the
 channel's controller and carries the START's header.
 
 Commands by channel state
 -------------------------
 
-The parser checks a command against the state code of its channel in the
-cycle that takes the header (register accesses) or the last word (START,
-STOP). START and STOP also wait, with ``s_axis_cmd_tready`` low, while the
-controller's record register holds a record that the formatter has not taken.
+The parser checks a command against the state code of its channel in the cycle
+that takes the header (register accesses), and in the cycle after the edge
+that takes the last word (START, STOP). A command that meets a state change is
+therefore served by the row of the state that it finds, and none is lost or
+left waiting. START and STOP also wait, with ``s_axis_cmd_tready`` low, while
+the controller's record register holds a record that the formatter has not
+taken.
 
 .. list-table::
    :header-rows: 1
@@ -828,10 +850,12 @@ testbench must not depend on it.
      - The STOP waits in the parser, with ``s_axis_cmd_tready`` low, until
        the sequence ends in STARTED or, after error 4, in RUN.
    * - START before the minimum idle time
-     - The START waits in RESTART_WAIT. ``chan_idle`` falls ``MIN_IDLE``
-       core cycles after it rose (one cycle for 0 or 1), or one cycle later
-       if another START arrives in the last of them. A STOP meanwhile
-       returns the channel to STOPPED with the count running on.
+     - The START waits in RESTART_WAIT. ``chan_idle`` falls at core edge
+       max(F + ``MIN_IDLE``, X + 2), where F is the edge at which it rose,
+       ``MIN_IDLE`` counts as 1 for 0, and X is the edge that takes the first
+       START's last word. A further START whose last word is taken at the
+       edge before that moves it one edge later. A STOP meanwhile returns
+       the channel to STOPPED with the count running on.
    * - MIN_IDLE write and a channel entering STOPPED in the same cycle
      - The count is loaded from the old value. The new one applies to later
        stops.
@@ -953,12 +977,14 @@ partition. Each reset acting alone does this:
        pulse does nothing. A clock that runs while ``chan_idle[N]`` is high
        also does nothing.
    * - ``test_mode`` high
-     - The synchronizers pass their raw inputs, the 16-cycle hold is
-       bypassed and ``chan_rst_n`` follows ``rst_n`` alone. Stop and restart
-       are functional operations. After a STOP and a START in test mode the
-       channel has not been reset, ``stat_running`` never drops and the
-       controller stays in RESTARTING until ``rst_n``. ``test_mode`` may
-       change only while ``rst_n`` is low.
+     - The synchronizers pass their raw inputs, the channel reset skips the
+       16-cycle hold, and ``stat_running`` still rises at the 17th
+       ``clk_adc`` edge after the release. ``chan_rst_n`` follows ``rst_n``
+       alone. Stop and restart are functional operations. After a STOP and
+       a START in test mode the channel has not been reset,
+       ``stat_running`` never drops and the controller stays in RESTARTING
+       until ``rst_n``. ``test_mode`` may change only while ``rst_n`` is
+       low.
 
 A channel leaves RESTARTING at a fixed clk_core edge. ``chan_rst_n`` rises
 at the clk_core edge at which ``chan_idle`` falls after a stop (and after
@@ -971,10 +997,12 @@ restart) or RUN (after ``rst_n``) from that edge on. A channel register
 access whose header is taken at the third clk_core edge still gets error 3,
 and one whose header is taken at the fourth edge, which ends the first cycle
 out of RESTARTING, or later is served (in STARTING once the controller has
-written the aid). This holds as long as no clk_adcN edge coincides with a
-clk_core edge, and a START or STOP to the channel issued in the cycle before
-the third edge keeps it in RESTARTING for that edge (a STOP moves it to
-STOPPED). It is exact in RTL and in gate-level simulation without delays.
+written the aid). A START or STOP whose last word is taken at the second
+edge or earlier keeps the channel in RESTARTING at the third edge (a STOP
+moves it to STOPPED), and one taken at the third edge finds STARTING (a
+restart) or RUN (after ``rst_n``). This holds as long as no clk_adcN edge
+coincides with a clk_core edge. It is exact in RTL and in gate-level
+simulation without delays.
 
 No port accepts a transfer while the logic behind it is in reset:
 

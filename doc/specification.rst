@@ -317,6 +317,11 @@ lowest ``j`` on a tie. Since
 word. The RAM needs no clearing, because the first integration of a dwell
 overwrites its bins. In track mode the integration RAM is idle.
 
+An integration that ends in track mode ends the dwell, so the next search
+integration starts a new dwell at the same ``base``. A dwell ends at the first
+integration end at which it has done ``DWELL + 1`` or more integrations, so
+lowering DWELL below that count ends it at the next integration end.
+
 Dumps
 ~~~~~
 
@@ -332,6 +337,9 @@ N_CORR`` words on ``dump_*`` once its peak search (and, at a dwell end, the
 bin update) is done. The words are listed in :doc:`interface`. The toggle
 is a stage-6 register, so it has its new value in cycle c+6, where c is the
 tagged pair.
+
+With ``m_axis_meas_tready`` high, no integration is discarded at the rated
+clocks for chip rates up to 50 Mchip/s and INT_LEN of 255 or more.
 
 Stop
 ~~~~
@@ -438,7 +446,9 @@ RESTARTING before that (code 6 with the run bit set and ``chan_idle`` low).
 * In RESTARTING the run bit is set and ``chan_idle`` low. When the clock
   returns the partition counts 16 cycles and raises ``stat_running``. Once it
   is seen in clk_core, the FIFO, its word buffer and the time-tag queue leave reset and the start
-  sequence below runs.
+  sequence below runs. The first valid measurement record after a restart
+  leaves ``m_axis_meas`` within two integration periods of the first edge of
+  the returned clk_adcN.
 * STOP in STOPPED or STOPPING, and START in STARTING, STARTED or STOPPING, get
   error 5 and change nothing.
 * A STOP in STARTING waits, with ``s_axis_cmd_tready`` low, until the start
@@ -451,8 +461,8 @@ Start sequence
 ~~~~~~~~~~~~~~
 
 A START carries a time ``Ts``, the code phase ``phi_s`` expected at ``Ts`` (in
-units of 2^-16 half-chip, 31 bits) and the code rate ``R`` (in 2^-24
-half-chips per core cycle). The channel does not wait for ``Ts``. The
+units of 2^-16 half-chip, 31 bits) and the code rate ``R`` (unsigned, in
+2^-24 half-chips per core cycle). The channel does not wait for ``Ts``. The
 controller first claims the configuration handshake, then asks the start
 calculation, which the four controllers share (lowest channel first, 18 core
 cycles each). In the cycle in which it takes the request it picks
@@ -468,8 +478,9 @@ base equals ``t0``, unless a LOAD_TIME came in between) it sends the start pulse
 into clk_adcN and writes an event record (started, with the time base in that
 cycle). If the CODE_AID write has not completed by then, the pulse waits for
 it.
-The pulse reaches ``start_go`` after the synchronizer, three to four clk_adc
-cycles later, and the software allows for that latency in ``phi_s``.
+The pulse reaches ``start_go`` through the slice's synchronizer, at the
+cycle given in :doc:`interface` (Records), and the software allows for that
+latency in ``phi_s``.
 
 Dump path and time tags
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -75,7 +75,7 @@ views.
 |---|---|---|---|
 | Samples accepted per sample cycle | 2.0 | 2.0 | `release-1.3`, 511c6bc |
 | Correlations per integration dump | 24 to 40 | 24 | `release-1.3`, 511c6bc |
-| Restart to first valid measurement | 2 integrations | 1.439 (RTL); 1.327 to 1.375 at gate level with the shorter runs of the release-1.1 bench | `release-1.3`, 511c6bc; `release-1.1`, 489206b |
+| First valid measurement record on `m_axis_meas` after the first edge of the returned clk_adcN | 2 integrations | 1.439 (RTL); 1.327 to 1.375 at gate level with the shorter runs of the release-1.1 bench | `release-1.3`, 511c6bc; `release-1.1`, 489206b |
 | Stop/restart run length | under 100,000 cycles | 23,951 (RTL) | `release-1.3`, 511c6bc |
 | Line and branch coverage, partition | 90% each | 98.3% / 96.9% | `release-1.3`, 511c6bc |
 | Line and branch coverage, top | 90% each | 96.5% / 92.2% | `release-1.3`, 511c6bc |
