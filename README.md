@@ -20,6 +20,14 @@ shows its clock nets alone.
 
 ## Status
 
+The change after release 1.3 (the CODE_DATA access after `start_stop`, the
+exception endpoint lists and the partition's clock tree) is **not signed
+off**. Its clean build of f3c4159 gives **SIGNOFF PASS** for `orx_channel`
+(30 checks) and fails `montijo_orx` on setup: -0.234 ns at the slow corner
+on slice 0's time base (`g_slice[0].u_chan_ctrl.time_base[45]`, 2 of 11,393
+endpoints), listed in `signoff/pending`. The figures in the table below are
+release 1.3's.
+
 Release 1.3 (commit 511c6bc) is **signed off**. In its release build
 `release-1.3` (`make -j 3 signoff` on a clean clone that stayed at that
 commit, empty build folder and HOME, `runs/release-1.3.rst`) both levels
