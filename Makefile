@@ -95,6 +95,7 @@ $(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/route.odb flow/lib/load.tcl flow/$(1)/setu
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
 	$(call STAGE_ENV,$(1)) ECO_MODE=func $(call openroad_level,$(1)) -log $(BUILD)/$(1)/eco_func.log flow/lib/eco.tcl
 	$(call STAGE_ENV,$(1)) ECO_MODE=shift $(call openroad_level,$(1)) -log $(BUILD)/$(1)/eco.log flow/lib/eco.tcl
+	$(if $(filter $(TOP),$(1)),$(call STAGE_ENV,$(1)) ECO_MODE=setup $(call openroad_level,$(1)) -log $(BUILD)/$(1)/eco_setup.log flow/lib/eco.tcl)
 
 $(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/eco.odb flow/lib/load.tcl flow/$(1)/setup.tcl flow/lib/final.tcl flow/lib/cut_resistance.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
 	$$(hash_inputs)

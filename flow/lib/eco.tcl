@@ -1,6 +1,7 @@
 # One ECO round a session on the routed database: ECO_MODE=func sizes for
 # setup and repairs hold in the functional constraints, then ECO_MODE=shift
-# repairs hold in scan shift on the result of the first round.
+# repairs hold in scan shift on the result of the first round. A level may
+# add ECO_MODE=setup, which sizes for setup once more on the routed result.
 source flow/lib/load.tcl
 set mode $::env(ECO_MODE)
 if {$mode eq "func"} {
@@ -11,8 +12,12 @@ if {$mode eq "func"} {
   set input_stage eco_func
   set output_stage eco
   set mode_sdc_files [list constraints/${level}_shift.sdc]
+} elseif {$mode eq "setup"} {
+  set input_stage eco
+  set output_stage eco
+  set mode_sdc_files $sdc_files
 } else {
-  error "eco: ECO_MODE must be func or shift, not $mode"
+  error "eco: ECO_MODE must be func, shift or setup, not $mode"
 }
 
 # EXTRACTION
@@ -91,6 +96,13 @@ if {$mode eq "func"} {
   puts "eco $mode: electrical repair in $pass passes, [sta::max_fanout_violation_count] fanout violations left"
   # Sizing only: buffering for setup on the routed nets fails here (RSZ-0075)
   repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -skip_pin_swap
+  repair_timing -hold -hold_margin 0.02
+} elseif {$mode eq "setup"} {
+  # The func round sizes on estimated wires for its new nets, and at the top
+  # of f3c4159 its +0.004 ns came out as -0.234 ns once routed, on a 48-bit
+  # time base. Sizing on the extraction takes a wider margin. A scan path
+  # does not pass the sized logic, so shift hold stands.
+  repair_timing -setup -setup_margin 0.15 -sequence "sizeup,swap" -skip_pin_swap
   repair_timing -hold -hold_margin 0.02
 } else {
   # Shift runs at 40 ns, so hold is the only check that binds

@@ -133,7 +133,7 @@ if {$mode eq "func"} {
     size_chain u_chan$channel $partition_mux A0 [delay_chain $partition_mux A0 clk_adc${channel}_partition_delay] \
       [expr {($first + $last) / 2 - $partition_registers}]
   }
-} else {
+} elseif {$mode eq "shift"} {
   # PARTITIONS IN SHIFT
   # Each partition takes clk_scan at the end of a line of its own, and in
   # c13c they arrived 0.22 ns apart, so clk_scan spread 0.640 ns in the flat
@@ -193,11 +193,16 @@ read_constraints constraints/orx_electrical.sdc
 # and whose own paths keep the spare slack, gets delay cells in front of its
 # clock pin, one at a time while the slack improves, three at most. A cell
 # that takes the register past the latest register of its clock goes again:
-# unbounded, the moves took clk_core's flat skew to 0.787 ns in a trial.
-if {$mode eq "func"} {
+# unbounded, the moves took clk_core's flat skew to 0.787 ns in a trial. The
+# setup round runs these steps again on the routed result, and there a delay
+# gate that goes so is tried once more as a buf_2, which in the release build
+# of f3c4159 had room where the gate had none (time_base[45] of slice 0 at
+# 2.516 ns against the latest 2.727 ns).
+if {$mode in {func setup}} {
   set capture_margin 0.25
   set capture_spare 1.0
   set capture_cells {}
+  set capture_prefix [dict get {func eco_clock_capture setup eco_setup_capture} $mode]
 
   # Names first, because the paths go stale once the netlist changes
   set endpoints {}
@@ -216,7 +221,7 @@ if {$mode eq "func"} {
     set endpoint [sta::find_pin $endpoint_name]
     set sta_inst [$endpoint instance]
     set inst [sta::sta_to_db_inst $sta_inst]
-    if {![is_register $inst] || [[$inst findITerm CLK] getNet] eq "NULL"} {
+    if {$inst eq "NULL" || ![is_register $inst] || [[$inst findITerm CLK] getNet] eq "NULL"} {
       continue
     }
     set clock_pin [sta::find_pin "[get_full_name $sta_inst]/CLK"]
@@ -229,11 +234,18 @@ if {$mode eq "func"} {
         break
       }
       set master [expr {$capture_margin - $slack > 0.2 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
-      set name eco_clock_capture[llength $capture_cells]
+      set name $capture_prefix[llength $capture_cells]
       set cell [insert_in_front $inst CLK [[ord::get_db] findMaster $master] $name [expr {$x - ($count + 1) * 4000}] $y]
       if {[get_property $endpoint slack_max] <= $slack || [get_property $clock_pin arrival_max_rise] > [dict get $latest $clock_name]} {
         remove_in_front $inst CLK $cell
-        break
+        if {$master eq "sg13g2_buf_2" || $mode ne "setup"} {
+          break
+        }
+        set cell [insert_in_front $inst CLK [[ord::get_db] findMaster sg13g2_buf_2] $name [expr {$x - ($count + 1) * 4000}] $y]
+        if {[get_property $endpoint slack_max] <= $slack || [get_property $clock_pin arrival_max_rise] > [dict get $latest $clock_name]} {
+          remove_in_front $inst CLK $cell
+          break
+        }
       }
       lappend capture_cells $name
     }
