@@ -480,8 +480,9 @@ endpoint list is kept under ``runs/`` (``LEVEL_func_exceptions.txt``), as
 "False Path vs Multicycle Path: Prove the Exception Before Adding It" asks in
 its section "Prove the exception survived the implementation". ``make
 signoff`` writes the lists from each level's final database and extraction
-(``make exceptions``), and those in the tree come from the release build
-``release-1.4``. Each launch and capture object of an exception is traced on
+(``make exceptions``). Those in the tree come from the build ``c14b``
+(f3c4159), whose top was taken through the setup round of e967d3e (trial
+``e1``, run record *CODE_DATA after start_stop*). Each launch and capture object of an exception is traced on
 its own, so an endpoint that several exceptions reach is listed under every
 one, with its launch and capture clocks. A false path is traced with itself
 unset, so its list holds the hold paths that it removes.

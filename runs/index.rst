@@ -678,7 +678,51 @@ measurement buffer over the east region).
      - clean
      -
      - 56.0% / 69.4% east region
+   * - ``c14a``, :doc:`code-data-stop` (make -j 3 signoff in the working tree, empty build folder)
+     - d0bd341 and 41f6df6 before they were committed
+     - both
+     - partition GDS and sign-off: SIGNOFF FAIL on clock slew (171.67 ps at the typical corner, 16 of 2837 pins over 150 ps) and record (cell area, wire length and setup moved over 2%); clock skew 0.628 ns; top stopped in detailed routing once the tree fix was found
+     - +0.093 (sign-off, partition)
+     -
+     - +0.024 (sign-off, partition)
+     -
+     - clean (sign-off DRC and LVS, partition)
+     - 418,203
+     -
+   * - ``t1``, :doc:`code-data-stop` (c14a's placement, tree stage with 96ce86f's changes)
+     - 96ce86f
+     - orx_channel
+     - clock tree: nine leaves to buf_4, every gated branch within 1.669 to 1.828 ns against 1.710 ns, register clock arrivals 1.57 to 1.93 ns (1.61 to 2.18 ns in c14a)
+     - +0.183
+     - 0.000
+     - +0.049
+     -
+     -
+     -
+     -
 
+   * - ``c14b``, :doc:`code-data-stop` (clean clone, make -j 3 signoff, partition 4 threads, top 8)
+     - f3c4159
+     - both
+     - GDS and sign-off: SIGNOFF PASS for orx_channel (30), whose --release run fails on mutants (main bench 83.3%); montijo_orx SIGNOFF FAIL on setup (-0.234 ns, slice 0's time base) and record; stopped in the project checks
+     - +0.155 / -0.234 (top)
+     - -0.317 (top)
+     - +0.025 / +0.048
+     - 0
+     - clean
+     - 415,210
+     - 56.9% partition
+   * - ``e1``, :doc:`code-data-stop` (c14b's routed top, e967d3e's setup round, final, GDS, sign-off and project checks)
+     - e967d3e (440b6d2 for sign-off)
+     - montijo_orx
+     - GDS; the top's setup met (+0.089 ns flow and flat); flat timing fails func hold at the slow corner (-0.087 ns, adc2_data[13] into u_chan2); every other project check passes
+     - +0.089 (flow, flat)
+     - 0.000
+     - -0.087 (flat, slow), +0.025 (flat, fast)
+     -
+     -
+     -
+     - 69.7% east region
 Areas include the RAMs; the top's area column is left empty because its
 design area counts the partitions. Hold is before any hold repair, which runs
 after the clock tree, except in the clock tree rows. The partition's synthesis
