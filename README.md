@@ -20,13 +20,22 @@ shows its clock nets alone.
 
 ## Status
 
-The change after release 1.3 (the CODE_DATA access after `start_stop`, the
-exception endpoint lists and the partition's clock tree) is **not signed
-off**. Its clean build of f3c4159 gives **SIGNOFF PASS** for `orx_channel`
-(30 checks) and fails `montijo_orx` on setup: -0.234 ns at the slow corner
-on slice 0's time base (`g_slice[0].u_chan_ctrl.time_base[45]`, 2 of 11,393
-endpoints), listed in `signoff/pending`. The figures in the table below are
-release 1.3's.
+The change after release 1.3 is **not signed off**. It mends a CODE_DATA
+access between `start_stop` and the channel reset, writes the exception
+endpoint lists from the final databases in `make signoff`, and corrects the
+partition's clock tree and the top's ECO (`runs/code-data-stop.rst`). Its
+build `c14b` (`make -j 3 signoff` on a clean clone of f3c4159) gives
+**SIGNOFF PASS** for `orx_channel` (30 checks) and failed `montijo_orx` on
+setup (-0.234 ns on slice 0's time base). The top's setup round of e967d3e,
+run on that build's routed top (trial `e1`), brings the top's setup to
++0.089 ns in the flow and flat, but the flat timing then misses func hold
+at the slow corner by 0.087 ns on the sample port of channel 2
+(`adc2_data[13]` into `u_chan2`), which the top's sign-off, on the
+partition's Liberty view, does not see (`signoff/pending`,
+`flat-hold-sample-port`). `signoff run --release` on the partition fails
+its mutant bar: the main testbench alone catches 25 of 30 (83.3%, bar 85%)
+on this RTL's draw. The table of targets below holds release 1.3's figures,
+and the section *Build c14b* gives the new build's.
 
 Release 1.3 (commit 511c6bc) is **signed off**. In its release build
 `release-1.3` (`make -j 3 signoff` on a clean clone that stayed at that
@@ -58,9 +67,12 @@ Open (`signoff/pending`):
   `send_word`. The locked testbench does not catch them, and the top's
   mutants check passes at 90% / 85%.
 * `partition-skew-share`. The partition's clock skew at sign-off is
-  0.415 ns, over the plan's 0.35 ns share inside a partition (0.29 ns in
-  release 1.2). The specification's 0.6 ns per domain holds in both
-  readings.
+  0.390 ns in `c14b` (0.415 ns in release 1.3), over the plan's 0.35 ns
+  share inside a partition (0.29 ns in release 1.2). The specification's
+  0.6 ns per domain holds in both readings.
+* `flat-hold-sample-port`. In `c14b` with the trial `e1`, func hold across
+  the hierarchy is -0.087 ns at the slow corner on `adc2_data[13]` into
+  `u_chan2` (above).
 
 | Level | Die (um) | Core (um) |
 |---|---|---|
@@ -190,6 +202,29 @@ GDS repeats byte for byte as well (`runs/release-1.1.rst`).
 | `doc/` | specification, interface, floorplan, integration notes, design review |
 | `runs/` | table of runs, a record of each run that decided something, sign-off figures, reset timing excerpts |
 | `tests/` | inputs that the project's own checks are tested on |
+
+## Build c14b
+
+`c14b` is `make -j 3 signoff` on a clean clone of f3c4159 with an empty
+build folder and HOME (partition 4 threads, top 8). Its top missed setup,
+and the setup round of e967d3e was run on its routed top (trial `e1`),
+followed by the final stage, the GDS and the top's sign-off and project
+checks in a checkout of 440b6d2, which has e967d3e's flow (`runs/code-data-stop.rst`). A clean build
+of e967d3e itself was not run.
+
+| Figure | `orx_channel` (`c14b`) | `montijo_orx` (`e1`) |
+|---|---|---|
+| Sign-off | SIGNOFF PASS, 30 checks | 22 checks passed and none failed when this was written; mutants, gate-level simulation, RTL lint, DRC, power, IR, levels, goals and record were still running |
+| `signoff run --release` | FAIL on mutants: main bench alone 83.3% (25 of 30), bar 85%; control 90% | not run |
+| Setup, slow / hold, fast (sign-off) | +0.155 / +0.025 ns | +0.089 / +0.048 ns |
+| Clock skew, insertion, slew (sign-off) | 0.390 ns, 1.63 ns, 127 ps | clocks check passed (figures not read) |
+| Power, `test=workload`, typical | 9.69 mW | not finished (49.08 mW in `c14b`) |
+| Coverage, mutants (both benches) | 99.4% / 97.5%, 93.3% / 95% | bench and coverage passed; mutants not finished |
+| Flat setup / hold, func | | +0.089 ns / -0.087 ns (slow), +0.025 ns (fast) |
+| Flat recovery / removal, func | | +0.918 ns (slow) / +0.274 ns (fast) |
+| Flat hold, removal, shift | | +0.125 (slow) / +0.048 ns (fast), removal +0.370 ns |
+| Flat skew per domain, slow | | 0.390 to 0.481 ns (clk_adcN), 0.572 ns (clk_core), 0.572 ns (clk_scan, shift) |
+| Flat insertion | | 3.21 ns (func), 4.02 ns (clk_scan), 1.88 ns inside a partition |
 
 ## Release 1.3
 
