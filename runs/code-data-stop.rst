@@ -174,3 +174,9 @@ moved"), so at the slow corner the clock comes later at the partition than
 the hold cells inside it allow for. The top's sign-off times this hold on the
 partition's Liberty view and finds it met. It stands in ``signoff/pending``
 as ``flat-hold-sample-port``, and no fix was tried.
+
+The top's sign-off run on ``e1`` (in a checkout of 440b6d2) had passed 23
+checks, setup +0.089 ns and hold +0.048 ns among them, DRC and LVS clean,
+and failed none when the session ended. Its mutants, gate-level simulation,
+RTL lint, power, IR, levels, goals and record checks had not finished, and
+``make ir-levels``, which reads that run, was not run on ``e1``.

@@ -214,7 +214,7 @@ of e967d3e itself was not run.
 
 | Figure | `orx_channel` (`c14b`) | `montijo_orx` (`e1`) |
 |---|---|---|
-| Sign-off | SIGNOFF PASS, 30 checks | 22 checks passed and none failed when this was written; mutants, gate-level simulation, RTL lint, DRC, power, IR, levels, goals and record were still running |
+| Sign-off | SIGNOFF PASS, 30 checks | 23 checks passed (DRC and LVS among them) and none failed when the session ended; mutants, gate-level simulation, RTL lint, power, IR, levels, goals and record had not finished |
 | `signoff run --release` | FAIL on mutants: main bench alone 83.3% (25 of 30), bar 85%; control 90% | not run |
 | Setup, slow / hold, fast (sign-off) | +0.155 / +0.025 ns | +0.089 / +0.048 ns |
 | Clock skew, insertion, slew (sign-off) | 0.390 ns, 1.63 ns, 127 ps | clocks check passed (figures not read) |
