@@ -180,3 +180,8 @@ checks, setup +0.089 ns and hold +0.048 ns among them, DRC and LVS clean,
 and failed none when the session ended. Its mutants, gate-level simulation,
 RTL lint, power, IR, levels, goals and record checks had not finished, and
 ``make ir-levels``, which reads that run, was not run on ``e1``.
+
+The setup round's late-capture step tries the ``buf_2`` with a second copy
+of the insert, check and remove lines rather than a shared procedure, so
+that the func round's path stayed as in ``c14b``. The release-bar mutant
+miss stands in ``signoff/pending`` as ``mutant-release-partition``.

@@ -1,7 +1,8 @@
 # One ECO round a session on the routed database: ECO_MODE=func sizes for
 # setup and repairs hold in the functional constraints, then ECO_MODE=shift
 # repairs hold in scan shift on the result of the first round. A level may
-# add ECO_MODE=setup, which sizes for setup once more on the routed result.
+# add ECO_MODE=setup, which takes late capture and sizing for setup once more
+# on the routed result.
 source flow/lib/load.tcl
 set mode $::env(ECO_MODE)
 if {$mode eq "func"} {
@@ -100,8 +101,10 @@ if {$mode eq "func"} {
 } elseif {$mode eq "setup"} {
   # The func round sizes on estimated wires for its new nets, and at the top
   # of f3c4159 its +0.004 ns came out as -0.234 ns once routed, on a 48-bit
-  # time base. Sizing on the extraction takes a wider margin. A scan path
-  # does not pass the sized logic, so shift hold stands.
+  # time base. Sizing on the extraction takes a wider margin. The late
+  # capture cells of this round delay their registers in shift as well, and
+  # no shift round follows, so shift hold rests on the flat timing and the
+  # sign-off after it (+0.048 ns at the fast corner in trial e1).
   repair_timing -setup -setup_margin 0.15 -sequence "sizeup,swap" -skip_pin_swap
   repair_timing -hold -hold_margin 0.02
 } else {

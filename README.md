@@ -73,6 +73,9 @@ Open (`signoff/pending`):
 * `flat-hold-sample-port`. In `c14b` with the trial `e1`, func hold across
   the hierarchy is -0.087 ns at the slow corner on `adc2_data[13]` into
   `u_chan2` (above).
+* `mutant-release-partition`. At the release bar the partition's main
+  testbench alone catches 83.3% of this RTL's mutant draw (bar 85%), so
+  `signoff run --release` fails on `c14b`'s partition.
 
 | Level | Die (um) | Core (um) |
 |---|---|---|
