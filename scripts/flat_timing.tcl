@@ -345,6 +345,32 @@ foreach corner $corners {
   }
 }
 
+# SAMPLE PORTS
+# Every register behind each channel's sample port, since the worst path of
+# a clock group can hide a miss behind another partition
+if {$mode eq "func"} {
+  foreach corner $corners {
+    foreach channel $channels {
+      set ports [get_ports "adc${channel}_data* adc${channel}_valid"]
+      set ends {}
+      foreach end [find_timing_paths -from $ports -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1] {
+        dict set ends [get_full_name [get_property $end endpoint]] [get_property $end slack]
+      }
+      if {[dict size $ends] < [llength $ports]} {
+        fail "$mode $corner adc$channel sample ports reach [dict size $ends] registers, fewer than their [llength $ports] ports"
+        continue
+      }
+      set limit [dict get $limits hold_ns]
+      set under 0
+      foreach slack [dict values $ends] {
+        incr under [expr {$slack < $limit}]
+      }
+      set worst [tcl::mathfunc::min {*}[dict values $ends]]
+      row $corner "hold adc$channel ports ([dict size $ends] registers, $under under)" $worst $limit [expr {$worst >= $limit}]
+    }
+  }
+}
+
 # CLOCK TREES
 # Arrivals are the midpoint of early and late, so the OCV derate is left out.
 # They count from the clock port, where each clock is created, and include

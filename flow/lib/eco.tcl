@@ -66,6 +66,15 @@ if {[file exists flow/$level/eco_clock.tcl]} {
   report_slack "after the clock delays"
 }
 
+# A level may repair hold on some inputs against an earlier minimum input
+# delay than its constraints give, for paths that a block's view reads too
+# early (see the level's setup)
+if {$mode ne "shift" && [info exists eco_hold_inputs]} {
+  foreach {clock ports delay} $eco_hold_inputs {
+    set_input_delay -clock $clock -min $delay [get_ports $ports]
+  }
+}
+
 if {$mode eq "func"} {
   # A buffer that the repair inserts for wire length is not checked for
   # fanout: in release-1.0 three of them drove 16 FIFO registers and their

@@ -42,6 +42,18 @@ set capacitance_scale {slow 1.12 fast 0.88}
 # hold every net to 1.0 ns (0.7 ns at global route with its slew margin).
 set repair_max_transition 1.0
 
+# ECO
+# The partition's Liberty view is written without the OCV derate of the
+# partition's own clock and input paths (write_timing_model leaves it out),
+# so the flat timing reads each sample port's hold about 0.2 ns worse than
+# the view does: in trial e1, adc2_data[13] had +0.128 ns on the view and
+# -0.087 ns flat at the slow corner. The ECO's hold repair therefore reads
+# the sample ports 0.3 ns earlier than the 0.6 ns of the constraints.
+set eco_hold_inputs {}
+foreach channel {0 1 2 3} {
+  lappend eco_hold_inputs clk_adc$channel "adc${channel}_data* adc${channel}_valid" 0.3
+}
+
 # ABSTRACT (hand-off views)
 set async_ports {rst_n}
 
