@@ -333,11 +333,10 @@ Clock trees
   them) and matches them in three steps. A gate whose registers are late
   takes its clock from the ungated tree buffer (or the mux) whose output
   comes earlier by the difference, within 400 um and below 8 loads, and
-  goes back when the move leaves its registers farther from the target (the
-  choice leaves out the gate's own load on the new buffer, and in ``c14a``
-  the partition's read-data gate moved from 1.807 to 2.011 ns against
-  1.711 ns); a gate whose registers are early gets delay cells in front of
-  its clock pin.
+  goes back when the move leaves its registers farther from the target,
+  because the choice leaves out the gate's own load on the new buffer; a
+  gate whose registers are early gets delay cells in front of its clock
+  pin.
   Where a slice's FIFO gates stay late even from the mux (the gate and its
   tree add more than the 72-register ungated tree), the buffer that feeds
   only the ungated registers gets delay cells instead. Last, each
@@ -434,13 +433,12 @@ sinks (3.2 fF each) within a 60 um cluster carries about 25 fF of pins and
      - 18.5 fF
      - 0.146 pJ
 
-* The partition's leaves are therefore ``sg13g2_buf_2``. The tree stage
-  estimated 95 ps at a leaf of the integration engine (39 to 43 fF). The
-  builder does not hold its 60 um cluster diameter, and in ``c14a`` a leaf
-  of eight registers over 262 um (74 fF at the slow corner with placement
-  parasitics) gave 172 ps at sign-off. The tree stage therefore gives a
-  ``sg13g2_buf_4`` to every leaf estimated over 60 fF, about 131 ps on the
-  line through those two points.
+* The partition's leaves are therefore ``sg13g2_buf_2``. The tree builder
+  does not always hold its 60 um cluster diameter, so a leaf can carry a
+  long wire, and a buf_2 past about 60 fF at the slow corner comes near the
+  150 ps clock slew limit at sign-off. The tree stage therefore gives a
+  ``sg13g2_buf_4`` to every leaf estimated over 60 fF with placement
+  parasitics.
 * The top keeps ``sg13g2_buf_8`` leaves and a ``sg13g2_buf_16`` root, as in
   release 1.2. Its clusters hold RAM clock pins and registers spread over
   the east region, and with buf_2 leaves in ``c13a`` two leaves carried more
@@ -480,10 +478,9 @@ endpoint list is kept under ``runs/`` (``LEVEL_func_exceptions.txt``), as
 "False Path vs Multicycle Path: Prove the Exception Before Adding It" asks in
 its section "Prove the exception survived the implementation". ``make
 signoff`` writes the lists from each level's final database and extraction
-(``make exceptions``). Those in the tree come from the build ``c14b``
-(f3c4159), whose top was taken through the setup round of e967d3e (trial
-``e1``, run record *CODE_DATA after start_stop*). Each launch and capture object of an exception is traced on
-its own, so an endpoint that several exceptions reach is listed under every
+(``make exceptions``). Those in the tree come from the build ``c15a``,
+whose ``make signoff`` wrote them. Each launch and capture object of an
+exception is traced on its own, so an endpoint that several exceptions reach is listed under every
 one, with its launch and capture clocks. A false path is traced with itself
 unset, so its list holds the hold paths that it removes.
 
@@ -538,6 +535,16 @@ port strip. The same cells take about 2.4 ns at the slow corner, which still
 leaves about 4 ns of setup slack against ``L_slow`` of 2.75 ns or more
 (estimate). The port registers stay on the balanced tree and are not clocked
 early.
+
+At the top the same hold check also carries the top's clock path to the
+partition pin (the port buffer, the partition's delay cells and its clock
+mux) against the data's port buffer alone. The top times it on the
+partition's Liberty view, which is written without the OCV derate of the
+partition's own clock and input paths, so the view reads each sample port
+about 0.2 ns better than flat timing at the slow corner. The ECO's hold
+repair therefore reads the sample ports with a minimum input delay of
+0.3 ns instead of 0.6 ns (``eco_hold_inputs`` in the top's setup), and flat
+timing checks every register behind each channel's sample port.
 
 Every other port counts from the mean clock arrival at its registers.
 ``chan_idle[N]`` crosses the block along channel N, about 2,000 um, and

@@ -565,7 +565,11 @@ Hand-off views
 
 Each corner's SPEF carries sign-off's capacitance factor in its ``*C_UNIT``
 line, so it must not be scaled again. The Liberty views are written from the
-func SDC with ``test_mode`` at 0, so clk_scan has no arc in them. Scan shift
+func SDC with ``test_mode`` at 0, so clk_scan has no arc in them. They carry
+no OCV derate on the partition's own paths, because OpenSTA's
+``write_timing_model`` leaves it out, so a hold check at a partition input
+reads about 5% of the partition's clock insertion and input path better on
+the view than flat (about 0.2 ns on the sample ports at the slow corner). Scan shift
 at the chip is timed flat, from the netlists and SPEF with the shift SDC. The
 SDC files source the
 sign-off tool's ``sdc.tcl`` for the mean clock arrival, which is not part of

@@ -723,6 +723,18 @@ measurement buffer over the east region).
      -
      -
      - 69.7% east region
+   * - ``h1``, :doc:`sample-port-hold` (e1's ECO output, 1bfd7bb's setup round without its clock step, final, flat timing)
+     - 1bfd7bb
+     - montijo_orx
+     - final; 16 hold cells on the sample ports; flat hold met on every sample port (adc2 +0.364 ns slow); flat setup -0.118 ns from the second round's upsizing of one gate on the time base
+     - -0.118 (flat)
+     -
+     - +0.115 (flat, slow), +0.025 (flat, fast)
+     -
+     -
+     -
+     -
+
 Areas include the RAMs; the top's area column is left empty because its
 design area counts the partitions. Hold is before any hold repair, which runs
 after the clock tree, except in the clock tree rows. The partition's synthesis

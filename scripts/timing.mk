@@ -24,14 +24,15 @@ flat-early-inputs:
 flat-timing-early: flat-early-inputs
 	$(FLAT_ENV) NAME=flat_timing_early $(FLAT_EARLY_INPUTS) tclsh scripts/flat_timing.tcl
 
-# The check must reject clock trees against limits that no tree meets. The
-# partition insertion passes its own limit on the early inputs, so its
-# failure here comes from the limits file alone.
+# The check must reject clock trees and sample port hold against limits that
+# nothing meets. The partition insertion passes its own limit on the early
+# inputs, so its failure here comes from the limits file alone.
 flat-timing-bad: flat-early-inputs
-	! $(FLAT_ENV) NAME=flat_timing_tight_trees MODES=func LIMITS=tests/cases/flat_timing_tight_trees.tcl \
+	! $(FLAT_ENV) NAME=flat_timing_tight MODES=func LIMITS=tests/cases/flat_timing_tight.tcl \
 	  $(FLAT_EARLY_INPUTS) tclsh scripts/flat_timing.tcl
-	grep -q "^func *slow *skew clk_adc0 .*FAIL" $(BUILD)/checks/flat_timing_tight_trees.txt
-	grep -q "^func *slow *insertion clk_adc0 in u_chan0 .*FAIL" $(BUILD)/checks/flat_timing_tight_trees.txt
+	grep -q "^func *slow *skew clk_adc0 .*FAIL" $(BUILD)/checks/flat_timing_tight.txt
+	grep -q "^func *slow *insertion clk_adc0 in u_chan0 .*FAIL" $(BUILD)/checks/flat_timing_tight.txt
+	grep -q "^func *fast *hold adc3 ports (21 registers, 21 under) .*FAIL" $(BUILD)/checks/flat_timing_tight.txt
 
 # RESET TIMING RECORD
 # Written from the reports of the last flat timing, which is not run again
