@@ -129,3 +129,16 @@ that its check reads carry the entries::
           Required ratio: 40308.00 (Cumulative area)
 
 The ratio is again the top's wire alone. The row stays as it is.
+
+Fourth trial
+------------
+
+The same entries (``ANTENNAPARTIALMETALAREA 100000`` on Metal3 at
+``start_go`` and ``cfg_we``, written through the database) on a copy of the
+routed top of trial ``e1`` (c14b's layout after the setup round), with
+sign-off 1.6d ``--only antenna`` on a configuration pointing at it::
+
+    PASS  antenna      1 of 1 items passed, 38 s
+    [INFO ANT-0002] Found 0 net violations.
+
+The row stays as it is.
