@@ -1650,8 +1650,14 @@ module montijo_orx_tb;
 
     // channel register writes while channel 2 tracks, beside the search steps
     tracking_writes_done = 0;
+    gain_done = 0;
     fork
       write_while_tracking(2);
+      begin
+        wait_dumps(0, 1);
+        gain_past_255(0);
+        gain_done = 1;
+      end
     join_none
 
     // dwell peak registers right after a search record
@@ -1678,6 +1684,7 @@ module montijo_orx_tb;
     for (int chan = 0; chan < 4; chan++)
       wait_dumps(chan, 3);
     wait (tracking_writes_done);
+    wait (gain_done);
   endtask
 
   task automatic run_backpressure();
@@ -3036,20 +3043,21 @@ module montijo_orx_tb;
   localparam int LANDING_EDGE = 5;
   int landing_skew;  // +landing_skew=N moves each write in the model by N pairs, to show the check sees one
   bit tracking_writes_done;
-  int landing_seen_early [4];  // writes per register whose model copy differs when taken one pair early
-  int landing_seen_late [4];   // and one pair late
+  int landing_seen_early [16];  // writes per register whose model copy differs when taken one pair early
+  int landing_seen_late [16];   // and one pair late
 
 
   // Pair that first sees a write landing at edge E, less E
   function automatic int first_pair_offset(bit [7:0] address);
     case (address)
       MU_RECIP:  return -2;  // fraction of pair c in cycle c+2
+      AGC_LEVEL: return -2;  // level window closed by pair c in cycle c+2
       LOOP_GAIN: return 1;   // error of pair c formed in cycle c+4, taken by the model with pair c+5
       default:   return 0;   // CTRL loop_en and NCO_INC in the increment of pair c in cycle c
     endcase
   endfunction
 
-  task automatic write_landing(int chan, bit [7:0] address, bit [31:0] value);
+  task automatic write_landing(int chan, bit [7:0] address, bit [31:0] value, int pair_shift = 0);
     bit [31:0] words [$];
     bit        ready;
     longint    taken;
@@ -3103,7 +3111,7 @@ module montijo_orx_tb;
     end
     first = adc_cycles[chan] + longint'($floor((request - adc_edge_time[chan]) / adc_period[chan])) + 1;
     landing = first + LANDING_EDGE - 1;
-    pair = landing + first_pair_offset(address) + landing_skew;
+    pair = landing + first_pair_offset(address) + pair_shift + landing_skew;
     apply_at = adc_edge_time[chan] + (real'(pair - adc_cycles[chan]) - 0.5) * adc_period[chan];
     if (verbose)
       $display("%.3f register %h of channel %0d = %h lands at clk_adc edge %0d, model from pair %0d", $realtime,
@@ -3203,6 +3211,33 @@ module montijo_orx_tb;
     $display("writes while tracking: channel %0d, %0d writes, %0d dumps checked against the model since the first",
              chan, total, dumps_since_resume[chan] - dumps);
     tracking_writes_done = 1;
+  endtask
+
+  // AGC GAIN PAST 255
+  // Step of test=search on a searching channel. The gain is loaded just below
+  // 256 with the AGC off, then the AGC raises it one step per window, and the
+  // model checks the dumps that follow as usual.
+  bit gain_done;
+
+  task automatic gain_past_255(int chan);
+    bit [31:0] ctrl;
+
+    ctrl = shadow[chan][CTRL];
+    write_landing(chan, AGC_GAIN, 32'd250);
+    write_landing(chan, AGC_LEVEL, 32'h03FF_03FF);
+
+    // Turning the AGC off reaches the quantizer of pair c in cycle c+1. Turning
+    // it on again changes only the level window of pair c in cycle c+2, since
+    // the gain still equals AGC_GAIN then.
+    write_landing(chan, CTRL, ctrl & ~32'd2, -1);
+    #500;
+    write_landing(chan, CTRL, ctrl, -2);
+
+    for (int waited = 0; waited < 3000 && models[chan].gain < 258; waited++)
+      @(posedge clk_core);
+    if (models[chan].gain < 258)
+      fail($sformatf("channel %0d AGC gain reached %0d, not 258", chan, models[chan].gain));
+    write_landing(chan, AGC_LEVEL, AGC_LEVEL_VALUE);
   endtask
 
   // OUTPUT READY
@@ -3344,6 +3379,7 @@ module montijo_orx_tb;
       "stop_restart": plan_ns = 110000.0;
       "backpressure": plan_ns = 140000.0;
       "stop_cases": plan_ns = 160000.0;
+      "search": plan_ns = 130000.0;
       default: plan_ns = 90000.0;
     endcase
     run_limit_ns = 3.0 * plan_ns + 200000.0;
