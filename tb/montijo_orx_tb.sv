@@ -1650,13 +1650,14 @@ module montijo_orx_tb;
 
     // channel register writes while channel 2 tracks, beside the search steps
     tracking_writes_done = 0;
-    gain_done = 0;
+    limits_done = 0;
     fork
       write_while_tracking(2);
       begin
         wait_dumps(0, 1);
         gain_past_255(0);
-        gain_done = 1;
+        integrator_floor(0);
+        limits_done = 1;
       end
     join_none
 
@@ -1684,7 +1685,7 @@ module montijo_orx_tb;
     for (int chan = 0; chan < 4; chan++)
       wait_dumps(chan, 3);
     wait (tracking_writes_done);
-    wait (gain_done);
+    wait (limits_done);
   endtask
 
   task automatic run_backpressure();
@@ -3045,6 +3046,7 @@ module montijo_orx_tb;
   bit tracking_writes_done;
   int landing_seen_early [16];  // writes per register whose model copy differs when taken one pair early
   int landing_seen_late [16];   // and one pair late
+  real handshake_free [4];      // time by which the last landed write has released the channel's handshake
 
 
   // Pair that first sees a write landing at edge E, less E
@@ -3066,6 +3068,12 @@ module montijo_orx_tb;
     longint    landing;
     longint    pair;
     real       apply_at;
+
+    // A write that follows the last one closely finds its handshake still
+    // releasing and raises the request a core cycle late, so the bench waits
+    // for the release before taking the port.
+    while ($realtime < handshake_free[chan])
+      @(posedge clk_core);
 
     // The bench holds the port and presents the header after an edge P that
     // follows a cycle with tready high, so that the parser takes it at P+1,
@@ -3112,6 +3120,11 @@ module montijo_orx_tb;
     first = adc_cycles[chan] + longint'($floor((request - adc_edge_time[chan]) / adc_period[chan])) + 1;
     landing = first + LANDING_EDGE - 1;
     pair = landing + first_pair_offset(address) + pair_shift + landing_skew;
+
+    // release bound: acknowledge at E+1, three synchronizer crossings of up
+    // to three edges each, and one core edge back to idle, with a margin
+    handshake_free[chan] = adc_edge_time[chan] + real'(landing - adc_cycles[chan] + 7) * adc_period[chan]
+                           + 8.0 * core_period;
     apply_at = adc_edge_time[chan] + (real'(pair - adc_cycles[chan]) - 0.5) * adc_period[chan];
     if (verbose)
       $display("%.3f register %h of channel %0d = %h lands at clk_adc edge %0d, model from pair %0d", $realtime,
@@ -3213,11 +3226,12 @@ module montijo_orx_tb;
     tracking_writes_done = 1;
   endtask
 
-  // AGC GAIN PAST 255
-  // Step of test=search on a searching channel. The gain is loaded just below
-  // 256 with the AGC off, then the AGC raises it one step per window, and the
-  // model checks the dumps that follow as usual.
-  bit gain_done;
+  // GAIN AND INTEGRATOR LIMITS
+  // Steps of test=search on a searching channel, whose dumps the model checks
+  // as usual. The gain is loaded just below 256 with the AGC off, then the AGC
+  // raises it one step per window. After that the integrator is driven to its
+  // lower limit and the loop is restarted.
+  bit limits_done;
 
   task automatic gain_past_255(int chan);
     bit [31:0] ctrl;
@@ -3238,6 +3252,35 @@ module montijo_orx_tb;
     if (models[chan].gain < 258)
       fail($sformatf("channel %0d AGC gain reached %0d, not 258", chan, models[chan].gain));
     write_landing(chan, AGC_LEVEL, AGC_LEVEL_VALUE);
+  endtask
+
+  task automatic integrator_floor(int chan);
+    bit [31:0] ctrl;
+
+    ctrl = shadow[chan][CTRL];
+
+    // A raised NCO_INC drives the integrator below zero first, so that ki 31
+    // meets -2**31 through the clamp and not as an exact sum.
+    write_landing(chan, NCO_INC, NCO_INC_VALUE + 32'h0020_0000);
+    for (int waited = 0; waited < 1500 && models[chan].integrator > -64'sd262144; waited++)
+      @(posedge clk_core);
+    write_landing(chan, LOOP_GAIN, 32'h0000_1F0F);
+
+    // At the floor the increment is 0, so the NCO stands until the loop is
+    // turned off.
+    for (int waited = 0; waited < 600 && models[chan].integrator != INT32_MIN; waited++)
+      @(posedge clk_core);
+    if (models[chan].integrator != INT32_MIN || models[chan].increment != 0)
+      fail($sformatf("channel %0d integrator %0d and increment %0d with ki 31, not at the floor", chan,
+                     models[chan].integrator, models[chan].increment));
+    #500;
+
+    // loop off, gains and NCO_INC back, loop on
+    write_landing(chan, CTRL, ctrl & ~32'd1);
+    write_landing(chan, LOOP_GAIN, LOOP_GAIN_VALUE);
+    write_landing(chan, NCO_INC, NCO_INC_VALUE);
+    write_landing(chan, CTRL, ctrl);
+    wait_dumps(chan, dumps_since_resume[chan] + 2);
   endtask
 
   // OUTPUT READY
