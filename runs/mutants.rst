@@ -306,3 +306,69 @@ the five survivors of the fourth top run that are listed above as equivalent
 ``orx_ch_cfg.sv:149`` and ``orx_ch_cfg.sv:84``). The exact restart edge does
 not reach ``orx_chan_ctrl.sv:199``, because ``running_dropped`` is set again
 long before any restart that the bench makes.
+
+Release draw after the CODE_DATA change
+---------------------------------------
+
+The CODE_DATA change (d0bd341) moved the partition's draw. ``signoff run
+--release`` on ``c14b``'s partition (f3c4159) counted the main testbench
+alone at 25 of 30 (83.3%, bar 85%) and 18 of 20 control mutants (90%)::
+
+    FAIL  mutants      1 of 2 items passed, 8524 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught
+            note: survivor 1 (all): rtl/orx_ch_integ.sv:225: u_integ.read_issue stuck at 1 in 'read_issue | write_issue', in the logic of u_integ.ram_enable
+            note: survivor 5 (all): rtl/orx_ch_loop_filter.sv:128: '|sum[43:31]' stuck at 0 as the condition of 'return INCREMENT_MAX[30:0];', in the logic of u_loop_filter.increment_low
+            note: survivor 10 (all): rtl/orx_ch_dc_agc.sv:35: u_dc_agc.dc_sum[21] stuck at 0 as the condition of 'dc_estimate_next = '0;', in the logic of u_dc_agc.dc_estimate_next
+            note: survivor 20 (all): rtl/orx_ch_cfg.sv:126: u_cfg.cfg_ack is never reset
+            note: survivor 32 (all): rtl/orx_ch_loop_filter.sv:66: u_loop_filter.integral_low stuck at 0
+            note: survivor 95 (control): rtl/orx_ch_cfg.sv:210: u_cfg.access_en stuck at 1 in 'access_en & access_we', in the logic of u_cfg.config_write
+            note: survivor 110 (control): rtl/orx_ch_dc_agc.sv:157: bit 8 of 'gain + 10'd1' stuck at 0, in the logic of u_dc_agc.gain (Yosys's $add, pin Y, bit 8 of 10)
+
+Two steps were added to ``test=search`` on channel 0, beside the writes
+while channel 2 tracks. Both are judged by the model's dump comparison.
+
+* The AGC gain is loaded at 250 with the AGC off and then climbs past 255
+  with the AGC level at its top. This catches mutant 110.
+* NCO_INC is raised until the integrator is below -262,144, and LOOP_GAIN
+  ki 31 then drives it to its lower limit of -2**31, where the increment is
+  0 and the NCO stands. The loop is then turned off, the gains and NCO_INC
+  are restored and the loop is turned on again. This catches mutant 32,
+  whose integrator wraps instead and leaves the NCO running.
+
+The second step first failed on the unmutated RTL. A cycle trace of the
+loop filter against the model showed that the writes had landed one
+clk_adc0 edge after the pair that the testbench gave the model. The
+interface gives the landing edge for a handshake that is idle, and these
+writes came about 120 ns apart, so each found the previous handshake still
+releasing and raised its request a core cycle late. The RTL and the model
+agreed once the pairs were matched (integrator -2**31 and increment 0 from
+the same pair). ``write_landing`` now waits for the previous write's
+handshake to release before it takes the port. The writes while tracking
+were 300 ns or more apart and were not affected.
+
+The other survivors were judged by reading the RTL, not by a proof.
+
+* Mutant 5 needs the integrator's lower clamp together with a sum at or
+  above 2**31. The lower clamp needs a negative error, whose kick is
+  negative too, so the sum stays below 2**31.
+* Mutant 10 needs a negative DC sum, and ``D + 4 (e0 + e1)`` is never below
+  ``D - 8 floor(D / 1024)``.
+* Mutant 1 adds integration RAM reads whose data no register loads.
+* Mutant 20 leaves ``cfg_ack`` unknown until the first clk_adc edge after
+  reset, and the top's handshake, reset with it, reads it only in an
+  access.
+* Mutant 95 writes the held data into the same register again.
+
+The step on the lower clamp catches mutant 32 only while the wrapped
+integrator leaves the NCO running, which holds for this seed.
+
+With both steps (182c5a4), ``signoff run signoff/orx_channel.toml --only
+lock,design,bench,coverage,mutants`` gives::
+
+    PASS  mutants      2 of 2 items passed, 1757 s
+            note: all: 86.7% by the design's own bench alone, which is what binds at a release
+            note: control: 95.0% by the design's own bench alone, which is what binds at a release
+
+The survivors left are mutants 1, 5 and 10 of the main draw and 95 of the
+control draw. The release run of the partition on the build ``c15a``
+repeats the count.
