@@ -135,6 +135,33 @@ puts "eco $mode: [llength $changed] cells added or resized"
 
 if {[llength $changed]} {
   detailed_placement
+
+  # A resized cell that no longer fits between its locked neighbours goes to
+  # the nearest free site, which can lie far off. A level may give a distance
+  # past which such a cell takes its old size and place back, and the new
+  # cells are legalized again around it.
+  if {[info exists eco_resize_reach_um]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set reverted 0
+    foreach inst $changed {
+      set name [$inst getName]
+      if {![dict exists $cells_before $name]} {
+        continue
+      }
+      lassign [dict get $cells_before $name] master x y
+      lassign [$inst getLocation] new_x new_y
+      if {abs($new_x - $x) + abs($new_y - $y) > $eco_resize_reach_um * $dbu} {
+        replace_cell $name $master
+        $inst setLocation $x $y
+        incr reverted
+      }
+    }
+    puts "eco $mode: $reverted resized cells moved over $eco_resize_reach_um um and took their old size back"
+    if {$reverted} {
+      detailed_placement
+    }
+  }
+
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED

@@ -54,6 +54,14 @@ foreach channel {0 1 2 3} {
   lappend eco_hold_inputs clk_adc$channel "adc${channel}_data* adc${channel}_valid" 0.3
 }
 
+# The east region ends near 70% full, so a cell that the ECO sizes up can
+# find no room at its site. In c15a the setup round's nor3_2 on slice 0's
+# time base was legalized 84 um away, and its routed nets took 0.2 ns more
+# than the repair had estimated (-0.124 ns in the final report, against
+# +0.077 ns estimated). A resized cell that moves farther than this goes
+# back to its old size.
+set eco_resize_reach_um 10.0
+
 # ABSTRACT (hand-off views)
 set async_ports {rst_n}
 
