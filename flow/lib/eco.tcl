@@ -139,13 +139,14 @@ if {[llength $changed]} {
   # A resized cell that no longer fits between its locked neighbours goes to
   # the nearest free site, which can lie far off. A level may give a distance
   # past which such a cell takes its old size and place back, and the new
-  # cells are legalized again around it.
+  # cells are legalized again around it. The clock step's delay cells, marked
+  # dont_touch, keep their sizes, since their moves cost the clock little.
   if {[info exists eco_resize_reach_um]} {
     set dbu [$block getDbUnitsPerMicron]
     set reverted 0
     foreach inst $changed {
       set name [$inst getName]
-      if {![dict exists $cells_before $name]} {
+      if {![dict exists $cells_before $name] || [$inst isDoNotTouch]} {
         continue
       }
       lassign [dict get $cells_before $name] master x y
