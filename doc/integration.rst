@@ -626,7 +626,7 @@ leaves out. These points are not covered by sign-off:
 Open items
 ----------
 
-Four items stand in ``signoff/pending``:
+Six items stand in ``signoff/pending``:
 
 * ``antenna-partition-edge``: antennas across the partition edge, in the
   part that sign-off cannot see through the LEF, as the trial with the wire
@@ -638,3 +638,9 @@ Four items stand in ``signoff/pending``:
 * ``partition-skew-share``: the partition's clock skew is over the plan's
   0.35 ns share inside a partition. The specification's 0.6 ns per domain
   holds across the hierarchy.
+* ``montijo_orx:slack:setup/func/slow_1p08V_125C`` and
+  ``flat-setup-time-base``: the top misses setup at the slow corner on the
+  48-bit time base of slice 0, at sign-off and flat. The ECO's sizing moved
+  resized cells of that increment far from their sites, and the flow now
+  returns such a cell to its old size. The block is not signed off until a
+  clean build with that change meets setup.
