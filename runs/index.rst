@@ -734,6 +734,28 @@ measurement buffer over the east region).
      -
      -
      -
+   * - ``c15a``, :doc:`eco-resize-reach` (clean clone of 1bfd7bb moved to 182c5a4 before the top's ECO, make -j 3 signoff, partition 4 threads, top 8)
+     - 182c5a4
+     - both
+     - GDS and sign-off: SIGNOFF PASS for orx_channel (30), whose --release run passes (main bench 86.7%); montijo_orx SIGNOFF FAIL on setup (-0.124 ns, slice 0's time base) and record; every project check passes except flat setup, flat hold met on every sample port
+     - +0.155 / -0.124 (top)
+     - -0.124 (top)
+     - +0.025 / +0.048
+     - 0
+     - clean
+     - 415,210
+     - 56.9% partition / 69.7% east region
+   * - ``t2``, :doc:`eco-resize-reach` (c15a's route.odb, 0e1893a's ECO rounds at 8 threads, final, flat timing)
+     - 0e1893a
+     - montijo_orx
+     - final; 6 far-moved resized cells returned to their old sizes; setup -0.106 ns (flow and flat) on time_base[44]
+     - -0.106 (flow, flat)
+     - -0.150
+     - +0.108 (flat, slow), +0.025 (flat, fast)
+     -
+     -
+     -
+     -
 
 Areas include the RAMs; the top's area column is left empty because its
 design area counts the partitions. Hold is before any hold repair, which runs
