@@ -631,8 +631,11 @@ database is extracted in a session of its own, and each corner reads the
 result with its capacitance scaled, as the final stage's reports and the
 flat timing also do. Electrical repair, setup repair by
 sizing and hold repair follow, with every cell that they leave alone locked
-while the new and resized cells are legalized. Only the nets of changed
-cells are routed again.
+while the new and resized cells are legalized. At the top a resized cell
+that legalization moves more than 10 um takes its old size and place back,
+because the east region is near 70% full and a larger cell can find no room
+at its site, while the repair had judged it on the old position. Only the
+nets of changed cells are routed again.
 
 East region by stage
 --------------------
