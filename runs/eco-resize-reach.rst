@@ -155,7 +155,9 @@ inside the reach::
 The increment is a ripple chain of about 40 gates (9.5 ns of logic in a
 10 ns period at the slow corner), so every ECO round trades a few tens of
 picoseconds on it. The trial also left clk_core's flat skew at 0.595 ns,
-5 ps under the limit, from one more late capture cell. The reach rule
+5 ps under the limit (0.557 ns in ``c15a``). Its setup round placed four
+late capture cells against three in ``c15a``, and the cause of the wider
+spread was not traced. The reach rule
 stays in the flow because it makes the routed result follow the estimate,
 but it does not close the path. The cause that remains is the time base's
 structure, which only a change of its RTL or synthesis can mend, and that
