@@ -18,10 +18,15 @@ partition's ``final.odb`` (2dd76d9e...) and ``final.gds`` (b4eb2e09...) are
 Results
 -------
 
-::
+The partition's sign-off at 182c5a4, then ``signoff run --release`` on it,
+then the top's sign-off::
 
     SIGNOFF PASS orx_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    (signoff run --release) SIGNOFF PASS orx_channel: 30 passed
+
+    PASS  mutants      2 of 2 items passed, 1905 s
+    SIGNOFF PASS orx_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    SIGNOFF FAIL montijo_orx (not signed off): 29 passed; failed: slack, record; not applicable: frozen, rebuilt, faults
     FAIL  slack        41 of 42 items passed, 134 s
             fail setup/func/slow_1p08V_125C: -0.12386 ns (at least 0), g_slice[0].u_chan_ctrl.time_base[0]$_DFF_PN0_/Q to g_slice[0].u_chan_ctrl.time_base[45]$_DFF_PN0_/D; 1 of 11393 endpoints miss, by 0.1239 ns in all
 

@@ -41,6 +41,11 @@ the new testbench (`runs/eco-resize-reach.rst`). In `c15a`:
   increment, a ripple chain of about 40 gates that only a change of its RTL
   or synthesis can shorten. No clean build of 0e1893a was run.
 
+Closed since release 1.3, each shown in `c15a`: a CODE_DATA access between
+`start_stop` and the channel reset, the exception endpoint lists written by
+`make signoff`, flat hold on every sample port register, and the
+partition's release mutant count. Open: the top's setup and the rows below.
+
 Release 1.3 (511c6bc) is the last signed-off build (`runs/release-1.3.rst`).
 
 Open (`signoff/pending`):
@@ -70,9 +75,9 @@ of the flow, run by `make`.
 
 ## Targets and results
 
-Every figure comes from the build `c15a` (clean clone of 1bfd7bb, moved to
-182c5a4 before the top's ECO stage), from its `make -j 3 signoff` unless the
-row names another run (`runs/index.rst` has the table of runs and a record
+Figures come from the build `c15a` (clean clone of 1bfd7bb, moved to
+182c5a4 before the top's ECO stage) and its `make -j 3 signoff`, as each
+row's run says (`runs/index.rst` has the table of runs and a record
 of each run that decided something). Slack is at the slow corner (1.08 V,
 125 C) with 5% OCV and the specification's uncertainty, hold at the fast
 corner (1.32 V, -40 C). Sign-off figures are the `signoff` command's own,
@@ -82,41 +87,41 @@ per corner and the kit's Liberty views. The top's flat and sign-off figures
 rest on the partition's abstract and its final SPEF, not on a typical-only
 model.
 
-| Target | Limit | Measured | Met |
-|---|---|---|---|
-| Samples accepted per sample cycle | 2.0 | 2.0 | yes |
-| Correlations per integration dump | 24 to 40 | 24 | yes |
-| First valid measurement record on `m_axis_meas` after the first edge of the returned clk_adcN | 2 integrations | 1.439 (RTL) | yes |
-| Stop/restart run length | under 100,000 cycles | 23,951 (RTL) | yes |
-| Line and branch coverage, partition | 90% each | 99.4% / 97.5% (both benches), 97.8% / 96.1% (main bench alone) | yes |
-| Line and branch coverage, top | 90% each | 97.3% / 92.9% | yes |
-| Mutants caught, all / control | 85% / 70% | 90% / 95% (partition, both benches), 90% / 90% (top) | yes |
-| Mutants caught by the main bench alone (the release count), partition | 85% / 70% | 86.7% / 95% (`signoff run --release`) | yes |
-| Partition setup, hold | >= 0 | +0.155 / +0.025 ns | yes |
-| Top setup, slow | >= 0 | -0.124 ns (sign-off and flow) | **no** |
-| Top hold, both modes | >= 0 | +0.048 ns (fast, func and shift) | yes |
-| Setup, hold across the hierarchy, func | >= 0 | -0.124 ns / +0.115 ns (slow), +0.025 ns (fast) | **no** (setup) |
-| Hold on every sample port register, flat | >= 0 | +0.115 to +0.444 ns (slow), +0.380 to +0.571 ns (fast), 0 of 84 under | yes |
-| Hold across the hierarchy, shift | >= 0 | +0.117 (slow) / +0.048 ns (fast) | yes |
-| Recovery, removal across the hierarchy | >= 0 | +0.898 / +0.274 ns (func), removal +0.366 ns (shift) | yes |
-| Reset release within one cycle (slow), removal (fast), every tree | >= 0 | +2.610 ns (slow) / +0.274 ns (fast), `runs/reset-timing.rst` | yes |
-| Insertion from block pin to flop | 4.6 ns | 3.21 ns (func), 4.00 ns (clk_scan, shift), flat | yes |
-| Insertion delay inside the partition | 2.7 ns | 1.63 ns mean and 1.81 ns latest at the port registers (sign-off), 1.88 ns (flat) | yes |
-| Skew per domain | 0.6 ns | 0.390 to 0.479 ns (clk_adcN), 0.557 ns (clk_core), 0.557 ns (clk_scan, shift) flat; 0.557 ns at the top in sign-off | yes |
-| Skew inside the partition | 0.35 ns planned | 0.390 ns, over the plan's share; the domains' flat skew stays within 0.6 ns | **no** (plan) |
-| Port skew at port registers (sign-off) | sign-off's bar | 0.176 ns (partition), 0.427 ns (top, clk_core), slow | yes |
-| Clock slew at registers (sign-off), typical | 150 ps | 127 ps (partition), 115 ps (top) | yes |
-| Fanout (sign-off) | 8 | within 8 at both levels | yes |
-| Static IR drop per rail, summed over the levels | 2.5% | 0.301% (VDD), 0.093% (VSS), `make ir-levels` | yes |
-| Partition utilization | 53% starting | 53.1% at placement (fca2616, runs table), 56.9% final | yes |
-| Top utilization, east region | 54% starting | 54.1% at placement (7067513, `place-top`), 69.7% final | yes |
-| Plain channel between partitions | 30 um at most | 22.68 um (`make utilization`) | yes |
-| Antenna diode on every partition input | every input | 75 of 75 (`make check-diodes`) | yes |
-| Antennas by the kit deck made strict | 200 | no marker on the top's GDS at 200 (`make check-antenna-strict`) | yes |
-| Partition Liberty against its own timing | 30 ps | within 30 ps at every corner (`make check-liberty`) | yes |
-| Scan shift through every chain, four-state check | pass | pass, 25 chains (`make scan-shift xcheck`) | yes |
-| DRC, LVS, both levels | clean | clean at both levels (sign-off) | yes |
-| Power, `test=workload`, typical | 11.0 mW a partition, 60.0 mW the block (goals of our own) | 9.69 mW a partition, 49.11 mW the block | yes |
+| Target | Limit | Measured | Run, commit | Status |
+|---|---|---|---|---|
+| Samples accepted per sample cycle | 2.0 | 2.0 | `c15a`, 182c5a4 | met |
+| Correlations per integration dump | 24 to 40 | 24 | `c15a`, 182c5a4 | met |
+| First valid measurement record on `m_axis_meas` after the first edge of the returned clk_adcN | 2 integrations | 1.439 (RTL) | `c15a`, 182c5a4 | met |
+| Stop/restart run length | under 100,000 cycles | 23,951 (RTL) | `c15a`, 182c5a4 | met |
+| Line and branch coverage, partition | 90% each | 99.4% / 97.5% (both benches), 97.8% / 96.1% (main bench alone) | `c15a`, 182c5a4 | met |
+| Line and branch coverage, top | 90% each | 97.3% / 92.9% | `c15a`, 182c5a4 | met |
+| Mutants caught, all / control | 85% / 70% | 90% / 95% (partition, both benches), 90% / 90% (top) | `c15a`, 182c5a4 | met |
+| Mutants caught by the main bench alone (the release count), partition | 85% / 70% | 86.7% / 95% | `signoff run --release` on `c15a`, 182c5a4 | met |
+| Partition setup, hold | >= 0 | +0.155 / +0.025 ns | `c15a`, 182c5a4 | met |
+| Top setup, slow | >= 0 | -0.124 ns (sign-off and flow); -0.106 ns in the trial of the ECO change | `c15a`, 182c5a4; trial `t2`, 0e1893a | **missed, open** (`signoff/pending`) |
+| Top hold, both modes | >= 0 | +0.048 ns (fast, func and shift) | `c15a`, 182c5a4 | met |
+| Setup, hold across the hierarchy, func | >= 0 | -0.124 ns / +0.115 ns (slow), +0.025 ns hold (fast) | flat on `c15a`, 182c5a4 | **setup missed, open** (`signoff/pending`); hold met |
+| Hold on every sample port register, flat | >= 0 | +0.115 to +0.444 ns (slow), +0.380 to +0.571 ns (fast), 0 of 84 under | flat on `c15a`, 182c5a4 | met |
+| Hold across the hierarchy, shift | >= 0 | +0.117 (slow) / +0.048 ns (fast) | flat on `c15a`, 182c5a4 | met |
+| Recovery, removal across the hierarchy | >= 0 | +0.898 / +0.274 ns (func), removal +0.366 ns (shift) | flat on `c15a`, 182c5a4 | met |
+| Reset release within one cycle (slow), removal (fast), every tree | >= 0 | +2.610 ns (slow) / +0.274 ns (fast) | `runs/reset-timing.rst`, flat on `c15a`, 182c5a4 | met |
+| Insertion from block pin to flop | 4.6 ns | 3.21 ns (func), 4.00 ns (clk_scan, shift) | flat on `c15a`, 182c5a4 | met |
+| Insertion delay inside the partition | 2.7 ns | 1.63 ns mean and 1.81 ns latest at the port registers (sign-off), 1.88 ns (flat) | `c15a`, 182c5a4 | met |
+| Skew per domain | 0.6 ns | 0.390 to 0.479 ns (clk_adcN), 0.557 ns (clk_core), 0.557 ns (clk_scan, shift) flat; 0.557 ns at the top in sign-off | flat and sign-off on `c15a`, 182c5a4 | met |
+| Skew inside the partition | 0.35 ns planned | 0.390 ns; the domains' flat skew stays within 0.6 ns | `c15a`, 182c5a4 | **over the plan's share, open** (`signoff/pending`) |
+| Port skew at port registers (sign-off) | sign-off's bar | 0.176 ns (partition), 0.427 ns (top, clk_core), slow | `c15a`, 182c5a4 | met |
+| Clock slew at registers (sign-off), typical | 150 ps | 127 ps (partition), 115 ps (top) | `c15a`, 182c5a4 | met |
+| Fanout (sign-off) | 8 | within 8 at both levels | `c15a`, 182c5a4 | met |
+| Static IR drop per rail, summed over the levels | 2.5% | 0.301% (VDD), 0.093% (VSS) | `make ir-levels` on `c15a`, 182c5a4 | met |
+| Partition utilization | 53% starting | 53.1% at placement, 56.9% final | placement at fca2616 (runs table); `make utilization` on `c15a`, 182c5a4 | met |
+| Top utilization, east region | 54% starting | 54.1% at placement, 69.7% final | `place-top`, 7067513; `make utilization` on `c15a`, 182c5a4 | met |
+| Plain channel between partitions | 30 um at most | 22.68 um | `make utilization` on `c15a`, 182c5a4 | met |
+| Antenna diode on every partition input | every input | 75 of 75 | `make check-diodes` on `c15a`, 182c5a4 | met |
+| Antennas by the kit deck made strict | 200 | no marker on the top's GDS at 200 | `make check-antenna-strict` on `c15a`, 182c5a4 | met; stands in for the `tool:` row `antenna-partition-edge` |
+| Partition Liberty against its own timing | 30 ps | within 30 ps at every corner | `make check-liberty` on `c15a`, 182c5a4 | met |
+| Scan shift through every chain, four-state check | pass | pass, 25 chains | `make scan-shift xcheck` on `c15a`, 182c5a4 | met |
+| DRC, LVS, both levels | clean | clean at both levels | `c15a`, 182c5a4 | met |
+| Power, `test=workload`, typical | 11.0 mW a partition, 60.0 mW the block (goals of our own) | 9.69 mW a partition, 49.11 mW the block | `c15a`, 182c5a4 | met |
 
 ## Using it
 
