@@ -300,10 +300,11 @@ signoff: $(foreach level,$(LEVELS),$(call signoff_status,$(level)))
 
 signoff-scripts: flat-timing flat-timing-bad utilization utilization-bad ir-levels ir-levels-bad \
   xcheck xcheck-bad scan-shift scan-shift-bad check-diodes check-diodes-bad check-liberty check-liberty-bad \
-  handoff-manifest-bad reset-timing-bad check-antenna-strict check-antenna-strict-bad exceptions exceptions-bad
+  handoff-manifest-bad reset-timing-bad check-antenna-strict check-antenna-strict-bad exceptions exceptions-bad \
+  time-base-proof time-base-proof-bad
 
 # TESTS AND CI
-test: $(foreach level,$(LEVELS),test-$(level)) test-unit
+test: $(foreach level,$(LEVELS),test-$(level)) test-unit time-base-proof time-base-proof-bad
 
 # Each level's test folder is its own, so both levels can run at once, and
 # neither empties the folder of the level's full sign-off run, which the top's

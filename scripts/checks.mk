@@ -1,6 +1,6 @@
 CHECK_ENV = env BUILD=$(BUILD) PDK_ROOT=$(PDK_ROOT) THREADS=$(THREADS)
 
-.PHONY: xcheck xcheck-bad scan-shift scan-shift-bad
+.PHONY: xcheck xcheck-bad scan-shift scan-shift-bad time-base-proof time-base-proof-bad
 
 # FOUR-STATE RESET CHECK
 xcheck:
@@ -62,3 +62,25 @@ check-antenna-strict-bad:
 	  --top antenna_long_wire --out-dir $(BUILD)/checks --name antenna_strict_bad_driver --allowed $(ANTENNA_ALLOWED) --timeout 600
 	grep -q "^FAIL Ant.b_Metal1 ratio 616.4 > 200.0 at 0.40,0.25 in antenna_long_wire" \
 	  $(BUILD)/checks/antenna_strict_bad_driver.txt
+
+# TIME BASE PROOF
+# The three-part time base must equal a plain 48-bit count on every cycle.
+# Induction of length 1 closes because the RTL's flag assertion is proven
+# alongside. An induction that is not closed within four steps fails.
+time_base_proof = yosys -p "read_verilog -sv -formal -DFORMAL $(1) tests/cases/time_base_proof.sv; \
+  prep -top time_base_proof; async2sync; flatten; sat -verify -tempinduct -prove-asserts -set-init-zero -maxsteps 4" \
+  >$(BUILD)/checks/$(2).log 2>&1
+
+time-base-proof:
+	@mkdir -p $(BUILD)/checks
+	$(call time_base_proof,rtl/orx_timebase.sv,time_base_proof)
+	grep -q "Induction step proven: SUCCESS" $(BUILD)/checks/time_base_proof.log
+
+# Each broken carry must give a counterexample from reset
+time-base-proof-bad:
+	@mkdir -p $(BUILD)/checks
+	for case in tests/cases/orx_timebase_*.sv; do \
+	  name=time_base_proof_$$(basename $$case .sv); \
+	  ! $(call time_base_proof,$$case,$$name) || exit 1; \
+	  grep -q "model found for base case: FAIL" $(BUILD)/checks/$$name.log || exit 1; \
+	done
