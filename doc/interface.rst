@@ -1185,3 +1185,22 @@ checked against the model and the records on ``m_axis_meas``:
    the dumps. With ``+landing_skew=1`` or ``-1`` the model takes every value
    one pair late or early, and the run fails. The partition's own testbench
    writes registers only while no pair is valid.
+
+The time base counts in parts, so a carry between them has a step of its
+own: ``test=cmd_errors``, step "time base carry" on channel 1, with the other
+channels stopped. Every loaded value lies below a carry that runs from bit 0
+to bit 31 or beyond, so it crosses every boundary inside the count.
+
+* Five LOAD_TIMEs place channel 1's next time tag 2 and 1 cycles before the
+  carry at 0x5000_0000_0000, at it and 1 cycle after it, and one loads the
+  carry less 1, so that the carry comes at the very next edge. Each LOAD_TIME
+  header waits in the parser for the integration end, and its data words land
+  3 or 4 core cycles ahead of the tag. The tag checks against the model judge
+  each tag, and the step fails unless tags fall before, at and after the
+  carry.
+* With channel 1 stopped, two sweeps of 32 load the carry less 1 to 32 and
+  read TIME_LO with a count of 2. One sweep crosses 0x2B4C_8000_0000 and the
+  other 0x0DE2_0000_0000, where TIME_HI changes. Each 48-bit value must lie
+  between the time base before the header and at the answer, every read must
+  be sampled the same number of cycles after its header, and each sweep must
+  have one read at the carry and one right after it.

@@ -341,6 +341,7 @@ module montijo_orx_tb;
   longint           span_valid [4];
   bit [31:0]        previous_tag [4];
   bit               previous_tag_known [4];
+  bit [47:0]        last_time_tag [4];     // time tag of the last dump checked
   int               min_corr_per_dump;
   int               finished;
   bit [63:0]        last_search [4];
@@ -1038,6 +1039,7 @@ module montijo_orx_tb;
     got = assembly[chan];
     tag = got[0][31:0];
     time_tag = got[1][47:0];
+    last_time_tag[chan] = time_tag;
     if (!resumed[chan]) begin
       fail($sformatf("channel %0d: dump with tag %0d while not started", chan, tag));
       return;
@@ -1819,6 +1821,9 @@ module montijo_orx_tb;
 
     // requests that meet a restart or a start sequence, on channel 1
     cmd_errors_requests();
+
+    // time base across its carries, channel 1 alone dumping
+    time_base_carry(1);
   endtask
 
   task automatic run_stop_cases();
@@ -3036,6 +3041,168 @@ module montijo_orx_tb;
     wait_dumps(chan, 1);
   endtask
 
+  // TIME BASE CARRY
+  // Step of test=cmd_errors. A run that loads a random time base almost
+  // never counts through a long carry, so loads place one under dump time
+  // tags and under TIME_LO reads. Each carry ripples from bit 0 to bit 31 or
+  // beyond, so that it crosses every boundary inside the count.
+  localparam longint TAG_CARRY      = 48'h5000_0000_0000;  // bits 0 to 44
+  localparam longint LOW_WORD_CARRY = 48'h2B4C_8000_0000;  // TIME_LO 7FFFFFFF to 80000000
+  localparam longint HIGH_CARRY     = 48'h0DE2_0000_0000;  // TIME_HI 0DE1 to 0DE2
+  localparam int     CARRY_READS    = 32;
+
+  task automatic present_word(bit [31:0] word, bit last, output longint taken);
+    int waited;
+    cmd_tdata = word;
+    cmd_tlast = last;
+    cmd_tvalid = 1;
+    waited = 0;
+    forever begin
+      @(negedge clk_core);
+      if (cmd_abort || cmd_tready)
+        break;
+      waited++;
+      if (waited == 200000) begin
+        fail($sformatf("s_axis_cmd_tready stuck low, word %h", word));
+        cmd_abort = 1;
+      end
+    end
+    taken = edge_at_or_before($realtime) + 1;
+    if (verbose)
+      $display("%.3f cmd %h%s", $realtime, word, last ? " last" : "");
+    @(posedge clk_core);
+    #1;
+    cmd_tvalid = 0;
+    cmd_tlast = 0;
+  endtask
+
+  // A LOAD_TIME whose header waits in the parser for the channel's next
+  // integration end. The data words follow at once, three or four core cycles
+  // ahead of the dump's time tag, with a value that puts the tag offset cycles
+  // from the carry. A value at or above the carry is loaded as carry - 1
+  // instead, whose carry comes at the very next edge.
+  task automatic load_under_tag(int chan, longint carry, int offset);
+    bit [31:0] tag;
+    longint    first;
+    longint    planned;
+    longint    value;
+    longint    taken;
+    int        ends;
+
+    while (cmd_busy)
+      @(posedge clk_core);
+    cmd_busy = 1;
+    ends = int_ends[chan];
+    @(posedge clk_core);
+    #1;
+    present_word(header(OP_LOAD_TIME, 0, 1, 0, 1), 0, taken);
+    while (int_ends[chan] == ends)
+      @(posedge clk_core);
+
+    tag = models[chan].dumps[models[chan].dumps.size() - 1].tag;
+    first = edge_after(pair_time[chan][tag % RING] + 6.0 * adc_period[chan]);
+    planned = edge_at_or_before($realtime) + 2;
+    if (first + 1 - planned < 2)
+      fail($sformatf("time base carry: channel %0d tag edge only %0d core edges after the load", chan,
+                     first + 1 - planned));
+    value = carry + offset - (first + 1 - planned);
+    if (value >= carry)
+      value = carry - 1;
+    #1;
+    present_word(value[31:0], 0, taken);
+    present_word({16'd0, value[47:32]}, 1, taken);
+    cmd_busy = 0;
+    last_handshake_edge = taken;
+    load_edge = taken;
+    load_value = value;
+    if (taken != planned)
+      fail($sformatf("time base carry: LOAD_TIME taken at core edge %0d, planned %0d", taken, planned));
+  endtask
+
+  // TIME_LO and TIME_HI read after loads from carry - 1 down to carry - 32.
+  // The value must lie between the time base at the header and at the answer,
+  // and the same number of cycles after the header in every read, with one
+  // read at the carry and one right after it.
+  task automatic read_across_carry(longint carry);
+    bit [31:0] data [$];
+    longint    value;
+    longint    header_edge;
+    longint    delay;
+    longint    first_delay;
+    bit        delay_known;
+    int        at_carry;
+    int        after_carry;
+
+    at_carry = 0;
+    after_carry = 0;
+    first_delay = 0;
+    delay_known = 0;
+    for (int below = 1; below <= CARRY_READS; below++) begin
+      load_time(carry - below);
+      read_regs(0, 1, TOP_TIME_LO, 2, 0, data);
+      header_edge = last_handshake_edge;
+      value = (longint'(read_word(data, 1) & 16'hFFFF) << 32) | longint'(read_word(data, 0));
+      delay = value - time_base(header_edge);
+      if (value < time_base(header_edge - 1) || value > time_base_now())
+        fail($sformatf("TIME_LO and TIME_HI read %h after a load %0d below %h, outside %h to %h", value, below,
+                       carry, time_base(header_edge - 1), time_base_now()));
+      else if (!delay_known) begin
+        first_delay = delay;
+        delay_known = 1;
+      end
+      else if (delay != first_delay)
+        fail($sformatf("TIME_LO and TIME_HI read %h after a load %0d below %h, held %0d cycles after the edge that took the header, not %0d",
+                       value, below, carry, delay, first_delay));
+      if (value == carry)
+        at_carry++;
+      if (value == carry + 1)
+        after_carry++;
+    end
+    $display("time base carry: %0d reads of TIME_LO and TIME_HI across %h, each held %0d cycles after the edge that took the header, %0d at the carry and %0d after it",
+             CARRY_READS, carry, first_delay, at_carry, after_carry);
+    if (at_carry == 0 || after_carry == 0)
+      fail($sformatf("time base carry: %0d TIME_LO reads at %h and %0d at %h, expected one at each", at_carry, carry,
+                     after_carry, carry + 1));
+  endtask
+
+  task automatic time_base_carry(int chan);
+    int offsets [5];
+    int tags_below;
+    int tags_at;
+    int tags_past;
+    int stops;
+
+    // dump time tags around the carry
+    offsets = '{-2, -1, 0, 1, 4};
+    tags_below = 0;
+    tags_at = 0;
+    tags_past = 0;
+    wait_dumps(chan, dumps_since_resume[chan] + 1);
+    foreach (offsets[index]) begin
+      load_under_tag(chan, TAG_CARRY, offsets[index]);
+      wait_dumps(chan, dumps_since_resume[chan] + 1);
+      $display("time base carry: channel %0d time tag %h, %0d from the carry, loaded %0d below it", chan,
+               last_time_tag[chan], longint'(last_time_tag[chan]) - TAG_CARRY, TAG_CARRY - load_value);
+      if (longint'(last_time_tag[chan]) < TAG_CARRY)
+        tags_below++;
+      else if (longint'(last_time_tag[chan]) == TAG_CARRY)
+        tags_at++;
+      else
+        tags_past++;
+    end
+    if (tags_below == 0 || tags_at == 0 || tags_past == 0)
+      fail($sformatf("time base carry: channel %0d time tags %0d before the carry, %0d at it and %0d after it", chan,
+                     tags_below, tags_at, tags_past));
+
+    // reads across the carry, with the channel stopped so that no tag spans
+    // the loads
+    stops = stopped_events[chan];
+    stop_channel(chan);
+    wait_stopped(chan, stops + 1);
+    read_across_carry(LOW_WORD_CARRY);
+    read_across_carry(HIGH_CARRY);
+  endtask
+
   // CHANNEL REGISTER WRITES WHILE THE CHANNEL TRACKS
   // A write's data word taken at core edge X raises the request at X+1, and
   // the write lands at the fifth clk_adcN edge after it. The bench places the
@@ -3390,6 +3557,7 @@ module montijo_orx_tb;
       span_valid[chan] = 0;
       previous_tag[chan] = 0;
       previous_tag_known[chan] = 0;
+      last_time_tag[chan] = 0;
       last_search[chan] = 0;
       search_records[chan] = 0;
       clear_channel_view(chan);
