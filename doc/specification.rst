@@ -84,7 +84,7 @@ The block holds four copies of the channel partition ``orx_channel``
      - time base latched at each retained integration end
    * - ``orx_timebase``
      - clk_core
-     - 48-bit satellite time
+     - 48-bit satellite time, counted in three 16-bit parts with registered carries
    * - ``orx_meas_fmt``
      - clk_core
      - records from dumps, responses and events

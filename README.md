@@ -132,10 +132,11 @@ and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make -j 3 ci` | the test command: the locked limits, the design files, the twelve testbench runs, coverage and the mutation check at both levels, the unit testbench of the front end, then the partition flow through placement with the floorplan check and early sign-off at both levels |
-| `make test` | the locked limits, testbench, coverage and mutants at both levels, and the unit testbench |
+| `make -j 3 ci` | the test command: the locked limits, the design files, the twelve testbench runs, coverage and the mutation check at both levels, the unit testbench of the front end, the time base proof, then the partition flow through placement with the floorplan check and early sign-off at both levels |
+| `make test` | the locked limits, testbench, coverage and mutants at both levels, the unit testbench, and the time base proof |
 | `make` | both levels to GDS, their abstracts, and the hand-off views in `build/handoff/LEVEL` (GDS, LEF, Liberty and SPEF per corner, netlist, SDC of each mode, routed database, and a manifest) |
 | `make -j 3 signoff` | every level from a clean checkout to GDS, the full sign-off run of each (the partition's while the top is built), then the project's own checks below; fails at the end if any failed |
+| `make time-base-proof` | a proof by induction (Yosys `sat`) that the time base, counted in three parts, equals a plain 48-bit count with the same load and reset on every cycle |
 | `make xcheck scan-shift` | the four-state reset check (Icarus) and the scan shift simulation through every chain |
 | `make flat-timing` | timing across the hierarchy on the final netlists and SPEF, hold on every register behind each channel's sample port, and the reset timing reports |
 | `make utilization ir-levels` | utilization by region and channel widths; IR drop per rail summed over the levels |
