@@ -372,3 +372,14 @@ lock,design,bench,coverage,mutants`` gives::
 The survivors left are mutants 1, 5 and 10 of the main draw and 95 of the
 control draw. The release run of the partition on the build ``c15a``
 repeats the count.
+
+In the build ``c16a`` (bc3a4d6, with the time base step in
+``test=cmd_errors``), the partition's ``signoff run --release`` proves
+mutant 5 equivalent, which the reading above expected, and counts 27 of 30
+by the main testbench alone (90%) and 19 of 20 control mutants (95%)::
+
+    mutants all 90 % (at least 85), 27 of 30 caught (3 others proved equivalent, 1 set aside)
+    mutants control 95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+
+The survivors are mutants 1, 10 and 20 of the main draw and 95 of the
+control draw, each judged as above.
