@@ -639,8 +639,10 @@ Six items stand in ``signoff/pending``:
   0.35 ns share inside a partition. The specification's 0.6 ns per domain
   holds across the hierarchy.
 * ``montijo_orx:slack:setup/func/slow_1p08V_125C`` and
-  ``flat-setup-time-base``: the top misses setup at the slow corner on the
-  48-bit time base of slice 0, at sign-off and flat. The ECO's sizing moved
-  resized cells of that increment far from their sites, and the flow now
-  returns such a cell to its old size. The block is not signed off until a
-  clean build with that change meets setup.
+  ``flat-setup-time-base``: the top missed setup at the slow corner on the
+  48-bit time base of slice 0 in ``c15a``, at sign-off and flat. The time
+  base now counts in three 16-bit parts, and in the routed top of ``c16a``
+  no path between time base registers is near the limit. The block is not
+  signed off until a clean build gives SIGNOFF PASS at the top and flat
+  timing passes. ``c16a``'s ECO placed early-leaf clock cells far from
+  their leaves, so its top is not expected to pass.

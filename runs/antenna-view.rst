@@ -142,3 +142,13 @@ sign-off 1.6d ``--only antenna`` on a configuration pointing at it::
     [INFO ANT-0002] Found 0 net violations.
 
 The row stays as it is.
+
+Fifth trial
+-----------
+
+The same entries on a copy of ``c16a``'s routed top (``route.odb``, the
+time base in three parts), with sign-off 1.6d ``--only antenna``::
+
+    PASS  antenna      1 of 1 items passed, 54 s
+
+The row stays as it is.

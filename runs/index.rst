@@ -756,6 +756,17 @@ measurement buffer over the east region).
      -
      -
      -
+   * - ``c16a``, :doc:`time-base-split` (clean clone of 1278cf7 moved to bc3a4d6 after the partition's first sign-off, make -j 3 signoff, partition 4 threads, top 8)
+     - bc3a4d6
+     - both
+     - partition GDS and sign-off: SIGNOFF PASS (30), --release passes (main bench 90%); top routed, then the ECO's func round put early-leaf clock cells 90 to 200 um from their leaves (hold -1.178 ns at sign-off's slack check on eco_func.odb); top sign-off not run
+     - +0.155 / -0.004 (top, routed, sign-off slack check)
+     -
+     - +0.025 / -1.178 (top, after the ECO func round)
+     - 0
+     - clean (partition)
+     - 415,210
+     - 56.9% partition
 
 Areas include the RAMs; the top's area column is left empty because its
 design area counts the partitions. Hold is before any hold repair, which runs

@@ -70,3 +70,83 @@ The step on each version of the time base, ``test=cmd_errors`` with seed 1
 The twelve runs of the main bench took 26.0 s together with the step, which
 adds 0.2 s to ``test=cmd_errors``. The step passed with bench seeds 2 to 9
 as well.
+
+Build c16a
+----------
+
+``c16a`` is ``make -j 3 signoff`` on a clean clone of 1278cf7 with an empty
+build folder and HOME (partition 4 threads, top 8). The clone was moved to
+bc3a4d6 after the partition's first sign-off, while the top was at global
+routing. The commit between adds the testbench step and its document, and
+no input of a flow stage. The partition's sign-off was run again at
+bc3a4d6, then its ``signoff run --release``. The build had not reached the
+top's sign-off when this record was written.
+
+The partition's ``final.odb`` (2dd76d9e...) and ``final.gds`` (b4eb2e09...)
+are ``c15a``'s files. At bc3a4d6::
+
+    SIGNOFF PASS orx_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults    (sign-off)
+    SIGNOFF PASS orx_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults    (--release)
+
+The top's timing before and after the change, with the top's own figures
+from the flow's logs and sign-off's slack check (``signoff run --only
+parasitics,corners,slack`` on a copy of the configuration that points at the
+stage's database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - ``c15a`` (48-bit increment)
+     - ``c16a`` (three parts)
+   * - Global route, repair start
+     - -0.657 ns, ``delta_high[47]``
+     - -0.185 ns, ``u_cmd_parser.phase[6]``
+   * - Routed, ECO func round start (flow)
+     - -0.395 ns
+     - -0.228 ns
+   * - Routed, sign-off slack check
+     - not run
+     - -0.004 ns, ``s_axis_cmd_tvalid`` to ``time_base[25]`` (the load)
+   * - ECO func round, estimated after repair
+     - +0.004 ns
+     - +0.149 ns
+
+In ``c16a``'s routed top the increment is no longer among the worst
+endpoints. Every time base register's worst path is the load from
+``s_axis_cmd_tvalid``, and the worst path from one time base register to
+another has over 5 ns of slack.
+
+The ECO's func round of ``c16a`` broke the clock
+-----------------------------------------------
+
+Sign-off's slack check on the database after the func round
+(``eco_func.odb``) finds setup at -0.006 ns but hold at -1.178 ns::
+
+    fail hold/func/slow_1p08V_125C: -1.1784 ns (at least 0), u_meas_buf.capture[22]$_DFF_P_/Q to stream_record[22]$_DFF_PN0_/D; 8 of 11168 endpoints miss
+
+The capturing register's clock passes three cells that the early-leaf step
+put in front of a leaf buffer of ``u_meas_buf.output_clk``
+(``eco_clock_trim21482_239``, ``_638`` and ``_832``). Each was inserted 4 um
+from the leaf and legalized 90 to 200 um away in the east region, so the
+delay gate drives 166 fF with a slew of 1.05 ns and the register's clock
+comes at 4.19 ns against 2.45 ns at the launching register. The round's
+estimate, made before legalization, read hold +0.021 ns. The step put 1,014
+cells in front of leaves of the four slices and the core, against 593 in
+``c15a``. After it, clk_core's registers spanned 2.282 to 2.906 ns, against
+1.934 to 2.597 ns in ``c15a``. We did not trace why this layout needed so
+many more. The resize reach rule of 0e1893a leaves these cells alone.
+
+The shift round then estimated hold +0.050 ns with 216 cells on the data
+paths. A clock slew of 1.05 ns and a capture 1.7 ns after the launch would
+still fail sign-off's clock checks and the flat skew of 0.6 ns, so we expect
+``c16a``'s top to fail at sign-off whatever the last rounds give. The next
+layout gives the early-leaf cells a reach of their own, like the resized
+cells, and restarts from ``c16a``'s routed top, whose inputs are unchanged.
+
+What was not run
+----------------
+
+* ``c16a``'s top ECO, final, sign-off, ``--release`` and the project checks
+  had not finished when this record was written.
+* The hand-off views were not built from ``c16a``.

@@ -19,34 +19,38 @@ buffer. `doc/images/montijo_orx_final_clocks.png` shows its clock nets alone.
 
 ## Status
 
-The block is **not signed off**. Its latest build, `c15a`, is `make -j 3
-signoff` on a clean clone of 1bfd7bb with an empty build folder and HOME,
-moved to 182c5a4 before the top's ECO stage. The commits between change the
-main testbench, a check's bad case and documents, and no input of a flow
-stage. The partition's sign-off was run again at 182c5a4, so that it ran
-the new testbench (`runs/eco-resize-reach.rst`). In `c15a`:
+The block is **not signed off**. Release 1.3 (511c6bc) is the last
+signed-off build (`runs/release-1.3.rst`).
 
-* `orx_channel` gives **SIGNOFF PASS** (30 checks), and `signoff run
-  --release` passes too, with 86.7% of the mutants caught by the main
-  testbench alone.
-* `montijo_orx` gives **SIGNOFF FAIL** on slack and, through it, on record
-  (29 checks pass). Setup at the slow corner misses by 0.124 ns on the
-  48-bit time base of slice 0, at sign-off and in flat timing. Every other
-  check and every project check passes, flat hold on every sample port
-  register of the four channels included.
-* The ECO's sizing had moved resized cells of that increment up to 84 um
-  when it legalized them, and their routed nets lost what the repair had
-  estimated. 0e1893a returns such a cell to its old size. Its trial on
-  `c15a`'s routed top (`t2`) still misses, by 0.106 ns, on the same
-  increment, a ripple chain of about 40 gates that only a change of its RTL
-  or synthesis can shorten. No clean build of 0e1893a was run.
+The top missed setup at the slow corner in the build `c15a` (182c5a4), by
+0.124 ns on the 48-bit time base of slice 0, at sign-off and flat. The
+increment was a ripple of about 40 gates. The time base now counts in three
+16-bit parts with registered carries (1278cf7). `make time-base-proof`
+shows that it equals a plain 48-bit count on every cycle, and the main
+testbench checks time tags and TIME_LO/TIME_HI across its carries
+(`runs/time-base-split.rst`).
 
-Closed since release 1.3, each shown in `c15a`: a CODE_DATA access between
-`start_stop` and the channel reset, the exception endpoint lists written by
-`make signoff`, flat hold on every sample port register, and the
-partition's release mutant count. Open: the top's setup and the rows below.
+The build `c16a` is `make -j 3 signoff` on a clean clone of 1278cf7 with an
+empty build folder and HOME, moved to bc3a4d6 after the partition's first
+sign-off. The commit between changes the testbench and a document, and no
+input of a flow stage. In `c16a`:
 
-Release 1.3 (511c6bc) is the last signed-off build (`runs/release-1.3.rst`).
+* `orx_channel` gives **SIGNOFF PASS** (30 checks) at bc3a4d6, and `signoff
+  run --release` passes, with 90% of the mutants caught by the main
+  testbench alone. Its database and GDS are `c15a`'s.
+* Sign-off's slack check on the top's routed database, before the ECO,
+  reads -0.004 ns on an input path into the time base's load, which the
+  ECO repairs. No path between time base registers is near the limit.
+* The ECO's func round put early-leaf clock cells 90 to 200 um from their
+  leaves when it legalized them. One clk_core register's clock passes a
+  delay gate with 1.05 ns of slew and comes 1.7 ns after its launching
+  register's (hold -1.178 ns). The top's sign-off, its `--release` run and
+  the project checks of `c16a` had not run when this was written, and the
+  top is not expected to pass. The next layout limits how far those cells
+  may move, as 0e1893a does for resized cells.
+
+The top rows below therefore still give `c15a`'s figures, with its layout
+picture.
 
 Open (`signoff/pending`):
 
@@ -55,7 +59,7 @@ Open (`signoff/pending`):
 * `antenna-partition-edge`, a `tool:` row. Sign-off's antenna check does not
   count a partition's own wire behind each pin. Pin areas written into the
   LEF or into the database still pass it with sign-off 1.6d (run record
-  *Partition antenna view in the top's sign-off*, fourth trial on `e1`). The
+  *Partition antenna view in the top's sign-off*, fifth trial on `c16a`'s routed top). The
   strict antenna deck on the flat GDS stands in (`make
   check-antenna-strict`).
 * `mutant-idle-load` and `mutant-dump-queued`, two survivors of the top's
@@ -75,9 +79,10 @@ of the flow, run by `make`.
 
 ## Targets and results
 
-Figures come from the build `c15a` (clean clone of 1bfd7bb, moved to
-182c5a4 before the top's ECO stage) and its `make -j 3 signoff`, as each
-row's run says (`runs/index.rst` has the table of runs and a record
+Figures come from the builds `c16a` (partition and testbench) and `c15a`
+(clean clone of 1bfd7bb, moved to 182c5a4 before the top's ECO stage; the
+top and the project checks) and their `make -j 3 signoff`, as each row's
+run says (`runs/index.rst` has the table of runs and a record
 of each run that decided something). Slack is at the slow corner (1.08 V,
 125 C) with 5% OCV and the specification's uncertainty, hold at the fast
 corner (1.32 V, -40 C). Sign-off figures are the `signoff` command's own,
@@ -89,16 +94,16 @@ model.
 
 | Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Samples accepted per sample cycle | 2.0 | 2.0 | `c15a`, 182c5a4 | met |
-| Correlations per integration dump | 24 to 40 | 24 | `c15a`, 182c5a4 | met |
-| First valid measurement record on `m_axis_meas` after the first edge of the returned clk_adcN | 2 integrations | 1.439 (RTL) | `c15a`, 182c5a4 | met |
-| Stop/restart run length | under 100,000 cycles | 23,951 (RTL) | `c15a`, 182c5a4 | met |
-| Line and branch coverage, partition | 90% each | 99.4% / 97.5% (both benches), 97.8% / 96.1% (main bench alone) | `c15a`, 182c5a4 | met |
+| Samples accepted per sample cycle | 2.0 | 2.0 | `c16a`, bc3a4d6 | met |
+| Correlations per integration dump | 24 to 40 | 24 | `c16a`, bc3a4d6 | met |
+| First valid measurement record on `m_axis_meas` after the first edge of the returned clk_adcN | 2 integrations | 1.439 (RTL) | `c16a`, bc3a4d6 | met |
+| Stop/restart run length | under 100,000 cycles | 23,951 (RTL) | `c16a`, bc3a4d6 | met |
+| Line and branch coverage, partition | 90% each | 99.4% / 97.5% (both benches), 97.8% / 96.1% (main bench alone) | `c16a`, bc3a4d6 | met |
 | Line and branch coverage, top | 90% each | 97.3% / 92.9% | `c15a`, 182c5a4 | met |
-| Mutants caught, all / control | 85% / 70% | 90% / 95% (partition, both benches), 90% / 90% (top) | `c15a`, 182c5a4 | met |
-| Mutants caught by the main bench alone (the release count), partition | 85% / 70% | 86.7% / 95% | `signoff run --release` on `c15a`, 182c5a4 | met |
-| Partition setup, hold | >= 0 | +0.155 / +0.025 ns | `c15a`, 182c5a4 | met |
-| Top setup, slow | >= 0 | -0.124 ns (sign-off and flow); -0.106 ns in the trial of the ECO change | `c15a`, 182c5a4; trial `t2`, 0e1893a | **missed, open** (`signoff/pending`) |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 95% (partition, both benches), 90% / 90% (top) | partition `c16a`, bc3a4d6; top `c15a`, 182c5a4 | met |
+| Mutants caught by the main bench alone (the release count), partition | 85% / 70% | 90% / 95% | `signoff run --release` on `c16a`, bc3a4d6 | met |
+| Partition setup, hold | >= 0 | +0.155 / +0.025 ns | `c16a`, bc3a4d6 | met |
+| Top setup, slow | >= 0 | -0.124 ns (sign-off and flow); -0.004 ns at sign-off's slack check on the routed top before the ECO, on an input path | `c15a`, 182c5a4; `c16a`'s `route.odb`, bc3a4d6 | **missed, open** (`signoff/pending`) |
 | Top hold, both modes | >= 0 | +0.048 ns (fast, func and shift) | `c15a`, 182c5a4 | met |
 | Setup, hold across the hierarchy, func | >= 0 | -0.124 ns / +0.115 ns (slow), +0.025 ns hold (fast) | flat on `c15a`, 182c5a4 | **setup missed, open** (`signoff/pending`); hold met |
 | Hold on every sample port register, flat | >= 0 | +0.115 to +0.444 ns (slow), +0.380 to +0.571 ns (fast), 0 of 84 under | flat on `c15a`, 182c5a4 | met |
