@@ -79,8 +79,8 @@ build folder and HOME (partition 4 threads, top 8). The clone was moved to
 bc3a4d6 after the partition's first sign-off, while the top was at global
 routing. The commit between adds the testbench step and its document, and
 no input of a flow stage. The partition's sign-off was run again at
-bc3a4d6, then its ``signoff run --release``. The build had not reached the
-top's sign-off when this record was written.
+bc3a4d6, then its ``signoff run --release``. The build was stopped in the
+top's ECO stage.
 
 The partition's ``final.odb`` (2dd76d9e...) and ``final.gds`` (b4eb2e09...)
 are ``c15a``'s files. At bc3a4d6::
@@ -138,15 +138,21 @@ cells in front of leaves of the four slices and the core, against 593 in
 many more. The resize reach rule of 0e1893a leaves these cells alone.
 
 The shift round then estimated hold +0.050 ns with 216 cells on the data
-paths. A clock slew of 1.05 ns and a capture 1.7 ns after the launch would
-still fail sign-off's clock checks and the flat skew of 0.6 ns, so we expect
-``c16a``'s top to fail at sign-off whatever the last rounds give. The next
+paths, and the setup round read its routed result in the flow as::
+
+    eco setup: before setup -0.029 ns, hold 0.038 ns
+    eco setup: after repair (new nets estimated) setup 0.258 ns, hold 0.031 ns
+
+The data delays mend hold, but a clock slew of 1.05 ns and a capture
+1.7 ns after the launch would still fail sign-off's clock slew check and the
+flat skew limit of 0.6 ns, unless a later round changed those cells, which
+was not checked. We expect ``c16a``'s top to fail at sign-off. The next
 layout gives the early-leaf cells a reach of their own, like the resized
 cells, and restarts from ``c16a``'s routed top, whose inputs are unchanged.
 
 What was not run
 ----------------
 
-* ``c16a``'s top ECO, final, sign-off, ``--release`` and the project checks
-  had not finished when this record was written.
+* ``c16a`` was stopped while the setup round routed its 39 nets. The top's
+  final stage, sign-off, ``--release`` and the project checks did not run.
 * The hand-off views were not built from ``c16a``.
