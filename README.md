@@ -39,18 +39,25 @@ input of a flow stage. In `c16a`:
   run --release` passes, with 90% of the mutants caught by the main
   testbench alone. Its database and GDS are `c15a`'s.
 * Sign-off's slack check on the top's routed database, before the ECO,
-  reads -0.004 ns on an input path into the time base's load, which the
-  ECO repairs. No path between time base registers is near the limit.
+  reads -0.004 ns on an input path into the time base's load, ahead of the
+  ECO's repair. No path between time base registers is near the limit.
 * The ECO's func round put early-leaf clock cells 90 to 200 um from their
   leaves when it legalized them. One clk_core register's clock passes a
   delay gate with 1.05 ns of slew and comes 1.7 ns after its launching
-  register's (hold -1.178 ns). The top's sign-off, its `--release` run and
-  the project checks of `c16a` had not run when this was written, and the
-  top is not expected to pass. The next layout limits how far those cells
+  register's (hold -1.178 ns). The build was stopped in the top's ECO, so
+  the top's sign-off, its `--release` run and the project checks of `c16a`
+  did not run, and the top is not expected to pass. The next layout limits how far those cells
   may move, as 0e1893a does for resized cells.
 
 The top rows below therefore still give `c15a`'s figures, with its layout
 picture.
+
+Closed since release 1.3, each shown in `c15a`: a CODE_DATA access between
+`start_stop` and the channel reset, the exception endpoint lists written by
+`make signoff`, flat hold on every sample port register, and the
+partition's release mutant count (90% in `c16a`). Done but not yet shown
+at the top's sign-off: the time base in three parts. Open: the top's setup
+and the rows below.
 
 Open (`signoff/pending`):
 
