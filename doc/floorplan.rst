@@ -389,6 +389,19 @@ Clock trees
   registers keep 1.0 ns at their inputs and stay after the earliest register
   of their clock. Both moves therefore leave the domain's range of arrivals
   as it was (run record *Setup into the start calculation after signoff-8*).
+* A register on a path from an input port or to an output port is held
+  tighter. Sign-off wants its clock within 0.5 ns of the mean arrival of
+  its clock's registers (3% of the period where that is more, since the
+  design has macros). Late capture and early launch keep such a register
+  within 0.35 ns of that mean, which leaves 0.15 ns for the wires of the new
+  clock nets, timed here without them. The time base is such a register,
+  because a LOAD_TIME command reaches its load from ``s_axis_cmd_tvalid``.
+* Every clock cell that the ECO inserts is legalized at once, with all other
+  cells locked, before the repair. The east region has little room left
+  near the leaves, and a cell that the legalizer puts more than 20 um from
+  its place is taken out again, so that its registers keep their earlier
+  clock instead of a long wire behind a weak cell. The cells that stay are
+  marked FIRM, so that the repair's cells are placed around them.
 * RAM clocks are not tapped early. Clock to output is 6.4 to 6.6 ns at the
   slow corner, which leaves about 1.1 ns (estimate) for the wire and the setup
   of the register at the macro pins.

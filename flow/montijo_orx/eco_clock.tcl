@@ -198,11 +198,55 @@ read_constraints constraints/orx_electrical.sdc
 # gate that goes so is tried once more as a buf_2, which in the release build
 # of f3c4159 had room where the gate had none (time_base[45] of slice 0 at
 # 2.516 ns against the latest 2.727 ns).
+#
+# A register on a port path must stay within 0.5 ns of its clock's mean
+# arrival at sign-off (3% of the period where that is more, with macros in
+# the design). Late capture and early launch keep such a register 0.15 ns
+# inside that window, because the new clock nets are timed here without
+# their wires.
+proc port_registers {} {
+  set names {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if {![$endpoint is_top_level_port]} {
+      dict set names [[sta::sta_to_db_inst [$endpoint instance]] getName] 1
+    }
+  }
+  foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+    if {![$pin is_top_level_port]} {
+      dict set names [[sta::sta_to_db_inst [$pin instance]] getName] 1
+    }
+  }
+  return $names
+}
+
+# The earliest and latest clock arrivals allowed at the register NAME of the
+# clock CLOCK_NAME: those of the clock's registers, narrowed for a port
+# register to the window about their mean
+proc clock_window {clock_name name} {
+  global clock_windows port_register_names
+  if {![dict exists $clock_windows $clock_name]} {
+    set times [register_arrivals $clock_name]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set reach [expr {max(0.03 * [get_property [get_clocks $clock_name] period], 0.5) - 0.15}]
+    dict set clock_windows $clock_name [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+      [expr {$mean - $reach}] [expr {$mean + $reach}]]
+  }
+  lassign [dict get $clock_windows $clock_name] earliest latest port_earliest port_latest
+  if {[dict exists $port_register_names $name]} {
+    return [list [expr {max($earliest, $port_earliest)}] [expr {min($latest, $port_latest)}]]
+  }
+  return [list $earliest $latest]
+}
+
 if {$mode in {func setup}} {
   set capture_margin 0.25
   set capture_spare 1.0
   set capture_cells {}
   set capture_prefix [dict get {func eco_clock_capture setup eco_setup_capture} $mode]
+  set clock_windows {}
+  set port_register_names [port_registers]
+  puts "eco clock: [dict size $port_register_names] registers on port paths"
 
   # Names first, because the paths go stale once the netlist changes
   set endpoints {}
@@ -212,18 +256,15 @@ if {$mode in {func setup}} {
       lappend endpoints [list [get_full_name $endpoint] [get_name [get_property $path endpoint_clock]]]
     }
   }
-  set latest {}
   foreach entry $endpoints {
     lassign $entry endpoint_name clock_name
-    if {![dict exists $latest $clock_name]} {
-      dict set latest $clock_name [tcl::mathfunc::max {*}[register_arrivals $clock_name]]
-    }
     set endpoint [sta::find_pin $endpoint_name]
     set sta_inst [$endpoint instance]
     set inst [sta::sta_to_db_inst $sta_inst]
     if {$inst eq "NULL" || ![is_register $inst] || [[$inst findITerm CLK] getNet] eq "NULL"} {
       continue
     }
+    set latest [lindex [clock_window $clock_name [$inst getName]] 1]
     set clock_pin [sta::find_pin "[get_full_name $sta_inst]/CLK"]
     set output [get_pins -of_objects $sta_inst -filter "direction == output"]
     lassign [$inst getLocation] x y
@@ -236,13 +277,13 @@ if {$mode in {func setup}} {
       set master [expr {$capture_margin - $slack > 0.2 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
       set name $capture_prefix[llength $capture_cells]
       set cell [insert_in_front $inst CLK [[ord::get_db] findMaster $master] $name [expr {$x - ($count + 1) * 4000}] $y]
-      if {[get_property $endpoint slack_max] <= $slack || [get_property $clock_pin arrival_max_rise] > [dict get $latest $clock_name]} {
+      if {[get_property $endpoint slack_max] <= $slack || [get_property $clock_pin arrival_max_rise] > $latest} {
         remove_in_front $inst CLK $cell
         if {$master eq "sg13g2_buf_2" || $mode ne "setup"} {
           break
         }
         set cell [insert_in_front $inst CLK [[ord::get_db] findMaster sg13g2_buf_2] $name [expr {$x - ($count + 1) * 4000}] $y]
-        if {[get_property $endpoint slack_max] <= $slack || [get_property $clock_pin arrival_max_rise] > [dict get $latest $clock_name]} {
+        if {[get_property $endpoint slack_max] <= $slack || [get_property $clock_pin arrival_max_rise] > $latest} {
           remove_in_front $inst CLK $cell
           break
         }
@@ -250,7 +291,7 @@ if {$mode in {func setup}} {
       lappend capture_cells $name
     }
     puts [format "eco clock: %-44s setup %+.3f ns, clock %.3f ns (latest %.3f), %d cells in front" $endpoint_name \
-      [get_property $endpoint slack_max] [get_property $clock_pin arrival_max_rise] [dict get $latest $clock_name] $count]
+      [get_property $endpoint slack_max] [get_property $clock_pin arrival_max_rise] $latest $count]
   }
   puts "eco clock: [llength $capture_cells] late capture cells"
 
@@ -261,7 +302,6 @@ if {$mode in {func setup}} {
   # group keeps the spare slack at its own input, the upper net stays under
   # 8 loads, and no register of the group comes before the earliest
   # register of its clock. Otherwise the move is undone.
-  set earliest {}
   set moved {}
   foreach {start_inst clock_name} [launch_registers $capture_margin] {
     set group [[[[$start_inst findITerm CLK] getNet] getFirstOutput] getInst]
@@ -269,9 +309,6 @@ if {$mode in {func setup}} {
       continue
     }
     lappend moved [$group getName]
-    if {![dict exists $earliest $clock_name]} {
-      dict set earliest $clock_name [tcl::mathfunc::min {*}[register_arrivals $clock_name]]
-    }
 
     # The group's first cell is its repeater where it has one
     set first $group
@@ -305,7 +342,8 @@ if {$mode in {func setup}} {
     foreach register $registers {
       set data_pin [sta::find_pin "[$register getName]/D"]
       set clock_pin [sta::find_pin "[$register getName]/CLK"]
-      if {[get_property $data_pin slack_max] < $capture_spare || [get_property $clock_pin arrival_max_rise] < [dict get $earliest $clock_name]} {
+      set earliest [lindex [clock_window $clock_name [$register getName]] 0]
+      if {[get_property $data_pin slack_max] < $capture_spare || [get_property $clock_pin arrival_max_rise] < $earliest} {
         set keep 0
       }
     }
@@ -317,3 +355,59 @@ if {$mode in {func setup}} {
       [expr {$keep ? "one buffer higher" : "where it was"}]]
   }
 }
+
+# PLACEMENT OF THE CLOCK CELLS
+# The new clock nets are timed above without their wires, as if each cell
+# sat beside its pin, and the east region has little room left near the
+# leaves. The cells are legalized now, with every other cell locked, and a
+# cell that lands more than the reach below from where it was put is taken
+# out again, so that its registers keep their earlier clock rather than
+# take a long wire behind a weak cell. The rest stay FIRM, so that the
+# repair's cells are placed around them.
+set clock_cell_reach_um 20.0
+set micron [$block getDbUnitsPerMicron]
+set clock_cells {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    dict set clock_cells $name [$inst getLocation]
+  } elseif {[$inst getPlacementStatus] eq "PLACED" && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {[dict size $clock_cells]} {
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set taken_out 0
+set farthest 0.0
+dict for {name location} $clock_cells {
+  set cell [$block findInst $name]
+  lassign $location x y
+  lassign [$cell getLocation] new_x new_y
+  set distance [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($micron)}]
+  if {$distance <= $clock_cell_reach_um} {
+    set farthest [expr {max($farthest, $distance)}]
+    $cell setPlacementStatus FIRM
+    continue
+  }
+  set loads {}
+  foreach iterm [[output_net $cell] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    error "eco clock: $name drives [llength $loads] pins, not one"
+  }
+  set load [lindex $loads 0]
+  puts [format "eco clock: %s (%s) legalized %.1f um away, taken out" $name [[$cell getMaster] getName] $distance]
+  remove_in_front [$load getInst] [[$load getMTerm] getName] $cell
+  incr taken_out
+}
+puts [format "eco clock: %d clock cells, %d taken out, the rest within %.1f um of their places" \
+  [dict size $clock_cells] $taken_out $farthest]
