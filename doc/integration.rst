@@ -626,7 +626,7 @@ leaves out. These points are not covered by sign-off:
 Open items
 ----------
 
-Six items stand in ``signoff/pending``:
+Nine items stand in ``signoff/pending``:
 
 * ``antenna-partition-edge``: antennas across the partition edge, in the
   part that sign-off cannot see through the LEF, as the trial with the wire
@@ -644,5 +644,14 @@ Six items stand in ``signoff/pending``:
   base now counts in three 16-bit parts, and in the routed top of ``c16a``
   no path between time base registers is near the limit. The block is not
   signed off until a clean build gives SIGNOFF PASS at the top and flat
-  timing passes. ``c16a``'s ECO placed early-leaf clock cells far from
-  their leaves, so its top is not expected to pass.
+  timing passes.
+* ``montijo_orx:clocks:port_skew/func/slow_1p08V_125C/clk_core`` and
+  ``montijo_orx:clocks:port_skew/shift/slow_1p08V_125C/clk_scan``: in a
+  clean build of d10862a, time base registers came 0.611 ns after
+  clk_core's mean in func, and ``stream_record`` registers 1.402 ns after
+  clk_scan's mean in shift, against 0.5 ns and 1.2 ns. The ECO's late
+  capture and its placement of clock cells now hold both (floorplan,
+  clock structure), which no sign-off has shown yet.
+* ``montijo_orx:record:wire_length_um``: the top's wire length in that
+  build, 2.254 m, is 3.7% over the 2.173 m of ``runs/signoff.csv``, whose
+  top figures predate the time base in three parts.

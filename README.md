@@ -30,39 +30,44 @@ shows that it equals a plain 48-bit count on every cycle, and the main
 testbench checks time tags and TIME_LO/TIME_HI across its carries
 (`runs/time-base-split.rst`).
 
-The build `c16a` is `make -j 3 signoff` on a clean clone of 1278cf7 with an
-empty build folder and HOME, moved to bc3a4d6 after the partition's first
-sign-off. The commit between changes the testbench and a document, and no
-input of a flow stage. In `c16a`:
+A clean `make signoff` of d10862a failed the top's sign-off on three items
+besides those listed below:
 
-* `orx_channel` gives **SIGNOFF PASS** (30 checks) at bc3a4d6, and `signoff
-  run --release` passes, with 90% of the mutants caught by the main
-  testbench alone. Its database and GDS are `c15a`'s.
-* Sign-off's slack check on the top's routed database, before the ECO,
-  reads -0.004 ns on an input path into the time base's load, ahead of the
-  ECO's repair. No path between time base registers is near the limit.
-* The ECO's func round put early-leaf clock cells 90 to 200 um from their
-  leaves when it legalized them. One clk_core register's clock passes a
-  delay gate with 1.05 ns of slew and comes 1.7 ns after its launching
-  register's (hold -1.178 ns). The build was stopped in the top's ECO, so
-  the top's sign-off, its `--release` run and the project checks of `c16a`
-  did not run, and the top is not expected to pass. The next layout limits how far those cells
-  may move, as 0e1893a does for resized cells.
+* clk_core's port skew in func, 0.611 ns against 0.5 ns, on the time base
+  registers. The time base is loaded from `s_axis_cmd_tvalid`, and the
+  ECO's late capture had moved its clock to the latest clk_core register.
+* clk_scan's port skew in shift, 1.402 ns against 1.2 ns, on the
+  `stream_record` registers behind the measurement buffer's output clock,
+  whose early-leaf cells the ECO had legalized up to 200 um from their
+  leaves.
+* The record of the wire length, 2.254 m against the 2.173 m of
+  `runs/signoff.csv`.
 
-The top rows below therefore still give `c15a`'s figures, with its layout
-picture.
+Since 919e0d1 the ECO's late capture keeps a register on a port path within
+0.35 ns of its clock's mean arrival, and a clock cell that legalization
+moves more than 20 um from its place is taken out again (`doc/floorplan.rst`,
+clock structure). This is not yet shown at sign-off, and the record is
+renewed from the first clean build that reaches the top's sign-off with it.
+
+`orx_channel` gives **SIGNOFF PASS** (30 checks) in the build `c16a` and
+again in `c17a`, a clean clone of d10862a, where its `final.odb` and
+`final.gds` are `c16a`'s (same MD5). Its `signoff run --release` in `c16a`
+passes, with 90% of the mutants caught by the main testbench alone. The top rows below give `c15a`'s figures, with
+its layout picture.
 
 Closed since release 1.3, each shown in `c15a`: a CODE_DATA access between
 `start_stop` and the channel reset, the exception endpoint lists written by
 `make signoff`, flat hold on every sample port register, and the
 partition's release mutant count (90% in `c16a`). Done but not yet shown
-at the top's sign-off: the time base in three parts. Open: the top's setup
-and the rows below.
+at the top's sign-off: the time base in three parts.
 
 Open (`signoff/pending`):
 
 * `montijo_orx:slack:setup/func/slow_1p08V_125C` and
   `flat-setup-time-base`, the setup miss above.
+* `montijo_orx:clocks:port_skew/func/slow_1p08V_125C/clk_core`,
+  `montijo_orx:clocks:port_skew/shift/slow_1p08V_125C/clk_scan` and
+  `montijo_orx:record:wire_length_um`, the three items of d10862a above.
 * `antenna-partition-edge`, a `tool:` row. Sign-off's antenna check does not
   count a partition's own wire behind each pin. Pin areas written into the
   LEF or into the database still pass it with sign-off 1.6d (run record
@@ -121,7 +126,7 @@ model.
 | Insertion delay inside the partition | 2.7 ns | 1.63 ns mean and 1.81 ns latest at the port registers (sign-off), 1.88 ns (flat) | `c15a`, 182c5a4 | met |
 | Skew per domain | 0.6 ns | 0.390 to 0.479 ns (clk_adcN), 0.557 ns (clk_core), 0.557 ns (clk_scan, shift) flat; 0.557 ns at the top in sign-off | flat and sign-off on `c15a`, 182c5a4 | met |
 | Skew inside the partition | 0.35 ns planned | 0.390 ns; the domains' flat skew stays within 0.6 ns | `c15a`, 182c5a4 | **over the plan's share, open** (`signoff/pending`) |
-| Port skew at port registers (sign-off) | sign-off's bar | 0.176 ns (partition), 0.427 ns (top, clk_core), slow | `c15a`, 182c5a4 | met |
+| Port skew at port registers (sign-off) | 0.5 ns (clk_core, clk_adcN), 1.2 ns (clk_scan) | 0.176 ns (partition), 0.427 ns (top, clk_core), slow; 0.611 ns (clk_core, func) and 1.402 ns (clk_scan, shift), slow | `c15a`, 182c5a4; a clean build of d10862a | **missed at d10862a, open** (`signoff/pending`) |
 | Clock slew at registers (sign-off), typical | 150 ps | 127 ps (partition), 115 ps (top) | `c15a`, 182c5a4 | met |
 | Fanout (sign-off) | 8 | within 8 at both levels | `c15a`, 182c5a4 | met |
 | Static IR drop per rail, summed over the levels | 2.5% | 0.301% (VDD), 0.093% (VSS) | `make ir-levels` on `c15a`, 182c5a4 | met |
