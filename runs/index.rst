@@ -767,6 +767,17 @@ measurement buffer over the east region).
      - clean (partition)
      - 415,210
      - 56.9% partition
+   * - ``c17a``, :doc:`port-skew` (clean clone of d10862a moved to aafc959 after the top's routing, make -j 3 signoff, partition 4 threads, top 8)
+     - aafc959
+     - both
+     - partition GDS and sign-off: SIGNOFF PASS (30); top routed; ECO func round with the port register bound and the clock cell reach (48 of 1,036 clock cells taken out), in detailed routing when recorded; top sign-off not run
+     - +0.155 / +0.149 (top, ECO func round estimate)
+     -
+     - +0.025 / +0.020 (top, ECO func round estimate)
+     - 0
+     - clean (partition)
+     - 415,210
+     - 56.9% partition
 
 Areas include the RAMs; the top's area column is left empty because its
 design area counts the partitions. Hold is before any hold repair, which runs

@@ -1,0 +1,105 @@
+Port skew at the top after the time base change
+===============================================
+
+A clean ``make signoff`` of d10862a failed the top's sign-off on three
+items that ``signoff/pending`` did not list::
+
+    montijo_orx:clocks:port_skew/func/slow_1p08V_125C/clk_core: 0.61097 ns (at most 0.5), g_slice[0].u_chan_ctrl.time_base[28]$_DFFE_PN0P_/CLK at 3.204, mean 2.593; 2 of 366 port registers over
+    montijo_orx:clocks:port_skew/shift/slow_1p08V_125C/clk_scan: 1.4023 ns (at most 1.2), stream_record[43]$_DFF_PN0_/CLK at 5.085, mean 3.683; 4 of 2515 port registers over
+    montijo_orx:record:wire_length_um: 2.2536e+06, recorded as 2.1732e+06 (within 4.35e+04)
+
+Sign-off holds every register on a path from an input port or to an output
+port within 0.5 ns of its clock's mean arrival (3% of the period where that
+is more, so 1.2 ns for clk_scan), and takes each arrival as the middle of
+its early and late arrivals.
+
+Cause
+-----
+
+* The time base is loaded from ``s_axis_cmd_tvalid`` (LOAD_TIME), so its
+  registers are port registers. Since the time base counts in three parts,
+  its registers' own outputs have over 1 ns of slack, and the ECO's late
+  capture took their clocks up to the latest clk_core register, the only
+  bound it had. Legalization with every other cell locked can put such a
+  cell far from its register, and the ECO times the new clock nets without
+  wires.
+* In shift every scan register is a port register, through ``scan_en``.
+  ``stream_record`` is clocked by leaves of the measurement buffer's output
+  clock, in front of which the ECO's early-leaf step put cells. In the
+  build ``c16a`` (the same flow) its func round legalized such cells 90 to
+  200 um from their leaves, and ``stream_record[22]``'s clock came 1.7 ns
+  late behind a delay gate with 1.05 ns of slew. We take this as the cause
+  of the shift item; the failing run's own databases were not read.
+* ``runs/signoff.csv`` holds the top's figures of the build ``c13c``. The
+  time base in three parts and the ECO's clock steps have changed the top's
+  layout since, and its wire length moved by 3.7%.
+
+Fix
+---
+
+``flow/montijo_orx/eco_clock.tcl`` (919e0d1, reach changed in aafc959):
+
+* Late capture and early launch keep a port register within 0.35 ns of its
+  clock's mean arrival (sign-off's bar less 0.15 ns for the unrouted new
+  nets), besides the clock's own earliest and latest registers. The port
+  registers are found as sign-off describes them: endpoints of paths from
+  the non-clock inputs, and startpoints in the fan-in of the outputs.
+* Every clock cell of the ECO's clock steps is legalized at once, with all
+  other cells locked. A cell legalized more than 50 um from where it was
+  put is taken out again, and its load goes back to the cell's input net.
+  The rest are FIRM while the repair's cells are legalized.
+
+A scratch harness on the partition's routed database put one cell beside a
+register, one inside a RAM and a chain of two whose second cell lay inside
+a RAM. The first and the chain's first stayed, the other two were taken
+out, and the ECO round routed with no open net and no DRC marker.
+
+Build c17a
+----------
+
+``c17a`` is ``make -j 3 signoff`` on a clean clone with an empty build
+folder and an empty HOME (partition 4 threads, top 8). It ran at d10862a up
+to the top's ``route.odb`` and the partition's sign-off, and was then moved
+to aafc959, whose changes reach only the top's ECO stage.
+
+* The partition's ``final.odb`` and ``final.gds`` are ``c16a``'s files (MD5
+  2dd76d9e... and b4eb2e09...). Its sign-off gives ``SIGNOFF PASS
+  orx_channel: 30 passed`` at d10862a and again at aafc959 (setup
+  +0.155 ns, hold +0.025 ns).
+* The first try of the ECO's func round, at 919e0d1 with a reach of 20 um,
+  took out 259 of its 1,036 clock cells (129 legalized 20 to 30 um away, 97
+  at 30 to 60 um, 33 farther, up to 113 um). So many unmended early leaves
+  would widen clk_core's spread, so the round was stopped and the reach set
+  to 50 um, which took out 48.
+* The func round at aafc959::
+
+    eco func: before setup -0.228 ns, hold -0.074 ns
+    eco clock: 402 registers on port paths
+    eco clock: g_slice[0].u_chan_ctrl.time_base[28]$_DFFE_PN0P_/D setup +0.316 ns, clock 3.007 ns (latest 3.044), 2 cells in front
+    eco clock: 7 late capture cells
+    eco clock: 1036 clock cells, 48 taken out, the rest within 50.0 um of their places
+    eco func: after the clock delays setup -0.072 ns, hold -0.041 ns
+    eco func: after repair (new nets estimated) setup 0.149 ns, hold 0.020 ns
+
+  The arrivals here carry the late OCV derate. For port registers of
+  clk_core the bound was 3.044 ns, just under the clock's latest register
+  (3.051 ns).
+
+What has not run
+----------------
+
+When this record was written, the func round's detailed routing of its
+1,519 changed nets had reached its 8th iteration with 207 violations after
+70 minutes. The ECO's shift and setup rounds, the top's final stage, its
+sign-off and the project checks of ``c17a`` had not run, so neither skew
+item is shown closed, and ``runs/signoff.csv`` is not renewed. The three
+items stay in ``signoff/pending`` with d10862a's figures.
+
+* The bound for port registers uses the flow's late arrivals, while
+  sign-off takes the middle of early and late. With 5% OCV the two differ by
+  about 0.13 ns at 2.6 ns, so the flow's 0.35 ns corresponds to about
+  0.33 ns at sign-off.
+* The 48 taken-out cells leave their leaves early by up to the step's
+  threshold (0.12 ns before the middle of the mux's registers or 0.4 ns
+  before the latest), which widens clk_core's spread by an amount that no
+  run has measured yet.

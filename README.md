@@ -46,12 +46,13 @@ besides those listed below:
 Since 919e0d1 the ECO's late capture keeps a register on a port path within
 0.35 ns of its clock's mean arrival, and a clock cell that legalization
 moves more than 20 um from its place is taken out again (`doc/floorplan.rst`,
-clock structure). This is not yet shown at sign-off, and the record is
-renewed from the first clean build that reaches the top's sign-off with it.
+clock structure). This is not yet shown at sign-off: the build `c17a`
+had not finished the top's ECO when this was written. The record is renewed
+from the first clean build that reaches the top's sign-off with it.
 
 `orx_channel` gives **SIGNOFF PASS** (30 checks) in the build `c16a` and
-again in `c17a`, a clean clone of d10862a, where its `final.odb` and
-`final.gds` are `c16a`'s (same MD5). Its `signoff run --release` in `c16a`
+again in `c17a` (`runs/port-skew.rst`) at aafc959, where its `final.odb`
+and `final.gds` are `c16a`'s (same MD5). Its `signoff run --release` in `c16a`
 passes, with 90% of the mutants caught by the main testbench alone. The top rows below give `c15a`'s figures, with
 its layout picture.
 
