@@ -43,9 +43,9 @@ besides those listed below:
 * The record of the wire length, 2.254 m against the 2.173 m of
   `runs/signoff.csv`.
 
-Since 919e0d1 the ECO's late capture keeps a register on a port path within
+Since aafc959 the ECO's late capture keeps a register on a port path within
 0.35 ns of its clock's mean arrival, and a clock cell that legalization
-moves more than 20 um from its place is taken out again (`doc/floorplan.rst`,
+moves more than 50 um from its place is taken out again (`doc/floorplan.rst`,
 clock structure). This is not yet shown at sign-off: the build `c17a`
 had not finished the top's ECO when this was written. The record is renewed
 from the first clean build that reaches the top's sign-off with it.
