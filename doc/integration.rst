@@ -650,8 +650,11 @@ Nine items stand in ``signoff/pending``:
   clean build of d10862a, time base registers came 0.611 ns after
   clk_core's mean in func, and ``stream_record`` registers 1.402 ns after
   clk_scan's mean in shift, against 0.5 ns and 1.2 ns. The ECO's late
-  capture and its placement of clock cells now hold both (floorplan,
-  clock structure), which no sign-off has shown yet.
+  capture now bounds port registers and its clock cells stay near their
+  pins (floorplan, clock structure). After the ECO's first round of the
+  build ``c17a``, sign-off reads the shift item within its bar and the
+  func item at 0.522 ns, on a command parser register behind two late
+  capture cells. No final database of the present flow has been signed.
 * ``montijo_orx:record:wire_length_um``: the top's wire length in that
   build, 2.254 m, is 3.7% over the 2.173 m of ``runs/signoff.csv``, whose
   top figures predate the time base in three parts.

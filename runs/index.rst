@@ -770,10 +770,10 @@ measurement buffer over the east region).
    * - ``c17a``, :doc:`port-skew` (clean clone of d10862a moved to aafc959 after the top's routing, make -j 3 signoff, partition 4 threads, top 8)
      - aafc959
      - both
-     - partition GDS and sign-off: SIGNOFF PASS (30); top routed; ECO func round with the port register bound and the clock cell reach (48 of 1,036 clock cells taken out), in detailed routing when recorded; top sign-off not run
-     - +0.155 / +0.149 (top, ECO func round estimate)
+     - partition GDS and sign-off: SIGNOFF PASS (30); top through the ECO func round with the port register bound and the clock cell reach (48 of 1,036 clock cells taken out); sign-off's clocks check on eco_func.odb: clk_core port skew 0.522 ns (func), clk_scan within 1.2 ns (shift); top final and sign-off not run
+     - +0.155 / -0.101 (top, sign-off slack check on eco_func.odb)
      -
-     - +0.025 / +0.020 (top, ECO func round estimate)
+     - +0.025 / -0.057 (top func, fast, on eco_func.odb, before the later rounds)
      - 0
      - clean (partition)
      - 415,210

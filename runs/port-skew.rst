@@ -85,21 +85,59 @@ to aafc959, whose changes reach only the top's ECO stage.
   clk_core the bound was 3.044 ns, just under the clock's latest register
   (3.051 ns).
 
+Sign-off's timing on the func round's result
+--------------------------------------------
+
+Sign-off's parasitics, corners, slack and clocks checks ran on a copy of
+the configuration that points at ``c17a``'s ``eco_func.odb`` (``--only
+parasitics,corners,slack,clocks``)::
+
+    FAIL  clocks       21 of 22 items passed, 250 s
+            fail port_skew/func/slow_1p08V_125C/clk_core: 0.52213 ns (at most 0.5), u_cmd_parser.phase[6]$_DFF_PN0_/CLK at 3.1, mean 2.578; 1 of 366 port registers over
+    FAIL  slack        35 of 42 items passed, 102 s
+            fail setup/func/slow_1p08V_125C: -0.10097 ns (at least 0), g_slice[0].u_chan_ctrl.clear$_DFF_PN1_/Q_N to buffer_write_data[45]$_DFF_PN0_/D; 1 of 11397 endpoints miss, by 0.101 ns in all
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - d10862a, final
+     - ``c17a``, after the func round
+   * - port skew, clk_core, func (ns)
+     - 0.611 (time_base[28])
+     - 0.522 (u_cmd_parser.phase[6])
+   * - port skew, clk_scan, shift (ns)
+     - 1.402 (stream_record[43])
+     - within 1.2 (passed)
+
+* The time base is within the bar. Both late capture cells of
+  ``time_base[28]`` were legalized 67 and 80 um away and taken out.
+* ``u_cmd_parser.phase[6]`` kept its two late capture cells. The flow read
+  its clock at 3.006 ns (late arrival, bound 3.044 ns), and sign-off at
+  3.100 ns as the middle of early and late, 0.522 ns after the mean. The
+  0.15 ns left for the unrouted clock nets was not enough for two cells
+  with their wires, so the fix does not hold this item yet.
+* Shift port skew passes on this database, before the shift round, which
+  adds hold cells and sizes the clk_scan taps.
+* Setup (-0.101 ns) and hold in both modes are read before the shift and
+  setup rounds, which repair hold and setup again, so they are not final
+  figures.
+
 What has not run
 ----------------
 
-When this record was written, the func round's detailed routing of its
-1,519 changed nets had reached its 8th iteration with 207 violations after
-70 minutes. The ECO's shift and setup rounds, the top's final stage, its
-sign-off and the project checks of ``c17a`` had not run, so neither skew
-item is shown closed, and ``runs/signoff.csv`` is not renewed. The three
-items stay in ``signoff/pending`` with d10862a's figures.
+The ECO's shift and setup rounds, the top's final stage, its sign-off and
+the project checks of ``c17a`` had not run when this record was written,
+so ``runs/signoff.csv`` is not renewed, and the three items stay in
+``signoff/pending``.
 
-* The bound for port registers uses the flow's late arrivals, while
-  sign-off takes the middle of early and late. With 5% OCV the two differ by
-  about 0.13 ns at 2.6 ns, so the flow's 0.35 ns corresponds to about
-  0.33 ns at sign-off.
+* The flow compares late arrivals with their late mean, and sign-off
+  middles with their mean, so the basis changes an offset by 5% only. The
+  rest of the 0.22 ns between the flow's offset of phase[6] (about 0.30 ns)
+  and sign-off's (0.522 ns) lies in the two cells' new nets, which the flow
+  times without wires. No late capture on port registers, or a margin
+  measured on routed cells, is the next step for the func item.
 * The 48 taken-out cells leave their leaves early by up to the step's
   threshold (0.12 ns before the middle of the mux's registers or 0.4 ns
-  before the latest), which widens clk_core's spread by an amount that no
-  run has measured yet.
+  before the latest), which widens clk_core's spread by an amount that the
+  flat timing has not measured.

@@ -46,9 +46,12 @@ besides those listed below:
 Since aafc959 the ECO's late capture keeps a register on a port path within
 0.35 ns of its clock's mean arrival, and a clock cell that legalization
 moves more than 50 um from its place is taken out again (`doc/floorplan.rst`,
-clock structure). This is not yet shown at sign-off: the build `c17a`
-had not finished the top's ECO when this was written. The record is renewed
-from the first clean build that reaches the top's sign-off with it.
+clock structure). In the build `c17a`, sign-off's clocks check on the
+database of the ECO's first round passes the shift item and the time base,
+but reads 0.522 ns on `u_cmd_parser.phase[6]`, whose two late capture cells
+the flow had timed without their wires (`runs/port-skew.rst`). The build
+did not reach the top's final stage, so no item is shown closed. The record
+is renewed from the first clean build that reaches the top's sign-off.
 
 `orx_channel` gives **SIGNOFF PASS** (30 checks) in the build `c16a` and
 again in `c17a` (`runs/port-skew.rst`) at aafc959, where its `final.odb`
