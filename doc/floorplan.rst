@@ -401,7 +401,8 @@ Clock trees
   near the leaves, and a cell that the legalizer puts more than 50 um from
   its place is taken out again, so that its registers keep their earlier
   clock instead of a long wire behind a weak cell. 50 um of wire adds
-  about 10 fF, tens of picoseconds behind these cells at the slow corner. The cells that stay are
+  about 10 fF to a cell's load; the delay that this leaves untimed in the
+  ECO has not been measured on its own. The cells that stay are
   marked FIRM, so that the repair's cells are placed around them.
 * RAM clocks are not tapped early. Clock to output is 6.4 to 6.6 ns at the
   slow corner, which leaves about 1.1 ns (estimate) for the wire and the setup

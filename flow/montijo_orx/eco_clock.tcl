@@ -362,9 +362,9 @@ if {$mode in {func setup}} {
 # leaves. The cells are legalized now, with every other cell locked, and a
 # cell that lands more than the reach below from where it was put is taken
 # out again, so that its registers keep their earlier clock rather than
-# take a long wire behind a weak cell. 50 um of wire adds about 10 fF, tens
-# of picoseconds behind these cells at the slow corner. The rest stay FIRM,
-# so that the repair's cells are placed around them.
+# take a long wire behind a weak cell. 50 um of wire adds about 10 fF to a
+# cell's load. The rest stay FIRM, so that the repair's cells are placed
+# around them.
 set clock_cell_reach_um 50.0
 set micron [$block getDbUnitsPerMicron]
 set clock_cells {}

@@ -130,7 +130,7 @@ model.
 | Insertion delay inside the partition | 2.7 ns | 1.63 ns mean and 1.81 ns latest at the port registers (sign-off), 1.88 ns (flat) | `c15a`, 182c5a4 | met |
 | Skew per domain | 0.6 ns | 0.390 to 0.479 ns (clk_adcN), 0.557 ns (clk_core), 0.557 ns (clk_scan, shift) flat; 0.557 ns at the top in sign-off | flat and sign-off on `c15a`, 182c5a4 | met |
 | Skew inside the partition | 0.35 ns planned | 0.390 ns; the domains' flat skew stays within 0.6 ns | `c15a`, 182c5a4 | **over the plan's share, open** (`signoff/pending`) |
-| Port skew at port registers (sign-off) | 0.5 ns (clk_core, clk_adcN), 1.2 ns (clk_scan) | 0.176 ns (partition), 0.427 ns (top, clk_core), slow; 0.611 ns (clk_core, func) and 1.402 ns (clk_scan, shift), slow | `c15a`, 182c5a4; a clean build of d10862a | **missed at d10862a, open** (`signoff/pending`) |
+| Port skew at port registers (sign-off) | 0.5 ns (clk_core, clk_adcN), 1.2 ns (clk_scan) | 0.176 ns (partition), 0.427 ns (top, clk_core), slow; 0.611 ns (clk_core, func) and 1.402 ns (clk_scan, shift), slow; after the ECO's first round only: 0.522 ns (clk_core, func), clk_scan within 1.2 ns (shift) | `c15a`, 182c5a4; a clean build of d10862a; `c17a`'s `eco_func.odb`, aafc959 | **missed, open** (`signoff/pending`) |
 | Clock slew at registers (sign-off), typical | 150 ps | 127 ps (partition), 115 ps (top) | `c15a`, 182c5a4 | met |
 | Fanout (sign-off) | 8 | within 8 at both levels | `c15a`, 182c5a4 | met |
 | Static IR drop per rail, summed over the levels | 2.5% | 0.301% (VDD), 0.093% (VSS) | `make ir-levels` on `c15a`, 182c5a4 | met |
