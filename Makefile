@@ -46,6 +46,30 @@ define hash_inputs
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# ECO ROUNDS
+# A partition takes its two rounds in one rule. The top's three rounds each
+# take hours, so each is a target of its own, and an interrupted build
+# resumes at the round that did not finish: the func round writes
+# eco_func.odb, the shift round eco.odb and then its stamp, and the setup
+# round reads and writes eco.odb.
+define eco_rules
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
+	$(call STAGE_ENV,$(1)) ECO_MODE=func $(call openroad_level,$(1)) -log $(BUILD)/$(1)/eco_func.log flow/lib/eco.tcl
+	$(call STAGE_ENV,$(1)) ECO_MODE=shift $(call openroad_level,$(1)) -log $(BUILD)/$(1)/eco.log flow/lib/eco.tcl
+endef
+
+define eco_top_rules
+$(BUILD)/$(1)/eco_func.odb: $(BUILD)/$(1)/eco.hash
+	$(call STAGE_ENV,$(1)) ECO_MODE=func $(call openroad_level,$(1)) -log $(BUILD)/$(1)/eco_func.log flow/lib/eco.tcl
+
+$(BUILD)/$(1)/eco_shift.stamp: $(BUILD)/$(1)/eco_func.odb
+	$(call STAGE_ENV,$(1)) ECO_MODE=shift $(call openroad_level,$(1)) -log $(BUILD)/$(1)/eco.log flow/lib/eco.tcl
+	touch $$@
+
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco_shift.stamp
+	$(call STAGE_ENV,$(1)) ECO_MODE=setup $(call openroad_level,$(1)) -log $(BUILD)/$(1)/eco_setup.log flow/lib/eco.tcl
+endef
+
 # STAGES OF ONE LEVEL
 define level_rules
 $(BUILD)/$(1)/synth.hash: $(RTL_FILES) flow/lib/synth.tcl flow/lib/abc.script flow/$(1)/setup.tcl FORCE
@@ -92,10 +116,7 @@ $(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/route.odb flow/lib/load.tcl flow/$(1)/setu
     flow/lib/clock_balance.tcl $(wildcard flow/$(1)/eco_clock.tcl) constraints/$(1)_func.sdc constraints/$(1)_shift.sdc constraints/orx_electrical.sdc $(2) FORCE
 	$$(hash_inputs)
 
-$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
-	$(call STAGE_ENV,$(1)) ECO_MODE=func $(call openroad_level,$(1)) -log $(BUILD)/$(1)/eco_func.log flow/lib/eco.tcl
-	$(call STAGE_ENV,$(1)) ECO_MODE=shift $(call openroad_level,$(1)) -log $(BUILD)/$(1)/eco.log flow/lib/eco.tcl
-	$(if $(filter $(TOP),$(1)),$(call STAGE_ENV,$(1)) ECO_MODE=setup $(call openroad_level,$(1)) -log $(BUILD)/$(1)/eco_setup.log flow/lib/eco.tcl)
+$(if $(filter $(TOP),$(1)),$(call eco_top_rules,$(1)),$(call eco_rules,$(1)))
 
 $(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/eco.odb flow/lib/load.tcl flow/$(1)/setup.tcl flow/lib/final.tcl flow/lib/cut_resistance.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc $(2) FORCE
 	$$(hash_inputs)

@@ -7,9 +7,72 @@
 # the chain's output pin stands for its registers, which move with it.
 source flow/lib/clock_balance.tcl
 set block [ord::get_db_block]
+
+# A register on a port path must stay within 0.5 ns of its clock's mean
+# arrival at sign-off (3% of the period where that is more, with macros in
+# the design). Late capture and early launch leave such registers alone,
+# because their new clock nets are timed here without wires: in c17a a port
+# register that this step had read 0.30 ns after the mean, behind two late
+# capture cells, came 0.522 ns after it at sign-off.
+proc port_registers {} {
+  set names {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if {![$endpoint is_top_level_port]} {
+      dict set names [[sta::sta_to_db_inst [$endpoint instance]] getName] 1
+    }
+  }
+  foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+    if {![$pin is_top_level_port]} {
+      dict set names [[sta::sta_to_db_inst [$pin instance]] getName] 1
+    }
+  }
+  return $names
+}
+
+# Each clock's port registers on the extraction of the round's input: their
+# latency against the mean of all the clock's registers. Sign-off takes the
+# middle of the early and late arrivals at the slow corner, which with the
+# derate cleared is the slow corner's arrival. The routed wires are all
+# there, so this reads the previous round's clock changes as sign-off reads
+# them.
+proc report_port_skew {label names} {
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set latencies {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set latency [get_property $pin arrival_max_rise]
+      if {[string is double -strict $latency]} {
+        dict set latencies [[sta::sta_to_db_inst [$pin instance]] getName] $latency
+      }
+    }
+    if {![dict size $latencies]} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+    set worst 0.0
+    set worst_name none
+    set count 0
+    dict for {name latency} $latencies {
+      if {[dict exists $names $name]} {
+        incr count
+        if {abs($latency - $mean) > $worst} {
+          set worst [expr {abs($latency - $mean)}]
+          set worst_name $name
+        }
+      }
+    }
+    puts [format "eco clock: %s port skew %-9s %.3f ns at %s, mean %.3f ns, %d port registers, bar %.3f ns" $label \
+      $clock_name $worst $worst_name $mean $count [expr {max(0.03 * [get_property $clock period], 0.5)}]]
+  }
+}
+
 set delay_masters {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set partition_middle [partition_register_latency $blocks_dir/orx_channel/orx_channel_slow.lib]
+set port_register_names [port_registers]
+puts "eco clock: [dict size $port_register_names] registers on port paths"
 clear_derate
+report_port_skew "input" $port_register_names
 report_worst_slack -max
 
 # The delay cells in front of PIN of INST whose names start with PREFIX,
@@ -199,44 +262,14 @@ read_constraints constraints/orx_electrical.sdc
 # of f3c4159 had room where the gate had none (time_base[45] of slice 0 at
 # 2.516 ns against the latest 2.727 ns).
 #
-# A register on a port path must stay within 0.5 ns of its clock's mean
-# arrival at sign-off (3% of the period where that is more, with macros in
-# the design). Late capture and early launch keep such a register 0.15 ns
-# inside that window, because the new clock nets are timed here without
-# their wires.
-proc port_registers {} {
-  set names {}
-  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    set endpoint [get_property $path endpoint]
-    if {![$endpoint is_top_level_port]} {
-      dict set names [[sta::sta_to_db_inst [$endpoint instance]] getName] 1
-    }
-  }
-  foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
-    if {![$pin is_top_level_port]} {
-      dict set names [[sta::sta_to_db_inst [$pin instance]] getName] 1
-    }
-  }
-  return $names
-}
-
-# The earliest and latest clock arrivals allowed at the register NAME of the
-# clock CLOCK_NAME: those of the clock's registers, narrowed for a port
-# register to the window about their mean
-proc clock_window {clock_name name} {
-  global clock_windows port_register_names
+# The earliest and latest clock arrivals of the clock CLOCK_NAME's registers
+proc clock_window {clock_name} {
+  global clock_windows
   if {![dict exists $clock_windows $clock_name]} {
     set times [register_arrivals $clock_name]
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set reach [expr {max(0.03 * [get_property [get_clocks $clock_name] period], 0.5) - 0.15}]
-    dict set clock_windows $clock_name [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
-      [expr {$mean - $reach}] [expr {$mean + $reach}]]
+    dict set clock_windows $clock_name [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   }
-  lassign [dict get $clock_windows $clock_name] earliest latest port_earliest port_latest
-  if {[dict exists $port_register_names $name]} {
-    return [list [expr {max($earliest, $port_earliest)}] [expr {min($latest, $port_latest)}]]
-  }
-  return [list $earliest $latest]
+  return [dict get $clock_windows $clock_name]
 }
 
 if {$mode in {func setup}} {
@@ -245,8 +278,6 @@ if {$mode in {func setup}} {
   set capture_cells {}
   set capture_prefix [dict get {func eco_clock_capture setup eco_setup_capture} $mode]
   set clock_windows {}
-  set port_register_names [port_registers]
-  puts "eco clock: [dict size $port_register_names] registers on port paths"
 
   # Names first, because the paths go stale once the netlist changes
   set endpoints {}
@@ -264,7 +295,11 @@ if {$mode in {func setup}} {
     if {$inst eq "NULL" || ![is_register $inst] || [[$inst findITerm CLK] getNet] eq "NULL"} {
       continue
     }
-    set latest [lindex [clock_window $clock_name [$inst getName]] 1]
+    if {[dict exists $port_register_names [$inst getName]]} {
+      puts "eco clock: $endpoint_name on a port path, clock left as it is"
+      continue
+    }
+    set latest [lindex [clock_window $clock_name] 1]
     set clock_pin [sta::find_pin "[get_full_name $sta_inst]/CLK"]
     set output [get_pins -of_objects $sta_inst -filter "direction == output"]
     lassign [$inst getLocation] x y
@@ -325,10 +360,18 @@ if {$mode in {func setup}} {
       continue
     }
     set registers {}
+    set on_port_path 0
     foreach iterm [[output_net $group] getITerms] {
       if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
         lappend registers [$iterm getInst]
+        if {[dict exists $port_register_names [[$iterm getInst] getName]]} {
+          set on_port_path 1
+        }
       }
+    }
+    if {$on_port_path} {
+      puts "eco clock: [$group getName] clocks a register on a port path, clock left as it is"
+      continue
     }
     set lower [[$first findITerm A] getNet]
     # Marked cells and nets cannot be reconnected, and the marks stay off as
@@ -342,7 +385,7 @@ if {$mode in {func setup}} {
     foreach register $registers {
       set data_pin [sta::find_pin "[$register getName]/D"]
       set clock_pin [sta::find_pin "[$register getName]/CLK"]
-      set earliest [lindex [clock_window $clock_name [$register getName]] 0]
+      set earliest [lindex [clock_window $clock_name] 0]
       if {[get_property $data_pin slack_max] < $capture_spare || [get_property $clock_pin arrival_max_rise] < $earliest} {
         set keep 0
       }
