@@ -392,10 +392,18 @@ Clock trees
 * A register on a path from an input port or to an output port is held
   tighter. Sign-off wants its clock within 0.5 ns of the mean arrival of
   its clock's registers (3% of the period where that is more, since the
-  design has macros). Late capture and early launch keep such a register
-  within 0.35 ns of that mean, which leaves 0.15 ns for the wires of the new
-  clock nets, timed here without them. The time base is such a register,
-  because a LOAD_TIME command reaches its load from ``s_axis_cmd_tvalid``.
+  design has macros). Late capture and early launch leave every such
+  register's clock as it is, in the functional and in the setup round,
+  because their new clock nets are timed without wires. The time base is
+  such a register, because a LOAD_TIME command reaches its load from
+  ``s_axis_cmd_tvalid``. The clock steps that remain at port registers
+  are the early-leaf delays, which move early registers towards the
+  middle of their clock mux's registers, the partition delays and, in
+  shift, the clk_scan taps. Each round prints the port skew of its input,
+  the previous round's routed and extracted result, on the slow corner
+  without derate, the way sign-off measures it. The partitions' clock pins
+  are counted there without their internal insertion delay, so the clk_adcN
+  lines of that print read the partitions as early.
 * Every clock cell that the ECO inserts is legalized at once, with all other
   cells locked, before the repair. The east region has little room left
   near the leaves, and a cell that the legalizer puts more than 50 um from

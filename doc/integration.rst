@@ -629,8 +629,8 @@ Open items
 Nine items stand in ``signoff/pending``:
 
 * ``antenna-partition-edge``: antennas across the partition edge, in the
-  part that sign-off cannot see through the LEF, as the trial with the wire
-  areas in the LEF showed (above). The diodes and the strict deck stand in.
+  part that sign-off cannot see through the LEF, as the trials with the wire
+  areas in the LEF or the database showed (above). The diodes and the strict deck stand in.
 * ``mutant-idle-load`` and ``mutant-dump-queued``: two surviving mutants of
   the top's draw, in the idle count's load condition and in the dump's send
   condition, which the main testbench does not catch. The top's mutant check
@@ -650,8 +650,8 @@ Nine items stand in ``signoff/pending``:
   clean build of d10862a, time base registers came 0.611 ns after
   clk_core's mean in func, and ``stream_record`` registers 1.402 ns after
   clk_scan's mean in shift, against 0.5 ns and 1.2 ns. The ECO's late
-  capture now bounds port registers and its clock cells stay near their
-  pins (floorplan, clock structure). After the ECO's first round of the
+  capture and early launch now leave port registers' clocks as they are,
+  and its clock cells stay near their pins (floorplan, clock structure). After the ECO's first round of the
   build ``c17a``, sign-off reads the shift item within its bar and the
   func item at 0.522 ns, on a command parser register behind two late
   capture cells. No final database of the present flow has been signed.

@@ -152,3 +152,25 @@ time base in three parts), with sign-off 1.6d ``--only antenna``::
     PASS  antenna      1 of 1 items passed, 54 s
 
 The row stays as it is.
+
+Sixth trial
+-----------
+
+The same entries (``ANTENNAPARTIALMETALAREA 100000`` on Metal3 at
+``start_go`` and ``dump_valid``, and ``ANTENNAMAXAREACAR 1000000`` on
+Metal3 at ``cfg_we``, all written through the database) on a copy of
+``c17a``'s top after the ECO's func round (``eco_func.odb``), with sign-off
+1.6d ``--only antenna``::
+
+    PASS  antenna      1 of 1 items passed, 62 s
+
+The database that sign-off's layout step wrote still carries the entries,
+and ``check_antennas -verbose`` on it reads the Metal3 ratio at
+``u_chan0/start_go`` from the top's wire alone::
+
+    Layer: Metal3
+      Partial area ratio:    6.15
+      Cumulative area ratio:    6.15
+      Required ratio: 40308.00 (Cumulative area)
+
+The row stays as it is.

@@ -43,15 +43,17 @@ besides those listed below:
 * The record of the wire length, 2.254 m against the 2.173 m of
   `runs/signoff.csv`.
 
-Since aafc959 the ECO's late capture keeps a register on a port path within
-0.35 ns of its clock's mean arrival, and a clock cell that legalization
-moves more than 50 um from its place is taken out again (`doc/floorplan.rst`,
-clock structure). In the build `c17a`, sign-off's clocks check on the
-database of the ECO's first round passes the shift item and the time base,
-but reads 0.522 ns on `u_cmd_parser.phase[6]`, whose two late capture cells
-the flow had timed without their wires (`runs/port-skew.rst`). The build
-did not reach the top's final stage, so no item is shown closed. The record
-is renewed from the first clean build that reaches the top's sign-off.
+A clock cell that legalization moves more than 50 um from its place is
+taken out again (aafc959), and since 44b244d late capture and early launch
+leave the clock of every register on a port path as it is, in each ECO
+round (`doc/floorplan.rst`, clock structure). The bound of aafc959, 0.35 ns
+from the mean as the flow read it, was not enough: in the build `c17a`,
+sign-off's clocks check on the database of the ECO's first round passed the
+shift item and the time base, but read 0.522 ns on `u_cmd_parser.phase[6]`,
+whose two late capture cells the flow had timed without their wires
+(`runs/port-skew.rst`). No build of the present flow has reached the top's
+final stage, so no item is shown closed. The record is renewed from the
+first clean build that reaches the top's sign-off.
 
 `orx_channel` gives **SIGNOFF PASS** (30 checks) in the build `c16a` and
 again in `c17a` (`runs/port-skew.rst`) at aafc959, where its `final.odb`
@@ -75,7 +77,7 @@ Open (`signoff/pending`):
 * `antenna-partition-edge`, a `tool:` row. Sign-off's antenna check does not
   count a partition's own wire behind each pin. Pin areas written into the
   LEF or into the database still pass it with sign-off 1.6d (run record
-  *Partition antenna view in the top's sign-off*, fifth trial on `c16a`'s routed top). The
+  *Partition antenna view in the top's sign-off*, sixth trial on `c17a`'s top after the ECO's func round). The
   strict antenna deck on the flat GDS stands in (`make
   check-antenna-strict`).
 * `mutant-idle-load` and `mutant-dump-queued`, two survivors of the top's
