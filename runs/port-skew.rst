@@ -134,10 +134,37 @@ so ``runs/signoff.csv`` is not renewed, and the three items stay in
 * The flow compares late arrivals with their late mean, and sign-off
   middles with their mean, so the basis changes an offset by 5% only. The
   rest of the 0.22 ns between the flow's offset of phase[6] (about 0.30 ns)
-  and sign-off's (0.522 ns) lies in the two cells' new nets, which the flow
-  times without wires. No late capture on port registers, or a margin
-  measured on routed cells, is the next step for the func item.
+  and sign-off's (0.522 ns) lies in new clock nets that the flow times
+  without wires. OpenROAD's ``report_checks`` on sign-off's database and
+  slow extraction, derate cleared, shows three new cells on phase[6]'s
+  clock: an early-leaf cell in front of its leaf buffer (0.252 ns, driving
+  21 fF) and the two late capture cells (0.234 and 0.149 ns), with the
+  register's clock at 3.064 ns.
 * The 48 taken-out cells leave their leaves early by up to the step's
   threshold (0.12 ns before the middle of the mux's registers or 0.4 ns
   before the latest), which widens clk_core's spread by an amount that the
   flat timing has not measured.
+
+Second fix
+----------
+
+44b244d: late capture and early launch leave the clock of every port
+register as it is, in the func and in the setup round. A window narrowed
+by a fixed margin cannot judge clock nets that are timed without their
+wires. The clock steps that still reach port registers are the early-leaf
+delays, which move early registers towards the middle of their clock mux's
+registers, and in shift the partition inputs and the clk_scan taps. Each
+round now prints the port skew of its input, which is the previous round's
+routed and extracted result, at the slow corner with the derate cleared.
+
+On ``c17a``'s routed top, before the ECO, the three worst setup endpoints
+were port registers, on input paths (slow extraction, OpenROAD with the
+flow's constraints)::
+
+    -0.228 g_slice[0].u_chan_ctrl.time_base[25]$_DFFE_PN0P_/D <- s_axis_cmd_tvalid
+    -0.159 u_cmd_parser.phase[6]$_DFF_PN0_/D                  <- s_axis_cmd_tdata[26]
+    -0.016 g_slice[0].u_chan_ctrl.time_base[28]$_DFFE_PN0P_/D <- s_axis_cmd_tvalid
+
+The first runs through a ``sg13g2_nor2_1`` with 8 loads (0.66 ns of slew)
+and three ``sg13g2_buf_1`` in series, which the round's sizing can take
+instead of late capture.
