@@ -402,8 +402,10 @@ Clock trees
   shift, the clk_scan taps. Each round prints the port skew of its input,
   the previous round's routed and extracted result, on the slow corner
   without derate, the way sign-off measures it. The partitions' clock pins
-  are counted there without their internal insertion delay, so the clk_adcN
-  lines of that print read the partitions as early.
+  are counted there as registers without their internal insertion delay,
+  so for the clocks that reach a partition (clk_adcN, and clk_scan in
+  shift) the print's worst register is a partition read about 1 ns early,
+  and it says nothing about the top's own registers of those clocks.
 * Every clock cell that the ECO inserts is legalized at once, with all other
   cells locked, before the repair. The east region has little room left
   near the leaves, and a cell that the legalizer puts more than 50 um from

@@ -168,3 +168,57 @@ flow's constraints)::
 The first runs through a ``sg13g2_nor2_1`` with 8 loads (0.66 ns of slew)
 and three ``sg13g2_buf_1`` in series, which the round's sizing can take
 instead of late capture.
+
+Build c17b
+----------
+
+``c17b`` is ``c17a``'s clone and build folder moved to 44b244d, whose
+change reaches only the top's ECO stage (``flow/montijo_orx/eco_clock.tcl``)
+and the Makefile's ECO rules. ``make -j 3 signoff`` resumed there with an
+empty HOME: the partition's sign-off ran again and the top restarted at its
+ECO's func round from ``c17a``'s ``route.odb``.
+
+* ``SIGNOFF PASS orx_channel: 30 passed`` at 44b244d.
+* The func round, 1 h 53 min::
+
+    eco func: before setup -0.228 ns, hold -0.074 ns
+    eco clock: input port skew clk_core  0.402 ns at u_out_stream.record\[23\]$_DFF_PN0_, mean 2.447 ns, 368 port registers, bar 0.500 ns
+    eco clock: g_slice[0].u_chan_ctrl.time_base[25]$_DFFE_PN0P_/D on a port path, clock left as it is
+    eco clock: u_cmd_parser.phase[6]$_DFF_PN0_/D on a port path, clock left as it is
+    eco clock: 1 late capture cells
+    eco clock: 1030 clock cells, 46 taken out, the rest within 50.0 um of their places
+    eco func: after the clock delays setup -0.182 ns, hold -0.041 ns
+    eco func: after repair (new nets estimated) setup 0.101 ns, hold 0.020 ns
+    eco func: 1514 nets routed again
+
+  Four endpoints on port paths kept their clocks, and sizing alone took
+  the round from -0.182 ns to +0.101 ns on its estimate.
+
+Sign-off's parasitics, corners, slack and clocks checks on a copy of that
+``eco_func.odb`` (same scratch configuration as for ``c17a``)::
+
+    PASS  clocks       22 of 22 items passed, 198 s
+    FAIL  slack        35 of 42 items passed, 69 s
+            fail setup/func/slow_1p08V_125C: -0.069186 ns (at least 0), g_slice[0].u_chan_ctrl.clear$_DFF_PN1_/Q_N to buffer_write_data[45]$_DFF_PN0_/D; 1 of 11397 endpoints miss, by 0.06919 ns in all
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``c17a``, after the func round
+     - ``c17b``, after the func round
+   * - port skew, clk_core, func, slow (ns)
+     - 0.522 (u_cmd_parser.phase[6])
+     - 0.257 (u_out_stream.record[2])
+   * - port skew, clk_scan, shift, slow (ns)
+     - within 1.2
+     - 0.538 (g_slice[2].u_chan_ctrl.request_header[23])
+   * - setup, func, slow (ns)
+     - -0.101
+     - -0.069, same path
+
+The setup path runs from ``clear`` through seven wire buffers (1.75 ns)
+and a ``sg13g2_nor2_1`` with 0.76 ns of slew into the measurement buffer's
+write data. Hold misses in func (27 endpoints at the fast corner, -0.114 ns)
+and shift (180, -0.196 ns at fast, -0.492 ns at slow) are read before the
+shift and setup rounds, which repair both.
