@@ -78,97 +78,157 @@ set ceiling [expr {$latest - $late_margin}]
 puts [format "eco skew: clk_core %d registers, %.3f to %.3f ns (%.3f ns), registers before %.3f ns are delayed" \
   [llength $registers] $earliest $latest [expr {$latest - $earliest}] $threshold]
 
-# Early registers grouped by the clock gate above them, or by themselves
-set groups {}
-foreach register $registers {
-  if {[arrival $register CLK] >= $threshold} {
+# The first cell other than a buffer above NET, or its own driver
+proc net_source {net} {
+  set driver [[$net getFirstOutput] getInst]
+  if {[is_buffer $driver]} {
+    return [clock_source [$driver findITerm A]]
+  }
+  return $driver
+}
+
+proc output_pin_name {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getMTerm] getName]
+    }
+  }
+}
+
+# The registers below PIN of INST: a gate's or a buffer's whole branch, or
+# the register itself
+proc branch_registers {inst} {
+  if {[is_register $inst]} {
+    return [list $inst]
+  }
+  return [lindex [loads_below [output_net $inst]] 0]
+}
+
+# Reconnects PIN of INST to NET, with the dont_touch marks lifted meanwhile
+proc reconnect {inst pin net} {
+  set old [[$inst findITerm $pin] getNet]
+  set marks [list [$inst isDoNotTouch] [$old isDoNotTouch] [$net isDoNotTouch]]
+  foreach object [list $inst $old $net] {
+    $object setDoNotTouch 0
+  }
+  [$inst findITerm $pin] disconnect
+  [$inst findITerm $pin] connect $net
+  foreach object [list $inst $old $net] mark $marks {
+    $object setDoNotTouch $mark
+  }
+}
+
+# The clock nets of the domain, each with its driver's output arrival
+set domain_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
     continue
   }
+  set driver [[$net getFirstOutput] getInst]
+  if {![is_buffer $driver] && ![is_gate $driver] && [[$driver getMaster] getName] ne "sg13g2_mux2_2"} {
+    continue
+  }
+  lappend domain_nets $net
+}
+
+# Each early register is taken by the highest point above it whose
+# registers can all move by the same amount: its clock gate, its leaf
+# buffer, or its own clock pin. That point's input moves to another net of
+# the same branch of the tree (below the same gate or mux) whose driver
+# comes later by that amount, within 60 um of the point (150 um where the
+# move leaves 0.1 ns below the ceiling), with fewer than 8 loads. No cell is
+# added, so nothing is legalized; the new connection is timed without its
+# wire, which only makes it later.
+set reach_um 60.0
+set far_reach_um 150.0
+set micron [$block getDbUnitsPerMicron]
+set moved_nets {}
+set handled {}
+set moves 0
+foreach register [lsort -command {apply {{a b} {expr {[arrival $a CLK] < [arrival $b CLK] ? -1 : 1}}}} $registers] {
+  if {[arrival $register CLK] >= $threshold} {
+    break
+  }
+  if {[dict exists $handled [$register getName]]} {
+    continue
+  }
+  set points {}
   set source [clock_source [$register findITerm CLK]]
   if {$source ne "" && [is_gate $source]} {
-    dict set groups [$source getName] [list $source CLK]
-  } else {
-    dict set groups [$register getName] [list $register CLK]
+    lappend points [list $source CLK]
   }
-}
-
-set masters {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
-set added {}
-dict for {name entry} $groups {
-  lassign $entry inst pin
-  if {[is_gate $inst]} {
-    set members [lindex [loads_below [output_net $inst]] 0]
-  } else {
-    set members [list $inst]
+  set leaf [[[$register findITerm CLK] getNet] getFirstOutput]
+  if {$leaf ne "NULL" && [is_buffer [$leaf getInst]]} {
+    lappend points [list [$leaf getInst] A]
   }
-  lassign [skew_range $members] first last
-  lassign [$inst getLocation] x y
-  # The smallest cell that is enough, else the largest that keeps the ceiling
-  set chosen ""
-  foreach master_name $masters {
-    set cell [insert_in_front $inst $pin [[ord::get_db] findMaster $master_name] eco_skew_trial $x $y]
-    lassign [skew_range $members] new_first new_last
-    remove_in_front $inst $pin $cell
-    if {$new_last > $ceiling} {
+  lappend points [list $register CLK]
+  set done 0
+  foreach point $points {
+    lassign $point inst pin
+    set members [branch_registers $inst]
+    lassign [skew_range $members] first last
+    set low [expr {$threshold - $first}]
+    set high [expr {$ceiling - $last}]
+    if {$low > $high} {
+      continue
+    }
+    set net [[$inst findITerm $pin] getNet]
+    set key [net_source $net]
+    set here [arrival $inst $pin]
+    lassign [$inst getLocation] x y
+    set own_output [expr {[is_register $inst] ? "" : [output_net $inst]}]
+    set candidates {}
+    foreach other $domain_nets {
+      if {$other eq $net || $other eq $own_output || [input_loads $other] >= 8 || [net_source $other] ne $key} {
+        continue
+      }
+      set driver [[$other getFirstOutput] getInst]
+      set shift [expr {[arrival $driver [output_pin_name $driver]] - $here}]
+      if {$shift < $low || $shift > $high} {
+        continue
+      }
+      set distance 1e9
+      foreach iterm [$other getITerms] {
+        lassign [[$iterm getInst] getLocation] ox oy
+        set distance [expr {min($distance, (abs($ox - $x) + abs($oy - $y)) / double($micron))}]
+      }
+      # A wire beyond the first reach adds up to about 0.1 ns, so such a
+      # net must leave that much below the ceiling
+      if {$distance <= $reach_um || ($distance <= $far_reach_um && $shift <= $high - 0.1)} {
+        lappend candidates [list $distance $other $shift]
+      }
+    }
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 4] {
+      lassign $candidate distance other shift
+      reconnect $inst $pin $other
+      lassign [skew_range $members] new_first new_last
+      lassign [skew_range $registers] all_first all_last
+      if {$new_first >= $threshold - 0.02 && $new_last <= $ceiling && $all_last <= $latest + 0.01} {
+        puts [format "eco skew: %-52s %3d registers %.3f-%.3f ns -> %.3f-%.3f ns, from %s to %s (%.1f um)" \
+          "[$inst getName]/$pin" [llength $members] $first $last $new_first $new_last [$net getName] [$other getName] $distance]
+        dict set moved_nets [$net getName] $net
+        dict set moved_nets [$other getName] $other
+        foreach member $members {
+          dict set handled [$member getName] 1
+        }
+        incr moves
+        set done 1
+        break
+      }
+      reconnect $inst $pin $net
+    }
+    if {$done} {
       break
     }
-    set chosen $master_name
-    if {$new_first >= $threshold} {
-      break
-    }
   }
-  if {$chosen ne ""} {
-    set cell [insert_in_front $inst $pin [[ord::get_db] findMaster $chosen] eco_skew[llength $added] [expr {$x - 4000}] $y]
-    lappend added [$cell getName]
-  }
-  lassign [skew_range $members] new_first new_last
-  puts [format "eco skew: %-52s %3d registers %.3f-%.3f ns -> %.3f-%.3f ns, %s" $name [llength $members] \
-    $first $last $new_first $new_last [expr {$chosen eq "" ? "left as it is" : $chosen}]]
-}
-
-# PLACEMENT OF THE NEW CELLS, as in the func round
-set clock_cell_reach_um 50.0
-set micron [$block getDbUnitsPerMicron]
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {!$done} {
+    puts [format "eco skew: %-52s at %.3f ns, no move found" [$register getName] [arrival $register CLK]]
+    dict set handled [$register getName] 1
   }
 }
-set places {}
-foreach name $added {
-  dict set places $name [[$block findInst $name] getLocation]
-}
-if {[llength $added]} {
-  detailed_placement
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set kept {}
-dict for {name location} $places {
-  set cell [$block findInst $name]
-  lassign $location x y
-  lassign [$cell getLocation] new_x new_y
-  set distance [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($micron)}]
-  foreach iterm [[output_net $cell] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set load $iterm
-    }
-  }
-  if {$distance > $clock_cell_reach_um} {
-    puts [format "eco skew: %s legalized %.1f um away, taken out" $name $distance]
-    remove_in_front [$load getInst] [[$load getMTerm] getName] $cell
-  } else {
-    puts [format "eco skew: %s legalized %.1f um away" $name $distance]
-    $cell setPlacementStatus FIRM
-    lappend kept $name
-  }
-}
-lassign [skew_range $registers] earliest latest
-puts [format "eco skew: %d cells kept, clk_core %.3f to %.3f ns (%.3f ns, new nets without wires)" \
-  [llength $kept] $earliest $latest [expr {$latest - $earliest}]]
+lassign [skew_range $registers] earliest latest_after
+puts [format "eco skew: %d moves, clk_core %.3f to %.3f ns (%.3f ns, new connections without wires)" \
+  $moves $earliest $latest_after [expr {$latest_after - $earliest}]]
 
 # REPAIR, with the stage's derate back
 read_constraints constraints/orx_electrical.sdc
@@ -207,6 +267,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+dict for {name net} $moved_nets {
+  dict set touched $name $net
 }
 foreach net [dict values $touched] {
   set wire [$net getWire]
