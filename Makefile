@@ -50,9 +50,8 @@ endef
 # A partition takes its two rounds in one rule. The top's three rounds each
 # take hours, so each is a target of its own, and an interrupted build
 # resumes at the round that did not finish: the func round writes
-# eco_func.odb, the shift round eco.odb and then its stamp, the setup round
-# reads eco.odb and writes eco_setup.odb, and the skew round
-# (flow/montijo_orx/eco_skew.tcl) reads that and writes eco.odb.
+# eco_func.odb, the shift round eco.odb and then its stamp, and the setup
+# round reads and writes eco.odb.
 define eco_rules
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
 	$(call STAGE_ENV,$(1)) ECO_MODE=func $(call openroad_level,$(1)) -log $(BUILD)/$(1)/eco_func.log flow/lib/eco.tcl
@@ -67,16 +66,8 @@ $(BUILD)/$(1)/eco_shift.stamp: $(BUILD)/$(1)/eco_func.odb
 	$(call STAGE_ENV,$(1)) ECO_MODE=shift $(call openroad_level,$(1)) -log $(BUILD)/$(1)/eco.log flow/lib/eco.tcl
 	touch $$@
 
-$(BUILD)/$(1)/eco_setup.odb: $(BUILD)/$(1)/eco_shift.stamp
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco_shift.stamp
 	$(call STAGE_ENV,$(1)) ECO_MODE=setup $(call openroad_level,$(1)) -log $(BUILD)/$(1)/eco_setup.log flow/lib/eco.tcl
-	mv $(BUILD)/$(1)/eco.odb $$@
-
-$(BUILD)/$(1)/eco_skew.hash: $(BUILD)/$(1)/eco_setup.odb flow/lib/load.tcl flow/$(1)/setup.tcl flow/lib/extract.tcl flow/lib/cut_resistance.tcl \
-    flow/lib/clock_balance.tcl flow/$(1)/eco_skew.tcl constraints/$(1)_func.sdc constraints/orx_electrical.sdc FORCE
-	$$(hash_inputs)
-
-$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco_skew.hash
-	$(call STAGE_ENV,$(1)) $(call openroad_level,$(1)) -log $(BUILD)/$(1)/eco_skew.log flow/$(1)/eco_skew.tcl
 endef
 
 # STAGES OF ONE LEVEL
