@@ -778,6 +778,17 @@ measurement buffer over the east region).
      - clean (partition)
      - 415,210
      - 56.9% partition
+   * - ``c17b``, :doc:`port-skew` (c17a's clone and build folder moved to 44b244d, whose change reaches only the top's ECO stage; make -j 3 signoff resumed at the ECO's func round from c17a's route.odb, partition 4 threads, top 8)
+     - 44b244d
+     - both
+     - partition: SIGNOFF PASS (30); top through the three ECO rounds, final and sign-off: every check passes except the record's wire length (2.2392e+06 against 2.1732e+06) and three pending rows under which nothing failed any more; clk_core port skew 0.259 ns (func), clk_scan 0.406 ns (shift); flat timing fails clock skew, 0.744 ns on clk_core and clk_scan against 0.6; the project checks after flat timing were stopped and rerun on the same databases
+     - +0.155 / +0.210 (top, sign-off)
+     -
+     - +0.025 / +0.004 (top, fast, func and shift)
+     - 0
+     - clean (both)
+     - 415,210
+     - 56.9% partition
 
 Areas include the RAMs; the top's area column is left empty because its
 design area counts the partitions. Hold is before any hold repair, which runs

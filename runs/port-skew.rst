@@ -222,3 +222,108 @@ and a ``sg13g2_nor2_1`` with 0.76 ns of slew into the measurement buffer's
 write data. Hold misses in func (27 endpoints at the fast corner, -0.114 ns)
 and shift (180, -0.196 ns at fast, -0.492 ns at slow) are read before the
 shift and setup rounds, which repair both.
+
+c17b's later rounds and the top's sign-off
+------------------------------------------
+
+The shift round took 25 minutes and the setup round 16 (two delay cells in
+front of each of three partitions' clk_scan inputs, 194 cells added or
+resized in shift; 28 late capture cells on ``buffer_write_data``, none on a
+port path, 4 taken out by the reach, in setup)::
+
+    eco setup: before setup -0.086 ns, hold 0.049 ns
+    eco clock: input port skew clk_core  0.263 ns at u_out_stream.record\[2\]$_DFF_PN0_, mean 2.614 ns, 368 port registers, bar 0.500 ns
+    eco clock: u_cmd_parser.phase[6]$_DFF_PN0_/D on a port path, clock left as it is
+    eco setup: after repair (new nets estimated) setup 0.186 ns, hold 0.023 ns
+
+The top's sign-off in the same ``make -j 3 signoff`` (44b244d)::
+
+    SIGNOFF FAIL montijo_orx (not signed off): 28 passed; failed: slack, clocks; open: record; not applicable: frozen, rebuilt, faults
+
+Slack and clocks failed only on their pending rows, under which nothing
+failed any more; the record failed on the wire length, which its pending
+row lists::
+
+    setup/func/slow_1p08V_125C: 0.21022 ns, s_axis_cmd_tdata[26] to u_cmd_parser.phase[6]$_DFF_PN0_/D
+    hold/func/fast_1p32V_m40C: 0.00425 ns, g_slice[1].u_chan_ctrl.record_time[44]$_DFFE_PN0P_/Q to buffer_write_data[44]$_DFF_PN0_/D
+    port_skew/func/slow_1p08V_125C/clk_core: 0.25878 ns (at most 0.5), u_out_stream.record[2]$_DFF_PN0_/CLK at 2.835, mean 2.576
+    port_skew/shift/slow_1p08V_125C/clk_scan: 0.40606 ns (at most 1.2), stream_record[22]$_DFF_PN0_/CLK at 3.352, mean 3.758
+    wire_length_um: 2.2392e+06, recorded as 2.1732e+06 (within 4.35e+04)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - d10862a, final
+     - ``c17b``, final
+   * - port skew, clk_core, func, slow (ns)
+     - 0.611
+     - 0.259
+   * - port skew, clk_scan, shift, slow (ns)
+     - 1.402
+     - 0.406
+   * - setup, func, slow (ns)
+     - not read (c15a: -0.124)
+     - +0.210
+   * - hold, func, fast (ns)
+     - not read
+     - +0.004
+   * - wire length (um)
+     - 2.2536e+06
+     - 2.2392e+06
+
+The partition gave ``SIGNOFF PASS orx_channel: 30 passed`` in the same run.
+
+Flat timing
+-----------
+
+``make flat-timing`` on ``c17b``'s final databases passed setup (+0.203 ns,
+slow, func) and hold (+0.004 ns, fast) but failed clock skew::
+
+    FAIL func slow skew clk_core (3065 registers) 0.744 against 0.600
+    FAIL shift slow skew clk_scan (16813 registers) 0.744 against 0.600
+
+The earliest clk_core registers are the 16 ``stream_record`` registers
+behind ``u_meas_buf.u_output_gate`` (2.169 ns in the flat timing), whose
+gate takes its clock from the level-1 tree buffer ``clkbuf_1_1_1_core_clk_regs``
+and whose leaves have no ECO cell in front of them in the final database.
+The func round's early-leaf step had counted its registers from 2.423 ns
+(late derate) and then took out 45 of its cells under the 50 um reach. The
+latest are two ``buffer_write_data`` registers behind the setup round's late
+capture cells (2.91 ns). The word buffer's entry gates of slices 0 and 1
+come next at 2.257 and 2.265 ns. The same registers set clk_scan's skew in
+shift. Sign-off's own clocks check passes at both levels; its figure
+``clock_skew_ns`` reads 0.7436 ns too.
+
+Skew round, tried and taken out
+-------------------------------
+
+Two versions of a skew round after the setup round were tried on ``c17b``'s
+setup round result (e0f440a and 098264f, taken out again in 7a4522b):
+
+* One cell in front of each early clock gate, or register where no gate
+  was above it, with the smallest of ``sg13g2_buf_2`` and the delay gates
+  that brought the group past 0.55 ns before the latest register while its
+  latest register stayed 0.05 ns before that. It chose a
+  ``sg13g2_dlygate4sd2_1`` for the output gate (2.202 to 2.466 ns), a
+  ``sg13g2_dlygate4sd1_1`` for slice 0's entry gate and a ``sg13g2_buf_2`` for
+  one ``u_meas_fmt`` register. Slice 1's entry gate could not move as a
+  whole, since its registers spread from 2.29 to 2.86 ns. Legalization put
+  the three cells 104.3, 87.1 and 50.6 um away, and the reach took them all
+  out, so the round was stopped before routing.
+* No new cell: each early point's clock input moves to a later net of its
+  own branch of the tree. Run up to the choice of moves, it found a net
+  37.8 um from slice 0's entry gate and none for the output gate, whose only
+  candidate within reach was rejected after a trial reconnection. A
+  reconnected routed net loses its extraction, so such a trial is read
+  without wires, and the round was not taken further.
+
+What has not run
+----------------
+
+* No build of the present flow has passed flat timing, so the block is not
+  signed off, and the project checks that follow flat timing in ``make
+  signoff`` were stopped in ``c17b`` and rerun on its databases afterwards
+  (see the table of runs).
+* ``signoff run --release`` and the hand-off views were not run on
+  ``c17b``.
