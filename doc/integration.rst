@@ -626,35 +626,26 @@ leaves out. These points are not covered by sign-off:
 Open items
 ----------
 
-Nine items stand in ``signoff/pending``:
+Six items stand in ``signoff/pending``:
 
 * ``antenna-partition-edge``: antennas across the partition edge, in the
-  part that sign-off cannot see through the LEF, as the trials with the wire
-  areas in the LEF or the database showed (above). The diodes and the strict deck stand in.
+  part that sign-off cannot see through the LEF, as the trials with the
+  wire areas in the LEF or the database showed (above). The diodes and the
+  strict deck stand in.
 * ``mutant-idle-load`` and ``mutant-dump-queued``: two surviving mutants of
   the top's draw, in the idle count's load condition and in the dump's send
   condition, which the main testbench does not catch. The top's mutant check
   passes.
 * ``partition-skew-share``: the partition's clock skew is over the plan's
-  0.35 ns share inside a partition. The specification's 0.6 ns per domain
-  holds across the hierarchy.
-* ``montijo_orx:slack:setup/func/slow_1p08V_125C`` and
-  ``flat-setup-time-base``: the top missed setup at the slow corner on the
-  48-bit time base of slice 0 in ``c15a``, at sign-off and flat. The time
-  base now counts in three 16-bit parts, and in the routed top of ``c16a``
-  no path between time base registers is near the limit. The block is not
-  signed off until a clean build gives SIGNOFF PASS at the top and flat
-  timing passes.
-* ``montijo_orx:clocks:port_skew/func/slow_1p08V_125C/clk_core`` and
-  ``montijo_orx:clocks:port_skew/shift/slow_1p08V_125C/clk_scan``: in a
-  clean build of d10862a, time base registers came 0.611 ns after
-  clk_core's mean in func, and ``stream_record`` registers 1.402 ns after
-  clk_scan's mean in shift, against 0.5 ns and 1.2 ns. The ECO's late
-  capture and early launch now leave port registers' clocks as they are,
-  and its clock cells stay near their pins (floorplan, clock structure). After the ECO's first round of the
-  build ``c17a``, sign-off reads the shift item within its bar and the
-  func item at 0.522 ns, on a command parser register behind two late
-  capture cells. No final database of the present flow has been signed.
-* ``montijo_orx:record:wire_length_um``: the top's wire length in that
-  build, 2.254 m, is 3.7% over the 2.173 m of ``runs/signoff.csv``, whose
-  top figures predate the time base in three parts.
+  0.35 ns share inside a partition.
+* ``flat-skew-clk-core``: across the hierarchy, clk_core's skew at the slow
+  corner is 0.744 ns in the build ``c17b``, against the specification's
+  0.6 ns per domain, and clk_scan's in shift the same, on the same
+  registers. The earliest are the ``stream_record`` registers behind the
+  measurement buffer's output gate, which hangs on a level-1 tree buffer.
+  No ECO cell stands in front of their leaves, while the ECO's func round,
+  which had counted them as delayed, took out 45 of its early-leaf cells
+  under the 50 um reach. The block is not signed off while this stands.
+* ``montijo_orx:record:wire_length_um``: the top's wire length in ``c17b``,
+  2.239 m, is 3.0% over the 2.173 m of ``runs/signoff.csv``, whose top
+  figures predate the time base in three parts.

@@ -13,7 +13,7 @@ channel and the top's measurement buffer.
 
 <img src="doc/images/montijo_orx_final.png" alt="montijo_orx routed" width="300">
 
-The routed top of the build `c15a` (drawn by `scripts/layout_picture.tcl`):
+The routed top of the build `c17b` (drawn by `scripts/layout_picture.tcl`):
 four partition strips on the west and the east region with the measurement
 buffer. `doc/images/montijo_orx_final_clocks.png` shows its clock nets alone.
 
@@ -22,70 +22,52 @@ buffer. `doc/images/montijo_orx_final_clocks.png` shows its clock nets alone.
 The block is **not signed off**. Release 1.3 (511c6bc) is the last
 signed-off build (`runs/release-1.3.rst`).
 
-The top missed setup at the slow corner in the build `c15a` (182c5a4), by
-0.124 ns on the 48-bit time base of slice 0, at sign-off and flat. The
-increment was a ripple of about 40 gates. The time base now counts in three
-16-bit parts with registered carries (1278cf7). `make time-base-proof`
-shows that it equals a plain 48-bit count on every cycle, and the main
-testbench checks time tags and TIME_LO/TIME_HI across its carries
-(`runs/time-base-split.rst`).
+The build `c17b` (44b244d; the clean build `c17a` of d10862a, resumed at the
+top's ECO stage, `runs/port-skew.rst`) is the best routed top of the present
+flow. `orx_channel` gives **SIGNOFF PASS** (30 checks) there. At the top
+every sign-off check passes except the record of the wire length (2.239 m
+against the 2.173 m of `runs/signoff.csv`, whose top figures predate the
+time base in three parts):
 
-A clean `make signoff` of d10862a failed the top's sign-off on three items
-besides those listed below:
+* setup +0.210 ns (slow), hold +0.004 ns (fast), in both modes;
+* port skew 0.259 ns for clk_core (func) and 0.406 ns for clk_scan (shift),
+  against 0.5 ns and 1.2 ns. A clean `make signoff` of d10862a had read
+  0.611 ns and 1.402 ns. Since 44b244d the ECO's late capture and early
+  launch leave the clock of every register on a port path as it is
+  (`doc/floorplan.rst`, clock structure).
 
-* clk_core's port skew in func, 0.611 ns against 0.5 ns, on the time base
-  registers. The time base is loaded from `s_axis_cmd_tvalid`, and the
-  ECO's late capture had moved its clock to the latest clk_core register.
-* clk_scan's port skew in shift, 1.402 ns against 1.2 ns, on the
-  `stream_record` registers behind the measurement buffer's output clock,
-  whose early-leaf cells the ECO had legalized up to 200 um from their
-  leaves.
-* The record of the wire length, 2.254 m against the 2.173 m of
-  `runs/signoff.csv`.
+The project's flat timing of `c17b` fails clock skew: 0.744 ns on clk_core
+(func) and on clk_scan (shift) at the slow corner, against the
+specification's 0.6 ns per domain. The earliest registers are the 16
+`stream_record` registers behind the measurement buffer's output gate,
+which takes its clock from a level-1 tree buffer; the latest are the setup
+round's late capture registers. Two versions of a skew round on the routed
+top could not move those registers and were taken out of the flow again
+(`runs/port-skew.rst`). Flat setup (+0.203 ns) and hold pass.
 
-A clock cell that legalization moves more than 50 um from its place is
-taken out again (aafc959), and since 44b244d late capture and early launch
-leave the clock of every register on a port path as it is, in each ECO
-round (`doc/floorplan.rst`, clock structure). The bound of aafc959, 0.35 ns
-from the mean as the flow read it, was not enough: in the build `c17a`,
-sign-off's clocks check on the database of the ECO's first round passed the
-shift item and the time base, but read 0.522 ns on `u_cmd_parser.phase[6]`,
-whose two late capture cells the flow had timed without their wires
-(`runs/port-skew.rst`). No build of the present flow has reached the top's
-final stage, so no item is shown closed. The record is renewed from the
-first clean build that reaches the top's sign-off.
-
-`orx_channel` gives **SIGNOFF PASS** (30 checks) in the build `c16a` and
-again in `c17a` (`runs/port-skew.rst`) at aafc959, where its `final.odb`
-and `final.gds` are `c16a`'s (same MD5). Its `signoff run --release` in `c16a`
-passes, with 90% of the mutants caught by the main testbench alone. The top rows below give `c15a`'s figures, with
-its layout picture.
-
-Closed since release 1.3, each shown in `c15a`: a CODE_DATA access between
-`start_stop` and the channel reset, the exception endpoint lists written by
-`make signoff`, flat hold on every sample port register, and the
-partition's release mutant count (90% in `c16a`). Done but not yet shown
-at the top's sign-off: the time base in three parts.
+The time base counts in three 16-bit parts with registered carries
+(1278cf7); `make time-base-proof` shows that it equals a plain 48-bit count
+on every cycle, and the setup miss of `c15a` on its ripple is gone in
+`c17b`.
 
 Open (`signoff/pending`):
 
-* `montijo_orx:slack:setup/func/slow_1p08V_125C` and
-  `flat-setup-time-base`, the setup miss above.
-* `montijo_orx:clocks:port_skew/func/slow_1p08V_125C/clk_core`,
-  `montijo_orx:clocks:port_skew/shift/slow_1p08V_125C/clk_scan` and
-  `montijo_orx:record:wire_length_um`, the three items of d10862a above.
+* `flat-skew-clk-core`, the flat clock skew above.
+* `montijo_orx:record:wire_length_um`, the record above.
 * `antenna-partition-edge`, a `tool:` row. Sign-off's antenna check does not
   count a partition's own wire behind each pin. Pin areas written into the
   LEF or into the database still pass it with sign-off 1.6d (run record
-  *Partition antenna view in the top's sign-off*, sixth trial on `c17a`'s top after the ECO's func round). The
-  strict antenna deck on the flat GDS stands in (`make
-  check-antenna-strict`).
+  *Partition antenna view in the top's sign-off*, sixth trial on `c17a`'s
+  top after the ECO's func round). The strict antenna deck on the flat GDS
+  stands in (`make check-antenna-strict`).
 * `mutant-idle-load` and `mutant-dump-queued`, two survivors of the top's
   mutant draw that the locked testbench does not catch. The top's mutants
   check passes.
 * `partition-skew-share`. The partition's clock skew at sign-off is
-  0.390 ns, over the plan's 0.35 ns share inside a partition. The
-  specification's 0.6 ns per domain holds at sign-off and flat.
+  0.390 ns, over the plan's 0.35 ns share inside a partition.
+
+Not run on `c17b`: `signoff run --release` at either level, and the
+hand-off views.
 
 No ECO patch or script of an earlier layout is kept: every ECO is a stage
 of the flow, run by `make`.
@@ -97,10 +79,11 @@ of the flow, run by `make`.
 
 ## Targets and results
 
-Figures come from the builds `c16a` (partition and testbench) and `c15a`
+Figures come from the builds `c16a` (partition and testbench), `c17b`
+(the top's sign-off and flat timing of the present flow, 44b244d) and `c15a`
 (clean clone of 1bfd7bb, moved to 182c5a4 before the top's ECO stage; the
-top and the project checks) and their `make -j 3 signoff`, as each row's
-run says (`runs/index.rst` has the table of runs and a record
+project checks that `c17b` has not yet given) and their `make -j 3 signoff`,
+as each row's run says (`runs/index.rst` has the table of runs and a record
 of each run that decided something). Slack is at the slow corner (1.08 V,
 125 C) with 5% OCV and the specification's uncertainty, hold at the fast
 corner (1.32 V, -40 C). Sign-off figures are the `signoff` command's own,
@@ -117,23 +100,23 @@ model.
 | First valid measurement record on `m_axis_meas` after the first edge of the returned clk_adcN | 2 integrations | 1.439 (RTL) | `c16a`, bc3a4d6 | met |
 | Stop/restart run length | under 100,000 cycles | 23,951 (RTL) | `c16a`, bc3a4d6 | met |
 | Line and branch coverage, partition | 90% each | 99.4% / 97.5% (both benches), 97.8% / 96.1% (main bench alone) | `c16a`, bc3a4d6 | met |
-| Line and branch coverage, top | 90% each | 97.3% / 92.9% | `c15a`, 182c5a4 | met |
-| Mutants caught, all / control | 85% / 70% | 93.3% / 95% (partition, both benches), 90% / 90% (top) | partition `c16a`, bc3a4d6; top `c15a`, 182c5a4 | met |
+| Line and branch coverage, top | 90% each | 97.3% / 93.1% | `c17b`, 44b244d | met |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 95% (partition, both benches), 90% / 90% (top) | partition `c16a`, bc3a4d6; top `c17b`, 44b244d | met |
 | Mutants caught by the main bench alone (the release count), partition | 85% / 70% | 90% / 95% | `signoff run --release` on `c16a`, bc3a4d6 | met |
 | Partition setup, hold | >= 0 | +0.155 / +0.025 ns | `c16a`, bc3a4d6 | met |
-| Top setup, slow | >= 0 | -0.124 ns (sign-off and flow); -0.004 ns at sign-off's slack check on the routed top before the ECO, on an input path | `c15a`, 182c5a4; `c16a`'s `route.odb`, bc3a4d6 | **missed, open** (`signoff/pending`) |
-| Top hold, both modes | >= 0 | +0.048 ns (fast, func and shift) | `c15a`, 182c5a4 | met |
-| Setup, hold across the hierarchy, func | >= 0 | -0.124 ns / +0.115 ns (slow), +0.025 ns hold (fast) | flat on `c15a`, 182c5a4 | **setup missed, open** (`signoff/pending`); hold met |
-| Hold on every sample port register, flat | >= 0 | +0.115 to +0.444 ns (slow), +0.380 to +0.571 ns (fast), 0 of 84 under | flat on `c15a`, 182c5a4 | met |
-| Hold across the hierarchy, shift | >= 0 | +0.117 (slow) / +0.048 ns (fast) | flat on `c15a`, 182c5a4 | met |
-| Recovery, removal across the hierarchy | >= 0 | +0.898 / +0.274 ns (func), removal +0.366 ns (shift) | flat on `c15a`, 182c5a4 | met |
+| Top setup, slow | >= 0 | +0.210 ns | `c17b`, 44b244d | met |
+| Top hold, both modes | >= 0 | +0.004 ns (fast, func and shift) | `c17b`, 44b244d | met |
+| Setup, hold across the hierarchy, func | >= 0 | +0.203 ns / +0.108 ns (slow), +0.004 ns hold (fast) | flat on `c17b`, 44b244d | met |
+| Hold on every sample port register, flat | >= 0 | +0.250 to +0.568 ns (slow), +0.430 to +0.639 ns (fast), 0 of 84 under | flat on `c17b`, 44b244d | met |
+| Hold across the hierarchy, shift | >= 0 | +0.108 (slow) / +0.004 ns (fast) | flat on `c17b`, 44b244d | met |
+| Recovery, removal across the hierarchy | >= 0 | +1.278 / +0.265 ns (func), removal +0.172 ns (shift, fast) | flat on `c17b`, 44b244d | met |
 | Reset release within one cycle (slow), removal (fast), every tree | >= 0 | +2.610 ns (slow) / +0.274 ns (fast) | `runs/reset-timing.rst`, flat on `c15a`, 182c5a4 | met |
-| Insertion from block pin to flop | 4.6 ns | 3.21 ns (func), 4.00 ns (clk_scan, shift) | flat on `c15a`, 182c5a4 | met |
+| Insertion from block pin to flop | 4.6 ns | 3.09 ns (func, clk_adc0), 4.10 ns (clk_scan, shift) | flat on `c17b`, 44b244d | met |
 | Insertion delay inside the partition | 2.7 ns | 1.63 ns mean and 1.81 ns latest at the port registers (sign-off), 1.88 ns (flat) | `c15a`, 182c5a4 | met |
-| Skew per domain | 0.6 ns | 0.390 to 0.479 ns (clk_adcN), 0.557 ns (clk_core), 0.557 ns (clk_scan, shift) flat; 0.557 ns at the top in sign-off | flat and sign-off on `c15a`, 182c5a4 | met |
-| Skew inside the partition | 0.35 ns planned | 0.390 ns; the domains' flat skew stays within 0.6 ns | `c15a`, 182c5a4 | **over the plan's share, open** (`signoff/pending`) |
-| Port skew at port registers (sign-off) | 0.5 ns (clk_core, clk_adcN), 1.2 ns (clk_scan) | 0.176 ns (partition), 0.427 ns (top, clk_core), slow; 0.611 ns (clk_core, func) and 1.402 ns (clk_scan, shift), slow; after the ECO's first round only: 0.522 ns (clk_core, func), clk_scan within 1.2 ns (shift) | `c15a`, 182c5a4; a clean build of d10862a; `c17a`'s `eco_func.odb`, aafc959 | **missed, open** (`signoff/pending`) |
-| Clock slew at registers (sign-off), typical | 150 ps | 127 ps (partition), 115 ps (top) | `c15a`, 182c5a4 | met |
+| Skew per domain | 0.6 ns | 0.390 to 0.462 ns (clk_adcN), **0.744 ns (clk_core)**, **0.744 ns (clk_scan, shift)** flat, slow; sign-off's `clock_skew_ns` 0.744 ns | flat and sign-off on `c17b`, 44b244d | **missed, open** (`signoff/pending`) |
+| Skew inside the partition | 0.35 ns planned | 0.390 ns; the clk_adcN domains' flat skew stays within 0.6 ns | `c17b`, 44b244d | **over the plan's share, open** (`signoff/pending`) |
+| Port skew at port registers (sign-off) | 0.5 ns (clk_core, clk_adcN), 1.2 ns (clk_scan) | 0.176 ns (partition); top, slow: 0.259 ns (clk_core, func), 0.069 ns at most (clk_adcN), 0.406 ns (clk_scan, shift) | partition `c15a`, 182c5a4; top `c17b`, 44b244d | met |
+| Clock slew at registers (sign-off), typical | 150 ps | 127 ps (partition, `c15a`), 123 ps (top, `c17b`) | `c15a`, 182c5a4; `c17b`, 44b244d | met |
 | Fanout (sign-off) | 8 | within 8 at both levels | `c15a`, 182c5a4 | met |
 | Static IR drop per rail, summed over the levels | 2.5% | 0.301% (VDD), 0.093% (VSS) | `make ir-levels` on `c15a`, 182c5a4 | met |
 | Partition utilization | 53% starting | 53.1% at placement, 56.9% final | placement at fca2616 (runs table); `make utilization` on `c15a`, 182c5a4 | met |
@@ -143,8 +126,8 @@ model.
 | Antennas by the kit deck made strict | 200 | no marker on the top's GDS at 200 | `make check-antenna-strict` on `c15a`, 182c5a4 | met; stands in for the `tool:` row `antenna-partition-edge` |
 | Partition Liberty against its own timing | 30 ps | within 30 ps at every corner | `make check-liberty` on `c15a`, 182c5a4 | met |
 | Scan shift through every chain, four-state check | pass | pass, 25 chains | `make scan-shift xcheck` on `c15a`, 182c5a4 | met |
-| DRC, LVS, both levels | clean | clean at both levels | `c15a`, 182c5a4 | met |
-| Power, `test=workload`, typical | 11.0 mW a partition, 60.0 mW the block (goals of our own) | 9.69 mW a partition, 49.11 mW the block | `c15a`, 182c5a4 | met |
+| DRC, LVS, both levels | clean | clean at both levels | `c17b`, 44b244d | met |
+| Power, `test=workload`, typical | 11.0 mW a partition, 60.0 mW the block (goals of our own) | 9.69 mW a partition (`c15a`), 48.87 mW the block (`c17b`) | `c15a`, 182c5a4; `c17b`, 44b244d | met |
 
 ## Using it
 
