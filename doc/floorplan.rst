@@ -503,8 +503,8 @@ endpoint list is kept under ``runs/`` (``LEVEL_func_exceptions.txt``), as
 "False Path vs Multicycle Path: Prove the Exception Before Adding It" asks in
 its section "Prove the exception survived the implementation". ``make
 signoff`` writes the lists from each level's final database and extraction
-(``make exceptions``). Those in the tree come from the build ``c15a``,
-whose ``make signoff`` wrote them. Each launch and capture object of an
+(``make exceptions``). Those in the tree come from the build ``c17b``
+(44b244d), whose project checks wrote them on its final databases. Each launch and capture object of an
 exception is traced on its own, so an endpoint that several exceptions reach is listed under every
 one, with its launch and capture clocks. A false path is traced with itself
 unset, so its list holds the hold paths that it removes.

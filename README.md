@@ -80,9 +80,10 @@ of the flow, run by `make`.
 ## Targets and results
 
 Figures come from the builds `c16a` (partition and testbench), `c17b`
-(the top's sign-off and flat timing of the present flow, 44b244d) and `c15a`
-(clean clone of 1bfd7bb, moved to 182c5a4 before the top's ECO stage; the
-project checks that `c17b` has not yet given) and their `make -j 3 signoff`,
+(the top's sign-off, flat timing and the project checks of the present flow,
+44b244d; the checks after flat timing were run on its databases after its
+`make signoff` had been stopped) and `c15a` (clean clone of 1bfd7bb, moved to
+182c5a4 before the top's ECO stage; the partition figures it alone gives) and their `make -j 3 signoff`,
 as each row's run says (`runs/index.rst` has the table of runs and a record
 of each run that decided something). Slack is at the slow corner (1.08 V,
 125 C) with 5% OCV and the specification's uncertainty, hold at the fast
@@ -110,22 +111,22 @@ model.
 | Hold on every sample port register, flat | >= 0 | +0.250 to +0.568 ns (slow), +0.430 to +0.639 ns (fast), 0 of 84 under | flat on `c17b`, 44b244d | met |
 | Hold across the hierarchy, shift | >= 0 | +0.108 (slow) / +0.004 ns (fast) | flat on `c17b`, 44b244d | met |
 | Recovery, removal across the hierarchy | >= 0 | +1.278 / +0.265 ns (func), removal +0.172 ns (shift, fast) | flat on `c17b`, 44b244d | met |
-| Reset release within one cycle (slow), removal (fast), every tree | >= 0 | +2.610 ns (slow) / +0.274 ns (fast) | `runs/reset-timing.rst`, flat on `c15a`, 182c5a4 | met |
+| Reset release within one cycle (slow), removal (fast), every tree | >= 0 | +2.610 ns (slow) / +0.265 ns (fast) | `runs/reset-timing.rst`, flat on `c17b`, 44b244d | met |
 | Insertion from block pin to flop | 4.6 ns | 3.09 ns (func, clk_adc0), 4.10 ns (clk_scan, shift) | flat on `c17b`, 44b244d | met |
 | Insertion delay inside the partition | 2.7 ns | 1.63 ns mean and 1.81 ns latest at the port registers (sign-off), 1.88 ns (flat) | `c15a`, 182c5a4 | met |
 | Skew per domain | 0.6 ns | 0.390 to 0.462 ns (clk_adcN), **0.744 ns (clk_core)**, **0.744 ns (clk_scan, shift)** flat, slow; sign-off's `clock_skew_ns` 0.744 ns | flat and sign-off on `c17b`, 44b244d | **missed, open** (`signoff/pending`) |
 | Skew inside the partition | 0.35 ns planned | 0.390 ns; the clk_adcN domains' flat skew stays within 0.6 ns | `c17b`, 44b244d | **over the plan's share, open** (`signoff/pending`) |
 | Port skew at port registers (sign-off) | 0.5 ns (clk_core, clk_adcN), 1.2 ns (clk_scan) | 0.176 ns (partition); top, slow: 0.259 ns (clk_core, func), 0.069 ns at most (clk_adcN), 0.406 ns (clk_scan, shift) | partition `c15a`, 182c5a4; top `c17b`, 44b244d | met |
 | Clock slew at registers (sign-off), typical | 150 ps | 127 ps (partition, `c15a`), 123 ps (top, `c17b`) | `c15a`, 182c5a4; `c17b`, 44b244d | met |
-| Fanout (sign-off) | 8 | within 8 at both levels | `c15a`, 182c5a4 | met |
-| Static IR drop per rail, summed over the levels | 2.5% | 0.301% (VDD), 0.093% (VSS) | `make ir-levels` on `c15a`, 182c5a4 | met |
-| Partition utilization | 53% starting | 53.1% at placement, 56.9% final | placement at fca2616 (runs table); `make utilization` on `c15a`, 182c5a4 | met |
-| Top utilization, east region | 54% starting | 54.1% at placement, 69.7% final | `place-top`, 7067513; `make utilization` on `c15a`, 182c5a4 | met |
-| Plain channel between partitions | 30 um at most | 22.68 um | `make utilization` on `c15a`, 182c5a4 | met |
-| Antenna diode on every partition input | every input | 75 of 75 | `make check-diodes` on `c15a`, 182c5a4 | met |
-| Antennas by the kit deck made strict | 200 | no marker on the top's GDS at 200 | `make check-antenna-strict` on `c15a`, 182c5a4 | met; stands in for the `tool:` row `antenna-partition-edge` |
-| Partition Liberty against its own timing | 30 ps | within 30 ps at every corner | `make check-liberty` on `c15a`, 182c5a4 | met |
-| Scan shift through every chain, four-state check | pass | pass, 25 chains | `make scan-shift xcheck` on `c15a`, 182c5a4 | met |
+| Fanout (sign-off) | 8 | within 8 at both levels | `c17b`, 44b244d | met |
+| Static IR drop per rail, summed over the levels | 2.5% | 0.322% (VDD), 0.088% (VSS) | `make ir-levels` on `c17b`, 44b244d | met |
+| Partition utilization | 53% starting | 53.1% at placement, 56.9% final | placement at fca2616 (runs table); `make utilization` on `c17b`, 44b244d | met |
+| Top utilization, east region | 54% starting | 54.1% at placement, 70.2% final | `place-top`, 7067513; `make utilization` on `c17b`, 44b244d | met |
+| Plain channel between partitions | 30 um at most | 22.68 um | `make utilization` on `c17b`, 44b244d | met |
+| Antenna diode on every partition input | every input | 75 of 75 | `make check-diodes` on `c17b`, 44b244d | met |
+| Antennas by the kit deck made strict | 200 | no marker on the top's GDS at 200 | `make check-antenna-strict` on `c17b`, 44b244d | met; stands in for the `tool:` row `antenna-partition-edge` |
+| Partition Liberty against its own timing | 30 ps | within 30 ps at every corner | `make check-liberty` on `c17b`, 44b244d | met |
+| Scan shift through every chain, four-state check | pass | pass, 25 chains | `make scan-shift xcheck` on `c17b`, 44b244d | met |
 | DRC, LVS, both levels | clean | clean at both levels | `c17b`, 44b244d | met |
 | Power, `test=workload`, typical | 11.0 mW a partition, 60.0 mW the block (goals of our own) | 9.69 mW a partition (`c15a`), 48.87 mW the block (`c17b`) | `c15a`, 182c5a4; `c17b`, 44b244d | met |
 
