@@ -128,6 +128,7 @@ model.
 | Partition Liberty against its own timing | 30 ps | within 30 ps at every corner | `make check-liberty` on `c17b`, 44b244d | met |
 | Scan shift through every chain, four-state check | pass | pass, 25 chains | `make scan-shift xcheck` on `c17b`, 44b244d | met |
 | DRC, LVS, both levels | clean | clean at both levels | `c17b`, 44b244d | met |
+| Sign-off record: main figures within 2% of `runs/signoff.csv` | 2% | partition within (its rows renewed by `signoff run --record`); top wire length 2.2392e+06 um against 2.1732e+06 (3.0% over), top rows not renewed | `c17b`, 44b244d | **top missed, open** (`signoff/pending`) |
 | Power, `test=workload`, typical | 11.0 mW a partition, 60.0 mW the block (goals of our own) | 9.69 mW a partition (`c15a`), 48.87 mW the block (`c17b`) | `c15a`, 182c5a4; `c17b`, 44b244d | met |
 
 ## Using it
